@@ -1,0 +1,85 @@
+{
+  "top": "fme_unit",
+  "files": [
+    "rtl/fme_sync.sv",
+    "rtl/fme_reset_ctrl.sv",
+    "rtl/fme_clock_gate.sv",
+    "rtl/fme_sram_window.sv",
+    "rtl/fme_sram_source.sv",
+    "rtl/eng_window.sv",
+    "rtl/eng_hfilter.sv",
+    "rtl/eng_vfilter.sv",
+    "rtl/eng_satd.sv",
+    "rtl/eng_cost.sv",
+    "rtl/eng_sequencer.sv",
+    "rtl/eng_ring_node.sv",
+    "rtl/fme_engine.sv",
+    "rtl/fme_dispatch.sv",
+    "rtl/fme_fill.sv",
+    "rtl/fme_result_arbiter.sv",
+    "rtl/fme_ring.sv",
+    "rtl/fme_unit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fme_unit_tb",
+    "files": [
+      "tb/fme_ref_pkg.sv",
+      "tb/fme_unit_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fme_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/fme_unit.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

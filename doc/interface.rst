@@ -1,0 +1,291 @@
+Interface
+=========
+
+The refinement unit (``fme_unit``) has one main clock, one ring clock and five
+interfaces: window fill, jobs, results, the register ring and scan. Each engine
+(``fme_engine``) has the same clocks, resets, ring and scan, and engine-side
+versions of fill, jobs and results. All data ports are registered at both
+levels. Bit 0 is the least significant bit of every field.
+
+Top ports
+---------
+
+=================  =====  ======  ========  ==============================================
+Port               Dir    Width   Clock     Function
+=================  =====  ======  ========  ==============================================
+``clk``            in     1                 main clock, 1.125 GHz
+``ring_clk``       in     1                 register ring clock, 125 MHz, asynchronous
+``rst_n``          in     1       async     main reset, active low
+``ring_rst_n``     in     1       async     ring reset, active low
+``fill_valid``     in     1       clk       a fill beat is present
+``fill_data``      in     256     clk       fill beat
+``fill_credit``    out    1       clk       one pulse returns one window row
+``fill_link_up``   out    1       clk       high while the fill interface is running
+``job_valid``      in     1       clk       a job beat is present
+``job_data``       in     64      clk       job beat
+``job_ready``      out    1       clk       the unit takes the beat
+``res_valid``      out    1       clk       a result is present
+``res_data``       out    64      clk       result
+``res_ready``      in     1       clk       mode decision takes the result
+``ring_in``        in     16      ring_clk  ring word from the ring master
+``ring_out``       out    16      ring_clk  ring word to the ring master
+``scan_en``        in     1                 scan shift enable
+``test_mode``      in     1                 test mode: clock gates open, reset synchronizers bypassed
+``scan_in``        in     36                scan chain inputs
+``scan_out``       out    36                scan chain outputs
+=================  =====  ======  ========  ==============================================
+
+``job`` and ``res`` use valid/ready: a beat transfers on a rising edge of
+``clk`` at which both valid and ready are high. The sender keeps valid and data
+stable until the transfer. ``fill`` has no ready; its flow control is the
+credit loop described below.
+
+Scan chains 8e to 8e+7 are chains 0 to 7 of engine e. Chains 32 to 34 are the
+spine's ``clk`` chains and chain 35 is its ``ring_clk`` chain. In each engine,
+chains 0 to 6 are on ``clk`` and chain 7 is on ``ring_clk``.
+
+Engine ports
+------------
+
+The engine has ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+``test_mode``, ``ring_in[15:0]`` and ``ring_out[15:0]`` with the top's meaning,
+``scan_in[7:0]`` and ``scan_out[7:0]``, and these ports from the spine:
+
+==============  =====  ======  ===================================================
+Port            Dir    Width   Function
+==============  =====  ======  ===================================================
+``fill_valid``  in     1       a checked fill beat, broadcast to all engines
+``fill_data``   in     256     fill beat, top format
+``job_valid``   in     1       a job beat
+``job_data``    in     64      job beat, top format
+``job_ready``   out    1       the engine can take one more job
+``res_valid``   out    1       one-cycle pulse: a result
+``res_data``    out    64      result, valid with ``res_valid``
+``res_ready``   in     1       the spine can take one more result from this engine
+==============  =====  ======  ===================================================
+
+The engine link is not a valid/ready handshake, because both sides register
+their ports and a round trip takes four cycles:
+
+* ``job_ready`` high means that the engine has a free source slot and is not
+  taking a job. The spine starts a job only while it sees ``job_ready`` high
+  and at least four cycles after it last started a job on that engine. It then
+  sends the 33 beats of the job in order, one ``job_valid`` beat per cycle with
+  gaps allowed, and sends no beat of another job to that engine in between. The
+  engine takes every beat and never stalls.
+* ``res_ready`` high means that the spine's skid register for the engine is
+  empty. The engine sends a result as a single ``res_valid`` pulse, only while
+  it sees ``res_ready`` high and at least four cycles after its previous result.
+
+Job beats
+---------
+
+A job is 33 beats: a header, then 32 source beats. Jobs of one area arrive in
+block-row order (block row 0 first), and areas arrive in order.
+
+Header (bit 63 = 1):
+
+=========  =====  ===========================================================
+Bits       Field  Meaning
+=========  =====  ===========================================================
+63         hdr    1
+62:47      tag    job tag, returned in the result
+46:45      gen    area generation, counts areas modulo 4
+44:43      brow   block row r of the block within its 32x32 area, 0 to 3
+42:37      x0     integer horizontal position in the window, 4 to 36
+36:31      y0     integer vertical position in the window
+30:0       zero   reserved, sent as 0 and ignored
+=========  =====  ===========================================================
+
+Source beat b (1 to 32, bit 63 = 0) holds the samples with index 6(b-1) to
+6(b-1)+5 of the block, sample i of the beat in bits 10i+9 to 10i. Index 0 to 63
+is luma, 64 to 127 Cb and 128 to 191 Cr, each 8x8 in raster order. Bits 62:60
+are sent as 0 and ignored.
+
+A header whose positions lie outside their ranges is clamped (see the
+specification) and its result has the ``clamped`` flag set. After a reset of
+``clk``'s domain the unit discards beats until the first header, and then takes
+exactly 32 source beats after each header whatever their bit 63.
+
+Fill beats
+----------
+
+=========  =========  ======================================================
+Bits       Field      Meaning
+=========  =========  ======================================================
+239:0      samples    24 samples, sample i in bits 10i+9 to 10i
+241:240    comp       0 luma, 1 Cb, 2 Cr; 3 is illegal
+242        bank       0 even bank (window columns 0 to 23), 1 odd bank (24 to 47)
+248:243    row        window row, 0 to 47
+250:249    gen        area generation
+255:251    zero       reserved, must be 0
+=========  =========  ======================================================
+
+Window row k of generation g is stored at ring entry (48g + k) mod 64 of each
+bank. A row is complete when all six beats (three components, two banks) of it
+have been written. The sequence number of a row is (48g + k) mod 192.
+
+Credits and link
+----------------
+
+``fill_link_up`` is low while ``clk``'s domain is in reset and for at least one
+cycle after. The reference cache clears its credit count while it is low. After
+it rises, the unit sends 64 ``fill_credit`` pulses, one per cycle, and one more
+pulse for each window row that it releases. Each pulse allows the cache to send
+one more window row (six beats, in any order). The cache sends rows in sequence
+order. After a reset it starts with row 0 of an area.
+
+The unit checks each beat and drops it, without forwarding it to the engines,
+if any of the following holds:
+
+* ``fill_link_up`` is low (counted in ``FILL_DOWN_BEATS``);
+* ``comp`` is 3, ``row`` is over 47, or ``zero`` is not 0 (counted in
+  ``FILL_TAG_ERRORS``);
+* it is the first beat after link-up and its ``row`` is not 0 (counted in
+  ``FILL_TAG_ERRORS``); the first good beat fixes the oldest live row;
+* its sequence number lies outside the 64 rows that start at the oldest row
+  not yet released (counted in ``FILL_TAG_ERRORS``).
+
+Beats that arrive while ``clk``'s domain is in reset are dropped and not
+counted, since the counters are in reset too.
+
+Row release
+-----------
+
+Window row k of an area can be read by block rows r with 8r <= k < 8r + 24.
+The unit releases the oldest unreleased row once both hold:
+
+* a job of a later block row of that area, or of a later area, has been
+  dispatched;
+* every dispatched job of the block rows that can read the row has finished
+  (its result has entered the spine).
+
+Rows are released strictly in sequence order, one per cycle at most, and each
+release sends one ``fill_credit`` pulse. A row of the last area of a stream is
+released only once a job of a later area arrives.
+
+Results
+-------
+
+=========  =========  ======================================================
+Bits       Field      Meaning
+=========  =========  ======================================================
+63:48      tag        the job's tag
+47:46      engine     engine that ran the job (set by the spine; 0 from the engine)
+45         clamped    the job's position was clamped
+44:41      best       index of the best candidate in search order, 0 to 15
+40:38      dx         horizontal refinement in quarter samples, -3 to 3, two's complement
+37:35      dy         vertical refinement in quarter samples, -3 to 3, two's complement
+34:33      gen        the job's area generation
+32:31      brow       the job's block row
+30         zero       0
+29:0       cost       weighted cost of the best candidate
+=========  =========  ======================================================
+
+The refined vector in quarter samples is 4(x0, y0) + (dx, dy), with x0 and y0
+after the clamp. Results leave in completion order. When two engines finish
+together, the arbiter serves them round robin, starting after the engine served
+last; the order between them is otherwise free.
+
+Register ring
+-------------
+
+The ring is 16 bits wide on ``ring_clk`` and passes, one register stage per
+node, through the spine node (node 0) and the engines E0, E1, E2 and E3 (nodes
+1 to 4), then out at ``ring_out``. The unit adds one input and one output
+register, so a word leaves ``ring_out`` seven cycles after it entered
+``ring_in``.
+
+A command is two words in consecutive cycles: a header and a data word. Any
+other word is idle and is passed unchanged.
+
+=========  =======  ========================================================
+Bits       Field    Meaning
+=========  =======  ========================================================
+15         cmd      1
+14         write    1 write, 0 read
+13:11      hop      0 at the addressed node; each node decrements it
+10:4       zero     sent as 0
+3:0        reg      register address
+=========  =======  ========================================================
+
+A node whose header has ``hop`` = 0 acts on it: a write stores the data word, a
+read replaces the data word with the register's value. Every node forwards the
+header with ``hop`` decremented by one (modulo 8), so a header leaves the unit
+with ``hop`` reduced by 5. The word after a header is always data, whatever its
+bit 15. A write to an unknown or read-only register is ignored, and a read of an
+unknown register returns 0.
+
+Spine registers (node 0):
+
+===  ===================  ====  ==============================================
+Reg  Name                 Type  Content
+===  ===================  ====  ==============================================
+0    ``ID``               RO    0xF3E1
+1    ``STATUS``           RO    bit 0 link up, bits 4:1 engines holding jobs
+2    ``FILL_TAG_ERRORS``  RO    beats dropped for a bad tag, saturating
+3    ``FILL_DOWN_BEATS``  RO    beats dropped while the link was down, saturating
+4    ``JOBS_DONE``        RO    results sent, modulo 2^16
+5    ``CLAMPED_JOBS``     RO    jobs whose position was clamped, saturating
+===  ===================  ====  ==============================================
+
+Engine registers (nodes 1 to 4):
+
+===  ==============  ====  =====================================================
+Reg  Name            Type  Content
+===  ==============  ====  =====================================================
+0    ``WEIGHT_Y_CB`` RW    bits 7:0 luma weight, bits 15:8 Cb weight; reset 0x0104
+1    ``WEIGHT_CR``   RW    bits 7:0 Cr weight, bits 15:8 read as 0; reset 0x0001
+2    ``JOBS_DONE``   RO    results sent by this engine, modulo 2^16
+3    ``STATUS``      RO    bit 0 weights loaded into the job clock's shadow
+===  ==============  ====  =====================================================
+
+The counters cross from ``clk`` as Gray codes through synchronizers, so a
+read can lag the count by a few ring cycles.
+
+Weight update
+-------------
+
+A write to ``WEIGHT_CR`` sends all three weights as one word to the engine's
+``clk`` shadow by a handshake. The node also sends the word after either reset
+ends. A job copies the shadow when it starts, and all sixteen of its
+candidates use that copy. After a reset of ``clk``'s domain an engine starts no
+job until the word has arrived. Writes that arrive while a word is in flight
+update the registers, and the newest values follow as soon as the handshake
+ends. For identical results from all engines, weights are changed while the
+unit is idle.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized inside each
+level by two flops. ``rst_n`` must stay low for at least 32 ``clk`` cycles and
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles. In test mode both
+synchronizers are bypassed.
+
+When ``rst_n`` falls, the port flops of ``job_ready``, ``res_valid``,
+``fill_credit`` and ``fill_link_up`` clear on the edge after the synchronizer
+output falls, and the logic behind them enters reset one cycle later. A beat
+that transfers before that edge is taken by logic that is not yet in reset and
+is lost with it. On release, the logic leaves reset first and the ports open
+one cycle later.
+
+``rst_n`` alone clears the job, fill, result and release state of the spine and
+engines, the engines' weight shadows and the window tables. The window SRAMs and
+the ring registers keep their content. The integer search and the reference
+cache restart from the first job and first row of an area.
+
+``ring_rst_n`` alone returns every ring register to its reset value, clears the
+ring path and resends the reset weights to each engine. Jobs that start before
+the new word arrives use the old weights.
+
+Shared resources
+----------------
+
+* Fill write against window read on one bank: the write wins and the read waits
+  a cycle. The result does not change.
+* Weight update against a running job: the running job keeps the weights it
+  copied at its start.
+* Two engines finishing together: round robin, as above.
+* A fill beat for a row that a held job needs: the job starts once all rows
+  that it needs are complete.
