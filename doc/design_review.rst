@@ -1,0 +1,222 @@
+Design review
+=============
+
+R1 to R8 are the findings of the review of the plan before design work, and S1
+to S5 those of a second review of the plan. The fixes are part of the
+Specification document and the Interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With engines releasing window rows, release is either unsafe or stalls.
+       With one job every 700 cycles E1 to E3 hold nothing. If an idle engine
+       releases rows, the cache overwrites rows 0 to 31 with the next area
+       before the block-row-1 job reads them. If it keeps them, credits stop at
+       64 and the next area never arrives.
+     - high
+     - The spine releases rows from the dispatch order and job completion, and
+       jobs of an area arrive in block-row order. The engine has no release
+       port.
+     - unit bench, runs test=release_trickle, test=release_pause,
+       test=release_odd_area and test=release_last_area
+   * - R2
+     - After a reset of the ``clk`` domain alone, a cache that was not reset
+       keeps its unused credits and adds the 64 granted again, up to 70 for a
+       64-row ring, so unreleased rows are overwritten. Beats sent on old
+       credits arrive during the reset with no way to refuse them.
+     - high
+     - ``fill_link_up`` is low during reset. The cache clears its credits while
+       it is low and receives 64 after it rises. Beats that arrive while it is
+       low are dropped and counted.
+     - unit bench, run test=reset_mid_fill
+   * - R3
+     - A clock gate whose enable flop resets to idle stays closed in reset, so
+       gated state keeps stale values. The written-row table still marks rows
+       of generation 0 after a reset in mid-traffic, and a block-row-3 job
+       starts on stale rows.
+     - medium-high
+     - The clock-gate wrapper ORs the synchronized reset into its enable.
+     - unit bench, run test=reset_mid_traffic, and the four-state simulation
+       after reset (not yet run)
+   * - R4
+     - Weights read live can change within a job. A ring write between
+       candidates 8 and 9 doubles every quarter-sample cost, so a better
+       quarter-sample candidate loses. Synchronizing bit by bit can show 0x00
+       or 0xFF for one cycle on a step from 0x7F to 0x80.
+     - medium
+     - The three weights cross as one word by a handshake into a ``clk``
+       shadow, which a job copies when it starts. An engine takes an update at
+       its next job start.
+     - unit bench, run test=weights_mid_job
+   * - R5
+     - Ports accept transfers for up to three cycles after ``rst_n`` falls,
+       because the reset reaches the registers through a two-flop
+       synchronizer. A job header and two source beats are accepted and lost,
+       and a credit can leave.
+     - medium-low
+     - The first fix, a gate from ``rst_n`` at the ports, is replaced by the
+       decision of S4. The transfers on the first three edges remain and are
+       stated exactly in the Specification document, section Reset sequence.
+       They are lost with the reset, and the stream restarts from the
+       beginning of an area (S3).
+     - unit bench, run test=reset_job
+   * - R6
+     - The source SRAM read port cannot feed the SATD. One read gives 6
+       samples, the SATD takes 12 per cycle in 16 of 32 cycles at ``COLS`` =
+       4, and a candidate needs all 32 words, so the port is full and
+       throughput cannot rise with ``COLS``.
+     - medium
+     - The active round's block is held in a 192-sample register copy,
+       refilled word by word behind its last use. The SATD estimate rises to
+       8,500 cells within the engine's 26,000.
+     - engine bench, run test=throughput, and unit bench, run
+       test=throughput
+   * - R7
+     - About 325 ps of each sink's clock path is not common. A 5% derate on
+       both sides adds 32.5 ps to the nominal 70 ps, which gives 102.5 ps
+       against the 100 ps limit.
+     - medium
+     - Skew is measured with the derate on the paths that are not common. The
+       nominal budget is 25 + 20 + 15 ps, which leaves 40 ps for the derate.
+     - clock skew script over both levels on the routed top, every corner,
+       nominal and derated (not yet run)
+   * - R8
+     - With every sink at about 550 ps, the output ports miss their budgets
+       (result output at -203 ps).
+     - rejected
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       level's registers, so insertion cancels. Registers on port paths must be
+       clocked within 30 ps of that mean.
+     - sign-off constraint and clock checks at the top, and port slack per
+       instance in the flat timing run (neither yet run)
+   * - S1
+     - Rows released out of ring order let fills overwrite rows in use. In
+       bottom areas with jobs only in block rows 0 and 1, rows 32 to 47 meet
+       the release rule before rows 0 to 15. Sixteen credits return, and the
+       cache overwrites rows 0 to 15 that running jobs still read.
+     - high
+     - Rows are released strictly in sequence order. A row's credit returns
+       only when it and every older row meet the release condition.
+     - unit bench, run test=release_order
+   * - S2
+     - A fixed round order deadlocks when the second job waits for rows that
+       the first job holds. E0 holds job 7 of area n alone, and job 12 of area
+       n+1 needs rows whose entries are released only when job 7 finishes. The
+       order half 7, half 12, quarter 7 hangs.
+     - high
+     - A job whose rows are not all complete counts as absent. The other job
+       goes on to its quarter round, and the held job starts once its rows are
+       complete.
+     - engine bench, run test=absent_job, and unit bench, run test=held_job
+   * - S3
+     - After a reset in mid-job the job stream is misframed and the window is
+       not refilled.
+     - high
+     - Job headers carry bit 63 = 1. After a reset of the ``clk`` domain the
+       unit discards beats until the first header. The integer search and the
+       reference cache restart from the beginning of an area, and the first
+       fill beat after link-up must be row 0.
+     - unit bench, run test=reset_restart
+   * - S4
+     - The gate of R5's first fix is asynchronous to the neighbour's clock, so
+       the neighbour can see a runt pulse or a metastable level on a handshake
+       output.
+     - medium
+     - ``job_ready``, ``res_valid``, ``fill_credit`` and ``fill_link_up`` come
+       from flops that the synchronized reset clears one cycle before the logic
+       behind them enters reset. On release the logic leaves reset first and
+       the ports open a cycle later. A handshake can still complete on the first
+       three ``clk`` edges after ``rst_n`` falls (Specification document,
+       section Reset sequence).
+     - unit bench, run test=reset_job
+   * - S5
+     - The effect of one domain's reset on the weights is undefined.
+     - medium
+     - The ``clk`` shadow follows the ring registers. ``rst_n`` alone clears
+       the shadow, the ring node resends the weight word after either reset
+       ends, and after ``rst_n`` an engine starts no job until the word
+       arrives. ``ring_rst_n`` alone returns the ring registers to their reset
+       values (Y 4, Cb 1, Cr 1), and the node sends them.
+     - unit bench, run test=reset_weights
+
+Runs named above
+----------------
+
+The engine bench is ``tb/fme_engine_tb.sv`` and the unit bench is
+``tb/fme_unit_tb.sv``. Every run checks each result against the reference
+model and fails on a watchdog if the unit hangs. None of these runs has been
+made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Bench
+     - Run
+     - What it does
+   * - engine
+     - test=throughput
+     - back-to-back jobs with fill traffic at the full rate, reports
+       ``cycles_per_candidate``
+   * - engine
+     - test=absent_job
+     - a job with complete rows, then a job of the next area whose rows stay
+       incomplete until the first job's result has left
+   * - unit
+     - test=throughput
+     - sustained workload over at least two areas with fill traffic at the
+       full rate, reports ``cycles_per_block``
+   * - unit
+     - test=release_trickle
+     - one job every 700 cycles
+   * - unit
+     - test=release_pause
+     - a job stream that pauses mid-area and resumes
+   * - unit
+     - test=release_odd_area
+     - an area with an odd number of jobs
+   * - unit
+     - test=release_last_area
+     - a final area with no successor
+   * - unit
+     - test=release_order
+     - bottom areas with eight jobs in block rows 0 and 1
+   * - unit
+     - test=held_job
+     - E0 holds job 7 of area n alone while job 12 of area n+1 waits for rows
+       that job 7 holds
+   * - unit
+     - test=reset_mid_fill
+     - ``rst_n`` alone in mid-fill with credits outstanding and beats arriving
+       during the reset, then a full area
+   * - unit
+     - test=reset_mid_traffic
+     - ``rst_n`` alone in mid-traffic, then jobs of generation 0
+   * - unit
+     - test=reset_restart
+     - ``rst_n`` pulsed after 10 of the 33 beats of a job, then the stream
+       restarted from the beginning of an area
+   * - unit
+     - test=reset_job
+     - ``rst_n`` asserted in each cycle of a job transfer. No handshake
+       completes after the third ``clk`` edge, the ports stay closed
+       throughout the reset, and the first access after they reopen is taken.
+   * - unit
+     - test=reset_weights
+     - weights 4, 2, 2 written, ``rst_n`` alone, then a job with 4, 2, 2.
+       Then ``ring_rst_n`` alone and a job with 4, 1, 1.
+   * - unit
+     - test=weights_mid_job
+     - weight writes timed mid-job in every engine, each result checked with
+       the weights at its job's start
+
+The later runs named above are the four-state simulation after reset, the
+clock skew script over both levels, the flat timing run and the sign-off
+constraint and clock checks at the top. None of them has been run yet.

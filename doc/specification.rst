@@ -1,0 +1,1011 @@
+Specification
+=============
+
+The refinement unit (``fme_unit``) refines the integer motion vectors of 8x8
+blocks to quarter-sample precision for one encode pipe. It takes each block
+with its integer vector from the integer motion search, evaluates sixteen
+sub-sample candidates around that vector and returns the best one, with its
+weighted cost, to mode decision. The reference cache supplies the search
+window. The encoder has two encode pipes with one unit in each. Video is 4:4:4
+with 10-bit samples, and each candidate is evaluated on all three components.
+
+The unit is a spine with four refinement engines. The spine is the top level
+itself and is not hardened. The engine (``fme_engine``) is one hardened
+partition placed four times, as a left pair (E0, E1) and a mirrored right pair
+(E2, E3) on either side of a vertical spine. The ports, beat formats, register
+map and reset behaviour at the pins are defined in the Interface document and
+are not repeated here.
+
+The sizes, cell counts and delays in this document are derivations or
+estimates. None has been measured yet.
+
+Levels, clocks and modes
+------------------------
+
+============  ==================================================  ===================
+Level         Content                                             Cell estimate
+============  ==================================================  ===================
+fme_engine    six engine units, ring node, two reset              26,000
+              controllers, six fakeram7_64x256, one
+              fakeregfile_64x64
+fme_unit      spine units, reset controllers, four fme_engine     12,000 (spine only)
+              instances
+============  ==================================================  ===================
+
+=========  ==================  ========================================  ======
+Clock      Port                Period                                    Mode
+=========  ==================  ========================================  ======
+main       ``clk``             888.8 ps (1.125 GHz)                      func
+ring       ``ring_clk``        8 ns (125 MHz), asynchronous to ``clk``   func
+both       ``clk``,            10 ns                                     shift
+           ``ring_clk``
+=========  ==================  ========================================  ======
+
+Two modes are signed off. In ``func`` both ``scan_en`` and ``test_mode`` are
+0, and in ``shift`` both are 1. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps on both clocks in both modes. Setup is timed at SS (0.63 V,
+100 C) with maximum RC, and hold at FF with minimum RC. A 5% OCV derate
+applies to cells and nets and 10% to the SRAMs, whose only timing view is
+typical, so any figure that rests on SRAM timing is an estimate.
+
+Paths between ``clk`` and ``ring_clk``, and paths from ``rst_n`` and
+``ring_rst_n``, are bounded by a maximum delay of 888.8 ps. Each of these paths
+ends at a two-flop synchronizer or at a register that takes a held word only
+after a synchronized request. One ``clk`` period is less than the two cycles
+that the request needs, so the held word has settled when it is taken.
+
+Data flow and throughput
+------------------------
+
+An engine takes one job, which is an 8x8 block, its 192 source samples and its
+integer position in the window. It evaluates eight half-sample candidates
+around the integer position, then eight quarter-sample candidates around the
+best half-sample one. For each candidate it interpolates 8x8 predictions of Y,
+Cb and Cr at the same phase, takes the 4x4 Hadamard SATD of each component
+against the source and forms the weighted cost. The best of the sixteen is
+returned.
+
+The number of interpolated columns per cycle is the parameter ``COLS``. The
+figures below are for ``COLS`` = 4, which is the value that the top
+instantiates.
+
+==============================  ======  ========================================
+Quantity                        Value   Derivation
+==============================  ======  ========================================
+Luma rows read per candidate    15      rows iy-3 to iy+11 for eight-tap filters
+Chroma rows read per candidate  11      rows iy-1 to iy+9, inside the luma walk
+Filter cycles per row           2       8 columns / ``COLS``
+Filter cycles per candidate     30      15 x 2
+Cycles per candidate            32      30, plus at most 2 between candidates
+Cycles per job                  512     16 x 32
+Cycles per block, unit          128     512 / 4 engines
+==============================  ======  ========================================
+
+A 3840x2160 frame has 129,600 blocks, so 60 frames per second need
+7,776,000 blocks/s. At 128 cycles per block that is 995.3 M cycles/s, and
+1,125 M cycles/s gives 13% headroom.
+
+The quarter round needs the result of the half round, which is ready about 20
+cycles after the half round's last read. Each engine therefore interleaves two
+jobs in the order half A, half B, quarter A, quarter B, which keeps the filters
+busy. A job with no partner runs its quarter round straight after its half
+round and takes the bubble. Bank reads fall at most every other cycle at
+``COLS`` = 4, and the free cycles take the fill writes.
+
+Throughput is measured by the testbenches as the figures ``cycles_per_candidate``
+(engine bench) and ``cycles_per_block`` (unit bench, in steady state over at
+least two areas with fill traffic at the full rate). Their limits are 32 and
+128.
+
+``COLS`` takes the values 4 and 8. A block row of eight columns must split into
+whole groups, and the prediction interface marks at most two groups per row.
+These are the only divisors of 8 within the accepted range of 4 to 8, and any
+other value stops elaboration with an error. At ``COLS`` = 8 a row is filtered
+in one cycle, so bank reads can fall in every cycle and a fill write can then
+cost a filter cycle.
+
+Window and fill
+---------------
+
+Each engine keeps a copy of the reference window in six single-port
+SRAMs. Y, Cb and Cr each have an even bank for window columns 0 to 23 and an
+odd bank for columns 24 to 47. One bank entry holds one window row of its bank
+as 24 samples in bits 239:0, and bits 255:240 of the macro word are written as
+0. Each bank is a ring of 64 entries.
+
+The window of a 32x32 area is 48x48 samples. Window row k of generation g
+(areas counted modulo 4) is stored at entry (48g + k) mod 64 and has sequence
+number (48g + k) mod 192. Because 4 x 48 = 192 = 3 x 64, the entry is the
+sequence number modulo 64, and the generation wraps every four areas without
+ambiguity. The 16 spare entries take rows 0 to 15 of the next area. Its row k,
+for k of 16 or more, overwrites row k - 16 of the previous area, which the
+spine must have released first.
+
+A fill beat carries 24 samples and a tag naming component, bank, row and
+generation. The spine checks it and broadcasts it to all four engines. The
+credit loop of the reference cache depends on a fixed latency of four cycles
+from the top's input register to the SRAM write:
+
+====  ====================================================================
+Edge  The beat is taken by
+====  ====================================================================
+1     the top's input register in ``fme_fill``
+2     the engine-facing spine register next to each engine's pins, after
+      the tag checks
+3     the engine input register
+4     the SRAM of bank (comp, bank), at entry (48 gen + row) mod 64
+====  ====================================================================
+
+No stage can be added to this path. A write has priority over a read of the
+same bank in the same cycle, and the displaced read is issued in a later
+cycle. The aligner keeps one row of look-ahead, so at ``COLS`` = 4 a single
+displaced read costs no filter cycle. Write timing does not change a result.
+
+A row is complete when all six of its beats have been written. The sequencer
+keeps a written-row table that is updated from the same registered beats, no
+earlier than the SRAM write, so a read started from the table always follows
+the write. For each entry the table records the generation of its latest beat
+and which of the six beats of that row have arrived. A beat of another
+generation clears the other five marks. An engine holds a job
+until all rows that the job needs are complete.
+
+Rows are freed for the cache by the spine, as described in section Row
+release.
+
+Arithmetic
+----------
+
+All arithmetic is bit exact. The reference model and the RTL follow this
+section.
+
+Positions and candidates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The job header gives the integer position (x0, y0) in the window and the block
+row r of the block within its area. The position is clamped before any
+candidate is formed. x0 is clamped to [4, 36] and y0 to [8r + 4, 8r + 12],
+which lies inside [4, 36] for r from 0 to 3. Either clamp sets the result's
+``clamped`` flag.
+
+A candidate is an offset (dx, dy) in quarter samples. Its position is
+P = 4 x0 + dx, with x0 after the clamp, and it splits into the integer column
+ix = P >> 2 (floor) and the fraction fx = P & 3. The same holds for y, iy and
+fy.
+
+==========  ==========  =============  ====================
+Half round  (dx, dy)    Quarter round  Offset from (hx, hy)
+==========  ==========  =============  ====================
+0           (-2, -2)    8              (-1, -1)
+1           (0, -2)     9              (0, -1)
+2           (2, -2)     10             (1, -1)
+3           (-2, 0)     11             (-1, 0)
+4           (2, 0)      12             (1, 0)
+5           (-2, 2)     13             (-1, 1)
+6           (0, 2)      14             (0, 1)
+7           (2, 2)      15             (1, 1)
+==========  ==========  =============  ====================
+
+The quarter round is centred on the best half-sample offset (hx, hy), so
+candidate 8 + i has the offset (hx, hy) plus the offset in the table. The
+integer position itself is not a candidate. The best candidate has the
+lowest cost, and a tie goes to the lower index. This applies to the half round
+and to the best of all sixteen. The result gives the winning index and its
+offset, so dx and dy lie in [-3, 3].
+
+Rows that a job needs
+~~~~~~~~~~~~~~~~~~~~~
+
+A luma prediction at (ix, iy) reads columns ix-3 to ix+11 and rows iy-3 to
+iy+11. Chroma reads columns ix-1 to ix+9 and rows iy-1 to iy+9. Over the
+sixteen candidates iy lies between y0 - 1 and y0, with y0 after the clamp, so a
+job needs window rows y0 - 4 to y0 + 11 of its generation. With the clamp these
+rows lie within 8r to 8r + 23. Horizontally, x0 = 4 with dx = -3 reads from
+column 0 and x0 = 36 with dx = 3 reads up to column 47.
+
+Interpolation
+~~~~~~~~~~~~~
+
+========  ==========================================
+Fraction  Luma taps at offsets -3 to +4
+========  ==========================================
+0         0, 0, 0, 64, 0, 0, 0, 0
+1         -1, 4, -10, 58, 17, -5, 1, 0
+2         -1, 4, -11, 40, 40, -11, 4, -1
+3         0, 1, -5, 17, 58, -10, 4, -1
+========  ==========================================
+
+===============  ==================================
+Eighth fraction  Chroma taps at offsets -1 to +2
+===============  ==================================
+0                0, 64, 0, 0
+2                -4, 54, 16, -2
+4                -4, 36, 36, -4
+6                -2, 16, 54, -4
+===============  ==================================
+
+Chroma at 4:4:4 uses the eighth-sample fraction 2 fx horizontally and 2 fy
+vertically. Each prediction is formed in the same three steps whatever
+the fraction:
+
+#. Horizontal pass on each row that is needed, with the fx taps:
+   h = (sum of tap x sample) >> 2, as an arithmetic shift. Fraction 0 gives
+   16 x sample.
+#. Vertical pass over h with the fy taps: v = (sum of tap x h) >> 6.
+#. Rounding and clipping: p = clip((v + 8) >> 4, 0, 1023).
+
+=================  ===========================  ===========================  ============
+Value              Luma range                   Chroma range                 Width
+=================  ===========================  ===========================  ============
+sample             0 to 1,023                   0 to 1,023                   10, unsigned
+horizontal sum     -24,552 to 90,024            -8,184 to 73,656             18, signed
+h                  -6,138 to 22,506             -2,046 to 18,414             16, signed
+vertical sum       -1,080,288 to 2,127,840      -294,624 to 1,342,176        23 and 22,
+                                                                             signed
+v                  -16,880 to 33,247            -4,604 to 20,971             17 and 16,
+                                                                             signed
+p                  0 to 1,023                   0 to 1,023                   10, unsigned
+=================  ===========================  ===========================  ============
+
+The ranges are reached when the samples under positive taps are at one limit
+and those under negative taps at the other. The widest sums come from
+fraction 2 in luma and fraction 4 in chroma.
+
+H.265 forms uni-prediction at 10 bits in three ways. A full-sample position
+gives s << 4. A position that is fractional in one direction gives
+(sum of tap x s) >> 2 along that direction. A position that is fractional in
+both gives the horizontal pass >> 2 and then the vertical pass >> 6. The
+default weighted prediction then applies clip((x + 8) >> 4, 0, 1023). The
+unit always runs both passes, and the extra ones are exact because each tap
+set sums to 64 and fraction 0 is a single tap of 64:
+
+* With fx = 0, h = (64 s) >> 2 = 16 s exactly.
+* With fy = 0, v = (64 h) >> 6 = h exactly, since 64 h is a multiple of 64.
+* With fx = 0 and fy not 0, v = (sum of tap x 16 s) >> 6 equals
+  (sum of tap x s) >> 2, since floor(16 X / 64) = floor(X / 4).
+* With fx = fy = 0, v = 16 s = s << 4.
+
+The same argument holds for chroma, whose shifts at 10 bits are the same as
+those of luma. The two-pass form therefore equals H.265 uni-prediction at 10
+bits for every (fx, fy).
+
+SATD
+~~~~
+
+For each component the 8x8 difference d = source - prediction is split into
+four 4x4 blocks (rows 0 to 3 and 4 to 7, columns 0 to 3 and 4 to 7). Each
+block gets the two-dimensional 4x4 Hadamard transform with entries of +1 and
+-1 and no normalization. The absolute values of its 16 coefficients are summed
+without rounding or halving, and the SATD of the component is the sum over the
+four blocks.
+
+=====================================  ======================  ============
+Value                                  Range                   Width
+=====================================  ======================  ============
+difference d                           -1,023 to 1,023         11, signed
+after the first 1-D transform          -4,092 to 4,092         13, signed
+after the second 1-D transform         -16,368 to 16,368       15, signed
+absolute coefficient                   0 to 16,368             14, unsigned
+SATD of one component                  0 to 1,047,552          20, unsigned
+=====================================  ======================  ============
+
+The 20-bit width holds the simple bound of 64 coefficients of 16,368 each. The
+largest SATD that any input reaches is 261,888 (65,472 per 4x4 block), when
+the differences are 1,023 in magnitude with signs that form a bent pattern.
+
+Cost and best
+~~~~~~~~~~~~~
+
+cost = w_y x SATD_Y + w_cb x SATD_Cb + w_cr x SATD_Cr, with 8-bit unsigned
+weights from the job's copy of the weights. The cost is 30 bits wide,
+which holds 3 x 255 x 1,047,552 = 801,377,280.
+
+Engine microarchitecture
+------------------------
+
+Hierarchy
+~~~~~~~~~
+
+The instance names are fixed, because the flow finds objects by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 52 12
+
+   * - Instance
+     - Module
+     - Holds
+     - Estimate
+   * - ``u_reset_main``
+     - ``fme_reset_ctrl``
+     - reset controller for ``clk``
+     -
+   * - ``u_reset_ring``
+     - ``fme_reset_ctrl``
+     - reset controller for ``ring_clk``
+     -
+   * - ``u_window``
+     - ``eng_window``
+     - six window SRAM wrappers, fill write port, per-bank read scheduling,
+       three aligners
+     - 2,500
+   * - ``u_hfilter``
+     - ``eng_hfilter``
+     - ``COLS`` luma 8-tap and 2 ``COLS`` chroma 4-tap outputs per cycle
+     - 4,500
+   * - ``u_vfilter``
+     - ``eng_vfilter``
+     - row history for eight columns, vertical taps, rounding and clipping
+     - 5,500
+   * - ``u_satd``
+     - ``eng_satd``
+     - source SRAM wrapper, 192-sample register copy, differences, 4x4
+       Hadamard, absolute sums
+     - 8,500
+   * - ``u_cost``
+     - ``eng_cost``
+     - three weight multipliers, compare, best of 16
+     - 1,500
+   * - ``u_sequencer``
+     - ``eng_sequencer``
+     - job intake, two source slots, written-row table, round order,
+       candidate commands
+     - 2,500
+   * - ``u_ring_node``
+     - ``eng_ring_node``
+     - ring hop, engine registers, weight crossing
+     - 1,000
+
+The window SRAM wrappers in ``u_window`` are ``u_ram_y_even``,
+``u_ram_y_odd``, ``u_ram_cb_even``, ``u_ram_cb_odd``, ``u_ram_cr_even`` and
+``u_ram_cr_odd`` (each an ``fme_sram_window``), and the source SRAM wrapper in
+``u_satd`` is ``u_ram_source`` (an ``fme_sram_source``). Each wrapper's macro
+is ``u_macro``. Each SRAM, clock gate and synchronizer is instantiated
+through its wrapper (``fme_sram_window``, ``fme_sram_source``,
+``fme_clock_gate`` and ``fme_sync``). ``fme_engine`` itself holds the boundary
+registers. The fill,
+job and res inputs are registered on entry and the outputs are driven from
+flops. ``COLS`` is a parameter of ``fme_engine``, passed down to the units.
+
+Registered fill beat
+~~~~~~~~~~~~~~~~~~~~
+
+=======================  =====  ===================================================
+Signal                   Width  Meaning
+=======================  =====  ===================================================
+``fill_beat_valid``      1      the engine input register holds a fill beat
+``fill_beat_data``       256    the beat, in the top's fill format
+=======================  =====  ===================================================
+
+Both go from the engine input register to ``u_window`` and ``u_sequencer``.
+``u_window`` writes samples 239:0 into bank (comp, bank) at entry
+(48 gen + row) mod 64 on the next edge, and ``u_sequencer`` updates its
+written-row table from the same beat.
+
+Candidate command
+~~~~~~~~~~~~~~~~~
+
+================  =====  ============================================================
+Signal            Width  Meaning
+================  =====  ============================================================
+``cand_valid``    1      a command is present
+``cand_ready``    1      ``u_window`` takes the command when both are high
+``cand_entry``    6      ring entry of luma row iy-3, with later rows at successive
+                         entries modulo 64
+``cand_ix``       6      integer column ix of the candidate
+``cand_fx``       2      horizontal quarter-sample fraction
+``cand_fy``       2      vertical quarter-sample fraction
+``cand_tag``      6      slot (bit 5), candidate index 0 to 15 (bits 4:1), last of
+                         round (bit 0)
+================  =====  ============================================================
+
+``u_window`` may take the next command while the rows of the previous one are
+still being read, so candidates follow back to back. It reads the 15 luma rows
+and the 11 chroma rows (luma walk positions 2 to 12) from both banks of each
+component, aligns them and passes each row on with its index, fx, fy and the
+tag, which is carried unchanged to the predictions. A row is read at most once in two
+cycles at ``COLS`` = 4.
+
+Window read and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank select and alignment follow in the cycle of the SRAM read data, so a row
+is aligned and registered one cycle after the read. The luma aligner takes the
+15 samples of columns ix-3 to ix+11 from the 48 of both banks, and each chroma
+aligner the 11 samples of columns ix-1 to ix+9. Reads are scheduled per bank,
+and the rows of the three components are handed to the filters together. A
+read displaced by a fill write is issued in a later cycle, and the one-row
+look-ahead hides the delay.
+
+Filters
+~~~~~~~
+
+``u_hfilter`` produces h for ``COLS`` luma columns and ``COLS`` columns of each
+chroma component per cycle in two pipeline stages. At ``COLS`` = 4 it filters
+a row over two cycles, columns 0 to 3 and then 4 to 7. ``u_vfilter`` keeps the
+last eight luma rows and the last four chroma rows of h for all eight columns,
+applies the fy taps, rounds and clips. A chroma output row is ready two walk
+positions before the luma row of the same index, and it is held so that the
+three components leave together. The depth of ``u_vfilter`` is set by timing,
+since the predictions carry a valid bit.
+
+Predicted samples
+~~~~~~~~~~~~~~~~~
+
+===============  ===========  ==========================================================
+Signal           Width        Meaning
+===============  ===========  ==========================================================
+``pred_valid``   1            a predicted row group is present
+``pred_row``     3            row 0 to 7
+``pred_part``    1            0 for columns 0 to ``COLS``-1, 1 for the next group,
+                              always 0 at ``COLS`` = 8
+``pred_y``       10 ``COLS``  clipped luma predictions, column c of the group in bits
+                              10c+9:10c
+``pred_cb``      10 ``COLS``  clipped Cb predictions, same layout
+``pred_cr``      10 ``COLS``  clipped Cr predictions, same layout
+``pred_tag``     6            the candidate's tag
+===============  ===========  ==========================================================
+
+The predictions go from ``u_vfilter`` to ``u_satd`` with no back-pressure.
+Rows of one candidate arrive in order (row 0 part 0, row 0 part 1, row 1
+part 0 and so on), and candidates arrive in command order.
+
+SATD unit
+~~~~~~~~~
+
+The source SRAM has one 60-bit word of six samples per job beat, and slot s
+occupies words 32s to 32s+31. Its read port gives 6 samples per cycle, while
+the SATD takes 3 ``COLS`` samples per cycle in bursts. The block of the active
+round is therefore held as a 192-sample register copy, which is refilled word
+by word (32 reads) behind its last use in the final candidate of the round, so the
+read port never limits the rate at either value of ``COLS``. The transform
+takes three pipeline stages: the differences and the transform along each row
+of four, the transform down the columns once four rows are present, and the
+absolute sum added into the three totals of the candidate.
+
+Cost and best select
+~~~~~~~~~~~~~~~~~~~~
+
+``u_cost`` multiplies the three SATDs by the weights of the job, adds them and
+compares the cost with the best of the round so far. At the end of the half
+round it hands the best half-sample index to ``u_sequencer`` for the quarter
+round. At the end of the job it gives the best index, its offset and its cost.
+
+Sequencer
+~~~~~~~~~
+
+``u_sequencer`` takes the 33 beats of a job from the boundary register,
+writes the 32 source beats into the job's slot and keeps the header. It holds
+two slots. ``job_ready`` is high while a slot is free and no job is being
+received.
+
+Rounds are issued in the order half A, half B, quarter A, quarter B. A job
+whose rows are not all complete counts as absent, so the other job goes on
+alone and runs its quarter round straight after its half round. The held job
+starts once its rows are complete. A job starts when the sequencer selects its
+half round to run, and it then copies the weight shadow. All sixteen candidates
+use that copy. After a reset of the ``clk`` domain no job starts until the
+weight word has arrived, although jobs are still received into free slots.
+
+The sequencer forms the result word and sends it as a single ``res_valid``
+pulse, only while it sees ``res_ready`` high and at least four cycles after its
+previous result. The slot is freed when the result is sent.
+
+Ring node
+~~~~~~~~~
+
+``u_ring_node`` is one register stage of the ring on ``ring_clk``. It decodes
+commands, holds the weight registers and returns the job counter and the
+status bit, as listed in the Interface document, section Register ring.
+
+The three weights cross to ``clk`` as one 24-bit word. The ``ring_clk`` side
+copies the registers into a held word and toggles a request, which crosses to
+``clk`` through an ``fme_sync``. The ``clk`` side loads the held word into its
+shadow when it sees the toggle, and returns the toggle as the acknowledge
+through another ``fme_sync``. The ``ring_clk`` side starts a transfer only when
+the acknowledge matches its request. It sends a word after a write to
+``WEIGHT_CR``, and whenever the shadow status, synchronized to ``ring_clk``,
+reads not loaded. Writes that arrive during a transfer update the registers,
+and the newest values follow once the transfer is acknowledged. Each engine
+takes a new word at its next job start, so results from different engines
+agree only if the weights are changed while the unit is idle.
+
+While the ``clk`` domain is in reset, its side of the handshake follows the
+request without loading, and the shadow status stays cleared until a word is
+loaded after the reset. The node therefore sends the word again once that
+domain runs. A reset of the ring domain returns the request to 0. The ``clk``
+side can take that as a toggle and load the held word, which still holds the
+old weights. The node waits three ``ring_clk`` cycles after that reset
+before it changes the held word, and then sends the reset weights.
+
+The job counter crosses from ``clk`` as a Gray code through synchronizers, and
+the status bit through an ``fme_sync``.
+
+Spine microarchitecture
+-----------------------
+
+========================  ========================  ===========================================
+Unit                      Module                    Content
+========================  ========================  ===========================================
+Job dispatch              ``fme_dispatch``          input register, header framing, engine
+                                                    choice, the engine link rule
+Window fill distribution  ``fme_fill``              input register, tag checks, four
+                                                    engine-facing registers, row release,
+                                                    credit return
+Result arbitration        ``fme_result_arbiter``    a skid register per engine, round-robin
+                                                    arbiter, output register at the top edge
+Register ring             ``fme_ring``              ring input and output registers, spine
+                                                    node, the chain through the engines
+========================  ========================  ===========================================
+
+Job dispatch
+~~~~~~~~~~~~
+
+A job is a header with bit 63 set and 32 source beats. After a reset of the
+``clk`` domain the dispatch discards beats until the first header, and then
+takes exactly 32 source beats after each header.
+
+Both sides of the engine link register their ports, so a round trip takes four
+cycles. An engine is eligible for a new job while the dispatch sees its
+``job_ready`` high and at least four cycles have passed since the dispatch last
+started a job on it. A header waits in the dispatch until an engine is
+eligible. The dispatch prefers an eligible engine that holds a lone job of the
+same area (same generation), and among the engines of equal preference it
+takes the lowest engine number. It then sends the 33 beats to that engine in
+order, one per cycle with gaps allowed, and no beat of another job goes to that
+engine in between.
+
+Pairing a job with one of a later area can leave the second job waiting for
+rows that only the first job's completion frees. The preference makes this
+rare, and the absent rule of the sequencer keeps it from stalling the engine.
+
+The top's ``job_ready`` is driven from a flop, so a beat can arrive in the
+cycle after the dispatch decides to stop. The input stage holds two beats for
+that reason.
+
+Fill distribution
+~~~~~~~~~~~~~~~~~
+
+Each beat is checked in the cycle after the input register and dropped if the
+link is down, if its tag is malformed, if it is the first beat after link-up
+and its row is not 0, or if its sequence number lies outside the 64 rows that
+start at the oldest row not yet released. The Interface document, section Fill
+beats and section Credits and link, gives the exact rules and the counters. The
+first good beat after link-up fixes the oldest live row. Beats that pass go to
+the four engine-facing registers on the next edge.
+
+After ``fill_link_up`` rises the spine sends 64 credits, one per cycle, and
+then one credit for each released row. A count of pending credits lets
+releases that fall during the first 64 pulses wait their turn.
+
+Row release
+~~~~~~~~~~~
+
+Window row k of an area can be read by block rows r with 8r <= k < 8r + 24.
+The spine counts, for each block row of the live areas, the jobs that it has
+dispatched and whose results have not yet entered the spine. It also notes
+whether a job of a later block row or a later area has been dispatched. The
+oldest unreleased row is released when the stream has moved past every block
+row that can read it and every dispatched job of those block rows has
+finished.
+
+Rows are released strictly in sequence order, one per cycle at most. A younger
+row that already meets the condition waits until every older row has been
+released, so a fill cannot overwrite a row that a running job still reads.
+Each release adds one credit. A row of the last area of a stream is released
+only once a job of a later area arrives.
+
+Result arbitration
+~~~~~~~~~~~~~~~~~~
+
+Each engine has a skid register in the spine, and the ``res_ready`` that the
+spine drives to an engine is high while that skid register is empty. A job
+counts as finished when its result enters the skid register. The arbiter
+serves full skid registers round robin, starting after the engine served last,
+and moves one result per cycle into the output register at the top edge. The
+spine writes the engine number into the result there. Results leave in
+completion order.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is a 16-bit path on ``ring_clk`` with one register stage per node. It
+runs from the ring input register through the spine node (node 0) and E0 to E3
+(nodes 1 to 4) to the ring output register. A command is a header and a data
+word in consecutive cycles. The spine node holds the identifier, the status and
+the counters, and each engine node holds its weights, its job counter and its
+status. The register map and the command format are in the Interface
+document, section Register ring. The counters cross from ``clk`` as Gray codes,
+so a read can lag the count by a few ring cycles.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous. Each level synchronizes each of
+them in an ``fme_reset_ctrl``, which drives a ``port_reset`` for the port
+flops and a ``core_reset`` for the logic behind them. The spine and the four
+engines sample the same pins, so their controllers can differ by one cycle at
+each end.
+
+Registers use synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset, and only control state is reset. The clock-gate wrapper
+ORs ``core_reset`` into the enable of its gate, so gated registers see clock
+edges during reset.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+Edges are counted from the first ``clk`` edge at which the first synchronizer
+flop takes the new level of ``rst_n``.
+
+=====  =========================================================================
+Edge   Assertion
+=====  =========================================================================
+1      the first synchronizer flop takes the low level
+2      the second flop falls, and ``port_reset`` rises
+3      the port flops of ``job_ready``, ``res_valid``, ``fill_credit`` and
+       ``fill_link_up`` clear, and ``core_reset`` rises
+4      every reset register of the logic clears, gated or not, because the
+       reset opens its clock gate
+=====  =========================================================================
+
+=====  =========================================================================
+Edge   Release
+=====  =========================================================================
+1      the first synchronizer flop takes the high level
+2      the second flop rises
+3      ``core_reset`` falls
+4      the logic runs for the first time
+5      the port flops leave reset, and the ports can open after this edge
+6      the first transfer can complete
+=====  =========================================================================
+
+A handshake can still complete on edges 1, 2 and 3 of the assertion. At edge 3
+the port flop still shows the value that it took at edge 2, so a transfer on
+that edge completes on both sides. The beat or credit is then taken by logic
+that is not yet in reset and is lost with it. No transfer completes from edge 4
+until the ports reopen. In a simulation without metastability, in which
+``rst_n`` changes between rising edges, edge 1 is the first rising edge after
+the fall, so a handshake can complete on the first three rising edges after
+``rst_n`` falls and on none after them. In silicon the first flop can miss a
+fall that lands in its setup window, which moves the sequence one edge later.
+Testbenches must change ``rst_n`` away from the rising edge of ``clk``.
+
+The ``ring_clk`` controller follows the same sequence on ``ring_clk``. The ring
+output registers carry idle words (0) while the ring domain is in reset. In test mode the synchronizers are bypassed, so
+``port_reset`` follows the reset pin at once and ``core_reset`` one cycle
+later.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone clears the job, fill, result and release state of the spine
+and of the engines, the engines' written-row tables and their weight shadows.
+The window and source SRAMs keep their content, but no window row counts as
+complete until it is written again. The ring registers keep their values. After
+release the spine discards job beats until the first header, holds
+``fill_link_up`` low for one more cycle and then sends 64 credits. The integer
+search restarts from the first job of an area and the reference cache from row
+0 of an area. The first fill beat after link-up must be row 0. Each engine
+node sees the reset end and resends its weight word, and its engine starts no
+job until the word has arrived.
+
+``ring_rst_n`` alone returns all ring registers to its reset value (weights
+Y 4, Cb 1 and Cr 1), clears the ring path and leaves the ``clk`` domain
+running. When the reset ends each engine node sends the reset weights. Jobs
+that start before the word arrives use the old weights.
+
+A reset of the ``clk`` domain changes the counters in one step that is not a
+Gray step, so a ring read that falls within a few ring cycles of that reset can
+return a mixed count. The next read is correct.
+
+No port accepts or offers a transfer while the logic behind it is in reset.
+``job_ready``, ``res_valid``, ``fill_credit`` and ``fill_link_up`` are low from
+edge 3 of the assertion until edge 5 of the release, fill beats that arrive
+during the reset are dropped without being counted, and ``ring_in`` is ignored
+while the ring domain is in reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 32 ``clk`` cycles (28.4 ns) and
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles (32 ns). A pulse of L cycles
+holds ``core_reset`` for at least L - 1 cycles, because one cycle can be lost
+at the start when the first synchronizer flop misses the fall.
+
+The controllers of the spine and the four engines sample each pin
+separately, and each takes a pulse of two cycles at a clean edge. The
+synchronizer and the port-close cycle add latency but need no length. Each
+control register takes ``core_reset`` itself rather than clearing through a
+pipeline, so one edge of ``core_reset`` clears all of them, and the clock gates
+open on that edge.
+
+For ``rst_n`` the weight handshake needs no extra length. The ``clk`` side
+follows the request without loading while it is in reset, and the shadow
+status stays cleared from the first reset edge until a word is loaded, so the
+node resends after any reset that the controllers take. The 32 cycles leave a
+wide margin over the two that are needed.
+
+For ``ring_rst_n`` the weight handshake sets the length. The request returns
+to 0 on the first edge of ``core_reset``, and the ``clk`` side can take this as
+a toggle. It sees the toggle within three ``clk`` cycles and returns it one
+cycle later, about 3.6 ns in all, which is less than one ``ring_clk`` period.
+The acknowledge then needs two ``ring_clk`` cycles through the synchronizer.
+Three cycles of ``core_reset`` therefore let the acknowledge settle before the
+ring domain runs, which needs L - 1 >= 3, so L >= 4. The wait of three cycles
+before the held word changes adds margin.
+
+Test mode and scan
+------------------
+
+``test_mode`` holds all clock gates open and bypasses the reset
+synchronizers. The clock gates are ICG cells whose test enable is driven by
+``scan_en`` or ``test_mode``. Full scan uses SDFH flops, which replace the
+plain flops after the floorplan and are stitched in placement order. Each chain
+stays in one clock domain and holds at most about 1,500 flops.
+
+================  ============  =======================================
+Chains            Clock         Content
+================  ============  =======================================
+engine 0 to 6     ``clk``       engine logic
+engine 7          ``ring_clk``  ring node and ring reset controller
+top 8e to 8e+7    as engine     chains 0 to 7 of engine e
+top 32 to 34      ``clk``       spine logic
+top 35            ``ring_clk``  spine ring logic
+================  ============  =======================================
+
+Each engine can carry 10,500 ``clk`` flops and the spine 4,500 at the chain
+limit. At 100 MHz a full chain loads in 15 us. The shift mode is timed at
+10 ns and simulated through every chain.
+
+Floorplan
+---------
+
+Engine
+~~~~~~
+
+The engine outline is a tall rectangle of about 136 um by 190 um, sized for
+54% utilization at first synthesis and fixed at RTL freeze.
+
+============================  ===============================================
+Quantity                      Derivation
+============================  ===============================================
+Macro area                    6 x 33.25 x 46.8 + 8.36 x 28 = 9,570 um2
+Cell area                     26,000 cells x 0.17 um2 = about 4,400 um2
+                              (one cell in five a flop of about 0.3 um2, the
+                              rest about 0.14 um2), an estimate
+Outline area at 54%           (9,570 + 4,400) / 0.54 = 25,870 um2
+Outline at 1:1.4              width sqrt(25,870 / 1.4) = 136 um, height 190 um
+Macro columns                 2 x 33.25 + 25 = 91.5 um wide,
+                              3 x 46.8 = 140.4 um tall
+Logic band                    136 - 91.5 = 44.5 um wide
+Spine-edge pins               443 pins against 190 / 0.048 = 3,958 M4 tracks
+============================  ===============================================
+
+All signal and ring pins are on the spine-facing edge, which is east in R0.
+The clock pin is at the middle of that edge, so a vertical flip keeps it in
+place. The macro pins of both SRAM types lie on their west edge in R0. The
+even banks form a column at the outer edge and are mirrored so that their pins
+face east. The odd banks form a second column with their pins facing west, each
+opposite its even bank. The three aligners sit in the 25 um channel between
+the two pin edges, next to their two banks. Filters, SATD, cost, sequencer and
+the source SRAM fill the band between the second column and the spine edge,
+and the boundary registers line the spine edge.
+
+Top
+~~~
+
+The top outline is about 316 um wide and 392 um tall. Two engines and the
+40 um spine give 136 + 40 + 136 = 312 um, and two engines and a 10 um channel
+give 190 + 10 + 190 = 390 um. The rest is edge clearance.
+
+========  ===========  ===========
+Engine    Position     Orientation
+========  ===========  ===========
+E0        lower left   R0
+E1        upper left   MX
+E2        lower right  MY
+E3        upper right  R180
+========  ===========  ===========
+
+The spine runs up the middle between the pairs. The plain channel between the
+two engines of a pair is at most 10 um. The flip of E1 and E3 reverses the
+order of their pins along the spine edge, and the engine-facing spine registers
+are placed next to the pins of their engine. The ``clk`` port is at the lower-left
+corner. Fill, job, ring, reset and test ports, with ``ring_clk``, enter on the
+bottom edge under the spine, and the result ports leave on the top edge over
+it.
+
+The bottom edge takes 434 pins. Under the 40 um spine, M5 has 833 tracks and
+M7 has 625. At one pin on every second track, M5 gives 416 places, which is
+short, so M7 takes the rest. The 66 result pins fit on M5.
+
+Clocking
+--------
+
+The top clock runs from the corner port to the centre of the spine and
+branches symmetrically to the four engine clock pins and the sinks of the spine.
+The SRAM clock pins hang on the register tree. ``ring_clk`` has a separate small
+tree under the same bounds.
+
+Insertion delay from ``clk`` to any flop or SRAM is at most 595 ps with the 5%
+derate applied.
+
+==============================================  ======
+Part                                            Budget
+==============================================  ======
+Top, port to engine clock pins and spine sinks  300 ps
+Engine, clock pin to sinks                      250 ps
+Reserve                                         45 ps
+Total                                           595 ps
+==============================================  ======
+
+Skew is the spread of clock arrival over all flop and SRAM clock pins of both
+levels at each corner, and it must stay within 100 ps with the derate applied
+to the paths that are not common.
+
+=========================================  ========
+Part                                       Budget
+=========================================  ========
+Inside one engine                          25 ps
+Between the engine clock pins              20 ps
+Between spine sinks and engine sinks       15 ps
+Derate on the paths that are not common    40 ps
+Total                                      100 ps
+=========================================  ========
+
+The trunk from the corner to the spine centre is common to every sink, and
+about 325 ps of each sink's path of about 550 ps lies after it. A late derate
+of 5% on one sink and an early derate of 5% on another add
+2 x 0.05 x 325 = 32.5 ps, which fits in the 40 ps with 7.5 ps to spare.
+
+Power and IR drop
+-----------------
+
+The engines carry their supply on M6 straps. The top carries power on an M8
+and M9 mesh, which drops to the engine straps through via stacks, and its feed
+points model the bumps of the chip at a 50 um pitch on M9. Static drop is at most
+3% per rail, shared as 2.0% at the top and 1.0% in the engine, because the
+drops of the two levels add.
+
+The SRAM power figures are 3 mW per 64x256 and 1 mW per 64x64. An engine's
+macros take 6 x 3 + 1 = 19 mW and those of the unit 76 mW. These are
+estimates. Cell power comes from the activity of the sustained workload run of
+the unit bench.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the level's registers,
+so insertion delay does not enter them. Registers on port paths are clocked
+within 30 ps of that mean. Each top port is driven by BUFx4_ASAP7_75t_R and
+loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 14
+
+   * - Top ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Left inside
+   * - ``fill_valid``, ``fill_data``
+     - ``clk``
+     - 440 ps
+     -
+     - 448.8 ps
+   * - ``fill_credit``, ``fill_link_up``
+     - ``clk``
+     -
+     - 440 ps
+     - 448.8 ps
+   * - ``job_valid``, ``job_data``
+     - ``clk``
+     - 360 ps
+     -
+     - 528.8 ps
+   * - ``job_ready``
+     - ``clk``
+     -
+     - 360 ps
+     - 528.8 ps
+   * - ``res_ready``
+     - ``clk``
+     - 400 ps
+     -
+     - 488.8 ps
+   * - ``res_valid``, ``res_data``
+     - ``clk``
+     -
+     - 400 ps
+     - 488.8 ps
+   * - ``ring_in``
+     - ``ring_clk``
+     - 3.6 ns
+     -
+     - 4.4 ns
+   * - ``ring_out``
+     - ``ring_clk``
+     -
+     - 3.6 ns
+     - 4.4 ns
+   * - ``scan_en``, ``scan_in``
+     - shift, 10 ns
+     - 4.0 ns
+     -
+     - 6.0 ns
+   * - ``scan_out``
+     - shift, 10 ns
+     -
+     - 4.0 ns
+     - 6.0 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 888.8 ps maximum delay
+     -
+     -
+
+The engine budget starts at 50% of the period on each side of each port that
+a clock times. Each engine port is registered at the boundary, inputs and
+outputs alike, so one budget set serves all four instances in all four
+orientations. The budget absorbs the spread of clock arrival between
+instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Engine ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``fill_valid``, ``fill_data``, ``job_valid``, ``job_data``,
+       ``res_ready``
+     - ``clk``
+     - 444.4 ps
+     -
+   * - ``job_ready``, ``res_valid``, ``res_data``
+     - ``clk``
+     -
+     - 444.4 ps
+   * - ``ring_in``
+     - ``ring_clk``
+     - 4.0 ns
+     -
+   * - ``ring_out``
+     - ``ring_clk``
+     -
+     - 4.0 ns
+   * - ``scan_en``, ``scan_in``
+     - shift, 10 ns
+     - 5.0 ns
+     -
+   * - ``scan_out``
+     - shift, 10 ns
+     -
+     - 5.0 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 888.8 ps maximum delay
+     -
+
+The engine ports are rebudgeted once from the flat timing run across both
+levels. The new split keeps each port's sum at one period and moves budget to
+the side that lacks slack. Both budget sets, and each instance's worst port
+slack before and after, are recorded with the constraints. The flat run has
+not been made yet.
+
+Vt mix and layers
+-----------------
+
+============  ==============  =======================  =========================
+Level         Signal layers   Power                    SLVT share of cells
+============  ==============  =======================  =========================
+fme_engine    M1 to M6        M6 straps                at most 25%
+fme_unit      M1 to M7        M8 and M9 mesh           at most 25%
+============  ==============  =======================  =========================
+
+LVT and RVT cells are unrestricted. SLVT is expected on the window read with
+its bank select and on the Hadamard adder trees, which are the likely setup
+limiters. The SLVT share and the cell counts are checked by scripts of the
+project.
