@@ -6,36 +6,84 @@
     "rtl/fme_clock_gate.sv",
     "rtl/fme_sram_window.sv",
     "rtl/fme_sram_source.sv",
-    "rtl/eng_window.sv",
-    "rtl/eng_hfilter.sv",
-    "rtl/eng_vfilter.sv",
-    "rtl/eng_satd.sv",
+    "rtl/ring_hop.sv",
+    "rtl/ring_counter_sync.sv",
     "rtl/eng_cost.sv",
-    "rtl/eng_sequencer.sv",
+    "rtl/eng_hf_chroma_taps.sv",
+    "rtl/eng_hf_luma_taps.sv",
+    "rtl/eng_hfilter.sv",
     "rtl/eng_ring_node.sv",
+    "rtl/eng_satd.sv",
+    "rtl/eng_sequencer.sv",
+    "rtl/eng_vf_chroma_taps.sv",
+    "rtl/eng_vf_luma_taps.sv",
+    "rtl/eng_vf_round.sv",
+    "rtl/eng_vfilter.sv",
+    "rtl/eng_win_aligner.sv",
+    "rtl/eng_win_walker.sv",
+    "rtl/eng_window.sv",
     "rtl/fme_engine.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "ring_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fme_engine_tb",
-    "files": ["tb/fme_ref_pkg.sv", "tb/fme_engine_tb.sv"],
+    "files": [
+      "tb/fme_ref_pkg.sv",
+      "tb/fme_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fme_model.py",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/engine/settings.tcl", "sdc": ["constraints/fme_engine.sdc"]},
-  "goal": {"figure": "bench_cycles_per_candidate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/engine/settings.tcl",
+    "sdc": [
+      "constraints/fme_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_candidate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

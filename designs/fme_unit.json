@@ -6,13 +6,22 @@
     "rtl/fme_clock_gate.sv",
     "rtl/fme_sram_window.sv",
     "rtl/fme_sram_source.sv",
-    "rtl/eng_window.sv",
-    "rtl/eng_hfilter.sv",
-    "rtl/eng_vfilter.sv",
-    "rtl/eng_satd.sv",
+    "rtl/ring_hop.sv",
+    "rtl/ring_counter_sync.sv",
     "rtl/eng_cost.sv",
-    "rtl/eng_sequencer.sv",
+    "rtl/eng_hf_chroma_taps.sv",
+    "rtl/eng_hf_luma_taps.sv",
+    "rtl/eng_hfilter.sv",
     "rtl/eng_ring_node.sv",
+    "rtl/eng_satd.sv",
+    "rtl/eng_sequencer.sv",
+    "rtl/eng_vf_chroma_taps.sv",
+    "rtl/eng_vf_luma_taps.sv",
+    "rtl/eng_vf_round.sv",
+    "rtl/eng_vfilter.sv",
+    "rtl/eng_win_aligner.sv",
+    "rtl/eng_win_walker.sv",
+    "rtl/eng_window.sv",
     "rtl/fme_engine.sv",
     "rtl/fme_dispatch.sv",
     "rtl/fme_fill.sv",
@@ -65,7 +74,8 @@
   "model": "model/fme_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fme_engine"
   ],
   "platform": "asap7",
   "flow": {

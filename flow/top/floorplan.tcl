@@ -1,0 +1,162 @@
+source flow/top/settings.tcl
+source flow/common/libraries.tcl
+read_lef $engine_lef
+read_liberty $engine_lib
+set_thread_count $threads
+
+read_verilog $build_dir/synth/synth.v
+link_design $design
+set SIGNOFF_MODE func
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $flow_dont_use
+
+# outline
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set engine_master [[ord::get_db] findMaster fme_engine]
+set engine_width [ord::dbu_to_microns [$engine_master getWidth]]
+set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
+foreach lib [[ord::get_db] getLibs] {
+  set site_object [$lib findSite $site]
+  if {$site_object ne "NULL"} {
+    set site_width [ord::dbu_to_microns [$site_object getWidth]]
+    set row_height [ord::dbu_to_microns [$site_object getHeight]]
+  }
+}
+set clock_pin [lindex [[$engine_master findMTerm clk] getMPins] 0]
+set clock_shape [lindex [$clock_pin getGeometry] 0]
+set pin_layer [$clock_shape getTechLayer]
+set clock_offset [expr {([$clock_shape yMin] + [$clock_shape yMax]) / 2}]
+
+# the core holds both engines, the channel and one track pitch that the engines may lose to their pin tracks
+set core_rows [expr {int(ceil((2 * $engine_height + $channel_max + [ord::dbu_to_microns [$pin_layer getPitch]]) / $row_height))}]
+set core_sites [expr {int(ceil((2 * $engine_width + $spine_width) / $site_width))}]
+set core_left [expr {ceil($edge_margin_x / $site_width) * $site_width}]
+set core_bottom [expr {ceil($edge_margin_y / $row_height) * $row_height}]
+set core_right [expr {$core_left + $core_sites * $site_width}]
+set core_top [expr {$core_bottom + $core_rows * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_right + $core_left}] [expr {$core_top + $core_bottom}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+align_tracks
+set die [$block getDieArea]
+set die_left [ord::dbu_to_microns [$die xMin]]
+set die_bottom [ord::dbu_to_microns [$die yMin]]
+puts [format "outline: die %.3f x %.3f um, engine %.3f x %.3f um" \
+  [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $engine_width $engine_height]
+
+# engines
+# Each engine stands where its clk pin meets a track of the pin layer, upright or mirrored, and the upper pair as
+# close below the channel limit as that allows.
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+set core [$block getCoreArea]
+set height [$engine_master getHeight]
+set low_y [expr {[$core yMin] + ($track_origin - [$core yMin] - $clock_offset) % $track_step}]
+set limit [expr {$low_y + $height + int(round($channel_max * $dbu))}]
+set high_y [expr {$limit - ($limit + $height - $clock_offset - $track_origin) % $track_step}]
+if {$high_y + $height > [$core yMax]} {
+  error "the upper engines end above the core"
+}
+set spine_left [expr {$core_left + $engine_width}]
+set spine_right [expr {$core_right - $engine_width}]
+foreach {name place} $engines {
+  set x [expr {[dict get $place column] eq "left" ? $core_left : $spine_right}]
+  set y [ord::dbu_to_microns [expr {[dict get $place row] eq "bottom" ? $low_y : $high_y}]]
+  place_macro -macro_name $name -location [list $x $y] -orientation [dict get $place orient] -exact
+}
+foreach {name place} $engines {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "%s: %s at %.3f %.3f to %.3f %.3f" $name [$inst getOrient] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+set low_pair [[$block findInst u_engine0] getBBox]
+set high_pair [[$block findInst u_engine1] getBBox]
+puts [format "spine: %.3f um wide, channel %.3f um" [expr {$spine_right - $spine_left}] \
+  [ord::dbu_to_microns [expr {[$high_pair yMin] - [$low_pair yMax]}]]]
+if {[$high_pair yMin] - [$low_pair yMax] > [ord::microns_to_dbu $channel_max]} {
+  error "the channel between the engines of a pair is wider than $channel_max um"
+}
+
+# spine rows and taps
+# the vertical halo covers the whole channel, so that rows survive only in the spine
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $row_halo -halo_width_y [expr {$channel_max / 2 + $row_halo}]
+
+# pins
+set_routing_layers -signal $signal_layers -clock $clock_layers
+place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$edge_margin_x / 2}] 0] -force_to_die_boundary
+set top_ports [get_ports $result_ports]
+set bottom_ports {}
+foreach port [get_ports *] {
+  if {[get_name $port] ne "clk" && $port ni $top_ports} {
+    lappend bottom_ports [get_name $port]
+  }
+}
+set spine_region [format "%.3f-%.3f" $spine_left $spine_right]
+set_io_pin_constraint -pin_names [lmap port $top_ports { get_name $port }] -region top:$spine_region
+set_io_pin_constraint -pin_names $bottom_ports -region bottom:$spine_region
+place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layers
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -followpins
+foreach {layer strap} $spine_straps {
+  add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+foreach {layer strap} $mesh_straps {
+  add_pdn_stripe -grid top -layer $layer -width [dict get $strap width] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
+
+# M9 straps run under the bump columns of the chip, VDD and VSS half a bump pitch apart
+add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch $bump_pitch \
+  -offset [expr {$die_left + $bump_first - $core_left}] -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch [dict get $via_cut_pitch M6]
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [dict get $via_cut_pitch M8]
+
+# the engines offer their supply on M6 straps, which the M7 mesh straps cross
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells fme_engine
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch [dict get $via_cut_pitch M6]
+pdngen
+
+# bumps
+# VDD and VSS bumps alternate on a checkerboard, so that each rail has its bumps one pitch apart
+set bump_file [open $build_dir/reports/bumps.txt w]
+foreach net {VDD VSS} first [list $bump_first [expr {$bump_first + $bump_pitch / 2}]] {
+  set count 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      set x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      set top [ord::dbu_to_microns [$wire yMax]]
+      for {set y [expr {$die_bottom + $first}]} {$y + $bump_pad / 2 <= $top} {set y [expr {$y + $bump_pitch}]} {
+        puts $bump_file [format "%s M9 %.3f %.3f" $net $x $y]
+        incr count
+      }
+    }
+  }
+  puts "bumps: $count on $net"
+}
+close $bump_file
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

@@ -1,0 +1,65 @@
+set design fme_unit
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(UNIT_BUILD)
+set sdc_file constraints/fme_unit.sdc
+set engine_lef $::env(UNIT_ENGINE_LEF)
+set engine_lib $::env(UNIT_ENGINE_LIB)
+set threads $::env(UNIT_THREADS)
+
+# cells
+set vt_flavours {LVT SLVT}
+set slvt_share_max 0.25
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL}
+set macro_masters {}
+set tap_master TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# floorplan
+set spine_width 40.0
+set channel_max 10.0
+set edge_margin_x 2.0
+set edge_margin_y 1.0
+set row_halo 2.0
+set engines {
+  u_engine0 {column left row bottom orient R0}
+  u_engine1 {column left row top orient MX}
+  u_engine2 {column right row bottom orient MY}
+  u_engine3 {column right row top orient R180}
+}
+
+# pins
+set clock_pin_layer M5
+set edge_pin_layers {M5 M7}
+set side_pin_layers {M4 M6}
+set result_ports {res_valid res_data[*] res_ready}
+
+# taps
+set tap_distance 25.0
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set spine_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+set mesh_straps {
+  M7 {width 0.544 pitch 10.8 offset 2.0}
+  M8 {width 1.6 pitch 25.0 offset 5.0}
+}
+set bump_pitch 50.0
+set bump_first 25.0
+set bump_pad 16.0
+set bump_strap_width 1.6
+set via_cut_pitch {M6 0.078 M8 0.114}
+set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
+set slow_supply 0.63
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.55
+set engine_register_reach 15.0
