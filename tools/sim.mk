@@ -1,0 +1,61 @@
+# simulator
+FLOW_HOME ?= /opt/orfs/flow
+SIM_THREADS ?= 2
+SIM_TIMEOUT ?= 900
+SIM := timeout $(SIM_TIMEOUT) poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps
+SIM_CELLS := -nospecify $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SIM_MACROS := models/fakeram7_64x256.sv models/fakeregfile_64x64.sv
+
+ENGINE_BUILD ?= build/fme_engine
+CHECKS_BUILD ?= build/checks
+CHECK_RTL ?= rtl
+design_files = $(patsubst rtl/%,$(CHECK_RTL)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+# A check passes only when the simulator exits 0 and the testbench printed its
+# own pass line, so a crash, a time-out or a run cut short fails.
+# $(1) log, $(2) pass line, $(3) simulator arguments
+define sim_check
+	@mkdir -p $(dir $(1))
+	$(SIM) $(3) > $(1) 2>&1; status=$$?; \
+	  grep -E '(^|: )(four_state|scan)' $(1); \
+	  if [ $$status -ne 0 ] || ! grep -q '^$(2): pass' $(1); then \
+	    echo "$(2): fail (exit $$status, log $(1))"; exit 1; fi
+endef
+
+.PHONY: four-state four-state-rtl four-state-netlist four-state-synth four-state-placed scan-shift
+
+# four-state reset check
+four-state: four-state-rtl four-state-netlist
+four-state-netlist: four-state-synth four-state-placed
+
+four-state-rtl:
+	$(call sim_check,$(CHECKS_BUILD)/four_state/engine_rtl.log,four_state fme_engine,\
+	  models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_engine.json) \
+	  tests/four_state/four_state_engine_tb.sv --top four_state_engine_tb)
+	$(call sim_check,$(CHECKS_BUILD)/four_state/unit_rtl.log,four_state fme_unit,\
+	  models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_unit.json) \
+	  tests/four_state/four_state_unit_tb.sv --top four_state_unit_tb)
+
+four-state-synth: FOUR_STATE_NETLIST ?= $(ENGINE_BUILD)/synth/synth.v
+four-state-placed: FOUR_STATE_NETLIST ?= $(ENGINE_BUILD)/3_place.v
+
+four-state-synth four-state-placed:
+	test -f $(FOUR_STATE_NETLIST) || { echo "four_state fme_engine: fail, no $(FOUR_STATE_NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/four_state
+	python3 tests/four_state/cell_config.py $(FOUR_STATE_NETLIST) four_state_engine_tb \
+	  $(CHECKS_BUILD)/four_state/$(@:four-state-%=%)_cells.sv
+	$(call sim_check,$(CHECKS_BUILD)/four_state/$(@:four-state-%=%).log,four_state fme_engine,\
+	  $(SIM_CELLS) $(SIM_MACROS) $(FOUR_STATE_NETLIST) tests/four_state/four_state_engine_tb.sv \
+	  $(CHECKS_BUILD)/four_state/$(@:four-state-%=%)_cells.sv --top four_state_engine_tb_cells)
+
+# scan shift check
+SCAN_NETLIST ?= $(ENGINE_BUILD)/3_place.v
+SCAN_CHAINS ?= $(ENGINE_BUILD)/scan_chains.txt
+
+scan-shift:
+	mkdir -p $(CHECKS_BUILD)/scan
+	python3 tests/scan/chains.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(CHECKS_BUILD)/scan/chains.f
+	python3 tests/four_state/cell_config.py $(SCAN_NETLIST) scan_shift_tb $(CHECKS_BUILD)/scan/cells.sv
+	$(call sim_check,$(CHECKS_BUILD)/scan/sim.log,scan,\
+	  $(SIM_CELLS) $(SIM_MACROS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $(CHECKS_BUILD)/scan/cells.sv \
+	  -f $(CHECKS_BUILD)/scan/chains.f --top scan_shift_tb_cells)
