@@ -1,0 +1,111 @@
+# mode selection
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "fme_engine.sdc: unknown mode $mode"
+}
+
+# clocks
+if {$mode eq "func"} {
+  set clk_period 888.8
+  set ring_period 8000.0
+} else {
+  set clk_period 10000.0
+  set ring_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test pins
+# scan_en and test_mode are static within a mode, so each mode times exactly one setting of them.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drive and load
+# The partition's timing views are written with port_driving_cell set to an empty string, because the
+# driving cell would otherwise be counted into every arc of the view.
+set driving_cell BUFx4_ASAP7_75t_R
+if {[info exists ::port_driving_cell]} {
+  set driving_cell $::port_driving_cell
+} elseif {[info exists ::env(PORT_DRIVING_CELL)]} {
+  set driving_cell $::env(PORT_DRIVING_CELL)
+}
+if {$driving_cell ne ""} {
+  set_driving_cell -lib_cell $driving_cell -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAM models have a typical view only, so they carry twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+
+# fill, job and result ports
+# Half of the period on each side of the engine's edge until the flat run rebudgets them.
+set link_share 0.5
+set engine_clock [at_mean_arrival clk]
+set link_inputs [get_ports {fill_valid fill_data[*] job_valid job_data[*] res_ready}]
+set link_outputs [get_ports {job_ready res_valid res_data[*]}]
+set_input_delay {*}$engine_clock -max [expr {$link_share * $clk_period}] $link_inputs
+set_input_delay {*}$engine_clock -min 0 $link_inputs
+set_output_delay {*}$engine_clock -max [expr {$link_share * $clk_period}] $link_outputs
+set_output_delay {*}$engine_clock -min 0 $link_outputs
+
+# register ring
+set ring_clock [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_clock -max 3600 [get_ports {ring_in[*]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in[*]}]
+set_output_delay {*}$ring_clock -max 3600 [get_ports {ring_out[*]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out[*]}]
+
+# scan chains
+# Chains 0 to 6 shift on clk and chain 7 on ring_clk. Their ports get 40% of the shift period in shift
+# mode and 40% of their own clock's period in func mode.
+set scan_share 0.4
+set clk_scan_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$engine_clock -max [expr {$scan_share * $clk_period}] $clk_scan_ports
+set_input_delay {*}$engine_clock -min 0 $clk_scan_ports
+set_output_delay {*}$engine_clock -max [expr {$scan_share * $clk_period}] $clk_scan_outputs
+set_output_delay {*}$engine_clock -min 0 $clk_scan_outputs
+set_input_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$engine_clock 0 [get_ports {scan_en test_mode}]
+
+# resets
+set_input_delay {*}$engine_clock 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+# rst_n and ring_rst_n are asynchronous and enter two-flop synchronizers, so only their delay is bounded,
+# to one main period, and their hold check is dropped.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clock domain crossings
+# clk and ring_clk are asynchronous. Every path between them ends in a synchronizer's first stage or in the
+# weight shadow, whose capture a synchronized toggle enables, so the data delay is bounded to one main
+# period and hold is not checked.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,57 @@
+set design fme_engine
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(ENGINE_BUILD)
+set sdc_file $::env(ENGINE_SDC)
+
+# cells
+set vt_flavours {LVT SLVT}
+set slvt_share_max 0.25
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DFFHQN* ICG* DHL* DLL* *_ASAP7_75t_R}
+set macro_masters {fakeram7_64x256 fakeregfile_64x64}
+set tap_master TAPCELL_ASAP7_75t_L
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 1.4
+set core_margin 1.08
+set channel_width 25.0
+set macro_halo 2.0
+set window_banks {cb y cr}
+set window_pattern u_window.u_ram_%s_%s.u_macro
+set source_pattern u_satd.u_ram_source.u_macro
+# The die is snapped to 1.728 um across and to 0.024 + n * 0.096 um upright, so that the site, the M1 to M7
+# tracks and the middle M4 track that carries clk all survive a mirrored placement at the top.
+set die_step_x 1.728
+set die_step_y 0.096
+set die_offset_y 0.024
+set macro_step_x 0.216
+set macro_step_y 0.048
+
+# pins
+set pin_layer M4
+set pin_track 0.048
+set pin_edge_margin 2.0
+set pins_below_clk {fill_valid fill_data job_valid job_data job_ready rst_n scan_en test_mode}
+set pins_above_clk {ring_clk ring_rst_n ring_in ring_out scan_in scan_out res_ready res_valid res_data}
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# placement
+set tap_distance 25
+set place_density 0.65
+
+# scan
+set clk_chains 7
+set ring_chain 7
+set max_chain_length 1500
+set sync_first_stage {\.stage1([^A-Za-z0-9_]|$)}

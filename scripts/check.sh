@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# the landing checks; each step's log is under build/check/
+set -u
+cd "$(dirname "$0")/.."
+logs=build/check
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+step model python3 -m pytest -q model
+step lock signoff lock
+step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,mutants --out build/check/so_engine_function
+step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench --out build/check/so_unit_function
+step four-state-rtl make four-state-rtl
+step engine-flow make flow-ci
+step engine-early make engine-early
+step unit-early make unit-early
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
