@@ -1,0 +1,19 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+unit-01,2026-12-25,fme_unit,place,-48.2,-683.3,0.3,,,7738,959.5,spine stand-in and engine stand-in views; engine registers drawn to their pins after global placement only
+unit-02,2026-12-25,fme_unit,place,24.7,0.0,0.6,,,7224,913.4,as unit-01 with the spine placed again around the locked engine registers; SLVT 24.2%
+unit-03,2026-12-25,fme_unit,place,50.1,0.0,6.4,,,7298,912.4,as unit-02 with SLVT barred from layout repair; SLVT 0.0%
+unit-04,2026-12-25,fme_unit,place,13.6,0.0,6.1,,,9953,1242.0,spine RTL with engine stand-in views (136.08 x 190.08 um); die 316.278 x 392.580 um
+unit-05,2026-12-25,fme_unit,place,96.5,0.0,6.8,,,9953,1252.0,as unit-04 with an abstract of the engine's placed database (146.88 x 204.408 um) and stand-in timing; die 337.878 x 421.200 um
+unit-06,2026-12-25,fme_unit,place,-1.4,-1.4,6.1,,,10028,1259.8,spine RTL of a later revision with the engine stand-in views of unit-04
+eng-01,2026-12-25,fme_engine,synth,-453,,,,,43216,15088.4,flow stand-in RTL with the real ports and SRAM instance names; slack is the synthesis estimate
+eng-01,2026-12-25,fme_engine,place,-410.9,-89704.4,-6.8,0.0991,,45913,15946.4,flow stand-in RTL; checks and equivalence pass; timing says nothing of the design
+eng-02,2026-12-25,fme_engine,synth,4,,,,,44490,15959.6,first engine RTL; SLVT priced at 0.1; SLVT 8.7%
+eng-02,2026-12-25,fme_engine,place,-12.6,-23.9,-7.2,0.0992,,46193,17127.6,die 148.608 x 207.096 um; worst paths u_satd s3_max to s4_sum; SLVT 8.5%
+eng-03,2026-12-25,fme_engine,synth,3,,,,,44970,16005.6,as eng-02 with a late derate of 1.10 in synthesis
+eng-03,2026-12-25,fme_engine,place,-23.6,-25.9,-6.3,0.0990,,46596,17167.7,no gain on the same paths; derate dropped; SLVT 5.4%
+eng-04,2026-12-25,fme_engine,synth,5,,,,,44099,15950.0,as eng-02 with SLVT at the default price 0.04; SLVT 16.0%
+eng-04,2026-12-25,fme_engine,place,-25.1,-56.3,-7.0,0.0989,,45924,17122.5,placement repair takes SLVT back to 6.5%; same paths
+eng-05,2026-12-25,fme_engine,synth,1,,,,,49969,16682.4,as eng-04 with FAx1 barred in synthesis; SLVT 9.2%
+eng-05,2026-12-25,fme_engine,place,15.6,0.0,-6.9,0.0985,,51637,17889.4,die 152.064 x 211.704 um; hold misses are input ports at -min 0; SLVT 6.0%
+eng-06,2026-12-25,fme_engine,synth,2,,,,,48480,16612.9,engine RTL of a later revision with the eng-05 settings; 9788 registers; SLVT 5.7%
+eng-06,2026-12-25,fme_engine,place,13.2,0.0,-7.0,0.0999,,49999,17855.8,die 152.064 x 211.224 um; worst path u_vfilter sum_side_y to pred_y; SLVT 4.8%; equivalence passes
