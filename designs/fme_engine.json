@@ -62,7 +62,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=cases",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=clamp +seed=4",
+      "+test=held +seed=5",
+      "+test=collide +seed=6",
+      "+test=weights +seed=7",
+      "+test=reset_main +seed=8 +verilator+rand+reset+2",
+      "+test=reset_weights +seed=9",
+      "+test=reset_ring +seed=10 +verilator+rand+reset+2",
+      "+test=reset_both +seed=11 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
