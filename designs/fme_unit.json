@@ -61,13 +61,22 @@
       "tb/fme_unit_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=throughput +seed=1",
+      "+test=release_trickle +seed=2",
+      "+test=release_pause +seed=3",
+      "+test=release_odd_area +seed=4",
+      "+test=release_order +seed=5",
+      "+test=held_job +seed=6",
+      "+test=reset_mid_fill +seed=7",
+      "+test=reset_mid_traffic +seed=8",
+      "+test=reset_job +seed=9",
+      "+test=reset_weights +seed=10",
+      "+test=weights_mid_job +seed=11",
+      "+test=fill_tags +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
