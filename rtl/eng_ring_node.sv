@@ -111,11 +111,14 @@ module eng_ring_node (
 
   assign capture = request_synced != request_seen;
 
-  // in reset the receiver follows the request without loading, so the sender
-  // sees its word acknowledged and sends again once the shadow reads empty
+  // reset clears the receiver to a known level rather than following the
+  // request, which is unknown until the ring domain has been reset too; the
+  // held word is stable whenever the request differs, so a capture right after
+  // reset takes the last word sent, and the sender resends once it sees the
+  // shadow empty
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      request_seen <= request_synced;
+      request_seen <= 1'b0;
       weights_valid <= 1'b0;
     end else if (capture) begin
       request_seen <= request_synced;
