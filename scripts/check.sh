@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-step model python3 -m pytest -q model
+step model python3 model/test_model.py
 step lock signoff lock
 step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,mutants --out build/check/so_engine_function
 step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench --out build/check/so_unit_function
