@@ -103,9 +103,16 @@ is luma, 64 to 127 Cb and 128 to 191 Cr, each 8x8 in raster order. Bits 62:60
 are sent as 0 and ignored.
 
 A header whose positions lie outside their ranges is clamped (see the
-specification) and its result has the ``clamped`` flag set. After a reset of
-``clk``'s domain the unit discards beats until the first header, and then takes
-exactly 32 source beats after each header whatever their bit 63.
+specification) and its result has the ``clamped`` flag set. The unit takes
+exactly 32 source beats after each header, whatever their bit 63. Where a header
+is due, a beat with bit 63 = 0 is discarded, so after a reset of ``clk``'s domain
+the unit waits for the first header.
+
+The unit gives a job to the lowest-numbered engine that can take one, except
+that an engine which holds a lone job of the same area is taken first. A job
+whose area lies three or more areas ahead of the oldest window row still held
+waits in the unit until that row is released, because the generation field
+would otherwise name two areas at once.
 
 Fill beats
 ----------
@@ -160,8 +167,9 @@ The unit releases the oldest unreleased row once both hold:
 * every dispatched job of the block rows that can read the row has finished
   (its result has entered the spine).
 
-Rows are released strictly in sequence order, one per cycle at most, and each
-release sends one ``fill_credit`` pulse. A row of the last area of a stream is
+A row is released only after it has been received. Rows are released strictly
+in sequence order, one per cycle at most, and each release sends one
+``fill_credit`` pulse. A row of the last area of a stream is
 released only once a job of a later area arrives.
 
 Results
@@ -183,7 +191,7 @@ Bits       Field      Meaning
 =========  =========  ======================================================
 
 The refined vector in quarter samples is 4(x0, y0) + (dx, dy), with x0 and y0
-after the clamp. Results leave in completion order. When two engines finish
+after the clamp. Results leave in completion order, within an engine too. When two engines finish
 together, the arbiter serves them round robin, starting after the engine served
 last; the order between them is otherwise free.
 
@@ -237,18 +245,24 @@ Reg  Name            Type  Content
 0    ``WEIGHT_Y_CB`` RW    bits 7:0 luma weight, bits 15:8 Cb weight; reset 0x0104
 1    ``WEIGHT_CR``   RW    bits 7:0 Cr weight, bits 15:8 read as 0; reset 0x0001
 2    ``JOBS_DONE``   RO    results sent by this engine, modulo 2^16
-3    ``STATUS``      RO    bit 0 weights loaded into the job clock's shadow
+3    ``STATUS``      RO    bit 0 weights loaded into the job clock's shadow,
+                           bits 15:1 read as 0
 ===  ==============  ====  =====================================================
 
-The counters cross from ``clk`` as Gray codes through synchronizers, so a
-read can lag the count by a few ring cycles.
+The counters are 16 bits wide. They count in ``clk``'s domain, are cleared by
+``rst_n`` and kept by ``ring_rst_n``, and cross to the ring as Gray codes
+through synchronizers, so a read can lag the count by a few ring cycles. The
+step to 0 at a reset is not a Gray step, so a read in the cycles around it can
+return a mixed value.
 
 Weight update
 -------------
 
 A write to ``WEIGHT_CR`` sends all three weights as one word to the engine's
 ``clk`` shadow by a handshake. The node also sends the word after either reset
-ends. A job copies the shadow when it starts, and all sixteen of its
+ends. The word reaches the shadow within 6 ``ring_clk`` cycles of the write
+or of the end of the reset. A job copies the shadow when it starts (when the
+engine begins its half round), and all sixteen of its
 candidates use that copy. After a reset of ``clk``'s domain an engine starts no
 job until the word has arrived. Writes that arrive while a word is in flight
 update the registers, and the newest values follow as soon as the handshake
@@ -265,10 +279,13 @@ synchronizers are bypassed.
 
 When ``rst_n`` falls, the port flops of ``job_ready``, ``res_valid``,
 ``fill_credit`` and ``fill_link_up`` clear on the edge after the synchronizer
-output falls, and the logic behind them enters reset one cycle later. A beat
-that transfers before that edge is taken by logic that is not yet in reset and
-is lost with it. On release, the logic leaves reset first and the ports open
-one cycle later.
+output falls, and the logic behind them enters reset one cycle later. Counted
+from the first rising edge of ``clk`` that samples ``rst_n`` low, a handshake
+can still complete on edges 1 to 3, since the port flop shows its old value up
+to and including the edge that clears it. Such a beat is taken by logic that is
+not yet in reset and is lost with it. On release, the logic leaves reset first
+and the ports open one cycle later. ``ring_out`` carries idle words (0) from one
+``ring_clk`` cycle before the ring logic enters reset until it leaves it.
 
 ``rst_n`` alone clears the job, fill, result and release state of the spine and
 engines, the engines' weight shadows and the window tables. The window SRAMs and
