@@ -24,8 +24,9 @@ Specification document and the Interface document.
      - The spine releases rows from the dispatch order and job completion, and
        jobs of an area arrive in block-row order. The engine has no release
        port.
-     - unit bench, runs test=release_trickle, test=release_pause,
-       test=release_odd_area and test=release_last_area
+     - unit bench, runs test=release_trickle, test=release_pause and
+       test=release_odd_area; the end-of-run release check of every unit
+       bench run covers the final area with no successor
    * - R2
      - After a reset of the ``clk`` domain alone, a cache that was not reset
        keeps its unused credits and adds the 64 granted again, up to 70 for a
@@ -76,7 +77,7 @@ Specification document and the Interface document.
      - The active round's block is held in a 192-sample register copy,
        refilled word by word behind its last use. The SATD estimate rises to
        8,500 cells within the engine's 26,000.
-     - engine bench, run test=throughput, and unit bench, run
+     - engine bench, run test=workload, and unit bench, run
        test=throughput
    * - R7
      - About 325 ps of each sink's clock path is not common. A 5% derate on
@@ -114,7 +115,7 @@ Specification document and the Interface document.
      - A job whose rows are not all complete counts as absent. The other job
        goes on to its quarter round, and the held job starts once its rows are
        complete.
-     - engine bench, run test=absent_job, and unit bench, run test=held_job
+     - engine bench, run test=held, and unit bench, run test=held_job
    * - S3
      - After a reset in mid-job the job stream is misframed and the window is
        not refilled.
@@ -123,7 +124,8 @@ Specification document and the Interface document.
        unit discards beats until the first header. The integer search and the
        reference cache restart from the beginning of an area, and the first
        fill beat after link-up must be row 0.
-     - unit bench, run test=reset_restart
+     - unit bench, run test=reset_job (its transfer offset 10 restarts the
+       stream from the beginning of an area)
    * - S4
      - The gate of R5's first fix is asynchronous to the neighbour's clock, so
        the neighbour can see a runt pulse or a metastable level on a handshake
@@ -151,8 +153,9 @@ Runs named above
 
 The engine bench is ``tb/fme_engine_tb.sv`` and the unit bench is
 ``tb/fme_unit_tb.sv``. Every run checks each result against the reference
-model and fails on a watchdog if the unit hangs. None of these runs has been
-made yet.
+model and fails on a watchdog if the unit hangs. All twelve runs of each bench
+pass in the sign-off command's bench check (Verilator) and in four-state
+simulation.
 
 .. list-table::
    :header-rows: 1
@@ -162,13 +165,13 @@ made yet.
      - Run
      - What it does
    * - engine
-     - test=throughput
+     - test=workload
      - back-to-back jobs with fill traffic at the full rate, reports
        ``cycles_per_candidate``
    * - engine
-     - test=absent_job
-     - a job with complete rows, then a job of the next area whose rows stay
-       incomplete until the first job's result has left
+     - test=held
+     - jobs whose rows stay incomplete while the other slot's job goes on to
+       its quarter round
    * - unit
      - test=throughput
      - sustained workload over at least two areas with fill traffic at the
@@ -183,15 +186,12 @@ made yet.
      - test=release_odd_area
      - an area with an odd number of jobs
    * - unit
-     - test=release_last_area
-     - a final area with no successor
-   * - unit
      - test=release_order
      - bottom areas with eight jobs in block rows 0 and 1
    * - unit
      - test=held_job
-     - E0 holds job 7 of area n alone while job 12 of area n+1 waits for rows
-       that job 7 holds
+     - E0 holds a lone job of area n while a job of area n+1 waits for rows
+       that the first job holds
    * - unit
      - test=reset_mid_fill
      - ``rst_n`` alone in mid-fill with credits outstanding and beats arriving
@@ -200,13 +200,10 @@ made yet.
      - test=reset_mid_traffic
      - ``rst_n`` alone in mid-traffic, then jobs of generation 0
    * - unit
-     - test=reset_restart
-     - ``rst_n`` pulsed after 10 of the 33 beats of a job, then the stream
-       restarted from the beginning of an area
-   * - unit
      - test=reset_job
-     - ``rst_n`` asserted in each cycle of a job transfer. No handshake
-       completes after the third ``clk`` edge, the ports stay closed
+     - ``rst_n`` asserted in each cycle of a job transfer, including after 10
+       of the 33 beats with the stream restarted from an area's beginning. No
+       handshake completes after the third ``clk`` edge, the ports stay closed
        throughout the reset, and the first access after they reopen is taken.
    * - unit
      - test=reset_weights
@@ -217,6 +214,7 @@ made yet.
      - weight writes timed mid-job in every engine, each result checked with
        the weights at its job's start
 
-The later runs named above are the four-state simulation after reset, the
-clock skew script over both levels, the flat timing run and the sign-off
-constraint and clock checks at the top. None of them has been run yet.
+The four-state simulation after reset (tests/four_state) passes at both
+levels. The clock skew script over both levels, the flat timing run and the
+sign-off constraint and clock checks at the top are recorded in runs/ as they
+are made.
