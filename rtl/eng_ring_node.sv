@@ -81,6 +81,10 @@ module eng_ring_node (
     .q   (loaded_synced)
   );
 
+  // an empty shadow always leaves a send pending, because after a reset of the
+  // clk side alone the receiver may take the held word, which can predate a
+  // write to WEIGHT_Y_CB, and acknowledge it in the same cycle as it reports
+  // itself loaded
   // a reset returns the request to 0 and may toggle it outside the handshake,
   // but the receiver takes every toggle within four clk cycles, well before the
   // next ring_clk edge can load a new word, so the word is stable for it
@@ -91,7 +95,7 @@ module eng_ring_node (
       send_pending <= 1'b1;
       request <= 1'b0;
     end else begin
-      send_pending <= (write && address == 4'd1) || (send_pending && !start_send);
+      send_pending <= (write && address == 4'd1) || (send_pending && !start_send) || !loaded_synced;
       request <= request ^ start_send;
     end
   end

@@ -8,6 +8,11 @@ module fme_engine_tb;
   localparam int MAX_REPORTS = 40;
   localparam int RING_SLOTS = 64;
   localparam logic [23:0] RESET_WEIGHTS = 24'h010104;
+  localparam int BURST_BEATS = 200;
+  // a word leaves the ring node on the ring edge before clk edge c1 and loads
+  // into the shadow on c3, after the two synchronizer flops; a job whose last
+  // fill beat is driven on edge f copies the shadow on f + 5
+  localparam int WEIGHT_SWITCH_OFFSET = -2;
 
   // a weight word is taken to reach the shadow within this time of its
   // write or reset; the handshake needs about four ring cycles
@@ -82,6 +87,7 @@ module fme_engine_tb;
 
   // run settings
   longint cycle;
+  real clk_edge_time;
   longint ring_cycle;
   string test_name;
   int seed;
@@ -311,6 +317,21 @@ module fme_engine_tb;
     return id;
   endfunction
 
+  // the same job under a new tag
+  function automatic int copy_job(input int id);
+    int copy;
+    copy = new_job_id();
+    job_area[copy] = job_area[id];
+    job_brow[copy] = job_brow[id];
+    job_fixed[copy] = job_fixed[id];
+    job_weights[copy] = job_weights[id];
+    for (int b = 0; b <= 4 * block_size; b++) begin
+      job_beat[copy][b] = job_beat[id][b];
+    end
+    job_beat[copy][0][62:47] = 16'(job_tag(copy));
+    return copy;
+  endfunction
+
   // jobs are built by one process, so that the builder is compiled once
   // rather than inlined at every caller
   bit build_request = 1'b0;
@@ -526,7 +547,7 @@ module fme_engine_tb;
       if (job_state[id] == JOB_SENDING && cycle >= job_start_edge[id] + 3) begin
         return 1'b1;
       end
-      if (job_state[id] == JOB_HELD && cycle >= job_start_edge[id] + 3 && cycle <= job_last_edge[id] + 2) begin
+      if (job_state[id] == JOB_HELD && cycle >= job_start_edge[id] + 3 && cycle <= job_last_edge[id] + 3) begin
         return 1'b1;
       end
     end
@@ -534,6 +555,8 @@ module fme_engine_tb;
   endfunction
 
   function automatic void track_main_reset();
+    int close_edge;
+    int open_edge;
     if (rst_n !== 1'b1) begin
       main_low_edges = main_rst_prev ? 1 : main_low_edges + 1;
       main_high_edges = 0;
@@ -550,9 +573,13 @@ module fme_engine_tb;
     if (!main_rst_prev && main_low_edges == 4) begin
       judging = 1'b1;
     end
-    ports_closed = judging && ((!main_rst_prev && main_low_edges >= 4)
-                               || (main_rst_prev && main_pulse_edges >= 3 && main_high_edges <= 5));
-    spine_running = judging && main_rst_prev && main_high_edges >= 5;
+
+    // test mode bypasses the synchronizer, so the ports close and open two edges earlier
+    close_edge = test_mode ? 2 : 4;
+    open_edge = test_mode ? 3 : 5;
+    ports_closed = judging && ((!main_rst_prev && main_low_edges >= close_edge)
+                               || (main_rst_prev && main_pulse_edges >= 3 && main_high_edges <= open_edge));
+    spine_running = judging && main_rst_prev && main_high_edges >= open_edge;
 
     // the spine's own reset closes its ports on edge 3, like the engine's
     link_up = spine_running || (judging && !main_rst_prev && main_low_edges < 3);
@@ -651,11 +678,10 @@ module fme_engine_tb;
   endfunction
 
   // job_ready is high exactly while a slot is free and no job is being
-  // received; two cycles of latency are allowed each way, and one more
-  // before a rise
+  // received, as seen through the two port registers
   function automatic bit engine_settled_with_free_slot();
     int held;
-    if (!spine_running || main_high_edges < 7 || cycle < last_result_edge + 2) begin
+    if (!spine_running || main_high_edges < (test_mode ? 4 : 6) || cycle <= last_result_edge) begin
       return 1'b0;
     end
     held = 0;
@@ -831,6 +857,7 @@ module fme_engine_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_edge_time = $realtime;
     if (!finishing) begin
       track_main_reset();
       check_ports();
@@ -869,6 +896,7 @@ module fme_engine_tb;
   bit ring_reply_lost [0:RING_SLOTS-1];
   int ring_next_slot;
   longint cr_capture_cycle;
+  real cr_capture_time;
 
   function automatic void track_ring_reset();
     if (ring_rst_n !== 1'b1) begin
@@ -956,6 +984,7 @@ module fme_engine_tb;
             if (address == 1) begin
               ring_cr = ring_driven_word[7:0];
               cr_capture_cycle = cycle;
+              cr_capture_time = $realtime;
               weight_event({ring_cr, ring_cb, ring_y});
             end
           end else begin
@@ -1386,6 +1415,9 @@ module fme_engine_tb;
       last_edge = job_result_edge[result_order[last]];
       figure = real'(last_edge - first_edge) / real'(16 * (last - first));
       $display("FIGURE cycles_per_candidate %0.2f", figure);
+      if (figure > 32.0) begin
+        fail($sformatf("workload: %0.2f cycles per candidate, over the limit of 32", figure));
+      end
     end
     close_run(20000);
   endtask
@@ -1506,13 +1538,17 @@ module fme_engine_tb;
     logic [255:0] beat;
     start_up(1'b0, 1'b0);
 
-    // a decoy window, made invalid by a reset, stays in the banks
+    // a decoy window, made invalid by a reset, stays in the banks; the reset
+    // is taken in test mode, where the ports close and open two edges earlier
     decoy = random_range(0, 3);
     start_stream(decoy, 1);
     wait_fill_done(2000);
     wait_cycles(10);
+    test_mode = 1'b1;
     pulse_main_reset(32);
     wait_ports_open();
+    wait_cycles(4);
+    test_mode = 1'b0;
 
     // jobs wait for their rows, which come slowly and one beat short
     area = decoy + 4;
@@ -1565,6 +1601,33 @@ module fme_engine_tb;
     queue_job(second);
     wait_result(first, 3000, "held: running job beside a held one");
     wait_result(second, 4000, "held: job on rows freed by the first");
+    wait_idle(3000, "held");
+
+    // let the skid register drain first, because with a drain chance of 0 it never would
+    wait_cycles(10);
+
+    // both slots finish behind a full skid register, and the older result leaves first
+    begin
+      int blocker;
+      drain_percent = 0;
+      make_job(area, 3, random_range(4, 36), random_range(28, 36), SOURCE_NOISY, blocker);
+      make_job(area, 3, random_range(4, 36), random_range(28, 36), SOURCE_NEAR, first);
+      make_job(area, 3, random_range(4, 36), random_range(28, 36), SOURCE_RANDOM, second);
+      queue_job(blocker);
+      queue_job(first);
+      queue_job(second);
+      wait_state(blocker, JOB_DONE);
+      wait_state(second, JOB_HELD);
+      wait_cycles(2000);
+      if (job_state[first] == JOB_DONE || job_state[second] == JOB_DONE) begin
+        fail("held: a result left while res_ready was low");
+      end
+      drain_percent = 100;
+      wait_result(second, 3000, "held: second of two finished jobs");
+      if (job_state[first] != JOB_DONE || job_result_edge[first] > job_result_edge[second]) begin
+        fail($sformatf("held: job %0d finished last but left before job %0d", second, first));
+      end
+    end
     close_run(20000);
   endtask
 
@@ -1584,7 +1647,93 @@ module fme_engine_tb;
       wait_cycles(random_range(20, 120));
     end
     cache_enabled = 1'b1;
+    wait_idle(20000, "collide");
+
+    // a lone job, then its copy while one bank takes a write in every cycle
+    area += 4;
+    start_stream(area, 1);
+    wait_fill_done(3000);
+    begin
+      int alone;
+      int copy;
+      longint alone_cycles;
+      longint burst_cycles;
+      make_job(area, 1, random_range(4, 36), random_range(12, 20), SOURCE_NEAR, alone);
+      fix_weights(alone, current_weights());
+      copy = copy_job(alone);
+      queue_job(alone);
+      wait_result(alone, 3000, "collide: lone job");
+      alone_cycles = job_result_edge[alone] - job_start_edge[alone];
+      queue_job(copy);
+      wait_state(copy, JOB_SENDING);
+      for (int i = 0; i < BURST_BEATS; i++) begin
+        fill_queue.push_back(area_fill_beat(area, 0, 0, 8 + i % 24));
+      end
+      wait_result(copy, 3000, "collide: job under a write burst");
+      burst_cycles = job_result_edge[copy] - job_start_edge[copy];
+      $display("collide: lone job %0d cycles, under %0d writes to one bank %0d cycles", alone_cycles,
+               BURST_BEATS, burst_cycles);
+      if (burst_cycles < alone_cycles + BURST_BEATS / 2) begin
+        fail($sformatf("collide: %0d cycles under writes against %0d alone, the reads were not held",
+                       burst_cycles, alone_cycles));
+      end
+    end
+
+    // rewrites of rows in short bursts on one bank, so that rows reach the filters with gaps
+    stream_jobs(area, 1, 2, 0, 1'b0);
+    while (jobs_pending()) begin
+      int slot;
+      int length;
+      slot = random_range(0, 5);
+      length = random_range(1, 12);
+      for (int i = 0; i < length; i++) begin
+        fill_queue.push_back(area_fill_beat(area, slot / 2, slot % 2, random_range(0, 47)));
+      end
+      wait_cycles(length + random_range(0, 10));
+    end
     close_run(20000);
+  endtask
+
+  // a job waits for the last beat of its last row, which is driven on clk edge
+  // c1 + offset, c1 being the first clk edge after the ring edge that follows the
+  // data word of a WEIGHT_CR write
+  task automatic weight_race(input int area, input int row, input int offset, input logic [23:0] old_weights,
+                             input logic [23:0] new_weights);
+    int id;
+    longint first_edge;
+    real half_period;
+    logic [255:0] beat;
+    logic [15:0] reply;
+    bit lost;
+    cache_limit_seq = 48 * area + row;
+    make_job(area, (row - 15) / 8, random_range(4, 36), row - 11, SOURCE_RANDOM, id);
+    wait_fill_done(2000);
+    for (int slot = 0; slot < 5; slot++) begin
+      fill_queue.push_back(area_fill_beat(area, slot / 2, slot % 2, row));
+    end
+    beat = area_fill_beat(area, 2, 1, row);
+    next_seq = 48 * area + row + 1;
+    queue_job(id);
+    wait_state(id, JOB_HELD);
+    wait_cycles(40);
+    cr_capture_cycle = -1;
+    fork
+      ring_command(1'b1, 0, 1, {8'd0, new_weights[23:16]}, reply, lost);
+      begin
+        while (cr_capture_cycle < 0) begin
+          @(negedge clk);
+        end
+        // the clock toggles on whole picoseconds
+        half_period = real'(int'(period_ns * 500.0)) / 1000.0;
+        first_edge = cycle + longint'($floor((cr_capture_time + 8.0 - clk_edge_time) / (2.0 * half_period))) + 1;
+        while (cycle < first_edge + offset - 1) begin
+          @(negedge clk);
+        end
+        fill_queue.push_back(beat);
+      end
+    join
+    fix_weights(id, offset >= WEIGHT_SWITCH_OFFSET ? new_weights : old_weights);
+    wait_result(id, 3000, $sformatf("weights: job racing a weight word, offset %0d", offset));
   endtask
 
   task automatic run_weights();
@@ -1681,6 +1830,45 @@ module fme_engine_tb;
     make_job(area, 3, random_range(4, 36), random_range(28, 36), SOURCE_RANDOM, id);
     fix_weights(id, 24'h0D0709);
     queue_job(id);
+
+    // jobs that start just before and just after a new word reaches the shadow;
+    // a reset first clears the written-row tables, because these rows are filled
+    // out of the stream's order
+    wait_idle(4000, "weights: before the race");
+    pulse_main_reset(32);
+    wait_ports_open();
+    wait_settle();
+    begin
+      logic [23:0] old_weights;
+      old_weights = current_weights();
+      area += 1;
+      start_stream(area, 1);
+      for (int offset = -4; offset <= 0; offset++) begin
+        weight_race(area, 23 + offset, offset, old_weights, {8'(old_weights[23:16] + 8'd97), old_weights[15:0]});
+        wait_settle();
+        old_weights = current_weights();
+      end
+      cache_limit_seq = stream_end_seq;
+    end
+
+    // WEIGHT_Y_CB alone, then rst_n alone: the word sent after the reset carries
+    // the registers; the rounds differ in the number of words sent before them
+    for (int round = 0; round < 3; round++) begin
+      wait_idle(4000, "weights: before rst_n");
+      ring_write(0, 16'h3344 + 16'(round * 16'h1111));
+      wait_settle();
+      pulse_main_reset(32);
+      area += 1;
+      start_stream(area, 1);
+      make_job(area, 0, random_range(4, 36), random_range(4, 12), SOURCE_NOISY, id);
+      fix_weights(id, current_weights());
+      queue_job(id);
+      wait_result(id, 4000, "weights: job after WEIGHT_Y_CB alone and rst_n");
+      for (int write = 0; write <= round; write++) begin
+        ring_write(1, 16'h0021 + 16'(write));
+        wait_settle();
+      end
+    end
     close_run(20000);
   endtask
 

@@ -191,6 +191,9 @@ module fme_unit_tb;
   bit fill_link_seen;
   bit fill_valid_drive;
   int fill_beat_kind;
+  int late_row;
+  int late_slot;
+  int late_cycles;
   logic [255:0] inject_data [$];
   int inject_when [$];
   int inject_kind [$];
@@ -903,11 +906,23 @@ module fme_unit_tb;
           fill_row_order[i] = fill_row_order[pick];
           fill_row_order[pick] = swap;
         end
+        if (stream_row == late_row) begin
+          for (int i = 0; i < 5; i++) begin
+            if (fill_row_order[i] == late_slot) begin
+              fill_row_order[i] = fill_row_order[5];
+              fill_row_order[5] = late_slot;
+            end
+          end
+        end
         if (stream_row >= 64) begin
           guard_jobs(stream_row - 64, "overwritten");
         end
       end
-      if (fill_row_beat < 6) begin
+      if (fill_row_beat == 5 && fill_rows_started - 1 == late_row) begin
+        // the last beat of this row waits, so that jobs on it are loaded first
+        late_row = NONE;
+        fill_hold_until = cycle + late_cycles;
+      end else if (fill_row_beat < 6) begin
         stream_row = fill_rows_started - 1;
         position = stream_row / 48;
         gen = (stream_gen0 + position) % 4;
@@ -1746,6 +1761,41 @@ module fme_unit_tb;
       last = result_cycle[64];
       blocks = 48;
       $display("FIGURE cycles_per_block %.1f", real'(last - first) / real'(blocks));
+      if (last - first > 128 * blocks) begin
+        fail($sformatf("%.1f cycles per block, over the limit of 128", real'(last - first) / real'(blocks)));
+      end
+
+      // every engine keeps its own pace of one job in 512 cycles over the same span
+      for (int engine = 0; engine < 4; engine++) begin
+        int engine_first;
+        int engine_last;
+        int engine_jobs;
+        engine_first = NONE;
+        engine_last = NONE;
+        engine_jobs = 0;
+        foreach (stream_jobs[i]) begin
+          if (job_engine[stream_jobs[i]] == engine && job_done_cycle[stream_jobs[i]] >= first &&
+              job_done_cycle[stream_jobs[i]] <= last) begin
+            if (engine_first == NONE || job_done_cycle[stream_jobs[i]] < engine_first) begin
+              engine_first = job_done_cycle[stream_jobs[i]];
+            end
+            if (engine_last == NONE || job_done_cycle[stream_jobs[i]] > engine_last) begin
+              engine_last = job_done_cycle[stream_jobs[i]];
+            end
+            engine_jobs = engine_jobs + 1;
+          end
+        end
+        if (engine_jobs < 4) begin
+          fail($sformatf("E%0d finished only %0d jobs in the steady state", engine, engine_jobs));
+        end else begin
+          $display("E%0d: %0d jobs, %.1f cycles per job", engine, engine_jobs,
+                   real'(engine_last - engine_first) / real'(engine_jobs - 1));
+          if (engine_last - engine_first > 512 * (engine_jobs - 1)) begin
+            fail($sformatf("E%0d takes %.1f cycles per job, over 16 candidates of 32 cycles", engine,
+                           real'(engine_last - engine_first) / real'(engine_jobs - 1)));
+          end
+        end
+      end
     end else begin
       fail($sformatf("%0d results, expected 80", result_cycle.size()));
     end
@@ -1809,6 +1859,16 @@ module fme_unit_tb;
       add_area_jobs(position, 3, 3, 0);
       position = new_area(0);
       add_area_jobs(position, 0, 1, 0);
+      wait_idle();
+
+      // mode decision stops taking results, so the engines finish both of their
+      // jobs behind full skid registers
+      add_area_jobs(position, 2, 3, 0);
+      position = new_area(1);
+      add_area_jobs(position, 0, 1, 0);
+      res_ready_percent = 0;
+      wait_cycles(3000);
+      res_ready_percent = 60;
       finish_run();
     endtask
 
@@ -1899,6 +1959,7 @@ module fme_unit_tb;
       int position;
       int lone;
       int held;
+      int jobs [$];
 
       start_run(1'b0);
       fill_rate = 100;
@@ -1939,6 +2000,36 @@ module fme_unit_tb;
       held = add_job(position, 3, 1, 0);
       position = new_area(0);
       add_area_jobs(position, 0, 0, 0);
+      wait_idle();
+
+      // after a reset, eight jobs of the second area, two on each engine, wait for
+      // their last row, the first of its entry in the new generation, whose luma
+      // beat comes last and late
+      main_reset_begin();
+      begin_stream(0);
+      main_reset_end(32);
+      wait_ports_open();
+      void'(new_area(0));
+      position = new_area(1);
+      late_row = 48 + 23;
+      late_slot = random_range(0, 1);
+      late_cycles = 1500;
+      for (int i = 0; i < 8; i++) begin
+        jobs.push_back(add_job_at(position, 0, 8 + 4 * i, 12, 0));
+      end
+      wait_idle();
+      for (int engine = 0; engine < 4; engine++) begin
+        int count;
+        count = 0;
+        foreach (jobs[i]) begin
+          if (job_engine[jobs[i]] == engine) begin
+            count = count + 1;
+          end
+        end
+        if (count == 0) begin
+          fail($sformatf("late-beat case not formed: E%0d took none of the jobs on row 23", engine));
+        end
+      end
       finish_run();
     endtask
 
@@ -2237,9 +2328,8 @@ module fme_unit_tb;
 
     static task run_weights_mid_job();
       int position;
-      int engine;
-      int y;
-      int cb;
+      int seen;
+      int waited;
       int cr;
 
       start_run(1'b0);
@@ -2251,22 +2341,32 @@ module fme_unit_tb;
         add_area_jobs(position, 0, 3, 0);
       end
       wait (results_total >= 4);
-      for (int write = 0; write < 20 && pending_jobs() > 8; write++) begin
-        engine = write % 4;
-        if (write == 9) begin
-          // a second word while the first is still crossing
-          ring_write(engine + 1, 1, random_range(1, 255));
-          ring_write(engine + 1, 1, random_range(1, 255));
-        end else begin
-          y = random_range(0, 255);
-          cb = random_range(0, 255);
-          cr = random_range(0, 255);
-          write_weights(engine, y, cb, cr);
+
+      // a result leaves its engine with the partner job in its last half, so a
+      // WEIGHT_CR write right after it lands inside that job
+      for (int engine = 0; engine < 4; engine++) begin
+        for (int attempt = 0; attempt < 8 && mid_job_writes[engine] == 0; attempt++) begin
+          if (pending_jobs() < 24) begin
+            position = new_area(attempt % 2);
+            add_area_jobs(position, 0, 3, 0);
+          end
+          seen = engine_results[engine];
+          waited = 0;
+          while (engine_results[engine] == seen && waited < 4000) begin
+            @(negedge clk);
+            waited = waited + 1;
+          end
+          if (engine == 2 && attempt == 0) begin
+            // a second word while the first is still crossing
+            ring_write(engine + 1, 1, random_range(1, 255));
+          end
+          cr = (weight_cr[engine] + random_range(1, 254)) % 256;
+          ring_write(engine + 1, 1, cr);
+          wait_cycles(600);
         end
-        wait_cycles(random_range(150, 450));
       end
       wait_idle();
-      for (engine = 0; engine < 4; engine++) begin
+      for (int engine = 0; engine < 4; engine++) begin
         $display("E%0d: %0d results with a weight change in their last %0d cycles", engine, mid_job_writes[engine],
                  MIN_JOB_CYCLES);
         if (mid_job_writes[engine] == 0) begin
@@ -2357,6 +2457,9 @@ module fme_unit_tb;
     fill_row_beat = 6;
     fill_rate = 100;
     fill_hold_until = 0;
+    late_row = NONE;
+    late_slot = 0;
+    late_cycles = 0;
     fill_link_up_cycle = 0;
     fill_link_seen = 1'b0;
     fill_valid_drive = 1'b0;
