@@ -58,14 +58,10 @@ $(ENGINE_BUILD)/reports/checks_%.rpt: $(ENGINE_BUILD)/keys/checks.key
 	  || { grep -E '^(FAIL|fail)' $(ENGINE_BUILD)/logs/checks_$*.log; tail -5 $(ENGINE_BUILD)/logs/checks_$*.log; exit 1; }
 	cat $@
 
-$(ENGINE_BUILD)/fme_engine.lef: $(ENGINE_BUILD)/keys/abstract.key
-	$(PNR) -log $(ENGINE_BUILD)/logs/abstract.log flow/engine/abstract.tcl > /dev/null \
-	  || { tail -20 $(ENGINE_BUILD)/logs/abstract.log; exit 1; }
-
 # pictures, drawn by the open viewer from the DEF
 $(ENGINE_BUILD)/images/%.png: $(ENGINE_BUILD)/%.def flow/engine/image.tcl flow/common/lefs.tcl
 	mkdir -p $(@D)
-	IMAGE_DEF=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) flow/engine/image.tcl > $(ENGINE_BUILD)/logs/image_$*.log 2>&1 \
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIRES=$(if $(filter 6_final,$*),1,0) QT_QPA_PLATFORM=offscreen $(VIEWER) flow/engine/image.tcl > $(ENGINE_BUILD)/logs/image_$*.log 2>&1 \
 	  || { tail -20 $(ENGINE_BUILD)/logs/image_$*.log; exit 1; }
 	test -s $@
 
@@ -116,3 +112,73 @@ $(ENGINE_BUILD)/equivalence/result.txt: $(ENGINE_BUILD)/keys/equivalence.key
 # versions
 tool-versions:
 	@$(SYNTH) --version; laypnr --version; poppy --version; $(EQUIVALENCE) --version; openroad -version
+
+# clock tree, routing and ECO
+# The tree is bounded in skew, which the builder would otherwise spend on timing. The router takes its defaults.
+CTS_OPTIONS ?= -max_skew 15
+ROUTE_OPTIONS ?=
+export CTS_OPTIONS ROUTE_OPTIONS
+
+$(ENGINE_BUILD)/4_cts.odb: $(ENGINE_BUILD)/keys/cts.key
+	$(PNR) -log $(ENGINE_BUILD)/logs/cts.log flow/engine/cts.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/cts.log; exit 1; }
+	grep -E '^sram clock|CTS-0901|CTS-0912|^clock tree:|^vt mix' $(ENGINE_BUILD)/logs/cts.log
+
+$(ENGINE_BUILD)/5_1_grt.odb: $(ENGINE_BUILD)/keys/grt.key
+	$(PNR) -log $(ENGINE_BUILD)/logs/grt.log flow/engine/grt.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/grt.log; exit 1; }
+	grep -E 'GRT-9038|GRT-0018|^Total |^global route:|^repaired:' $(ENGINE_BUILD)/logs/grt.log
+
+$(ENGINE_BUILD)/5_2_route.odb: $(ENGINE_BUILD)/keys/route.key
+	$(PNR) -log $(ENGINE_BUILD)/logs/route.log flow/engine/route.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/route.log; exit 1; }
+	grep -E 'DRT-0199|^antenna' $(ENGINE_BUILD)/logs/route.log | tail -2
+
+$(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/keys/eco.key
+	$(PNR) -log $(ENGINE_BUILD)/logs/eco.log flow/engine/eco.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/eco.log; exit 1; }
+	grep -E '^(routed|repaired|eco):' $(ENGINE_BUILD)/logs/eco.log
+
+$(ENGINE_BUILD)/6_final.odb: $(ENGINE_BUILD)/keys/final.key
+	$(PNR) -log $(ENGINE_BUILD)/logs/final.log flow/engine/final.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/final.log; exit 1; }
+	cat $(ENGINE_BUILD)/reports/final_summary.txt
+
+# GDS, merged by KLayout with the platform's cell libraries; the SRAMs have no layout in the kit
+ENGINE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ENGINE_MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+ENGINE_GDS_CELLS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(ENGINE_BUILD)/6_final.gds: $(ENGINE_BUILD)/keys/gds.key
+	GDS_DESIGN=$(ENGINE_TOP) GDS_DEF=$(ENGINE_BUILD)/6_final.def GDS_OUT=$@ GDS_LEFS="$(ENGINE_GDS_LEFS)" \
+	  GDS_CELLS="$(ENGINE_GDS_CELLS)" GDS_ALLOW_EMPTY='^fake' klayout -zz -r flow/engine/gds.py \
+	  > $(ENGINE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ENGINE_BUILD)/logs/gds.log; exit 1; }
+	grep '^gds:' $(ENGINE_BUILD)/logs/gds.log
+
+# views for the top: an abstract and one timing view a corner, each written in a session of its own
+$(ENGINE_BUILD)/fme_engine.lef: $(ENGINE_BUILD)/keys/abstract.key
+	VIEW_DB=$(ENGINE_BUILD)/6_final.odb VIEW_LEF=$@ $(PNR) -log $(ENGINE_BUILD)/logs/abstract.log flow/engine/abstract.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/abstract.log; exit 1; }
+
+$(ENGINE_BUILD)/fme_engine_%.lib: $(ENGINE_BUILD)/keys/views.key
+	VIEW_DB=$(ENGINE_BUILD)/6_final.odb VIEW_SPEF=$(ENGINE_BUILD)/6_final.spef VIEW_CORNER=$* VIEW_LIB=$@ \
+	  $(PNR) -log $(ENGINE_BUILD)/logs/views_$*.log flow/engine/views.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/views_$*.log; exit 1; }
+
+$(ENGINE_BUILD)/placed_views/fme_engine.lef: $(ENGINE_BUILD)/keys/placed_views.key
+	mkdir -p $(@D)
+	VIEW_DB=$(ENGINE_BUILD)/3_place.odb VIEW_LEF=$@ $(PNR) -log $(ENGINE_BUILD)/logs/placed_abstract.log flow/engine/abstract.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/placed_abstract.log; exit 1; }
+
+$(ENGINE_BUILD)/placed_views/fme_engine_SS.lib: $(ENGINE_BUILD)/keys/placed_views.key
+	mkdir -p $(@D)
+	VIEW_DB=$(ENGINE_BUILD)/3_place.odb VIEW_CORNER=SS VIEW_LIB=$@ \
+	  $(PNR) -log $(ENGINE_BUILD)/logs/placed_views_SS.log flow/engine/views.tcl > /dev/null \
+	  || { tail -20 $(ENGINE_BUILD)/logs/placed_views_SS.log; exit 1; }
+
+# clock tree measure on the routed block, one session a corner
+$(ENGINE_BUILD)/reports/clock_tree_%.rpt: $(ENGINE_BUILD)/keys/clock_check.key
+	CLOCK_LEVEL=$(ENGINE_TOP) CLOCK_LAYOUT=$(ENGINE_BUILD)/6_final.odb CLOCK_SPEF=$(ENGINE_BUILD)/6_final.spef \
+	  CLOCK_CORNER=$* CLOCK_SDC=$(ENGINE_SDC) CLOCK_REPORT=$@.new \
+	  $(PNR) -log $(ENGINE_BUILD)/logs/clock_tree_$*.log scripts/clock_tree_check.tcl > /dev/null; \
+	  status=$$?; grep '^clock tree' $(ENGINE_BUILD)/logs/clock_tree_$*.log; test $$status -eq 0 && mv $@.new $@
