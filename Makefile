@@ -10,7 +10,8 @@ FLOW_COMMON := flow/engine/settings.tcl flow/common/lefs.tcl flow/common/librari
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := flow-ci
 .PHONY: check FORCE engine-synth engine-floorplan engine-scan engine-place engine-report engine-checks engine-images \
-  engine-lef engine-equivalence engine-floorplan-check engine-early flow-ci tool-versions
+  engine-lef engine-equivalence engine-floorplan-check engine-early flow-ci tool-versions engine-cts engine-grt \
+  engine-route engine-eco engine-final engine-gds engine-views engine-views-placed engine-clock-check engine-signoff
 
 include tools/tools.mk
 include tools/sim.mk
@@ -23,9 +24,19 @@ engine-scan: $(ENGINE_BUILD)/2_scan.odb
 engine-place: $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/reports/place_timing.rpt
 engine-report: $(ENGINE_BUILD)/reports/place_timing.rpt
 engine-checks: $(ENGINE_BUILD)/reports/checks_func.rpt $(ENGINE_BUILD)/reports/checks_shift.rpt
-engine-images: $(ENGINE_BUILD)/images/1_floorplan.png $(ENGINE_BUILD)/images/3_place.png
-engine-lef: $(ENGINE_BUILD)/fme_engine.lef
+engine-images: $(ENGINE_BUILD)/images/1_floorplan.png $(ENGINE_BUILD)/images/3_place.png $(ENGINE_BUILD)/images/6_final.png
 engine-equivalence: $(ENGINE_BUILD)/equivalence/result.txt
+engine-cts: $(ENGINE_BUILD)/4_cts.odb
+engine-grt: $(ENGINE_BUILD)/5_1_grt.odb
+engine-route: $(ENGINE_BUILD)/5_2_route.odb
+engine-eco: $(ENGINE_BUILD)/5_3_eco.odb
+engine-final: $(ENGINE_BUILD)/6_final.odb
+engine-gds: $(ENGINE_BUILD)/6_final.gds
+engine-lef: $(ENGINE_BUILD)/fme_engine.lef
+engine-views: $(ENGINE_BUILD)/fme_engine.lef $(ENGINE_BUILD)/fme_engine_SS.lib $(ENGINE_BUILD)/fme_engine_TT.lib \
+  $(ENGINE_BUILD)/fme_engine_FF.lib $(ENGINE_BUILD)/6_final.gds
+engine-views-placed: $(ENGINE_BUILD)/placed_views/fme_engine.lef $(ENGINE_BUILD)/placed_views/fme_engine_SS.lib
+engine-clock-check: $(ENGINE_BUILD)/reports/clock_tree_SS.rpt $(ENGINE_BUILD)/reports/clock_tree_FF.rpt
 
 engine-floorplan-check: $(ENGINE_BUILD)/3_place.odb
 	CHECK_LAYOUT=$(or $(CHECK_LAYOUT),$(ENGINE_BUILD)/3_place.def) $(PNR) scripts/check_floorplan.tcl
@@ -33,12 +44,16 @@ engine-floorplan-check: $(ENGINE_BUILD)/3_place.odb
 engine-early: $(ENGINE_BUILD)/3_place.odb
 	signoff run signoff/fme_engine.toml --early $(ENGINE_BUILD)/3_place.def
 
+# sign-off of the routed engine and the project's own clock tree measure
+engine-signoff: engine-views engine-clock-check
+	signoff run signoff/fme_engine.toml -j $(THREADS)
+
 # landing checks
 check:
 	bash scripts/check.sh
 
-# continuous integration: the engine through placement, its constraint and layout checks, and equivalence
-flow-ci: engine-checks engine-floorplan-check engine-equivalence
+# continuous integration: the engine through placement, its constraint and layout checks, equivalence and placed views
+flow-ci: engine-checks engine-floorplan-check engine-equivalence engine-views-placed
 	$(MAKE) four-state-synth four-state-placed scan-shift
 
 # content keys
@@ -46,7 +61,7 @@ flow-ci: engine-checks engine-floorplan-check engine-equivalence
 # rewritten only when that content changes, so a stage is redone for a changed input and never for a date.
 $(ENGINE_BUILD)/keys/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS)'; $(if $(KEY_EXTRA),echo '$(KEY_EXTRA)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 $(ENGINE_BUILD)/keys/synth.key: $(ENGINE_DESIGN) $(ENGINE_FILES) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk flow/engine/settings.tcl
@@ -55,8 +70,22 @@ $(ENGINE_BUILD)/keys/scan.key: $(ENGINE_BUILD)/1_floorplan.odb flow/engine/scan.
 $(ENGINE_BUILD)/keys/place.key: $(ENGINE_BUILD)/2_scan.odb flow/engine/place.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/report.key: $(ENGINE_BUILD)/3_place.odb flow/engine/report.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/checks.key: $(ENGINE_BUILD)/3_place.odb flow/engine/checks.tcl $(FLOW_COMMON) $(ENGINE_SDC)
-$(ENGINE_BUILD)/keys/abstract.key: $(ENGINE_BUILD)/3_place.odb flow/engine/abstract.tcl $(FLOW_COMMON)
+$(ENGINE_BUILD)/keys/cts.key: $(ENGINE_BUILD)/3_place.odb flow/engine/cts.tcl $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/cts.key: private KEY_EXTRA = $(CTS_OPTIONS)
+$(ENGINE_BUILD)/keys/grt.key: $(ENGINE_BUILD)/4_cts.odb flow/engine/grt.tcl $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/route.key: $(ENGINE_BUILD)/5_1_grt.odb flow/engine/route.tcl $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/route.key: private KEY_EXTRA = $(ROUTE_OPTIONS)
+$(ENGINE_BUILD)/keys/eco.key: $(ENGINE_BUILD)/5_2_route.odb flow/engine/eco.tcl $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/final.key: $(ENGINE_BUILD)/5_3_eco.odb flow/engine/final.tcl $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/gds.key: $(ENGINE_BUILD)/6_final.odb flow/engine/gds.py
+$(ENGINE_BUILD)/keys/abstract.key: $(ENGINE_BUILD)/6_final.odb flow/engine/abstract.tcl $(FLOW_COMMON)
+$(ENGINE_BUILD)/keys/views.key: $(ENGINE_BUILD)/6_final.odb flow/engine/views.tcl $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/placed_views.key: $(ENGINE_BUILD)/3_place.odb flow/engine/abstract.tcl flow/engine/views.tcl \
+  $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/clock_check.key: $(ENGINE_BUILD)/6_final.odb scripts/clock_tree_check.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/equivalence.key: $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/synth/synth.v $(ENGINE_FILES) tools/tools.mk
 
 $(ENGINE_BUILD)/1_floorplan.def: $(ENGINE_BUILD)/1_floorplan.odb ;
 $(ENGINE_BUILD)/3_place.def $(ENGINE_BUILD)/3_place.v: $(ENGINE_BUILD)/3_place.odb ;
+$(ENGINE_BUILD)/4_cts.def: $(ENGINE_BUILD)/4_cts.odb ;
+$(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.v $(ENGINE_BUILD)/6_final.spef: $(ENGINE_BUILD)/6_final.odb ;

@@ -17,3 +17,26 @@ eng-05,2026-12-25,fme_engine,synth,1,,,,,49969,16682.4,as eng-04 with FAx1 barre
 eng-05,2026-12-25,fme_engine,place,15.6,0.0,-6.9,0.0985,,51637,17889.4,die 152.064 x 211.704 um; hold misses are input ports at -min 0; SLVT 6.0%
 eng-06,2026-12-25,fme_engine,synth,2,,,,,48480,16612.9,engine RTL of a later revision with the eng-05 settings; 9788 registers; SLVT 5.7%
 eng-06,2026-12-25,fme_engine,place,13.2,0.0,-7.0,0.0999,,49999,17855.8,die 152.064 x 211.224 um; worst path u_vfilter sum_side_y to pred_y; SLVT 4.8%; equivalence passes
+eng-07,2026-12-25,fme_engine,synth,1,,,,,49034,16660.2,engine RTL of a later revision; 9878 registers; slack is the synthesis estimate
+eng-07,2026-12-25,fme_engine,cts,19.7,0.0,5.4,,,54915,,SRAM clock pins on own buffers at the pins; -max_skew 15; 3440 hold buffers; placement estimates at SS and FF
+eng-07,2026-12-25,fme_engine,grt,9.7,0.0,5.4,0,,,,33.6 ps before repair at global route; 1266 more hold buffers
+eng-07,2026-12-25,fme_engine,route,11.4,0.0,5.0,0,0,56181,18321.9,extracted at SS and FF; clock insertion 183.1 ps and skew 20.9 ps at SS; sign-off port_buffers fails on 13 inputs
+eng-08,2026-12-25,fme_engine,place,28.7,0.0,6.1,0.0996,,50950,17944.9,as eng-07 with a buffer on every input port; SLVT 5.4%
+eng-08,2026-12-25,fme_engine,cts,21.0,0.0,6.6,,,54841,,SRAM clock buffers fed from the tree level nearest the register mean; placement estimates at SS and FF
+eng-08,2026-12-25,fme_engine,grt,15.0,0.0,7.4,0,,56055,,no overflow before or after repair
+eng-08,2026-12-25,fme_engine,route,23.6,0.0,6.1,0,0,56055,18331.8,extracted at SS and FF; clock insertion 195.6 ps and skew 19.1 ps at SS; SLVT 4.1%
+eng-09,2026-12-25,fme_engine,synth,7,,,,,48592,16642.5,engine RTL of a later revision; SLVT 6.7%; slack is the synthesis estimate
+eng-09,2026-12-25,fme_engine,place,35.4,0.0,6.6,0.0992,,50438,17924.3,25 OA222 consensus gates rebuilt as OA22; source SRAM straps at 1.728 um; equivalence passes
+eng-09,2026-12-25,fme_engine,cts,27.8,0.0,5.2,,,53945,,placement estimates at SS and FF
+eng-09,2026-12-25,fme_engine,grt,8.2,0.0,8.1,0,,55192,,27.9 ps and hold -0.7 ps before repair
+eng-09,2026-12-25,fme_engine,route,9.8,0.0,5.3,0,0,55192,18256.5,extracted at SS and FF; clock insertion 191.5 ps and skew 18.9 ps at SS; SLVT 3.2%
+eng-10,2026-12-25,fme_engine,synth,2,,,,,48611,16648.5,ring node RTL of a later revision with the eng-09 flow; SLVT 7.0%
+eng-10,2026-12-25,fme_engine,place,-19.4,-19.4,6.0,0.0999,,50517,17930.6,ideal clocks; one endpoint misses and is repaired after the tree; equivalence passes
+eng-10,2026-12-25,fme_engine,cts,21.3,0.0,5.8,,,53979,,placement estimates at SS and FF
+eng-10,2026-12-25,fme_engine,grt,9.5,0.0,8.2,0,,55296,,17.1 ps and hold 3.5 ps before repair
+eng-10,2026-12-25,fme_engine,route,10.6,0.0,5.2,0,0,55296,18273.9,extracted at SS and FF; clock insertion 189.1 ps and skew 23.5 ps at SS; SLVT 3.5%
+unit-07,2026-12-25,fme_unit,place,80.7,0.0,12.0,,,9655,,spine RTL with 2512 registers between routed engine views; chains 32 to 35 stitched; M8 and M9 straps 2 um; die 348.246 x 435.240 um
+unit-07,2026-12-25,fme_unit,cts,36.2,0.0,5.7,,,,,own clk trunk from the corner port to the spine centre and branches to the engine pins; spine root delayed by 5 buffers; hold is FF
+unit-07,2026-12-25,fme_unit,groute,88.3,0.0,8.7,0,,,,signals M2 to M7; hold is FF
+unit-07,2026-12-25,fme_unit,route,,,,,0,,,router markers after detailed routing
+unit-07,2026-12-25,fme_unit,final,88.8,0.0,8.5,0,,11921,,extracted; flat insertion 511.0 ps and skew 28.9 ps nominal and 66.6 ps derated at SS; hold is FF

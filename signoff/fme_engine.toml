@@ -28,6 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["fill_data[251]", "fill_data[252]", "fill_data[253]", "fill_data[254]", "fill_data[255]"]
+reason = "bits 255:251 of a fill beat are reserved and must be 0 by the interface, so the engine never reads them"
+
 # port budgets, each from the mean clock arrival at the engine's registers
 [[timing.port]]
 name = ["ring_in*", "ring_out*"]
@@ -66,12 +71,6 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized by two flops in its own fme_reset_ctrl"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly"
 
 [[crossing]]
 scheme = "synchroniser"

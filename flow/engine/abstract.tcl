@@ -1,4 +1,4 @@
 source flow/engine/settings.tcl
 source flow/common/libraries.tcl
-read_db $build_dir/3_place.odb
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+read_db $::env(VIEW_DB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

@@ -16,7 +16,7 @@ proc draw {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES) eq "1"}]
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true

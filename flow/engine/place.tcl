@@ -175,9 +175,11 @@ foreach chain $chains {
 close $chain_file
 global_connect
 
-# scan enable tree
-# Case analysis would leave scan_en with all its loads unbuffered, so it is lifted while the design is repaired.
+# port buffers and scan enable tree
+# Case analysis would leave scan_en and test_mode with all their loads unbuffered, so it is lifted while the
+# ports get their buffers and the design is repaired. Every input then meets a buffer before any logic.
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]

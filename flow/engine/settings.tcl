@@ -40,6 +40,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
+set source_m5_strap {0.12 0.072 1.728 0.432}
 
 # routing
 set min_routing_layer M2
@@ -55,3 +56,16 @@ set clk_chains 7
 set ring_chain 7
 set max_chain_length 1500
 set sync_first_stage {\.stage1([^A-Za-z0-9_]|$)}
+
+# clock tree
+# Clock wires are estimated as M5, where the tree is routed, instead of the platform's 51 ohm/um average.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set sram_clock_leaves 6
+set hold_margin 5.0
+
+# routing and finish
+set filler_masters [concat {*}[lmap vt {L SL R} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

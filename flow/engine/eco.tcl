@@ -1,0 +1,70 @@
+source flow/engine/settings.tcl
+set lib_corners {SS FF}
+source flow/common/libraries.tcl
+source flow/common/vt_mix.tcl
+read_db $build_dir/5_2_route.odb
+set SIGNOFF_MODE func
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set rules $platform_dir/rcx_patterns.rules
+
+proc extracted_timing {label} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::build_dir/eco.spef
+  read_spef $::build_dir/eco.spef
+  set figures [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+  puts [format "%s: wns %.1f ps, tns %.1f ps, hold %.1f ps" $label {*}$figures]
+  return $figures
+}
+
+# extracted timing of the route
+lassign [extracted_timing routed] setup tns hold
+if {$setup >= 0 && $hold >= $hold_margin} {
+  puts "eco: nothing to repair"
+} else {
+
+  # cells and connections before the repair
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # repair on extracted parasitics
+  global_route -start_incremental
+  repair_timing -setup -hold -hold_margin $hold_margin
+  detailed_placement
+
+  # rewire every net that touches a new, moved or resized cell
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets rewired"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  extracted_timing repaired
+}
+file delete $build_dir/eco.spef
+
+report_vt_mix $block $build_dir/reports/vt_eco.rpt
+write_db $build_dir/5_3_eco.odb

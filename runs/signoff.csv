@@ -1,0 +1,29 @@
+name,figure,value
+fme_engine,bench_cycles_per_candidate,30.12
+fme_engine,cell_area_um2,8703.25
+fme_engine,core_area_um2,31277
+fme_engine,die_area_um2,32148.8
+fme_engine,excepted_endpoints,194
+fme_engine,exceptions,10
+fme_engine,hold_slack_ns,0.005739
+fme_engine,max_delays_ns,0.8888
+fme_engine,period_ns,0.8888
+fme_engine,power_mw,73.6268
+fme_engine,setup_slack_ns,0.018725
+fme_engine,synth_cells,48604
+fme_engine,timed_endpoints,42729
+fme_engine,wire_length_um,357948
+fme_unit,bench_cycles_per_block,120.6
+fme_unit,cell_area_um2,1693.98
+fme_unit,core_area_um2,15551.9
+fme_unit,die_area_um2,151571
+fme_unit,excepted_endpoints,702
+fme_unit,exceptions,10
+fme_unit,hold_slack_ns,0.003654
+fme_unit,max_delays_ns,0.8888
+fme_unit,period_ns,0.8888
+fme_unit,power_mw,10.5896
+fme_unit,setup_slack_ns,0.06926
+fme_unit,synth_cells,6858
+fme_unit,timed_endpoints,13044
+fme_unit,wire_length_um,248063
