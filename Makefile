@@ -9,7 +9,7 @@ FLOW_COMMON := flow/engine/settings.tcl flow/common/lefs.tcl flow/common/librari
 
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := flow-ci
-.PHONY: check FORCE engine-synth engine-floorplan engine-scan engine-place engine-report engine-checks engine-images \
+.PHONY: check signoff FORCE engine-synth engine-floorplan engine-scan engine-place engine-report engine-checks engine-images \
   engine-lef engine-equivalence engine-floorplan-check engine-early flow-ci tool-versions engine-cts engine-grt \
   engine-route engine-eco engine-final engine-gds engine-views engine-views-placed engine-clock-check engine-signoff
 
@@ -47,6 +47,13 @@ engine-early: $(ENGINE_BUILD)/3_place.odb
 # sign-off of the routed engine and the project's own clock tree measure
 engine-signoff: engine-views engine-clock-check
 	signoff run signoff/fme_engine.toml -j $(THREADS)
+
+# the hand-off: both levels to GDS, the sign-off command at each level in turn, then the project's own scripts
+signoff: engine-signoff unit-gds
+	signoff run signoff/fme_unit.toml -j $(THREADS)
+	$(MAKE) unit-flat-timing unit-clock-skew scan-shift four-state
+	python3 scripts/vt_cells.py fme_engine $(ENGINE_BUILD)/6_final.v --estimate 26000
+	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
 
 # landing checks
 check:

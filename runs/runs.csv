@@ -35,8 +35,8 @@ eng-10,2026-12-25,fme_engine,place,-19.4,-19.4,6.0,0.0999,,50517,17930.6,ideal c
 eng-10,2026-12-25,fme_engine,cts,21.3,0.0,5.8,,,53979,,placement estimates at SS and FF
 eng-10,2026-12-25,fme_engine,grt,9.5,0.0,8.2,0,,55296,,17.1 ps and hold 3.5 ps before repair
 eng-10,2026-12-25,fme_engine,route,10.6,0.0,5.2,0,0,55296,18273.9,extracted at SS and FF; clock insertion 189.1 ps and skew 23.5 ps at SS; SLVT 3.5%
-unit-07,2026-12-25,fme_unit,place,80.7,0.0,12.0,,,9655,,spine RTL with 2512 registers between routed engine views; chains 32 to 35 stitched; M8 and M9 straps 2 um; die 348.246 x 435.240 um
-unit-07,2026-12-25,fme_unit,cts,36.2,0.0,5.7,,,,,own clk trunk from the corner port to the spine centre and branches to the engine pins; spine root delayed by 5 buffers; hold is FF
-unit-07,2026-12-25,fme_unit,groute,88.3,0.0,8.7,0,,,,signals M2 to M7; hold is FF
+unit-07,2026-12-25,fme_unit,place,69.6,0.0,12.3,,,9320,,spine RTL with 2512 registers between routed engine views; chains 32 to 35 stitched; M7 to M9 mesh with 2 um M8 and M9 straps; die 348.246 x 435.240 um
+unit-07,2026-12-25,fme_unit,cts,48.9,0.0,6.8,,,,,own clk trunk from the corner port to the spine centre and branches to the engine pins; spine root delayed by 3 buffers; hold is FF
+unit-07,2026-12-25,fme_unit,groute,61.7,0.0,7.7,0,,,,signals M2 to M7; hold is FF
 unit-07,2026-12-25,fme_unit,route,,,,,0,,,router markers after detailed routing
-unit-07,2026-12-25,fme_unit,final,88.8,0.0,8.5,0,,11921,,extracted; flat insertion 511.0 ps and skew 28.9 ps nominal and 66.6 ps derated at SS; hold is FF
+unit-07,2026-12-25,fme_unit,final,66.6,0.0,6.7,0,,11944,,extracted; flat insertion 511.9 ps and skew 28.4 ps nominal and 64.8 ps derated at SS; hold is FF

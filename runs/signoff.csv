@@ -14,16 +14,16 @@ fme_engine,synth_cells,48604
 fme_engine,timed_endpoints,42729
 fme_engine,wire_length_um,357948
 fme_unit,bench_cycles_per_block,120.6
-fme_unit,cell_area_um2,1693.98
+fme_unit,cell_area_um2,1656.81
 fme_unit,core_area_um2,15551.9
 fme_unit,die_area_um2,151571
 fme_unit,excepted_endpoints,702
 fme_unit,exceptions,10
-fme_unit,hold_slack_ns,0.003654
+fme_unit,hold_slack_ns,0.007025
 fme_unit,max_delays_ns,0.8888
 fme_unit,period_ns,0.8888
-fme_unit,power_mw,10.5896
-fme_unit,setup_slack_ns,0.06926
-fme_unit,synth_cells,6858
+fme_unit,power_mw,305.064
+fme_unit,setup_slack_ns,0.079284
+fme_unit,synth_cells,6855
 fme_unit,timed_endpoints,13044
-fme_unit,wire_length_um,248063
+fme_unit,wire_length_um,248146

@@ -30,7 +30,7 @@ step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench --
 step four-state-rtl make four-state-rtl
 step engine-flow make flow-ci
 step engine-early make engine-early
-step unit-early make unit-early
+step unit-early make unit-engine-views unit-early
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,6 +1,7 @@
 source flow/top/settings.tcl
-source flow/common/libraries.tcl
+source flow/top/libraries.tcl
 read_lef $engine_lef
+read_corner_libraries SS
 read_liberty $engine_lib
 set_thread_count $threads
 
@@ -135,7 +136,8 @@ add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch [dict get $via_cut_pitc
 pdngen
 
 # bumps
-# VDD and VSS bumps alternate on a checkerboard, so that each rail has its bumps one pitch apart
+# VDD and VSS bumps alternate on a checkerboard, so that each rail has its bumps one pitch apart. Each bump feeds
+# its strap at points along the length that its pad covers.
 set bump_file [open $build_dir/reports/bumps.txt w]
 foreach net {VDD VSS} first [list $bump_first [expr {$bump_first + $bump_pitch / 2}]] {
   set count 0
@@ -145,7 +147,9 @@ foreach net {VDD VSS} first [list $bump_first [expr {$bump_first + $bump_pitch /
       set x [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
       set top [ord::dbu_to_microns [$wire yMax]]
       for {set y [expr {$die_bottom + $first}]} {$y + $bump_pad / 2 <= $top} {set y [expr {$y + $bump_pitch}]} {
-        puts $bump_file [format "%s M9 %.3f %.3f" $net $x $y]
+        foreach offset $bump_points {
+          puts $bump_file [format "%s M9 %.3f %.3f" $net $x [expr {$y + $offset}]]
+        }
         incr count
       }
     }

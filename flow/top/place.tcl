@@ -1,10 +1,11 @@
 source flow/top/settings.tcl
-source flow/common/libraries.tcl
+source flow/top/libraries.tcl
 read_lef $engine_lef
+read_corner_libraries SS
 read_liberty $engine_lib
 set_thread_count $threads
 
-read_db $build_dir/1_floorplan.odb
+read_db $build_dir/1_scan.odb
 set SIGNOFF_MODE func
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -79,10 +80,160 @@ foreach anchor $anchors {
   [lindex $anchor 0] setPlacementStatus PLACED
 }
 
+# scan flops by clock
+set db [ord::get_db]
+set domain {}
+foreach clock {clk ring_clk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[dict exists $domain $name]} {
+      error "$name is clocked by both clocks"
+    }
+    dict set domain $name $clock
+  }
+}
+
+# stitching units
+# a synchronizer's first stage is followed by its own second stage, so that no chain ends on it
+set units {clk {} ring_clk {}}
+set second_stages {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {SDFH*} [[$inst getMaster] getName]] && [regsub $sync_first_stage $name {.stage2\1} second_name]} {
+    dict set second_stages $second_name $name
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match {SDFH*} [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {![dict exists $domain $name]} {
+    error "scan flop $name has no clock"
+  }
+  if {[dict exists $second_stages $name]} continue
+  set members [list $inst]
+  if {[regsub $sync_first_stage $name {.stage2\1} second_name]} {
+    set second [$block findInst $second_name]
+    if {$second eq "NULL" || [dict get $domain $second_name] ne [dict get $domain $name]} {
+      error "synchronizer stage $name has no second stage in its domain"
+    }
+    lappend members $second
+  }
+  lassign [$inst getLocation] x y
+  dict lappend units [dict get $domain $name] [list $x $y $members]
+}
+
+# chain order
+# The clk flops are cut into horizontal bands of equal count, one chain each from the bottom up. A chain runs up
+# the west half of its band and back down the east half, so that both of its ends lie low in the band.
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+proc band_order {band middle} {
+  set west {}
+  set east {}
+  foreach unit $band {
+    if {[lindex $unit 0] < $middle} {
+      lappend west $unit
+    } else {
+      lappend east $unit
+    }
+  }
+  set order {}
+  foreach unit [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]] {
+    lappend order {*}[lindex $unit 2]
+  }
+  return $order
+}
+set clk_units [lsort -integer -index 1 [dict get $units clk]]
+set total 0
+foreach unit $clk_units {
+  incr total [llength [lindex $unit 2]]
+}
+set chains {}
+set band {}
+set filled 0
+foreach unit $clk_units {
+  lappend band $unit
+  incr filled [llength [lindex $unit 2]]
+  if {$filled * [llength $clk_chains] >= $total * ([llength $chains] + 1) && [llength $chains] < [llength $clk_chains] - 1} {
+    lappend chains [band_order $band $middle]
+    set band {}
+  }
+}
+lappend chains [band_order $band $middle]
+lappend chains [band_order [dict get $units ring_clk] $middle]
+
+# stitching
+# SDFH has only QN, so each flop stores the complement of the one before it. A chain of odd length ends in an
+# inverter and one of even length in a buffer, which makes every chain a true shift register from end to end.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set inverter_master [$db findMaster INVx2_ASAP7_75t_L]
+set chain_file [open $build_dir/reports/scan_chains.txt w]
+puts $chain_file "chain position flop clock"
+foreach index [concat $clk_chains $ring_chain] chain $chains {
+  if {[llength $chain] > $max_chain_length} {
+    error "chain $index holds [llength $chain] flops, over $max_chain_length"
+  }
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set position 0
+  foreach flop $chain {
+    set scan_pin [$flop findITerm SI]
+    if {[$scan_pin getNet] ne "NULL"} {
+      error "[$flop getName] is stitched twice"
+    }
+    $scan_pin connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+    puts $chain_file [format "%d %d %s %s" $index $position [$flop getName] [dict get $domain [$flop getName]]]
+    incr position
+  }
+
+  # the RTL ties the spine's scan outputs low: that driver and its tie cell go
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set out_net [$scan_out getNet]
+  foreach driver [$out_net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set old [$driver getInst]
+    foreach input [$old getITerms] {
+      if {![$input isInputSignal]} continue
+      set tie_net [$input getNet]
+      $input disconnect
+      if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        if {[string match {TIE*} [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $tie_net
+        }
+      }
+    }
+    odb::dbInst_destroy $old
+  }
+  set odd [expr {[llength $chain] % 2}]
+  set port_driver [odb::dbInst_create $block [expr {$odd ? $inverter_master : $buffer_master}] "scan_out_driver_$index"]
+  [$port_driver findITerm A] connect $previous
+  [$port_driver findITerm Y] connect $out_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $port_driver setLocation [$pin_box xMin] [$core yMin]
+  $port_driver setPlacementStatus PLACED
+  puts [format "chain %d: %d flops on %s, ends %s" $index [llength $chain] [dict get $domain [[lindex $chain 0] getName]] \
+    [expr {$odd ? "inverted" : "true"}]]
+}
+close $chain_file
+global_connect
+
+# scan enable tree
+# case analysis would leave scan_en and test_mode without buffers, so it is lifted while the design is repaired
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # repair
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 

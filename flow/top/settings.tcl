@@ -4,6 +4,7 @@ set build_dir $::env(UNIT_BUILD)
 set sdc_file constraints/fme_unit.sdc
 set engine_lef $::env(UNIT_ENGINE_LEF)
 set engine_lib $::env(UNIT_ENGINE_LIB)
+set engine_fast_lib [expr {[info exists ::env(UNIT_ENGINE_FAST_LIB)] ? $::env(UNIT_ENGINE_FAST_LIB) : ""}]
 set threads $::env(UNIT_THREADS)
 
 # cells
@@ -44,14 +45,16 @@ set spine_straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
+# the engines' current crosses M8 and M9 on its way to the bumps, so both have straps at the 2 um width limit
 set mesh_straps {
-  M7 {width 0.544 pitch 10.8 offset 2.0}
-  M8 {width 1.6 pitch 25.0 offset 5.0}
+  M7 {width 0.544 pitch 5.4 offset 2.0}
+  M8 {width 2.0 pitch 6.25 offset 2.0}
 }
 set bump_pitch 50.0
 set bump_first 25.0
 set bump_pad 16.0
-set bump_strap_width 1.6
+set bump_points {-6.0 0.0 6.0}
+set bump_strap_width 2.0
 set via_cut_pitch {M6 0.078 M8 0.114}
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 set slow_supply 0.63
@@ -63,3 +66,27 @@ set clock_layers M4-M7
 # placement
 set place_density 0.55
 set engine_register_reach 15.0
+
+# scan
+set clk_chains {32 33 34}
+set ring_chain 35
+set max_chain_length 1500
+set sync_first_stage {\.stage1([^A-Za-z0-9_]|$)}
+
+# clock tree
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set branch_buffer BUFx16f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set trunk_step 110.0
+set balance_tolerance 6.0
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 60
+
+# filler
+set filler_masters {}
+foreach vt {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -1,0 +1,170 @@
+source flow/top/settings.tcl
+source flow/top/libraries.tcl
+read_lef $engine_lef
+source flow/top/corners.tcl
+set_thread_count $threads
+set tool_options [expr {[info exists ::env(UNIT_CTS_OPTIONS)] ? $::env(UNIT_CTS_OPTIONS) : {}}]
+
+read_db $build_dir/2_place.odb
+set SIGNOFF_MODE func
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# own clk trunk and engine branches
+# The trunk climbs the spine from its foot to the point between the four engine clock pins. There one buffer
+# feeds a branch up and a branch down, each ending between two engine pins, and the root of the spine's tree.
+set engine_pins {}
+foreach {name place} $engines {
+  dict set engine_pins $name [pin_centre [[$block findInst $name] findITerm clk]]
+}
+set centre_x [expr {([lindex [dict get $engine_pins u_engine0] 0] + [lindex [dict get $engine_pins u_engine2] 0]) / 2}]
+set low_y [expr {([lindex [dict get $engine_pins u_engine0] 1] + [lindex [dict get $engine_pins u_engine2] 1]) / 2}]
+set high_y [expr {([lindex [dict get $engine_pins u_engine1] 1] + [lindex [dict get $engine_pins u_engine3] 1]) / 2}]
+set centre_y [expr {($low_y + $high_y) / 2}]
+set spine_sinks {}
+foreach pin [get_pins -of_objects [get_nets clk]] {
+  if {![string match {u_engine*} [get_full_name $pin]]} {
+    lappend spine_sinks $pin
+  }
+}
+set spine_root [insert_buffer -buffer_cell $branch_buffer -load_pins $spine_sinks -location [list $centre_x $centre_y] \
+  -buffer_name clk_spine_root -net_name clk_spine]
+set branch_low [insert_buffer -buffer_cell $branch_buffer -load_pins {u_engine0/clk u_engine2/clk} \
+  -location [list $centre_x $low_y] -buffer_name clk_branch_low -net_name clk_branch_low]
+set branch_high [insert_buffer -buffer_cell $branch_buffer -load_pins {u_engine1/clk u_engine3/clk} \
+  -location [list $centre_x $high_y] -buffer_name clk_branch_high -net_name clk_branch_high]
+set loads [list [get_full_name $spine_root]/A [get_full_name $branch_low]/A [get_full_name $branch_high]/A]
+set trunk [list [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $centre_x $centre_y] \
+  -buffer_name clk_centre -net_name clk_centre]]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set steps [expr {int(ceil(($centre_y - $core_bottom) / $trunk_step))}]
+for {set step 1} {$step <= $steps} {incr step} {
+  set y [expr {max($core_bottom + 1.0, $centre_y - $step * ($centre_y - $core_bottom) / $steps)}]
+  lappend trunk [insert_buffer -buffer_cell $trunk_buffer -load_pins [list [get_full_name [lindex $trunk end]]/A] \
+    -location [list $centre_x $y] -buffer_name clk_trunk_$step -net_name clk_trunk_$step]
+}
+set hand_cells [concat $trunk [list $branch_low $branch_high $spine_root]]
+puts "clk trunk: [llength $trunk] buffers from the spine foot to ([format %.1f $centre_x], [format %.1f $centre_y])"
+
+# spine and ring trees
+set spine_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine_root]/Y]]]
+clock_tree_synthesis -clk_nets [list $spine_net ring_clk] {*}$tool_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# balance
+# The engines' sinks lie behind their clock pins by the latency that their views give. Buffers are added ahead of
+# the spine's root, or ahead of both branches alike, until the mean arrival of the spine's sinks meets that of the
+# engines' sinks at the slow corner.
+proc view_latency {pin_name} {
+  global engine_lib
+  set slew [get_property [get_pins $pin_name] slew_max]
+  set file [open $engine_lib]
+  set lines [split [read $file] "\n"]
+  close $file
+  set at [lsearch -glob $lines {*pin("clk")*}]
+  set at [lsearch -start $at -glob $lines {*timing_type : max_clock_tree_path;*}]
+  set at [lsearch -start $at -glob $lines {*cell_rise(*}]
+  if {$at < 0 || ![regexp {cell_rise\((\w+)\)} [lindex $lines $at] -> template]
+    || ![regexp {values\("([^"]+)"\)} [lindex $lines [expr {$at + 1}]] -> values]} {
+    error "$engine_lib has no max_clock_tree_path table on clk"
+  }
+  set at [lsearch -glob $lines "*lu_table_template($template)*"]
+  if {$at < 0 || ![regexp {index_1\("([^"]+)"\)} [lindex $lines [expr {$at + 2}]] -> index]} {
+    error "$engine_lib has no template $template"
+  }
+  set index [split $index ,]
+  set values [split $values ,]
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    if {$slew <= [lindex $index $i] || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set x1 [lindex $index $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+proc arrivals {} {
+  global spine_sinks engines
+  set sum 0.0
+  foreach pin $spine_sinks {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set spine [expr {$sum / [llength $spine_sinks]}]
+  set engine {}
+  foreach {name place} $engines {
+    lappend engine [expr {[get_property [get_pins $name/clk] arrival_max_rise] + [view_latency $name/clk]}]
+  }
+  return [list $spine $engine]
+}
+set added 0
+while {1} {
+  lassign [arrivals] spine engine
+  set engine_mean [expr {[tcl::mathop::+ {*}$engine] / 4.0}]
+  set gap [expr {$engine_mean - $spine}]
+  puts [format "balance: spine %.1f ps, engine sinks %s ps, gap %.1f ps" $spine [join [lmap value $engine { format %.1f $value }] " "] $gap]
+  if {abs($gap) <= $balance_tolerance || $added >= 40} break
+  if {$gap > 0} {
+    lappend hand_cells [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_full_name $spine_root]/A] \
+      -location [list $centre_x $centre_y] -buffer_name clk_spine_delay -net_name clk_spine_delay]
+  } else {
+    foreach branch [list $branch_low $branch_high] y [list $low_y $high_y] {
+      lappend hand_cells [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_full_name $branch]/A] \
+        -location [list $centre_x $y] -buffer_name clk_branch_delay -net_name clk_branch_delay]
+    }
+  }
+  incr added
+  estimate_parasitics -placement
+}
+if {abs($gap) > $balance_tolerance} {
+  error [format "the spine and the engines stay %.1f ps apart after %d delay buffers" $gap $added]
+}
+puts "balance: $added delay buffers"
+foreach cell $hand_cells {
+  set_dont_touch $cell
+}
+detailed_placement
+
+# timing repair behind the tree
+# the port budgets count from the mean arrival of the tree, so the constraints are read again now that it stands
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+# hold buffers may be delay cells, which are barred elsewhere
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+# figures
+set summary [open $build_dir/reports/cts_summary.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%s wns_ps %.1f tns_ps %.1f hold_ps %.1f" $corner [worst_slack -max -corner $corner] \
+    [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+lassign [arrivals] spine engine
+set pins [lmap {name place} $engines { get_property [get_pins $name/clk] arrival_max_rise }]
+puts $summary [format "engine_pins_ps %s" [join [lmap value $pins { format %.1f $value }] " "]]
+puts $summary [format "balance spine_ps %.1f engine_sinks_ps %s" $spine [join [lmap value $engine { format %.1f $value }] " "]]
+puts $summary "delay_buffers $added"
+close $summary
+report_clock_skew -include_internal_latency -digits 1 > $build_dir/reports/cts_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $build_dir/reports/cts_skew.rpt
+
+write_db $build_dir/3_cts_func.odb

@@ -1,0 +1,147 @@
+set platform_dir $::env(PLATFORM_DIR)
+set vt_flavours {LVT SLVT}
+set macro_masters {fakeram7_64x256 fakeregfile_64x64}
+set engines {u_engine0 u_engine1 u_engine2 u_engine3}
+
+# inputs
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_MODE FLAT_CORNER FLAT_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat timing: $name is not set"
+  }
+}
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF} {
+  if {![file readable $::env($name)]} {
+    error "flat timing: $name names no readable file ($::env($name))"
+  }
+}
+set corner $::env(FLAT_CORNER)
+if {$corner ni {SS FF}} {
+  error "flat timing: corner $corner is neither SS nor FF"
+}
+
+# both levels, linked with the hierarchy kept so that the engine pins can be named
+source flow/top/libraries.tcl
+read_corner_libraries $corner
+set_thread_count [expr {[info exists ::env(UNIT_THREADS)] ? $::env(UNIT_THREADS) : 4}]
+read_verilog $::env(FLAT_ENGINE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier fme_unit
+
+set SIGNOFF_MODE $::env(FLAT_MODE)
+set clock_tree_built 1
+read_sdc constraints/fme_unit.sdc
+
+# the engine's own crossing from ring_clk to clk, which the spine lacks, is bounded as the engine's constraints do
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# parasitics of each level, the engine's once for each copy
+read_spef $::env(FLAT_TOP_SPEF)
+foreach engine $engines {
+  read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
+}
+# a net without parasitics is allowed only where nothing loads it (unused SRAM and adder outputs)
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {(\d+)\s+unannotated} $annotation -> unannotated]} {
+  error "flat timing: the parasitic annotation report cannot be read"
+}
+set loaded_unannotated 0
+foreach line [split $annotation "\n"] {
+  set name [lindex $line 0]
+  if {![string match */* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr loaded_unannotated
+    puts "not annotated: $name"
+  }
+}
+if {$loaded_unannotated} {
+  error "flat timing: $loaded_unannotated loaded nets have no parasitics"
+}
+
+if {[info exists flat_load_only]} {
+  return
+}
+
+proc checked {value what} {
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
+    error "flat timing: $what cannot be read ($value)"
+  }
+  return $value
+}
+
+# worst slack of the paths through a set of pins
+proc through_slack {pins delay what} {
+  set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "flat timing: no timed path for $what"
+  }
+  set worst 1e30
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [checked $worst $what]
+}
+
+# register endpoints by level
+set endpoints {}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  set level spine
+  foreach engine $engines {
+    if {[string match $engine/* $name]} {
+      set level $engine
+    }
+  }
+  dict lappend endpoints $level $pin
+}
+
+set report [open $::env(FLAT_REPORT) w]
+puts $report "mode $::env(FLAT_MODE) corner $corner unannotated_nets $unannotated"
+puts $report "level setup_ps hold_ps port_in_setup_ps port_in_hold_ps port_out_setup_ps port_out_hold_ps clk_late_ps clk_early_ps"
+set arrivals {}
+foreach level [concat $engines spine] {
+  if {![dict exists $endpoints $level]} {
+    error "flat timing: $level has no register endpoint"
+  }
+  set setup 1e30
+  set hold 1e30
+  foreach pin [dict get $endpoints $level] {
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  set line [format "%s %.1f %.1f" $level [checked $setup "$level setup"] [checked $hold "$level hold"]]
+  if {$level eq "spine"} {
+    puts $report "$line - - - - - -"
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins $level/*] {
+    set port [get_name $pin]
+    if {$port in {clk ring_clk}} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  foreach pins [list $inputs $outputs] side {in out} {
+    foreach delay {max min} {
+      append line [format " %.1f" [through_slack $pins $delay "$level $side $delay"]]
+    }
+  }
+  set late [checked [get_property [get_pins $level/clk] arrival_max_rise] "$level clk late arrival"]
+  set early [checked [get_property [get_pins $level/clk] arrival_min_rise] "$level clk early arrival"]
+  dict set arrivals $level [list $late $early]
+  puts $report [format "%s %.1f %.1f" $line $late $early]
+}
+set late [lmap {level times} $arrivals { lindex $times 0 }]
+set early [lmap {level times} $arrivals { lindex $times 1 }]
+puts $report [format "clk_pin_spread_ps late %.1f early %.1f" \
+  [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+  [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+close $report
+puts "flat timing: $::env(FLAT_REPORT)"
