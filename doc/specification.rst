@@ -791,12 +791,21 @@ the two pin edges, next to their two banks. Filters, SATD, cost, sequencer and
 the source SRAM fill the band between the second column and the spine edge,
 and the boundary registers line the spine edge.
 
+The netlist at COLS = 4 holds about 48,600 cells rather than 26,000, so the
+same rule gives a larger outline. The floorplan stage computes it from the
+synthesized netlist: 16,650 um2 of cells and SRAMs at 54% give a core of
+149.31 x 208.98 um and a die of 152.064 x 211.416 um (run eng-10), still at
+1:1.4. The macro columns are unchanged and the logic band widens to about
+56 um.
+
 Top
 ~~~
 
 The top outline is about 316 um wide and 392 um tall. Two engines and the
 40 um spine give 136 + 40 + 136 = 312 um, and two engines and a 10 um channel
-give 190 + 10 + 190 = 390 um. The rest is edge clearance.
+give 190 + 10 + 190 = 390 um. The rest is edge clearance. With the engine of
+152.064 x 211.416 um the same construction gives a die of 348.246 x 435.240 um
+(run unit-07).
 
 ========  ===========  ===========
 Engine    Position     Orientation
