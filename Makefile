@@ -51,7 +51,8 @@ engine-signoff: engine-views engine-clock-check
 # the hand-off: both levels to GDS, the sign-off command at each level in turn, then the project's own scripts
 signoff: engine-signoff unit-gds
 	signoff run signoff/fme_unit.toml -j $(THREADS)
-	$(MAKE) unit-flat-timing unit-clock-skew scan-shift four-state
+	$(MAKE) unit-flat-timing unit-clock-skew four-state
+	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v CHECKS_BUILD=build/checks/final
 	python3 scripts/vt_cells.py fme_engine $(ENGINE_BUILD)/6_final.v --estimate 26000
 	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
 

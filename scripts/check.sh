@@ -25,8 +25,8 @@ step() {
 
 step model python3 model/test_model.py
 step lock signoff lock
-step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,mutants --out build/check/so_engine_function
-step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench --out build/check/so_unit_function
+step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,coverage,mutants --out build/check/so_engine_function
+step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench,coverage,mutants --out build/check/so_unit_function
 step four-state-rtl make four-state-rtl
 step engine-flow make flow-ci
 step engine-early make engine-early
