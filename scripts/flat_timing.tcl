@@ -138,6 +138,66 @@ foreach level [concat $engines spine] {
   dict set arrivals $level [list $late $early]
   puts $report [format "%s %.1f %.1f" $line $late $early]
 }
+# the engine's link ports as its constraints budget them
+# For each instance and port group: the mean clock arrival at the instance's rising-edge registers (the reference
+# of the engine's budgets), and at the group's worst pin the latest data arrival less that mean and the slack.
+# An input's figure is the share of the period that the spine takes; an output's is the share that the engine
+# takes. The rebudget reads them from the functional run at SS.
+set link_groups {
+  fill in {fill_valid fill_data[*]}
+  job in {job_valid job_data[*]}
+  res_ready in {res_ready}
+  job_ready out {job_ready}
+  res out {res_valid res_data[*]}
+}
+set registers {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+  set name [get_full_name $pin]
+  foreach engine $engines {
+    if {[string match $engine/* $name]} {
+      dict lappend registers $engine $pin
+    }
+  }
+}
+puts $report "link instance group direction mean_clk_ps arrival_less_mean_ps slack_ps worst_pin"
+foreach engine $engines {
+  if {![dict exists $registers $engine]} {
+    error "flat timing: $engine has no register on clk"
+  }
+  set sum 0.0
+  set count 0
+  foreach pin [dict get $registers $engine] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    set sum [expr {$sum + ([checked $late "$engine clock arrival"] + [checked $early "$engine clock arrival"]) / 2.0}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  foreach {group direction patterns} $link_groups {
+    set worst ""
+    foreach pattern $patterns {
+      foreach pin [get_pins $engine/$pattern] {
+        # a pin that nothing inside or outside times (an unused bit) has no slack
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || ![string is double $slack] || abs($slack) > 1e6} continue
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set arrival [expr {max([checked [get_property $pin arrival_max_rise] "arrival"], \
+            [checked [get_property $pin arrival_max_fall] "arrival"])}]
+          set worst [list $slack $arrival [get_full_name $pin]]
+        }
+      }
+    }
+    if {$worst eq ""} {
+      error "flat timing: $engine has no timed pin in group $group"
+    }
+    lassign $worst slack arrival name
+    puts $report [format "link %s %s %s %.1f %.1f %.1f %s" $engine $group $direction $mean \
+      [expr {$arrival - $mean}] $slack $name]
+  }
+}
+
 set late [lmap {level times} $arrivals { lindex $times 0 }]
 set early [lmap {level times} $arrivals { lindex $times 1 }]
 puts $report [format "clk_pin_spread_ps late %.1f early %.1f" \
