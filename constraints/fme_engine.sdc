@@ -60,15 +60,53 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 source /opt/signoff/sdc.tcl
 
 # fill, job and result ports
-# Half of the period on each side of the engine's edge until the flat run rebudgets them.
-set link_share 0.5
+# Budgets count from the mean clock arrival at the engine's registers and give the share of the period that
+# lies outside the engine. The first set gave each side half of the period. The rebudgeted set comes from the
+# flat timing of both levels (layout unit-07 with engine eng-10, functional mode, SS): for each port group and
+# instance, the spine's share is the latest arrival at an input less the mean clock arrival, and for an output
+# the period less the setup uncertainty, the engine's own share and the flat slack. Each group's budget is the
+# spine's share plus half of the flat slack, at the instance that needs the most, rounded up to 5 ps, and never
+# less than half of the period, which the sign-off limits hold as the floor. Only the result outputs needed more.
+# Minimum delays stay at 0 ps, a bound that holds at every instance. In shift mode every link port gets half of
+# the shift period. BUDGET_SET selects a set; the hand-off uses the rebudgeted one.
+set link_budget_sets {
+  first      {fill 444.4 job 444.4 res_ready 444.4 job_ready 444.4 res 444.4}
+  rebudgeted {fill 444.4 job 444.4 res_ready 444.4 job_ready 444.4 res 605.0}
+}
+set budget_set rebudgeted
+if {[info exists ::BUDGET_SET]} {
+  set budget_set $::BUDGET_SET
+} elseif {[info exists ::env(BUDGET_SET)]} {
+  set budget_set $::env(BUDGET_SET)
+}
+if {![dict exists $link_budget_sets $budget_set]} {
+  error "fme_engine.sdc: unknown budget set $budget_set"
+}
+set link_budget [dict get $link_budget_sets $budget_set]
+if {$mode eq "shift"} {
+  dict for {group budget} $link_budget {
+    dict set link_budget $group [expr {0.5 * $clk_period}]
+  }
+}
 set engine_clock [at_mean_arrival clk]
-set link_inputs [get_ports {fill_valid fill_data[*] job_valid job_data[*] res_ready}]
-set link_outputs [get_ports {job_ready res_valid res_data[*]}]
-set_input_delay {*}$engine_clock -max [expr {$link_share * $clk_period}] $link_inputs
-set_input_delay {*}$engine_clock -min 0 $link_inputs
-set_output_delay {*}$engine_clock -max [expr {$link_share * $clk_period}] $link_outputs
-set_output_delay {*}$engine_clock -min 0 $link_outputs
+set link_ports {
+  fill      in  {fill_valid fill_data[*]}
+  job       in  {job_valid job_data[*]}
+  res_ready in  {res_ready}
+  job_ready out {job_ready}
+  res       out {res_valid res_data[*]}
+}
+foreach {group direction names} $link_ports {
+  set ports [get_ports $names]
+  set budget [dict get $link_budget $group]
+  if {$direction eq "in"} {
+    set_input_delay {*}$engine_clock -max $budget $ports
+    set_input_delay {*}$engine_clock -min 0 $ports
+  } else {
+    set_output_delay {*}$engine_clock -max $budget $ports
+    set_output_delay {*}$engine_clock -min 0 $ports
+  }
+}
 
 # register ring
 set ring_clock [at_mean_arrival ring_clk]

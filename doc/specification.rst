@@ -833,8 +833,13 @@ Clocking
 
 The top clock runs from the corner port to the centre of the spine and
 branches symmetrically to the four engine clock pins and the sinks of the spine.
-The SRAM clock pins hang on the register tree. ``ring_clk`` has a separate small
-tree under the same bounds.
+The SRAM clock pins hang on the register tree. Each has a buffer of its own,
+level with the pin and on the nearest power strap outside the macro halos, so
+that its current enters the grid at a via stack. ``ring_clk`` has a separate
+small tree under the same bounds. After routing, leaf buffers whose sinks
+arrive more than 22 ps ahead of the latest sink are changed from SLVT to the
+LVT cell of the same size and footprint, which delays them by a few ps and
+needs no new wiring.
 
 Insertion delay from ``clk`` to any flop or SRAM is at most 595 ps with the 5%
 derate applied.
@@ -872,9 +877,13 @@ Power and IR drop
 
 The engines carry their supply on M6 straps. The top carries power on an M8
 and M9 mesh, which drops to the engine straps through via stacks, and its feed
-points model the bumps of the chip at a 50 um pitch on M9. Static drop is at most
-3% per rail, shared as 2.0% at the top and 1.0% in the engine, because the
-drops of the two levels add.
+points model the bumps of the chip at a 50 um pitch on M9. The VDD and VSS
+bumps form a checkerboard, half a pitch apart in both directions, centred on
+the die, so that both rails have the same number of columns and their rows
+differ by one at most. On the 348.246 x 435.240 um die that is 63 VDD and 56
+VSS bumps. Each bump feeds its M9 strap at three points along its 16 um pad.
+Static drop is at most 3% per rail, shared as 2.0% at the top and 1.0% in the
+engine, because the drops of the two levels add.
 
 The SRAM power figures are 3 mW per 64x256 and 1 mW per 64x64. An engine's
 macros take 6 x 3 + 1 = 19 mW and those of the unit 76 mW. These are
@@ -954,55 +963,129 @@ loaded with 5 fF.
      -
      -
 
-The engine budget starts at 50% of the period on each side of each port that
-a clock times. Each engine port is registered at the boundary, inputs and
-outputs alike, so one budget set serves all four instances in all four
-orientations. The budget absorbs the spread of clock arrival between
-instances.
+Engine budgets count from the mean clock arrival at the engine's registers and
+give the share of the period that lies outside the engine. Each engine port is
+registered at the boundary, inputs and outputs alike, so one budget set serves
+all four instances in all four orientations, and the budget absorbs the spread
+of clock arrival between instances. The first set gave each side of a link
+port 50% of the period. The ports were rebudgeted once from the flat timing of
+both levels (see Flat timing and rebudget below), and the hand-off uses the
+rebudgeted set. Minimum delays are 0 ps in both sets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 16 22 22
 
    * - Engine ports
      - Clock
-     - Input delay
-     - Output delay
-   * - ``fill_valid``, ``fill_data``, ``job_valid``, ``job_data``,
-       ``res_ready``
+     - First set
+     - Rebudgeted
+   * - ``fill_valid``, ``fill_data`` (input)
      - ``clk``
      - 444.4 ps
-     -
-   * - ``job_ready``, ``res_valid``, ``res_data``
-     - ``clk``
-     -
      - 444.4 ps
-   * - ``ring_in``
+   * - ``job_valid``, ``job_data`` (input)
+     - ``clk``
+     - 444.4 ps
+     - 444.4 ps
+   * - ``res_ready`` (input)
+     - ``clk``
+     - 444.4 ps
+     - 444.4 ps
+   * - ``job_ready`` (output)
+     - ``clk``
+     - 444.4 ps
+     - 444.4 ps
+   * - ``res_valid``, ``res_data`` (output)
+     - ``clk``
+     - 444.4 ps
+     - 605.0 ps
+   * - ``ring_in``, ``ring_out``
      - ``ring_clk``
-     - 4.0 ns
-     -
-   * - ``ring_out``
+     - 3.6 ns
+     - 3.6 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 6
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in``, ``scan_out`` of chain 7
      - ``ring_clk``
-     -
-     - 4.0 ns
-   * - ``scan_en``, ``scan_in``
-     - shift, 10 ns
-     - 5.0 ns
-     -
-   * - ``scan_out``
-     - shift, 10 ns
-     -
-     - 5.0 ns
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - 0 ps, held by case analysis
+     - 0 ps, held by case analysis
    * - ``rst_n``, ``ring_rst_n``
      - none
      - 888.8 ps maximum delay
-     -
+     - 888.8 ps maximum delay
 
-The engine ports are rebudgeted once from the flat timing run across both
-levels. The new split keeps each port's sum at one period and moves budget to
-the side that lacks slack. Both budget sets, and each instance's worst port
-slack before and after, are recorded with the constraints. The flat run has
-not been made yet.
+In shift mode the link ports get 50% and the scan ports 40% of the 10 ns
+shift period.
+
+Flat timing and rebudget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebudget reads the flat timing of both levels in func mode at SS (layout
+unit-07 with engine eng-10, whose link ports had the first set). For each
+instance and port group the run gives the mean clock arrival at the instance's
+registers, the latest data arrival at the group's worst pin less that mean,
+and the flat slack there. At an input that arrival is the spine's share. At an
+output it is the engine's share e, and the spine's share is
+888.8 - 27 - e - slack, where 27 ps is the setup uncertainty. Each group's new
+budget is the spine's share plus half of the flat slack, at the instance that
+needs the most, rounded up to 5 ps, so each side keeps half of the slack that
+the flat run found. The sign-off limits give each side of an engine port at
+least half of the period, so that is the floor of every budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 18 16 18
+
+   * - Group
+     - Instance
+     - Spine's share
+     - Engine's share
+     - Flat slack
+     - Budget
+   * - ``fill``
+     - u_engine1
+     - 128.5 ps
+     -
+     - 535.4 ps
+     - 396.2, so 444.4 ps
+   * - ``job`` in
+     - u_engine0
+     - 145.3 ps
+     -
+     - 576.4 ps
+     - 433.5, so 444.4 ps
+   * - ``res_ready``
+     - u_engine2
+     - 146.3 ps
+     -
+     - 587.0 ps
+     - 439.8, so 444.4 ps
+   * - ``job_ready``
+     - u_engine3
+     - 102.5 ps
+     - 133.1 ps
+     - 626.2 ps
+     - 415.6, so 444.4 ps
+   * - ``res`` out
+     - u_engine1
+     - 480.9 ps
+     - 138.0 ps
+     - 242.9 ps
+     - 602.3, so 605 ps
+
+The output budgets follow as 888.8 - 27 - e - slack / 2 (for ``job_ready``
+at u_engine3, 888.8 - 27 - 133.1 - 313.1 = 415.6 ps). The result outputs are
+the one group whose spine side needed more than half of the period (480.9 ps at
+u_engine1, where the result crosses the spine to the arbiter), so their budget
+grows from 444.4 to 605 ps. The other groups need less than half of the
+period and keep 444.4 ps.
 
 Vt mix and layers
 -----------------
