@@ -62,9 +62,12 @@ proc clock_leaves {root} {
 }
 
 # SRAM clock pins on the register tree
-# Each SRAM clock pin gets a buffer of its own, placed at the pin. Its input joins the tree one or two levels
+# Each SRAM clock pin gets a buffer of its own, level with the pin. Its input joins the tree one or two levels
 # above a leaf buffer near the pin, and the net and buffer size are chosen whose arrival at the pin comes
 # closest to the registers' mean. The SRAMs then switch with the registers although no leaf lies at their pins.
+# The buffer stands on the nearest power strap outside the macros' halos. Right at the pin it sits at the end
+# of a rail stub that meets the grid only at the next strap, and two such buffers of one SRAM drew 1.03% of
+# static drop there.
 proc net_driver {net} {
   foreach pin [$net getITerms] {
     if {[$pin getIoType] eq "OUTPUT"} {
@@ -75,6 +78,43 @@ proc net_driver {net} {
 }
 proc pin_arrival {pin} {
   get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise
+}
+proc strap_near {x y} {
+  global block sram_clock_strap_layer macro_halo dbu
+  set halo [expr {int(round($macro_halo * $dbu))}]
+  set macro_spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+        lappend macro_spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+      }
+    }
+  }
+  set best ""
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $sram_clock_strap_layer} continue
+        if {$y < [$wire yMin] || $y > [$wire yMax]} continue
+        set strap_x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set blocked 0
+        foreach span $macro_spans {
+          if {$strap_x >= [lindex $span 0] && $strap_x <= [lindex $span 1]} {
+            set blocked 1
+            break
+          }
+        }
+        if {!$blocked && ($best eq "" || abs($strap_x - $x) < abs($best - $x))} {
+          set best $strap_x
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no $sram_clock_strap_layer strap crosses y [expr {$y / double($dbu)}] outside the macros"
+  }
+  return $best
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffers {}
@@ -112,7 +152,8 @@ dict for {macro pins} $sram_pins {
     [$buffer findITerm A] connect [lindex $levels 0]
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation $pin_x $pin_y
+    set strap_x [strap_near $pin_x $pin_y]
+    $buffer setLocation [expr {$strap_x - [[$buffer getMaster] getWidth] / 2}] $pin_y
     $buffer setPlacementStatus PLACED
     lappend buffers [list $buffer $pin $levels $best_distance]
   }

@@ -22,6 +22,50 @@ proc extracted_timing {label} {
   return $figures
 }
 
+# clock skew trim
+# Routing spreads the tree's arrivals beyond what the builder balanced. A leaf buffer whose earliest sink lies
+# more than the trim target ahead of the latest sink on clk is swapped from SLVT to the LVT cell of the same
+# size, which has the same footprint and pins: it delays its sinks by a few ps and changes no wire. A leaf whose
+# latest sink lies within the headroom of the latest sink keeps its cell. Arrivals are the slow corner's.
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_triggered] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict set sinks [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  return $sinks
+}
+proc sink_spread {sinks} {
+  set times [dict values $sinks]
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+extracted_timing "before the skew trim"
+set sinks [clock_sinks]
+lassign [sink_spread $sinks] earliest latest
+puts [format "clock trim: %d sinks from %.1f to %.1f ps, skew %.1f ps" [dict size $sinks] $earliest $latest \
+  [expr {$latest - $earliest}]]
+set leaves {}
+dict for {name arrival} $sinks {
+  set net [get_nets -of_objects [get_pins $name]]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $arrival
+  }
+}
+set swapped 0
+dict for {leaf times} $leaves {
+  set master [get_property [get_cells $leaf] ref_name]
+  if {![regexp {^(BUF\w+)_ASAP7_75t_SL$} $master -> size]} continue
+  if {[tcl::mathfunc::min {*}$times] >= $latest - $clock_trim_target} continue
+  if {[tcl::mathfunc::max {*}$times] + $clock_trim_headroom > $latest} continue
+  replace_cell $leaf ${size}_ASAP7_75t_L
+  incr swapped
+  puts [format "clock trim: %s to %s_ASAP7_75t_L, %d sinks from %.1f ps" $leaf $size [llength $times] \
+    [tcl::mathfunc::min {*}$times]]
+}
+lassign [sink_spread [clock_sinks]] earliest latest
+puts [format "clock trim: %d leaf buffers slowed, sinks from %.1f to %.1f ps, skew %.1f ps" $swapped $earliest \
+  $latest [expr {$latest - $earliest}]]
+
 # extracted timing of the route
 lassign [extracted_timing routed] setup tns hold
 if {$setup >= 0 && $hold >= $hold_margin} {

@@ -65,7 +65,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sram_clock_pins {clk wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_leaves 6
+set sram_clock_strap_layer M5
 set hold_margin 5.0
+# after routing, leaf buffers more than this ahead of the latest sink are slowed (the engine's skew budget is 25 ps)
+set clock_trim_target 22.0
+set clock_trim_headroom 8.0
 
 # routing and finish
 set filler_masters [concat {*}[lmap vt {L SL R} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
