@@ -120,9 +120,21 @@ foreach {layer strap} $mesh_straps {
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 
+# the chip's bump grid is centred on the die
+# VDD and VSS bumps sit half a pitch apart in both directions, each rail one pitch apart. Centred, the columns of
+# both rails come out equal in number and the rows differ by one at most, and the outer bumps stand as near the
+# engines' outer edges as their pads allow.
+proc centred_first {length pitch pad} {
+  set step [expr {$pitch / 2.0}]
+  set span [expr {floor(($length - $pad) / $step) * $step}]
+  return [expr {($length - $span) / 2.0}]
+}
+set bump_first_x [centred_first [ord::dbu_to_microns [$die dx]] $bump_pitch $bump_pad]
+set bump_first_y [centred_first [ord::dbu_to_microns [$die dy]] $bump_pitch $bump_pad]
+
 # M9 straps run under the bump columns of the chip, VDD and VSS half a bump pitch apart
 add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -pitch $bump_pitch \
-  -offset [expr {$die_left + $bump_first - $core_left}] -starts_with POWER
+  -offset [expr {$die_left + $bump_first_x - $core_left}] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -139,7 +151,7 @@ pdngen
 # VDD and VSS bumps alternate on a checkerboard, so that each rail has its bumps one pitch apart. Each bump feeds
 # its strap at points along the length that its pad covers.
 set bump_file [open $build_dir/reports/bumps.txt w]
-foreach net {VDD VSS} first [list $bump_first [expr {$bump_first + $bump_pitch / 2}]] {
+foreach net {VDD VSS} first [list $bump_first_y [expr {$bump_first_y + $bump_pitch / 2}]] {
   set count 0
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {

@@ -51,7 +51,6 @@ set mesh_straps {
   M8 {width 2.0 pitch 6.25 offset 2.0}
 }
 set bump_pitch 50.0
-set bump_first 25.0
 set bump_pad 16.0
 set bump_points {-6.0 0.0 6.0}
 set bump_strap_width 2.0

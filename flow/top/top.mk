@@ -28,7 +28,7 @@ export UNIT_BUILD UNIT_ENGINE_LEF UNIT_ENGINE_LIB UNIT_ENGINE_FAST_LIB UNIT_THRE
 include tools/unit.mk
 
 .PHONY: unit-synth unit-floorplan unit-scan unit-place unit-report unit-cts unit-route unit-final unit-gds unit-images \
-  unit-early unit-engine-views unit-engine-snapshot unit-flat-timing unit-clock-skew
+  unit-early unit-engine-views unit-engine-snapshot unit-flat-timing unit-clock-skew unit-bump-sources
 
 unit-synth: $(UNIT_BUILD)/synth/synth.v
 unit-floorplan: $(UNIT_BUILD)/1_floorplan.odb $(UNIT_BUILD)/reports/bumps_checked.txt $(UNIT_BUILD)/images/1_floorplan.png
@@ -45,9 +45,9 @@ unit-engine-views: $(UNIT_PLACED_VIEWS)/fme_engine_SS.lib $(UNIT_PLACED_VIEWS)/f
 unit-engine-snapshot:
 	mkdir -p $(UNIT_ROUTED_VIEWS)
 	cd $(ENGINE_BUILD) && cp fme_engine.lef fme_engine_SS.lib fme_engine_TT.lib fme_engine_FF.lib 6_final.gds 6_final.v \
-	  6_final.spef $(abspath $(UNIT_ROUTED_VIEWS))/
+	  6_final.spef scan_chains.txt $(abspath $(UNIT_ROUTED_VIEWS))/
 	cd $(UNIT_ROUTED_VIEWS) && sha256sum fme_engine.lef fme_engine_SS.lib fme_engine_TT.lib fme_engine_FF.lib 6_final.gds 6_final.v 6_final.spef \
-	  > snapshot.sha256
+	  scan_chains.txt > snapshot.sha256
 
 # the early check reads the same engine views as the layout did
 unit-early: $(UNIT_BUILD)/2_place.odb
@@ -104,6 +104,10 @@ $(UNIT_BUILD)/1_floorplan.odb: $(UNIT_BUILD)/keys/floorplan.key
 $(UNIT_BUILD)/reports/bumps_checked.txt: $(UNIT_BUILD)/1_floorplan.odb signoff/fme_unit.toml flow/top/check_bumps.py
 	python3 flow/top/check_bumps.py signoff/fme_unit.toml $(UNIT_BUILD)/reports/bumps.txt > $@ || { cat $@; rm $@; exit 1; }
 	cat $@
+
+# the sign-off's bump list written from the floorplan, once the bump grid changes (the result is committed)
+unit-bump-sources: $(UNIT_BUILD)/1_floorplan.odb
+	python3 flow/top/bump_sources.py signoff/fme_unit.toml $(UNIT_BUILD)/reports/bumps.txt
 
 $(UNIT_BUILD)/1_scan.odb: $(UNIT_BUILD)/keys/scan.key
 	$(call unit_stage,scan)
