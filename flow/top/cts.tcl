@@ -110,13 +110,21 @@ proc arrivals {} {
   }
   return [list $spine $engine]
 }
+# A delay buffer moves the gap by a fixed step, so the loop also stops once one more would not bring the gap
+# nearer to zero.
 set added 0
+set step 0.0
+set last_gap ""
 while {1} {
   lassign [arrivals] spine engine
   set engine_mean [expr {[tcl::mathop::+ {*}$engine] / 4.0}]
   set gap [expr {$engine_mean - $spine}]
   puts [format "balance: spine %.1f ps, engine sinks %s ps, gap %.1f ps" $spine [join [lmap value $engine { format %.1f $value }] " "] $gap]
-  if {abs($gap) <= $balance_tolerance || $added >= 40} break
+  if {$last_gap ne ""} {
+    set step [expr {abs($gap - $last_gap)}]
+  }
+  set last_gap $gap
+  if {abs($gap) <= max($balance_tolerance, $step / 2.0) || $added >= 40} break
   if {$gap > 0} {
     lappend hand_cells [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_full_name $spine_root]/A] \
       -location [list $centre_x $centre_y] -buffer_name clk_spine_delay -net_name clk_spine_delay]
@@ -129,7 +137,7 @@ while {1} {
   incr added
   estimate_parasitics -placement
 }
-if {abs($gap) > $balance_tolerance} {
+if {abs($gap) > max($balance_tolerance, $step / 2.0)} {
   error [format "the spine and the engines stay %.1f ps apart after %d delay buffers" $gap $added]
 }
 puts "balance: $added delay buffers"
