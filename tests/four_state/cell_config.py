@@ -2,15 +2,20 @@ import re
 import sys
 from pathlib import Path
 
-netlist, top, output = sys.argv[1:4]
+*netlists, top, output = sys.argv[1:]
 
-if not Path(netlist).is_file():
-    sys.exit(f"cell_config: no netlist {netlist}")
+if not netlists:
+    sys.exit("cell_config: no netlist given")
+for netlist in netlists:
+    if not Path(netlist).is_file():
+        sys.exit(f"cell_config: no netlist {netlist}")
 
 # The kit has Verilog models for RVT cells only. LVT and SLVT cells are bound
 # to the RVT model of the same cell, because the flavours share their logic
 # function and differ only in threshold.
-cells = set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:L|SL))\s", Path(netlist).read_text(), re.M))
+cells = set()
+for netlist in netlists:
+    cells |= set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:L|SL))\s", Path(netlist).read_text(), re.M))
 lines = [f"config {top}_cells;", f"  design {top};", "  default liblist work;"]
 for cell in sorted(cells):
     rvt = re.sub(r"_(L|SL)$", "_R", cell)
