@@ -22,7 +22,7 @@ define sim_check
 	    echo "$(2): fail (exit $$status, log $(1))"; exit 1; fi
 endef
 
-.PHONY: four-state four-state-rtl four-state-netlist four-state-synth four-state-placed scan-shift
+.PHONY: four-state four-state-rtl four-state-netlist four-state-synth four-state-placed scan-shift scan-shift-unit
 
 # four-state reset check
 four-state: four-state-rtl four-state-netlist
@@ -59,3 +59,20 @@ scan-shift:
 	$(call sim_check,$(CHECKS_BUILD)/scan/sim.log,scan,\
 	  $(SIM_CELLS) $(SIM_MACROS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv $(CHECKS_BUILD)/scan/cells.sv \
 	  -f $(CHECKS_BUILD)/scan/chains.f --top scan_shift_tb_cells)
+
+# top-level scan shift check, with the engine netlist in all four instances
+UNIT_BUILD ?= build/fme_unit
+UNIT_SCAN_NETLIST ?= $(UNIT_BUILD)/6_final.v
+UNIT_SCAN_CHAINS ?= $(UNIT_BUILD)/reports/scan_chains.txt
+UNIT_SCAN_ENGINE_NETLIST ?= $(UNIT_BUILD)/engine_views/routed/6_final.v
+UNIT_SCAN_ENGINE_CHAINS ?= $(UNIT_BUILD)/engine_views/routed/scan_chains.txt
+
+scan-shift-unit:
+	mkdir -p $(CHECKS_BUILD)/unit_scan
+	python3 tests/scan/unit_chains.py $(UNIT_SCAN_CHAINS) $(UNIT_SCAN_NETLIST) $(UNIT_SCAN_ENGINE_CHAINS) \
+	  $(UNIT_SCAN_ENGINE_NETLIST) $(CHECKS_BUILD)/unit_scan/chains.f
+	python3 tests/four_state/cell_config.py $(UNIT_SCAN_NETLIST) $(UNIT_SCAN_ENGINE_NETLIST) scan_shift_unit_tb \
+	  $(CHECKS_BUILD)/unit_scan/cells.sv
+	$(call sim_check,$(CHECKS_BUILD)/unit_scan/sim.log,scan,\
+	  $(SIM_CELLS) $(SIM_MACROS) $(UNIT_SCAN_NETLIST) $(UNIT_SCAN_ENGINE_NETLIST) tests/scan/scan_shift_unit_tb.sv \
+	  $(CHECKS_BUILD)/unit_scan/cells.sv -f $(CHECKS_BUILD)/unit_scan/chains.f --top scan_shift_unit_tb_cells)
