@@ -49,10 +49,15 @@ engine-signoff: engine-views engine-clock-check
 	signoff run signoff/fme_engine.toml -j $(THREADS)
 
 # the hand-off: both levels to GDS, the sign-off command at each level in turn, then the project's own scripts
-signoff: engine-signoff unit-gds
+# The top reads a snapshot of the routed engine's views, taken once the engine's own sign-off has run; make is
+# started again for the top so that it finds the snapshot.
+signoff: engine-signoff
+	$(MAKE) unit-engine-snapshot
+	$(MAKE) unit-gds
 	signoff run signoff/fme_unit.toml -j $(THREADS)
 	$(MAKE) unit-flat-timing unit-clock-skew four-state
 	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v CHECKS_BUILD=build/checks/final
+	$(MAKE) scan-shift-unit CHECKS_BUILD=build/checks/final
 	python3 scripts/vt_cells.py fme_engine $(ENGINE_BUILD)/6_final.v --estimate 26000
 	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
 
