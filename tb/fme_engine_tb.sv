@@ -1914,6 +1914,64 @@ module fme_engine_tb;
     wait_result(after, 4000, $sformatf("job after rst_n in cycle %0d of a transfer", offset));
   endtask
 
+  // a pulse across one edge is what the controller sees of a two-cycle pulse
+  // whose first edge is missed, so its one cycle of core_reset must still
+  // clear every control register
+  task automatic pulse_at_result(input int area, input int model_first, input int model_second, input int slot,
+                                 input longint delay [0:1], input int offset, inout bit taken, inout bit lost);
+    int pair [0:1];
+    longint pulse_edge;
+    start_stream(area, 1);
+    wait_fill_done(2000);
+    pair[0] = copy_job(model_first);
+    pair[1] = copy_job(model_second);
+    queue_job(pair[0]);
+    queue_job(pair[1]);
+    while (job_start_edge[pair[0]] < 0) begin
+      @(negedge clk);
+    end
+
+    // with offset 0, edge 1 of the pulse is five edges before the one that
+    // would take the result, so core_reset falls in the cycle in which the
+    // cost unit hands it over
+    pulse_edge = job_start_edge[pair[0]] + delay[slot] - 5 + offset;
+    while (cycle < pulse_edge - 1) begin
+      @(negedge clk);
+    end
+    #(period_ns * 0.3 * random_fraction());
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // a result can leave up to edge 3 of the pulse and never after it
+    while (cycle < pulse_edge + 2) begin
+      @(negedge clk);
+    end
+    foreach (pair[k]) begin
+      if (job_state[pair[k]] == JOB_HELD) begin
+        job_state[pair[k]] = JOB_DROPPED;
+      end else if (job_result_edge[pair[k]] != job_start_edge[pair[0]] + delay[k]) begin
+        fail($sformatf("bench: result of slot %0d at clk %0d, not at %0d as in the run without a pulse", k,
+                       job_result_edge[pair[k]], job_start_edge[pair[0]] + delay[k]));
+      end
+    end
+    if (job_state[pair[slot]] == JOB_DONE) begin
+      taken = 1'b1;
+    end else begin
+      lost = 1'b1;
+    end
+    for (int edge_index = 3; edge_index <= 5; edge_index++) begin
+      if (res_valid !== 1'b0 || job_ready !== 1'b0) begin
+        fail($sformatf("res_valid %b, job_ready %b after edge %0d of a one-edge rst_n pulse", res_valid,
+                       job_ready, edge_index));
+      end
+      @(negedge clk);
+    end
+    wait_cycles(40);
+    wait_settle();
+    expect_loaded("after a one-edge rst_n pulse");
+  endtask
+
   task automatic run_reset_main();
     int area;
     logic [23:0] weights;
@@ -1942,6 +2000,38 @@ module fme_engine_tb;
         set_weights(weights);
       end
       reset_during_job(offset, area);
+    end
+
+    // one-edge pulses around the result of each slot, timed from a pair
+    // that runs without one
+    begin
+      int first;
+      int second;
+      longint delay [0:1];
+      bit taken;
+      bit lost;
+      area += 1;
+      start_stream(area, 1);
+      wait_fill_done(2000);
+      make_job(area, 0, random_range(4, 36), random_range(4, 12), SOURCE_NOISY, first);
+      make_job(area, 0, random_range(4, 36), random_range(4, 12), SOURCE_NEAR, second);
+      fix_weights(first, current_weights());
+      fix_weights(second, current_weights());
+      queue_job(first);
+      queue_job(second);
+      wait_result(second, 4000, "pair before the one-edge pulses");
+      delay[0] = job_result_edge[first] - job_start_edge[first];
+      delay[1] = job_result_edge[second] - job_start_edge[first];
+      for (int slot = 0; slot < 2; slot++) begin
+        taken = 1'b0;
+        lost = 1'b0;
+        for (int offset = -2; offset <= 3; offset++) begin
+          pulse_at_result(area, first, second, slot, delay, offset, taken, lost);
+        end
+        if (!taken || !lost) begin
+          fail($sformatf("bench: the pulses of slot %0d missed the last edge on which its result can leave", slot));
+        end
+      end
     end
 
     // weights 4, 2, 2 survive rst_n alone
