@@ -40,3 +40,13 @@ unit-07,2026-12-25,fme_unit,cts,48.9,0.0,6.8,,,,,own clk trunk from the corner p
 unit-07,2026-12-25,fme_unit,groute,61.7,0.0,7.7,0,,,,signals M2 to M7; hold is FF
 unit-07,2026-12-25,fme_unit,route,,,,,0,,,router markers after detailed routing
 unit-07,2026-12-25,fme_unit,final,66.6,0.0,6.7,0,,11944,,extracted; flat insertion 511.9 ps and skew 28.4 ps nominal and 64.8 ps derated at SS; hold is FF
+eng-11,2026-12-25,fme_engine,synth,,,,,,48986,16660.9,first rebudgeted link budgets (four groups under half of the period)
+eng-11,2026-12-25,fme_engine,route,11.3,0.0,6.3,0,0,55674,18285.2,extracted at SS and FF; leaf skew trim in the ECO stage took 23 leaves and the skew from 25.0 to 20.9 ps at SS; sign-off failed sdc
+eng-12,2026-12-25,fme_engine,synth,,,,,,48959,,final link budgets; the result outputs at 605 ps and the rest at 444.4 ps
+eng-12,2026-12-25,fme_engine,route,28.1,0.0,7.4,0,0,56118,,extracted at SS and FF; insertion 206.9 ps and skew 23.5 ps at SS; sign-off failed the drop on VSS (1.034%) at the source SRAM's clock buffers
+eng-13,2026-12-25,fme_engine,cts,29.1,0.0,6.1,,,,,SRAM clock buffers on the nearest M5 strap outside the macro halos
+eng-13,2026-12-25,fme_engine,grt,9.2,0.0,8.2,3,,,,3 tracks on 2 gcell edges after repair
+eng-13,2026-12-25,fme_engine,route,8.5,0.0,7.3,0,0,56090,18331.6,extracted at SS and FF; 90 leaves trimmed; insertion 206.3 ps and skew 23.6 ps at SS; SLVT 3.0%; SIGNOFF PASS
+unit-08,2026-12-25,fme_unit,final,47.2,0.0,8.4,0,0,12238,,bump grid centred on the die (63 VDD and 56 VSS bumps); eng-11 views; drop 1.81% VSS and 1.47% VDD
+unit-09,2026-12-25,fme_unit,final,42.4,0.0,8.9,0,0,12078,,eng-12 views; the balance loop stopped at half a delay step
+unit-10,2026-12-25,fme_unit,final,85.3,0.0,8.1,0,0,12113,,eng-13 views; flat insertion 560.4 ps and skew 26.5 ps nominal and 65.2 ps derated at SS; SIGNOFF PASS
