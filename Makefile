@@ -46,15 +46,17 @@ engine-early: $(ENGINE_BUILD)/3_place.odb
 
 # sign-off of the routed engine and the project's own clock tree measure
 engine-signoff: engine-views engine-clock-check
-	signoff run signoff/fme_engine.toml -j $(THREADS)
+	signoff run signoff/fme_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the hand-off: both levels to GDS, the sign-off command at each level in turn, then the project's own scripts
 # The top reads a snapshot of the routed engine's views, taken once the engine's own sign-off has run; make is
 # started again for the top so that it finds the snapshot.
+# Both runs write their figures to runs/signoff.csv.
+signoff: SIGNOFF_FLAGS = --record
 signoff: engine-signoff
 	$(MAKE) unit-engine-snapshot
 	$(MAKE) unit-gds
-	signoff run signoff/fme_unit.toml -j $(THREADS)
+	signoff run signoff/fme_unit.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) unit-flat-timing unit-clock-skew four-state
 	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v CHECKS_BUILD=build/checks/final
 	$(MAKE) scan-shift-unit CHECKS_BUILD=build/checks/final
