@@ -143,3 +143,10 @@ Scan
 ``make scan-shift-unit`` on the final netlists of unit-10 and eng-13::
 
   scan: pass, 36 chains, 42024 flops, 1652 shift cycles at 10 ns
+
+Pictures
+--------
+
+``unit-10_final.png`` is the routed top as the open viewer draws it from the
+final DEF, supply wires hidden, with the engines as their abstracts.
+``eng-13_route.png`` is the routed engine (also the picture of the README).

@@ -8,4 +8,4 @@ read_lef $engine_lef
 read_def $::env(PICTURE_DEF)
 
 # supply wires hidden, so that cells and pins show
-save_image -width 1300 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

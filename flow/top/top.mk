@@ -173,9 +173,12 @@ $(UNIT_BUILD)/6_final.gds: $(UNIT_BUILD)/6_final.def $(UNIT_BUILD)/klayout.lyt
 	grep -E 'ERROR' $(UNIT_BUILD)/logs/gds.log && exit 1 || true
 
 # pictures, drawn by the open viewer from the DEF
+# The routed top is drawn smaller, so that its picture stays under 300 kB.
+PICTURE_WIDTH ?= 1300
+$(UNIT_BUILD)/images/6_final.png: PICTURE_WIDTH = 900
 $(UNIT_BUILD)/images/%.png: $(UNIT_BUILD)/%.def flow/top/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(VIEWER) flow/top/picture.tcl > $(UNIT_BUILD)/logs/picture_$*.log 2>&1 \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen $(VIEWER) flow/top/picture.tcl > $(UNIT_BUILD)/logs/picture_$*.log 2>&1 \
 	  || { tail -20 $(UNIT_BUILD)/logs/picture_$*.log; exit 1; }
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
 
