@@ -28,6 +28,16 @@ module fme_unit_tb;
   localparam int WEIGHT_SETTLE_CYCLES = 360;
   localparam int WEIGHT_REACH_CYCLES = 90;
 
+  // eight jobs held on the last beat of row 23 start their half rounds on one
+  // edge in every engine. counted from the cycle that drives that beat, the cost
+  // unit of each engine raises its half result for slot s on edge HALF_EDGE[s],
+  // and the first result reaches the port on edge FIRST_RESULT_EDGE. these were
+  // read from this RTL and are checked through the last one.
+  localparam int PULSE_HOLD_CYCLES = 400;
+  localparam int HALF_EDGE [0:1] = '{270, 511};
+  localparam int FIRST_RESULT_EDGE = 757;
+  localparam int PULSE_SPREAD = 3;
+
   localparam int JOB_QUEUED = 0;
   localparam int JOB_SENDING = 1;
   localparam int JOB_SENT = 2;
@@ -183,6 +193,7 @@ module fme_unit_tb;
   // fill port
   int fill_credits;
   int fill_rows_started;
+  int fill_rows_sent;
   int fill_row_beat;
   int fill_row_order [0:5];
   int fill_rate;
@@ -194,6 +205,9 @@ module fme_unit_tb;
   int late_row;
   int late_slot;
   int late_cycles;
+  int late_sent_cycle;
+  int late_sent_count;
+  bit late_waiting;
   logic [255:0] inject_data [$];
   int inject_when [$];
   int inject_kind [$];
@@ -217,6 +231,7 @@ module fme_unit_tb;
   // main reset tracking
   int main_low_edges;
   int main_high_edges;
+  int main_pulse_edges;
   int main_cuts;
   int main_releases;
   real main_fall_time;
@@ -694,6 +709,12 @@ module fme_unit_tb;
         return;
       end
     endcase
+
+    // a job starts only once every row that it reads is complete
+    if (job_first_row[job] + 16 > fill_rows_sent) begin
+      fail($sformatf("result for tag %04h before every beat of stream rows %0d to %0d was sent (%0d rows complete)",
+                     data[63:48], job_first_row[job], job_first_row[job] + 15, fill_rows_sent));
+    end
     job_state[job] = JOB_DONE;
     job_done_cycle[job] = cycle;
     job_engine[job] = engine;
@@ -852,7 +873,9 @@ module fme_unit_tb;
       fill_link_seen = 1'b0;
       fill_credits = 0;
       fill_rows_started = 0;
+      fill_rows_sent = 0;
       fill_row_beat = 6;
+      late_waiting = 1'b0;
     end else begin
       if (!fill_link_seen) begin
         fill_link_seen = 1'b1;
@@ -921,6 +944,7 @@ module fme_unit_tb;
       if (fill_row_beat == 5 && fill_rows_started - 1 == late_row) begin
         // the last beat of this row waits, so that jobs on it are loaded first
         late_row = NONE;
+        late_waiting = 1'b1;
         fill_hold_until = cycle + late_cycles;
       end else if (fill_row_beat < 6) begin
         stream_row = fill_rows_started - 1;
@@ -929,6 +953,14 @@ module fme_unit_tb;
         beat = window_beat(stream_area[position], fill_row_order[fill_row_beat] / 2,
                            fill_row_order[fill_row_beat] % 2, stream_row % 48, gen);
         fill_row_beat = fill_row_beat + 1;
+        if (fill_row_beat == 6) begin
+          fill_rows_sent = fill_rows_started;
+          if (late_waiting) begin
+            late_waiting = 1'b0;
+            late_sent_cycle = cycle;
+            late_sent_count = late_sent_count + 1;
+          end
+        end
         fill_beat_kind = BEAT_GOOD;
         send = 1'b1;
       end
@@ -986,9 +1018,10 @@ module fme_unit_tb;
       main_high_edges = 0;
     end else begin
       if (main_low_edges != 0) begin
+        main_pulse_edges = main_low_edges;
         main_low_edges = 0;
         main_high_edges = 0;
-        if (judging) begin
+        if (judging && main_pulse_edges >= LAST_TRANSFER_EDGE) begin
           main_release();
         end
       end
@@ -996,7 +1029,12 @@ module fme_unit_tb;
         main_high_edges = main_high_edges + 1;
       end
     end
-    closed = (main_low_edges > LAST_TRANSFER_EDGE) || (main_low_edges == 0 && main_high_edges < FIRST_TRANSFER_EDGE);
+
+    // a pulse shorter than the cut edge closes the ports on the same edges as a
+    // long one, counted from its fall, and they reopen as after a long one
+    closed = (main_low_edges > LAST_TRANSFER_EDGE) ||
+             (main_low_edges == 0 && main_high_edges < FIRST_TRANSFER_EDGE &&
+              main_pulse_edges + main_high_edges > LAST_TRANSFER_EDGE);
     if (verbose && judging) begin
       $display("clk %0d low %0d high %0d ready %b valid %b credit %b link %b fill %b %h job %b %h res %b %h credits %0d rows %0d",
                cycle, main_low_edges, main_high_edges < 100 ? main_high_edges : 99, sample_ready, sample_valid,
@@ -1049,6 +1087,11 @@ module fme_unit_tb;
     end
     if (main_low_edges == LAST_TRANSFER_EDGE) begin
       main_cut();
+    end
+    if (main_low_edges == 0 && main_pulse_edges < LAST_TRANSFER_EDGE &&
+        main_pulse_edges + main_high_edges == LAST_TRANSFER_EDGE) begin
+      main_cut();
+      main_release();
     end
     if (cycle > max_cycles) begin
       fail($sformatf("run exceeded its %0d cycles", max_cycles));
@@ -1959,7 +2002,8 @@ module fme_unit_tb;
       int position;
       int lone;
       int held;
-      int jobs [$];
+      int first;
+      int used;
 
       start_run(1'b0);
       fill_rate = 100;
@@ -2005,19 +2049,19 @@ module fme_unit_tb;
       // after a reset, eight jobs of the second area, two on each engine, wait for
       // their last row, the first of its entry in the new generation, whose luma
       // beat comes last and late
-      main_reset_begin();
-      begin_stream(0);
-      main_reset_end(32);
-      wait_ports_open();
-      void'(new_area(0));
-      position = new_area(1);
-      late_row = 48 + 23;
-      late_slot = random_range(0, 1);
-      late_cycles = 1500;
-      for (int i = 0; i < 8; i++) begin
-        jobs.push_back(add_job_at(position, 0, 8 + 4 * i, 12, 0));
+      late_beat_round(NONE, first);
+
+      // then each other beat of that row. the jobs read no chroma of row 23, so
+      // only the time of their results shows a job that started early
+      for (int slot = 0; slot < 6; slot++) begin
+        if (slot != first) begin
+          late_beat_round(slot, used);
+        end
       end
-      wait_idle();
+      finish_run();
+    endtask
+
+    static function void check_late_jobs(int jobs [$], int row);
       for (int engine = 0; engine < 4; engine++) begin
         int count;
         count = 0;
@@ -2027,10 +2071,31 @@ module fme_unit_tb;
           end
         end
         if (count == 0) begin
-          fail($sformatf("late-beat case not formed: E%0d took none of the jobs on row 23", engine));
+          fail($sformatf("late-beat case not formed: E%0d took none of the jobs on row %0d", engine, row));
         end
       end
-      finish_run();
+    endfunction
+
+    // slot NONE draws a luma beat
+    static task late_beat_round(int slot, output int used);
+      int position;
+      int jobs [$];
+
+      main_reset_begin();
+      begin_stream(0);
+      main_reset_end(32);
+      wait_ports_open();
+      void'(new_area(0));
+      position = new_area(1);
+      late_row = 48 + 23;
+      late_slot = (slot == NONE) ? random_range(0, 1) : slot;
+      late_cycles = 1500;
+      used = late_slot;
+      for (int i = 0; i < 8; i++) begin
+        jobs.push_back(add_job_at(position, 0, 8 + 4 * i, 12, 0));
+      end
+      wait_idle();
+      check_late_jobs(jobs, 23);
     endtask
 
     static task run_reset_mid_fill();
@@ -2190,10 +2255,53 @@ module fme_unit_tb;
       finish_run();
     endtask
 
+    // rst_n low across exactly one clk edge, which every controller takes as one
+    // edge of core_reset, as it would a two-cycle pulse whose first edge it misses
+    static task main_pulse(int pulse_edge);
+      int cuts;
+      cuts = main_cuts;
+      @(negedge clk);
+      while (cycle < pulse_edge - 1) begin
+        @(negedge clk);
+      end
+      if (cycle != pulse_edge - 1) begin
+        fail($sformatf("bench: pulse for edge %0d asked for at cycle %0d", pulse_edge, cycle));
+      end
+      #(0.3 * period_ns);
+      rst_n = 1'b0;
+      main_fall_time = $realtime;
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait (main_cuts > cuts);
+    endtask
+
+    // a new stream of eight jobs, two on each engine, held on the last beat of
+    // row 23; the rows after it wait, so that no fill write moves a read
+    static task held_jobs(output int jobs [$]);
+      int position;
+      int count;
+
+      begin_stream(0);
+      position = new_area(0);
+      fill_hold_until = 0;
+      late_row = 23;
+      late_slot = random_range(0, 5);
+      late_cycles = PULSE_HOLD_CYCLES;
+      count = late_sent_count;
+      jobs.delete();
+      for (int i = 0; i < 8; i++) begin
+        jobs.push_back(add_job_at(position, 0, 8 + 4 * i, 12, 0));
+      end
+      wait (late_sent_count > count);
+      fill_hold_until = FAR;
+    endtask
+
     static task run_reset_job();
       int position;
       int job;
       int taken;
+      int jobs [$];
+      int first;
       string summary;
 
       start_run(1'b0);
@@ -2209,6 +2317,42 @@ module fme_unit_tb;
         summary = {summary, $sformatf(" %0d", taken)};
       end
       $display("beats taken after the fall, for a fall before beat 0 to 32:%s", summary);
+
+      // held jobs without a pulse, to confirm the edges of the half results
+      res_ready_percent = 100;
+      main_reset_begin();
+      main_reset_end(32);
+      held_jobs(jobs);
+      wait_idle();
+      check_late_jobs(jobs, 23);
+      first = FAR;
+      foreach (jobs[i]) begin
+        if (job_done_cycle[jobs[i]] - late_sent_cycle < first) begin
+          first = job_done_cycle[jobs[i]] - late_sent_cycle;
+        end
+      end
+      $display("held jobs: late beat driven at cycle %0d, first result on edge %0d after it", late_sent_cycle, first);
+      if (first != FIRST_RESULT_EDGE) begin
+        fail($sformatf("bench: the first result of the held jobs came on edge %0d after the late beat, not on edge %0d, so the pulses below may miss the half results",
+                       first, FIRST_RESULT_EDGE));
+      end
+
+      // one-edge pulses around the half result of each slot. with offset 0, edge 1
+      // of the pulse is two edges before the one that raises the half result, so
+      // core_reset lasts only the cycle in which the result is handed over, and
+      // the slot that it clears must stay free
+      main_reset_begin();
+      main_reset_end(32);
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int offset = -PULSE_SPREAD; offset <= PULSE_SPREAD; offset++) begin
+          held_jobs(jobs);
+          main_pulse(late_sent_cycle + HALF_EDGE[slot] - 2 + offset);
+        end
+      end
+      fill_hold_until = 0;
+      late_row = NONE;
+      res_ready_percent = 85;
+      begin_stream(1);
       position = new_area(0);
       add_area_jobs(position, 0, 3, 0);
       position = new_area(1);
@@ -2454,12 +2598,16 @@ module fme_unit_tb;
     first_beat_presented = 1'b0;
     fill_credits = 0;
     fill_rows_started = 0;
+    fill_rows_sent = 0;
     fill_row_beat = 6;
     fill_rate = 100;
     fill_hold_until = 0;
     late_row = NONE;
     late_slot = 0;
     late_cycles = 0;
+    late_sent_cycle = NONE;
+    late_sent_count = 0;
+    late_waiting = 1'b0;
     fill_link_up_cycle = 0;
     fill_link_seen = 1'b0;
     fill_valid_drive = 1'b0;
@@ -2477,6 +2625,7 @@ module fme_unit_tb;
     last_progress_cycle = 0;
     main_low_edges = 0;
     main_high_edges = FAR;
+    main_pulse_edges = FAR;
     main_cuts = 0;
     main_releases = 0;
     main_fall_time = 0.0;
