@@ -71,6 +71,16 @@ lvs, routing        clean, 0 router markers
 The flow's own figures for unit-10 were WNS +85.3 ps and hold +8.1 ps (FF)
 after extraction, 12,113 cells and no SLVT cell.
 
+Sign-off with the extended bench
+--------------------------------
+
+After the unit bench gained its checks of result timing against the fill port
+and its one-edge reset pulses, the whole sign-off of the same layout was run
+again (``signoff run signoff/fme_unit.toml -j 8 --record``). It ended in
+SIGNOFF PASS with the same timing, clock, power and drop figures. Its mutant
+check caught 28 of 30 mutants and 19 of 20 of the control draw, and listed
+21, 28 and 109 as survivors (``tests/README.rst``, section Surviving mutants).
+
 Flat timing and clock
 ---------------------
 
