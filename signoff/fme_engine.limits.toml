@@ -42,3 +42,7 @@ max = 32
 [[goal]]
 figure = "macro_area_um2"
 min = 9570   # six 64x256 and one 64x64 SRAM
+
+[[goal]]
+figure = "die_area_um2"
+max = 32149   # outline fixed at RTL freeze: 152.064 x 211.416 um, 54% of the frozen netlist's cell and SRAM area, 1:1.39

@@ -64,3 +64,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 128
+
+[[goal]]
+figure = "die_area_um2"
+max = 151571   # outline fixed at RTL freeze: 348.246 x 435.240 um, four engines of the frozen outline, the spine and a 9.96 um channel
