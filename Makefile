@@ -5,7 +5,8 @@ ENGINE_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.arg
 ENGINE_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ENGINE_DESIGN))
 ENGINE_MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(ENGINE_DESIGN))
 ENGINE_VTS := $(shell sed -n 's/^set vt_flavours {\(.*\)}/\1/p' flow/engine/settings.tcl)
-FLOW_COMMON := flow/engine/settings.tcl flow/common/lefs.tcl flow/common/libraries.tcl flow/common/vt_mix.tcl
+FLOW_COMMON := flow/engine/settings.tcl flow/common/lefs.tcl flow/common/libraries.tcl flow/common/vt_mix.tcl \
+  flow/common/gate_test_enable.tcl
 
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := flow-ci

@@ -21,20 +21,23 @@ proc microns {value} {
 }
 
 # outline and utilization
-# Scan flops, taps and repair buffers grow the cells after the floorplan, so up to 6 points over the
-# floorplan's share are allowed.
-set aspect [expr {[$core dy] / double([$core dx])}]
-if {abs($aspect - $aspect_ratio) > 0.01} {
-  fail [format "core aspect %.3f, not %.2f" $aspect $aspect_ratio]
+# The die and core are the outline fixed at RTL freeze. Scan flops, taps and repair buffers grow the cells after
+# the floorplan, so the placed share may stand up to 6 points over the floorplan's maximum.
+foreach {name value expected} [list "die width" [$die dx] $die_width "die height" [$die dy] $die_height \
+    "core width" [$core dx] $core_width "core height" [$core dy] $core_height] {
+  if {abs([microns $value] - $expected) > 0.0005} {
+    fail [format "%s %.3f um, fixed at %.3f um" $name [microns $value] $expected]
+  }
 }
+set aspect [expr {[$core dy] / double([$core dx])}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
 }
 set share [expr {$used / ([$core dx] * double([$core dy]))}]
-if {$share < $utilization - 0.005 || $share > $utilization + 0.06} {
-  fail [format "utilization %.1f%%, target %.0f%%" [expr {100 * $share}] [expr {100 * $utilization}]]
+if {$share > $max_utilization + 0.06} {
+  fail [format "utilization %.1f%%, over the %.0f%% maximum and its 6 points of growth" [expr {100 * $share}] [expr {100 * $max_utilization}]]
 }
 puts [format "outline %.3f x %.3f um, core aspect %.3f, utilization %.1f%%" [microns [$die dx]] [microns [$die dy]] $aspect [expr {100 * $share}]]
 

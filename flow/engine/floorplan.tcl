@@ -90,12 +90,20 @@ set source_height [expr {[$source_master getHeight] / double($dbu)}]
 
 # outline
 set site [[[ord::get_db] findMaster $tap_master] getSite]
-set core_width [expr {sqrt($netlist_area / $utilization / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
-set core_width [snap $core_width [expr {[$site getWidth] / double($dbu)}]]
-set core_height [snap $core_height [expr {[$site getHeight] / double($dbu)}]]
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $die_step_x]
-set die_height [expr {$die_offset_y + [snap_up [expr {$core_height + 2 * $core_margin - $die_offset_y}] $die_step_y]}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set site_height [expr {[$site getHeight] / double($dbu)}]
+foreach {name value step} [list die_width $die_width $die_step_x core_width $core_width $site_width \
+    core_height $core_height $site_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "$name $value um is off its $step um grid"
+  }
+}
+if {abs(($die_height - $die_offset_y) / $die_step_y - round(($die_height - $die_offset_y) / $die_step_y)) > 1e-6} {
+  error "die_height $die_height um is off its grid"
+}
+if {$core_width + 2 * $core_margin > $die_width + 1e-6 || $core_height + 2 * $core_margin > $die_height + 1e-6} {
+  error "core $core_width x $core_height um does not fit the die $die_width x $die_height um"
+}
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]
@@ -104,14 +112,19 @@ set banks_width [expr {2 * $bank_width + $channel_width}]
 if {$core_height < [llength $window_banks] * $bank_height || $core_width < $banks_width + $source_width + 2 * $macro_halo} {
   error "core $core_width x $core_height um holds neither the bank columns nor the source SRAM"
 }
+set utilization [expr {$netlist_area / ($core_width * $core_height)}]
+if {$utilization > $max_utilization} {
+  error [format "netlist area %.1f um2 fills %.1f%% of the fixed core, above the %.0f%% maximum" \
+    $netlist_area [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" \
   $die_width $die_height $core_width $core_height [expr {$core_height / $core_width}]]
-puts [format "netlist area: %.1f um2 (cells %.1f, macros %.1f), utilization %.1f%%" \
-  $netlist_area $cell_area $macro_area [expr {100 * $netlist_area / ($core_width * $core_height)}]]
+puts [format "netlist area: %.1f um2 (cells %.1f, macros %.1f), utilization %.1f%% of the fixed core, maximum %.0f%%" \
+  $netlist_area $cell_area $macro_area [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
 
 # window banks
 # Even banks sit flush with the west core edge, mirrored so that their pins face the channel; odd banks face

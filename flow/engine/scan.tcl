@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+source flow/common/gate_test_enable.tcl
+connect_gate_test_enable $block *u_icg OR2x2_ASAP7_75t_L
+
 # every register but the clock gates is now a scan flop
 set plain 0
 foreach inst [$block getInsts] {

@@ -11,10 +11,22 @@ set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQ* DFFASRHQ
 set macro_masters {fakeram7_64x256 fakeregfile_64x64}
 set tap_master TAPCELL_ASAP7_75t_L
 
+# clock gates
+# Synthesis turns load enables of four bits or more into gates of at most 32 registers, so that a wide group
+# gets several gates and each stands among its own registers.
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_min_bits 4
+set clock_gate_max_bits 32
+
 # floorplan
-set utilization 0.54
-set aspect_ratio 1.4
+# The outline was fixed at RTL freeze from the frozen netlist at 54% and 1:1.4 (run eng-10). Later netlists keep
+# it and only their utilization moves. Above the maximum the taps, the tree and repair leave too little room.
+set die_width 152.064
+set die_height 211.416
+set core_width 149.526
+set core_height 209.250
 set core_margin 1.08
+set max_utilization 0.60
 set channel_width 25.0
 set macro_halo 2.0
 set window_banks {cb y cr}

@@ -31,14 +31,22 @@ set pin_layer [$clock_shape getTechLayer]
 set clock_offset [expr {([$clock_shape yMin] + [$clock_shape yMax]) / 2}]
 
 # the core holds both engines, the channel and one track pitch that the engines may lose to their pin tracks
-set core_rows [expr {int(ceil((2 * $engine_height + $channel_max + [ord::dbu_to_microns [$pin_layer getPitch]]) / $row_height))}]
-set core_sites [expr {int(ceil((2 * $engine_width + $spine_width) / $site_width))}]
+foreach {name value expected} [list width $engine_width [lindex $engine_outline 0] height $engine_height [lindex $engine_outline 1]] {
+  if {abs($value - $expected) > 0.0005} {
+    error [format "engine %s %.3f um differs from the frozen %.3f um" $name $value $expected]
+  }
+}
 set core_left [expr {ceil($edge_margin_x / $site_width) * $site_width}]
 set core_bottom [expr {ceil($edge_margin_y / $row_height) * $row_height}]
-set core_right [expr {$core_left + $core_sites * $site_width}]
-set core_top [expr {$core_bottom + $core_rows * $row_height}]
+set core_right [expr {$die_width - $core_left}]
+set core_top [expr {$die_height - $core_bottom}]
+set needed_rows [expr {int(ceil((2 * $engine_height + $channel_max + [ord::dbu_to_microns [$pin_layer getPitch]]) / $row_height))}]
+set needed_sites [expr {int(ceil((2 * $engine_width + $spine_width) / $site_width))}]
+if {$core_right - $core_left < $needed_sites * $site_width - 1e-6 || $core_top - $core_bottom < $needed_rows * $row_height - 1e-6} {
+  error [format "the fixed die %.3f x %.3f um holds no four engines, the spine and the channel" $die_width $die_height]
+}
 initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_right + $core_left}] [expr {$core_top + $core_bottom}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 align_tracks

@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+source flow/common/gate_test_enable.tcl
+connect_gate_test_enable $block *u_icg OR2x2_ASAP7_75t_L
+
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

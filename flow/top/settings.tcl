@@ -16,7 +16,19 @@ set macro_masters {}
 set tap_master TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
 
+# clock gates
+# Synthesis turns load enables of four bits or more into gates of at most 32 registers, so that a wide group
+# gets several gates and each stands among its own registers.
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_gate_min_bits 4
+set clock_gate_max_bits 32
+
 # floorplan
+# The outline was fixed at RTL freeze: four engines of the frozen outline, the spine and a 9.96 um channel.
+set die_width 348.246
+set die_height 435.240
+set engine_outline {152.064 211.416}
+set max_utilization 0.70
 set spine_width 40.0
 set channel_max 10.0
 set edge_margin_x 2.0

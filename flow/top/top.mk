@@ -4,7 +4,7 @@ UNIT_SDC := constraints/fme_unit.sdc
 UNIT_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(UNIT_DESIGN))
 UNIT_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(UNIT_DESIGN))
 UNIT_THREADS ?= 4
-UNIT_FLOW := flow/top/settings.tcl flow/top/libraries.tcl flow/common/lefs.tcl flow/common/vt_mix.tcl
+UNIT_FLOW := flow/top/settings.tcl flow/top/libraries.tcl flow/common/lefs.tcl flow/common/vt_mix.tcl flow/common/gate_test_enable.tcl
 
 # engine views
 # The top reads copies of the engine's views, taken on purpose (unit-engine-snapshot once the engine is routed), so
