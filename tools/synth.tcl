@@ -22,6 +22,10 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 # DFFHQx4 has no scan twin, so flops come out as DFFHQN and are swapped to SDFH after the floorplan
 set_dont_use $synth_dont_use
 
+# clock gates from the load enables, each next to the registers it drives
+set_dont_use -unless_named $clock_gate_cell
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits
+
 # registers keep their names and count while the outline is open
 set_register_policy keep
 set_keep_registers
@@ -35,6 +39,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 synthesize -stages $out/stages
+write_hints $out/hints
 
 report_results
 report_cell_usage -flat > $out/cells.rpt
