@@ -196,6 +196,9 @@ foreach entry $buffers {
     [[$pin getMTerm] getName] [[lindex $choice 0] getName] $master [pin_arrival $pin] [expr {$distance / double($dbu)}]]
 }
 
+source flow/engine/restitch.tcl
+restitch_by_leaf $block $build_dir/scan_chains.txt $build_dir/scan_chains_final.txt $sync_first_stage
+
 # port budgets from the built tree
 set clock_tree_built 1
 read_sdc $sdc_file

@@ -45,7 +45,8 @@ unit-engine-views: $(UNIT_PLACED_VIEWS)/fme_engine_SS.lib $(UNIT_PLACED_VIEWS)/f
 unit-engine-snapshot:
 	mkdir -p $(UNIT_ROUTED_VIEWS)
 	cd $(ENGINE_BUILD) && cp fme_engine.lef fme_engine_SS.lib fme_engine_TT.lib fme_engine_FF.lib 6_final.gds 6_final.v \
-	  6_final.spef scan_chains.txt $(abspath $(UNIT_ROUTED_VIEWS))/
+	  6_final.spef $(abspath $(UNIT_ROUTED_VIEWS))/
+	cp $(ENGINE_BUILD)/scan_chains_final.txt $(UNIT_ROUTED_VIEWS)/scan_chains.txt
 	cd $(UNIT_ROUTED_VIEWS) && sha256sum fme_engine.lef fme_engine_SS.lib fme_engine_TT.lib fme_engine_FF.lib 6_final.gds 6_final.v 6_final.spef \
 	  scan_chains.txt > snapshot.sha256
 
