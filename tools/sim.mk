@@ -22,7 +22,8 @@ define sim_check
 	    echo "$(2): fail (exit $$status, log $(1))"; exit 1; fi
 endef
 
-.PHONY: four-state four-state-rtl four-state-netlist four-state-synth four-state-placed scan-shift scan-shift-unit
+.PHONY: four-state four-state-rtl four-state-netlist four-state-synth four-state-placed scan-shift scan-shift-unit \
+  fill-latency fill-latency-extra-stage
 
 # four-state reset check
 four-state: four-state-rtl four-state-netlist
@@ -76,3 +77,35 @@ scan-shift-unit:
 	$(call sim_check,$(CHECKS_BUILD)/unit_scan/sim.log,scan,\
 	  $(SIM_CELLS) $(SIM_MACROS) $(UNIT_SCAN_NETLIST) $(UNIT_SCAN_ENGINE_NETLIST) tests/scan/scan_shift_unit_tb.sv \
 	  $(CHECKS_BUILD)/unit_scan/cells.sv -f $(CHECKS_BUILD)/unit_scan/chains.f --top scan_shift_unit_tb_cells)
+
+# fill latency check: the unit bench and its runs, with tests/fill_latency bound into the top.
+# The kit's cell models are libraries, so that they serve only cells that the RTL instantiates.
+UNIT_DESIGN ?= designs/fme_unit.json
+RTL_CELLS := -nospecify $(addprefix -v ,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+bench_runs = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print("\n".join(run + " +period_ns=" + str(design["clocks"][0]["period_ns"]) for run in design["bench"]["plusargs"]))' $(1)
+
+fill-latency:
+	@mkdir -p $(CHECKS_BUILD)/fill_latency
+	@$(call bench_runs,$(UNIT_DESIGN)) | { status=0; while read -r run; do \
+	  log=$(CHECKS_BUILD)/fill_latency/$$(echo "$$run" | sed 's/+test=//; s/ +seed=/_/; s/ .*//').log; \
+	  $(SIM) $(RTL_CELLS) models/icg_cell.sv $(SIM_MACROS) $(call design_files,$(UNIT_DESIGN)) \
+	    $(call bench_files,$(UNIT_DESIGN)) tests/fill_latency/fill_latency_check.sv --top fme_unit_tb $$run \
+	    > $$log 2>&1; code=$$?; line=$$(grep '^fill_latency: ' $$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^fill_latency: pass' $$log; then \
+	    echo "$$run: $$line"; \
+	  else \
+	    grep -m 8 'fill_latency: edge' $$log; echo "$$run: fail (exit $$code, log $$log) $$line"; status=1; \
+	  fi; done; exit $$status; }
+
+# the check's failing case: a copy of rtl/ with one more register stage between the spine and the engines.
+# This target must end in a failure of fill-latency.
+FILL_LATENCY_BAD ?= $(CHECKS_BUILD)/fill_latency_extra_stage
+
+fill-latency-extra-stage:
+	rm -rf $(FILL_LATENCY_BAD)
+	mkdir -p $(FILL_LATENCY_BAD)
+	cp -r $(CHECK_RTL) $(FILL_LATENCY_BAD)/rtl
+	patch -p1 -d $(FILL_LATENCY_BAD) < tests/fill_latency/extra_stage.patch
+	$(MAKE) --no-print-directory fill-latency CHECK_RTL=$(FILL_LATENCY_BAD)/rtl CHECKS_BUILD=$(FILL_LATENCY_BAD)
