@@ -58,7 +58,7 @@ signoff: engine-signoff
 	$(MAKE) unit-engine-snapshot
 	$(MAKE) unit-gds
 	signoff run signoff/fme_unit.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) unit-flat-timing unit-clock-skew four-state
+	$(MAKE) unit-flat-timing unit-clock-skew four-state fill-latency
 	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v SCAN_CHAINS=$(ENGINE_BUILD)/scan_chains_final.txt CHECKS_BUILD=build/checks/final
 	$(MAKE) scan-shift-unit CHECKS_BUILD=build/checks/final
 	python3 scripts/vt_cells.py fme_engine $(ENGINE_BUILD)/6_final.v --estimate 26000

@@ -28,6 +28,7 @@ step lock signoff lock
 step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,coverage,mutants --out build/check/so_engine_function
 step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench,coverage,mutants --out build/check/so_unit_function
 step four-state-rtl make four-state-rtl
+step fill-latency make fill-latency
 step engine-flow make flow-ci
 step engine-early make engine-early
 step unit-early make unit-engine-views unit-early
