@@ -17,6 +17,7 @@ FLOW_COMMON := flow/engine/settings.tcl flow/common/lefs.tcl flow/common/librari
 include tools/tools.mk
 include tools/sim.mk
 include flow/top/top.mk
+include tools/handoff.mk
 
 # stages
 engine-synth: $(ENGINE_BUILD)/synth/synth.v
