@@ -35,11 +35,13 @@ module eng_cost (
   end
 
   always_ff @(posedge clk) begin
-    c1_tag <= satd_tag;
-    c1_satd[0] <= satd_y;
-    c1_satd[1] <= satd_cb;
-    c1_satd[2] <= satd_cr;
-    c1_weights <= slot_weights[satd_tag[5]];
+    if (satd_valid) begin
+      c1_tag <= satd_tag;
+      c1_satd[0] <= satd_y;
+      c1_satd[1] <= satd_cb;
+      c1_satd[2] <= satd_cr;
+      c1_weights <= slot_weights[satd_tag[5]];
+    end
   end
 
   // products by weight nibble
@@ -57,10 +59,12 @@ module eng_cost (
   end
 
   always_ff @(posedge clk) begin
-    c2_tag <= c1_tag;
-    for (int comp = 0; comp < 3; comp++) begin
-      c2_low[comp] <= c1_satd[comp] * c1_weights[8*comp +: 4];
-      c2_high[comp] <= c1_satd[comp] * c1_weights[8*comp+4 +: 4];
+    if (c1_valid) begin
+      c2_tag <= c1_tag;
+      for (int comp = 0; comp < 3; comp++) begin
+        c2_low[comp] <= c1_satd[comp] * c1_weights[8*comp +: 4];
+        c2_high[comp] <= c1_satd[comp] * c1_weights[8*comp+4 +: 4];
+      end
     end
   end
 
@@ -78,9 +82,11 @@ module eng_cost (
   end
 
   always_ff @(posedge clk) begin
-    c4_tag <= c2_tag;
-    c4_cost <= 30'(c2_low[0]) + 30'(c2_low[1]) + 30'(c2_low[2])
-             + {2'b00, c2_high[0], 4'd0} + {2'b00, c2_high[1], 4'd0} + {2'b00, c2_high[2], 4'd0};
+    if (c2_valid) begin
+      c4_tag <= c2_tag;
+      c4_cost <= 30'(c2_low[0]) + 30'(c2_low[1]) + 30'(c2_low[2])
+               + {2'b00, c2_high[0], 4'd0} + {2'b00, c2_high[1], 4'd0} + {2'b00, c2_high[2], 4'd0};
+    end
   end
 
   // best of the round

@@ -98,36 +98,47 @@ module eng_hfilter #(
     );
 
     always_ff @(posedge clk) begin
-      sum_center_y[column] <= center_y[column];
-      sum_side_y[column] <= side_y[column];
-      sum_left_y[column] <= left_y[column];
-      sum_right_y[column] <= right_y[column];
-      sum_center_cb[column] <= center_cb[column];
-      sum_side_cb[column] <= side_cb[column];
-      sum_negative_cb[column] <= negative_cb[column];
-      sum_center_cr[column] <= center_cr[column];
-      sum_side_cr[column] <= side_cr[column];
-      sum_negative_cr[column] <= negative_cr[column];
+      if (aligned_valid) begin
+        sum_center_y[column] <= center_y[column];
+        sum_side_y[column] <= side_y[column];
+        sum_left_y[column] <= left_y[column];
+        sum_right_y[column] <= right_y[column];
+        sum_center_cb[column] <= center_cb[column];
+        sum_side_cb[column] <= side_cb[column];
+        sum_negative_cb[column] <= negative_cb[column];
+        sum_center_cr[column] <= center_cr[column];
+        sum_side_cr[column] <= side_cr[column];
+        sum_negative_cr[column] <= negative_cr[column];
+      end
     end
 
     // groups combined, then shifted by 2
     always_ff @(posedge clk) begin
-      horizontal_y[column*16 +: 16] <= 16'((18'(sum_center_y[column]) + 18'(sum_side_y[column]) - 18'(sum_left_y[column]) - 18'(sum_right_y[column])) >> 2);
-      horizontal_cb[column*16 +: 16] <= 16'((18'(sum_center_cb[column]) + 18'(sum_side_cb[column]) - 18'(sum_negative_cb[column])) >> 2);
-      horizontal_cr[column*16 +: 16] <= 16'((18'(sum_center_cr[column]) + 18'(sum_side_cr[column]) - 18'(sum_negative_cr[column])) >> 2);
+      if (stage_valid) begin
+        horizontal_y[column*16 +: 16] <= 16'((18'(sum_center_y[column]) + 18'(sum_side_y[column]) - 18'(sum_left_y[column]) - 18'(sum_right_y[column])) >> 2);
+        horizontal_cb[column*16 +: 16] <= 16'((18'(sum_center_cb[column]) + 18'(sum_side_cb[column]) - 18'(sum_negative_cb[column])) >> 2);
+        horizontal_cr[column*16 +: 16] <= 16'((18'(sum_center_cr[column]) + 18'(sum_side_cr[column]) - 18'(sum_negative_cr[column])) >> 2);
+      end
     end
   end
 
   // row tags
   always_ff @(posedge clk) begin
-    stage_part <= aligned_part;
-    stage_index <= aligned_index;
-    stage_fy <= aligned_fy;
-    stage_tag <= aligned_tag;
-    horizontal_part <= stage_part;
-    horizontal_index <= stage_index;
-    horizontal_fy <= stage_fy;
-    horizontal_tag <= stage_tag;
+    if (aligned_valid) begin
+      stage_part <= aligned_part;
+      stage_index <= aligned_index;
+      stage_fy <= aligned_fy;
+      stage_tag <= aligned_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      horizontal_part <= stage_part;
+      horizontal_index <= stage_index;
+      horizontal_fy <= stage_fy;
+      horizontal_tag <= stage_tag;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -155,7 +155,9 @@ module eng_satd #(
   end
 
   always_ff @(posedge clk) begin
-    read_word <= step_word;
+    if (read_enable) begin
+      read_word <= step_word;
+    end
   end
 
   // source copy, one clock gate per word
@@ -261,9 +263,11 @@ module eng_satd #(
   end
 
   always_ff @(posedge clk) begin
-    s1_row <= pred_row;
-    s1_part <= pred_part;
-    s1_tag <= pred_tag;
+    if (pred_valid) begin
+      s1_row <= pred_row;
+      s1_part <= pred_part;
+      s1_tag <= pred_tag;
+    end
   end
 
   for (genvar column = 0; column < COLS; column++) begin : g_diff
@@ -282,7 +286,9 @@ module eng_satd #(
 
     for (genvar comp = 0; comp < 3; comp++) begin : g_comp
       always_ff @(posedge clk) begin
-        s1_diff[comp][column] <= $signed({1'b0, source_copy[64*comp + index]}) - $signed({1'b0, predicted[comp]});
+        if (pred_valid) begin
+          s1_diff[comp][column] <= $signed({1'b0, source_copy[64*comp + index]}) - $signed({1'b0, predicted[comp]});
+        end
       end
     end
   end
@@ -303,9 +309,11 @@ module eng_satd #(
   end
 
   always_ff @(posedge clk) begin
-    s2_row <= s1_row;
-    s2_part <= s1_part;
-    s2_tag <= s1_tag;
+    if (s1_valid) begin
+      s2_row <= s1_row;
+      s2_part <= s1_part;
+      s2_tag <= s1_tag;
+    end
   end
 
   for (genvar comp = 0; comp < 3; comp++) begin : g_horizontal
@@ -321,10 +329,12 @@ module eng_satd #(
       assign dif23 = 12'(s1_diff[comp][4*block+2]) - 12'(s1_diff[comp][4*block+3]);
 
       always_ff @(posedge clk) begin
-        s2_coef[comp][4*block] <= 13'(sum01) + 13'(sum23);
-        s2_coef[comp][4*block+1] <= 13'(dif01) + 13'(dif23);
-        s2_coef[comp][4*block+2] <= 13'(sum01) - 13'(sum23);
-        s2_coef[comp][4*block+3] <= 13'(dif01) - 13'(dif23);
+        if (s1_valid) begin
+          s2_coef[comp][4*block] <= 13'(sum01) + 13'(sum23);
+          s2_coef[comp][4*block+1] <= 13'(dif01) + 13'(dif23);
+          s2_coef[comp][4*block+2] <= 13'(sum01) - 13'(sum23);
+          s2_coef[comp][4*block+3] <= 13'(dif01) - 13'(dif23);
+        end
       end
     end
   end
@@ -393,24 +403,29 @@ module eng_satd #(
   // vertical transform
   // the second butterfly level is folded into the absolute sum, since |a+b| + |a-b| is
   // twice the larger of |a| and |b|, so each column leaves two maxima.
+  logic                s3_load;
   logic                s3_valid;
   logic                s3_first;
   logic                s3_last;
   logic [5:0]          s3_tag;
   logic [12:0]         s3_max [3][BLOCKS][8];
 
+  assign s3_load = s2_valid && (s2_row[1:0] == 2'd3);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid && (s2_row[1:0] == 2'd3);
+      s3_valid <= s3_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_first <= (s2_row[2] == 1'b0) && (s2_part == 1'b0);
-    s3_last <= s2_row[2] && (s2_part == 1'(PARTS - 1));
-    s3_tag <= s2_tag;
+    if (s3_load) begin
+      s3_first <= (s2_row[2] == 1'b0) && (s2_part == 1'b0);
+      s3_last <= s2_row[2] && (s2_part == 1'(PARTS - 1));
+      s3_tag <= s2_tag;
+    end
   end
 
   for (genvar comp = 0; comp < 3; comp++) begin : g_vertical
@@ -435,8 +450,10 @@ module eng_satd #(
         end
 
         always_ff @(posedge clk) begin
-          s3_max[comp][block][2*column] <= (magnitude[0] > magnitude[2]) ? magnitude[0] : magnitude[2];
-          s3_max[comp][block][2*column+1] <= (magnitude[1] > magnitude[3]) ? magnitude[1] : magnitude[3];
+          if (s3_load) begin
+            s3_max[comp][block][2*column] <= (magnitude[0] > magnitude[2]) ? magnitude[0] : magnitude[2];
+            s3_max[comp][block][2*column+1] <= (magnitude[1] > magnitude[3]) ? magnitude[1] : magnitude[3];
+          end
         end
       end
     end
@@ -458,9 +475,11 @@ module eng_satd #(
   end
 
   always_ff @(posedge clk) begin
-    s4_first <= s3_first;
-    s4_last <= s3_last;
-    s4_tag <= s3_tag;
+    if (s3_valid) begin
+      s4_first <= s3_first;
+      s4_last <= s3_last;
+      s4_tag <= s3_tag;
+    end
   end
 
   for (genvar comp = 0; comp < 3; comp++) begin : g_block_sum
@@ -476,7 +495,9 @@ module eng_satd #(
     end
 
     always_ff @(posedge clk) begin
-      s4_sum[comp] <= {maxima_total, 1'b0};
+      if (s3_valid) begin
+        s4_sum[comp] <= {maxima_total, 1'b0};
+      end
     end
   end
 

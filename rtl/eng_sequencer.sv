@@ -96,9 +96,11 @@ module eng_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    fill_stage_entry <= 6'(48 * fill_gen) + fill_row;
-    fill_stage_beat <= 6'b000001 << fill_beat_index;
-    fill_stage_gen <= fill_gen;
+    if (fill_beat_valid) begin
+      fill_stage_entry <= 6'(48 * fill_gen) + fill_row;
+      fill_stage_beat <= 6'b000001 << fill_beat_index;
+      fill_stage_gen <= fill_gen;
+    end
   end
 
   // a beat of another generation starts the entry afresh

@@ -130,16 +130,18 @@ module eng_vfilter #(
     );
 
     always_ff @(posedge clk) begin
-      sum_center_y[column] <= center_y[column];
-      sum_side_y[column] <= side_y[column];
-      sum_left_y[column] <= left_y[column];
-      sum_right_y[column] <= right_y[column];
-      sum_center_cb[column] <= center_cb[column];
-      sum_side_cb[column] <= side_cb[column];
-      sum_negative_cb[column] <= negative_cb[column];
-      sum_center_cr[column] <= center_cr[column];
-      sum_side_cr[column] <= side_cr[column];
-      sum_negative_cr[column] <= negative_cr[column];
+      if (horizontal_valid) begin
+        sum_center_y[column] <= center_y[column];
+        sum_side_y[column] <= side_y[column];
+        sum_left_y[column] <= left_y[column];
+        sum_right_y[column] <= right_y[column];
+        sum_center_cb[column] <= center_cb[column];
+        sum_side_cb[column] <= side_cb[column];
+        sum_negative_cb[column] <= negative_cb[column];
+        sum_center_cr[column] <= center_cr[column];
+        sum_side_cr[column] <= side_cr[column];
+        sum_negative_cr[column] <= negative_cr[column];
+      end
     end
 
     eng_vf_round u_round_y (
@@ -169,9 +171,11 @@ module eng_vfilter #(
 
   // step tags
   always_ff @(posedge clk) begin
-    stage_part <= horizontal_part;
-    stage_index <= horizontal_index;
-    stage_tag <= horizontal_tag;
+    if (horizontal_valid) begin
+      stage_part <= horizontal_part;
+      stage_index <= horizontal_index;
+      stage_tag <= horizontal_tag;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -76,8 +76,15 @@ module fme_engine #(
   end
 
   always_ff @(posedge clk) begin
-    fill_beat_data <= fill_data;
-    job_beat_data <= job_data;
+    if (fill_valid) begin
+      fill_beat_data <= fill_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid) begin
+      job_beat_data <= job_data;
+    end
   end
 
   // output registers

@@ -2,6 +2,7 @@ module fme_fill (
   input  logic              clk,
   input  logic              core_reset,
   input  logic              port_reset,
+  input  logic              test_enable,
   input  logic              fill_valid,
   input  logic [255:0]      fill_data,
   output logic              fill_credit,
@@ -38,6 +39,7 @@ module fme_fill (
   logic [6:0]   window_end;
   logic [5:0]   beat_offset;
   logic [5:0]   newest_ahead;
+  logic         newer_beat;
   logic [5:0]   newest_ahead_next;
 
   logic [6:0]   initial_credits;
@@ -61,7 +63,12 @@ module fme_fill (
 
   always_ff @(posedge clk) begin
     beat_link_up <= fill_link_up;
-    beat_data <= fill_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      beat_data <= fill_data;
+    end
   end
 
   // tag checks
@@ -101,8 +108,10 @@ module fme_fill (
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      engine_fill_data[e] <= beat_data;
+    if (beat_valid) begin
+      for (int e = 0; e < 4; e++) begin
+        engine_fill_data[e] <= beat_data;
+      end
     end
   end
 
@@ -134,13 +143,31 @@ module fme_fill (
   end
 
   // oldest live row
+  logic oldest_clk;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       started <= 1'b0;
+    end else if (good) begin
+      started <= 1'b1;
+    end
+  end
+
+  // port_reset reaches these enables, and synthesis leaves enables that share the reset's timing exception
+  // ungated, so the gate is placed here
+  fme_clock_gate u_gate_oldest (
+    .clk         (clk),
+    .enable      ((good && !started) || release_row),
+    .reset       (core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (oldest_clk)
+  );
+
+  always_ff @(posedge oldest_clk) begin
+    if (core_reset) begin
       oldest_gen <= 2'd0;
       oldest_row <= 6'd0;
     end else if (good && !started) begin
-      started <= 1'b1;
       oldest_gen <= beat_gen;
       oldest_row <= 6'd0;
     end else if (release_row) begin
@@ -152,16 +179,27 @@ module fme_fill (
   // row completion
   // rows from the oldest to this beat, 48 per area, modulo 64 as a good beat is within 63
   assign beat_offset = {gen_distance[0], 5'd0} + {gen_distance, 4'd0} + beat_row - oldest_row;
-  assign newest_ahead_next = good && started && beat_offset > newest_ahead ? beat_offset : newest_ahead;
+  assign newer_beat = good && started && beat_offset > newest_ahead;
+  assign newest_ahead_next = newer_beat ? beat_offset : newest_ahead;
 
   // rows arrive in sequence order, so a row is complete once a beat of a later
   // row has arrived; counting its six beats is not enough, because a repeated
   // beat can fill the set early and the last beat of the cache would then fall
   // behind the window
-  always_ff @(posedge clk) begin
+  logic newest_clk;
+
+  fme_clock_gate u_gate_newest (
+    .clk         (clk),
+    .enable      (newer_beat || release_row),
+    .reset       (core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk) begin
     if (core_reset) begin
       newest_ahead <= 6'd0;
-    end else begin
+    end else if (newer_beat || release_row) begin
       newest_ahead <= newest_ahead_next - {5'd0, release_row};
     end
   end
@@ -183,7 +221,17 @@ module fme_fill (
   // credits
   assign initial_grant = !port_reset && fill_link_up && initial_credits != 7'd64;
 
-  always_ff @(posedge clk) begin
+  logic credits_clk;
+
+  fme_clock_gate u_gate_credits (
+    .clk         (clk),
+    .enable      (initial_grant),
+    .reset       (core_reset),
+    .test_enable (test_enable),
+    .gated_clk   (credits_clk)
+  );
+
+  always_ff @(posedge credits_clk) begin
     if (core_reset) begin
       initial_credits <= 7'd0;
     end else if (initial_grant) begin

@@ -7,6 +7,7 @@ module fme_reset_ctrl (
 );
 
   logic rst_n_synced;
+  logic test_mode_n;
   logic request;
   logic request_d1;
   logic request_d2;
@@ -18,7 +19,20 @@ module fme_reset_ctrl (
   );
 
   // test mode hands the reset to the tester
-  assign request = test_mode ? ~rst_n : ~rst_n_synced;
+  // the select is built from cells, since synthesis made it an OA222 whose consensus term ties rst_n to the
+  // port flops in functional mode, where case analysis on test_mode cannot cut it
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AOI22x1_ASAP7_75t_R u_select (
+    .A1 (test_mode_n),
+    .A2 (rst_n_synced),
+    .B1 (test_mode),
+    .B2 (rst_n),
+    .Y  (request)
+  );
 
   always_ff @(posedge clk) begin
     request_d1 <= request;

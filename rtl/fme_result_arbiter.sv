@@ -2,6 +2,7 @@ module fme_result_arbiter (
   input  logic             clk,
   input  logic             core_reset,
   input  logic             port_reset,
+  input  logic             test_enable,
   input  logic [3:0]       engine_res_valid,
   input  logic [3:0][63:0] engine_res_data,
   output logic [3:0]       engine_res_ready,
@@ -44,8 +45,19 @@ module fme_result_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
+  // the enables come from the engines' result ports, which synthesis does not gate
+  for (genvar e = 0; e < 4; e++) begin : g_skid
+    logic skid_clk;
+
+    fme_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (engine_res_valid[e]),
+      .reset       (1'b0),
+      .test_enable (test_enable),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
       if (engine_res_valid[e]) begin
         skid_data[e] <= engine_res_data[e];
       end
@@ -101,7 +113,18 @@ module fme_result_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // port_reset reaches this enable, and synthesis leaves enables that share the reset's timing exception ungated
+  logic output_clk;
+
+  fme_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (load_output && skid_valid != 4'd0),
+    .reset       (1'b0),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (load_output && skid_valid != 4'd0) begin
       res_data <= {granted_data[63:48], grant_index, granted_data[45:0]};
     end

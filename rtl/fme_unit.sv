@@ -50,6 +50,7 @@ module fme_unit (
   logic [15:0]       tag_errors;
   logic [15:0]       down_beats;
   logic [15:0]       jobs_done;
+  logic              test_enable;
 
   // resets
   fme_reset_ctrl u_reset_main (
@@ -91,10 +92,14 @@ module fme_unit (
     .clamped_jobs     (clamped_jobs)
   );
 
+  // every clock gate opens in test
+  assign test_enable = scan_en | test_mode;
+
   fme_fill u_fill (
     .clk               (clk),
     .core_reset        (core_reset),
     .port_reset        (port_reset),
+    .test_enable       (test_enable),
     .fill_valid        (fill_valid),
     .fill_data         (fill_data),
     .fill_credit       (fill_credit),
@@ -114,6 +119,7 @@ module fme_unit (
     .clk              (clk),
     .core_reset       (core_reset),
     .port_reset       (port_reset),
+    .test_enable      (test_enable),
     .engine_res_valid (engine_res_valid),
     .engine_res_data  (engine_res_data),
     .engine_res_ready (engine_res_ready),

@@ -7,14 +7,17 @@ module ring_counter_sync (
 );
 
   logic [15:0] gray;
+  logic [15:0] gray_next;
   logic [15:0] gray_synced;
 
   // count moves by at most one per cycle, so one bit of gray changes at a time
+  assign gray_next = count ^ (count >> 1);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       gray <= 16'd0;
-    end else begin
-      gray <= count ^ (count >> 1);
+    end else if (gray_next != gray) begin
+      gray <= gray_next;
     end
   end
 
