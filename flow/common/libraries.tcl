@@ -24,7 +24,8 @@ foreach tag $lib_corners {
     read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
   }
 
-  # RVT only for the instantiated clock gate and the port driver
+  # RVT only for the cells that the RTL instantiates (clock gate, reset bypass) and the port driver
+  read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_RVT_${tag}_nldm_211120.lib.gz
   read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
   read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
 

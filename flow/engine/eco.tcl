@@ -51,15 +51,42 @@ dict for {name arrival} $sinks {
     dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $arrival
   }
 }
-set swapped 0
+# A clock gate that drives its registers itself is a leaf too. The latest such leaves are first made faster
+# (LVT to SLVT), and early ones slower (LVT to RVT), with the same footprint and pins.
+set hastened 0
 dict for {leaf times} $leaves {
   set master [get_property [get_cells $leaf] ref_name]
-  if {![regexp {^(BUF\w+)_ASAP7_75t_SL$} $master -> size]} continue
+  if {![regexp {^(ICG\w+)_ASAP7_75t_L$} $master -> size]} continue
+  if {[tcl::mathfunc::max {*}$times] < $latest - $clock_trim_headroom / 2} continue
+  replace_cell $leaf ${size}_ASAP7_75t_SL
+  incr hastened
+  puts [format "clock trim: %s to %s_ASAP7_75t_SL, %d sinks up to %.1f ps" $leaf $size [llength $times] \
+    [tcl::mathfunc::max {*}$times]]
+}
+if {$hastened} {
+  set sinks [clock_sinks]
+  lassign [sink_spread $sinks] earliest latest
+  set leaves {}
+  dict for {name arrival} $sinks {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $arrival
+    }
+  }
+  puts [format "clock trim: %d gate leaves made faster, sinks from %.1f to %.1f ps" $hastened $earliest $latest]
+}
+set swapped 0
+set slower {BUF_SL L ICG_L R}
+dict for {leaf times} $leaves {
+  set master [get_property [get_cells $leaf] ref_name]
+  if {![regexp {^((BUF|ICG)\w+)_ASAP7_75t_(SL|L)$} $master -> size kind flavour]} continue
+  if {![dict exists $slower ${kind}_$flavour]} continue
   if {[tcl::mathfunc::min {*}$times] >= $latest - $clock_trim_target} continue
   if {[tcl::mathfunc::max {*}$times] + $clock_trim_headroom > $latest} continue
-  replace_cell $leaf ${size}_ASAP7_75t_L
+  set new_flavour [dict get $slower ${kind}_$flavour]
+  replace_cell $leaf ${size}_ASAP7_75t_$new_flavour
   incr swapped
-  puts [format "clock trim: %s to %s_ASAP7_75t_L, %d sinks from %.1f ps" $leaf $size [llength $times] \
+  puts [format "clock trim: %s to %s_ASAP7_75t_%s, %d sinks from %.1f ps" $leaf $size $new_flavour [llength $times] \
     [tcl::mathfunc::min {*}$times]]
 }
 lassign [sink_spread [clock_sinks]] earliest latest

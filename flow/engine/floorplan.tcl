@@ -7,55 +7,6 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# consensus terms
-# Synthesis builds the test-mode reset bypass (x ? a : b) as OA222 (x' | a) & (x | b) & (a | b). The third term
-# cannot change the result, but it ties rst_n to the port registers in functional mode, which the crossing
-# check counts as an unsynchronized reset. Such a gate is rebuilt as OA22 without it.
-proc inverted {first second} {
-  foreach {net other} [list $first $second $second $first] {
-    foreach pin [$net getITerms] {
-      set master [[$pin getInst] getMaster]
-      if {[$pin getIoType] eq "OUTPUT" && [string match {INV*} [$master getName]]} {
-        if {[[[$pin getInst] findITerm A] getNet] eq $other} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-set consensus 0
-foreach inst [$block getInsts] {
-  if {![regexp {^OA222x2_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
-    continue
-  }
-  set nets {}
-  foreach pin {A1 A2 B1 B2 C1 C2 Y} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  set kept ""
-  foreach {a b x y} {A2 B2 A1 B1 A1 B2 A2 B1 A2 B1 A1 B2 A1 B1 A2 B2} {
-    set pair [list [dict get $nets C1] [dict get $nets C2]]
-    set term [list [dict get $nets $a] [dict get $nets $b]]
-    if {($pair eq $term || $pair eq [lreverse $term]) && [inverted [dict get $nets $x] [dict get $nets $y]]} {
-      set kept [list $x $a $y $b]
-      break
-    }
-  }
-  if {$kept eq ""} {
-    continue
-  }
-  set name [$inst getName]
-  set pins [dict create A1 [dict get $nets [lindex $kept 0]] A2 [dict get $nets [lindex $kept 1]] \
-    B1 [dict get $nets [lindex $kept 2]] B2 [dict get $nets [lindex $kept 3]] Y [dict get $nets Y]]
-  odb::dbInst_destroy $inst
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster OA22x2_ASAP7_75t_$flavour] $name]
-  dict for {pin net} $pins {
-    [$gate findITerm $pin] connect $net
-  }
-  incr consensus
-}
-puts "consensus terms removed: $consensus"
 proc snap {value step} {
   expr {round($value / $step) * $step}
 }

@@ -112,7 +112,7 @@ unit-bump-sources: $(UNIT_BUILD)/1_floorplan.odb
 
 $(UNIT_BUILD)/1_scan.odb: $(UNIT_BUILD)/keys/scan.key
 	$(call unit_stage,scan)
-	grep -E '^(scan flops|reset bypass):' $(UNIT_BUILD)/logs/scan.log
+	grep -E '^(scan flops|clock gates):' $(UNIT_BUILD)/logs/scan.log
 
 $(UNIT_BUILD)/2_place.odb: $(UNIT_BUILD)/keys/place.key
 	$(call unit_stage,place)
