@@ -25,16 +25,19 @@ endef
 .PHONY: four-state four-state-rtl four-state-netlist four-state-synth four-state-placed scan-shift scan-shift-unit \
   fill-latency fill-latency-extra-stage
 
+# kit cell models as libraries, so that they serve only the cells that the RTL instantiates
+RTL_CELLS := -nospecify $(addprefix -v ,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+
 # four-state reset check
 four-state: four-state-rtl four-state-netlist
 four-state-netlist: four-state-synth four-state-placed
 
 four-state-rtl:
 	$(call sim_check,$(CHECKS_BUILD)/four_state/engine_rtl.log,four_state fme_engine,\
-	  models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_engine.json) \
+	  $(RTL_CELLS) models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_engine.json) \
 	  tests/four_state/four_state_engine_tb.sv --top four_state_engine_tb)
 	$(call sim_check,$(CHECKS_BUILD)/four_state/unit_rtl.log,four_state fme_unit,\
-	  models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_unit.json) \
+	  $(RTL_CELLS) models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_unit.json) \
 	  tests/four_state/four_state_unit_tb.sv --top four_state_unit_tb)
 
 four-state-synth: FOUR_STATE_NETLIST ?= $(ENGINE_BUILD)/synth/synth.v
@@ -79,9 +82,7 @@ scan-shift-unit:
 	  $(CHECKS_BUILD)/unit_scan/cells.sv -f $(CHECKS_BUILD)/unit_scan/chains.f --top scan_shift_unit_tb_cells)
 
 # fill latency check: the unit bench and its runs, with tests/fill_latency bound into the top.
-# The kit's cell models are libraries, so that they serve only cells that the RTL instantiates.
 UNIT_DESIGN ?= designs/fme_unit.json
-RTL_CELLS := -nospecify $(addprefix -v ,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 bench_runs = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print("\n".join(run + " +period_ns=" + str(design["clocks"][0]["period_ns"]) for run in design["bench"]["plusargs"]))' $(1)

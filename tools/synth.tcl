@@ -11,7 +11,8 @@ foreach vt $vt_flavours {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-# RVT only for the clock gate of the RTL and the port driver of the SDC
+# RVT only for the cells of the RTL (clock gate, reset bypass) and the port driver of the SDC
+read_liberty $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach macro $macro_masters {
