@@ -1,10 +1,14 @@
 # test enable of inferred clock gates
-# Synthesis ties the SE pin of the gates that it infers low. Each such gate takes the test enable that the RTL's
-# gate wrapper gets (scan_en or test_mode), so that every register is clocked in shift. Where no wrapper gate
-# exists, an OR of the two test ports drives a new test_enable net.
-proc connect_gate_test_enable {block wrapper_pattern or_master} {
+# Synthesis ties the SE pin of the gates that it infers low. Each such gate takes scan_en, so that every register
+# is clocked in shift. The RTL's gate wrapper also opens under test_mode, and the RTL models that, but an inferred
+# gate has no counterpart in the RTL: on test_mode it would load registers that the RTL holds, as in a reset taken
+# in test mode.
+proc connect_gate_test_enable {block} {
+  set enable [$block findNet scan_en]
+  if {$enable eq "NULL"} {
+    error "no scan_en net"
+  }
   set tied {}
-  set enable ""
   foreach inst [$block getInsts] {
     if {![string match {ICG*} [[$inst getMaster] getName]]} {
       continue
@@ -20,16 +24,7 @@ proc connect_gate_test_enable {block wrapper_pattern or_master} {
     }
     if {$net eq "NULL" || [string match {TIELO*} $driver]} {
       lappend tied $inst
-    } elseif {$enable eq "" && [string match $wrapper_pattern [$inst getName]]} {
-      set enable $net
     }
-  }
-  if {$enable eq ""} {
-    set enable [odb::dbNet_create $block test_enable]
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $or_master] test_enable_or]
-    [$gate findITerm A] connect [$block findNet scan_en]
-    [$gate findITerm B] connect [$block findNet test_mode]
-    [$gate findITerm Y] connect $enable
   }
   foreach inst $tied {
     set pin [$inst findITerm SE]
@@ -42,6 +37,6 @@ proc connect_gate_test_enable {block wrapper_pattern or_master} {
       odb::dbNet_destroy $old
     }
   }
-  puts "clock gates: [llength $tied] inferred gates take their test enable from [$enable getName]"
+  puts "clock gates: [llength $tied] inferred gates take scan_en as their test enable"
   return [llength $tied]
 }

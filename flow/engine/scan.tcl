@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 global_connect
 
 source flow/common/gate_test_enable.tcl
-connect_gate_test_enable $block *u_icg OR2x2_ASAP7_75t_L
+connect_gate_test_enable $block
 
 # every register but the clock gates is now a scan flop
 set plain 0
