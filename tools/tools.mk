@@ -67,9 +67,9 @@ $(ENGINE_BUILD)/images/%.png: $(ENGINE_BUILD)/%.def flow/engine/image.tcl flow/c
 
 # equivalence of the placed netlist with the RTL
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real build folder with
-# its inputs one level below. scan_en and test_mode are held off, and the scan outputs leave both designs. The
-# synthesis hints get the SRAM boxes appended, since the checker reads no stage that names an undefined module.
-# Clock gates count as the load enables that they replace.
+# its inputs one level below. scan_en is held off, and the scan outputs leave both designs. The synthesis hints
+# get the SRAM boxes appended, since the checker reads no stage that names an undefined module. Clock gates
+# count as the load enables that they replace.
 EQUIVALENCE_LIBS = $(foreach vt,$(ENGINE_VTS),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
@@ -101,7 +101,7 @@ $(ENGINE_BUILD)/equivalence/result.txt: $(ENGINE_BUILD)/keys/equivalence.key
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, ring_clk]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/hints']"; \
 	  echo "clock_gates: as_enables"; \
 	  echo "threads: $(EQUIVALENCE_THREADS)"; \
