@@ -62,6 +62,9 @@ signoff: engine-signoff
 	$(MAKE) unit-flat-timing unit-clock-skew four-state fill-latency
 	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v SCAN_CHAINS=$(ENGINE_BUILD)/scan_chains_final.txt CHECKS_BUILD=build/checks/final
 	$(MAKE) scan-shift-unit CHECKS_BUILD=build/checks/final
+	python3 scripts/clock_gates.py fme_engine $(ENGINE_BUILD)/6_final.v --expect-share 0.90
+	python3 scripts/clock_gates.py fme_unit $(UNIT_BUILD)/6_final.v --block fme_engine=$(UNIT_ROUTED_VIEWS)/6_final.v \
+	  --expect-share 0.90
 	python3 scripts/vt_cells.py fme_engine $(ENGINE_BUILD)/6_final.v --estimate 26000
 	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
 
@@ -87,7 +90,7 @@ $(ENGINE_BUILD)/keys/scan.key: $(ENGINE_BUILD)/1_floorplan.odb flow/engine/scan.
 $(ENGINE_BUILD)/keys/place.key: $(ENGINE_BUILD)/2_scan.odb flow/engine/place.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/report.key: $(ENGINE_BUILD)/3_place.odb flow/engine/report.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/checks.key: $(ENGINE_BUILD)/3_place.odb flow/engine/checks.tcl $(FLOW_COMMON) $(ENGINE_SDC)
-$(ENGINE_BUILD)/keys/cts.key: $(ENGINE_BUILD)/3_place.odb flow/engine/cts.tcl flow/engine/restitch.tcl $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/cts.key: $(ENGINE_BUILD)/3_place.odb flow/engine/cts.tcl flow/engine/restitch.tcl flow/common/gate_regroup.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/cts.key: private KEY_EXTRA = $(CTS_OPTIONS)
 $(ENGINE_BUILD)/keys/grt.key: $(ENGINE_BUILD)/4_cts.odb flow/engine/grt.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/route.key: $(ENGINE_BUILD)/5_1_grt.odb flow/engine/route.tcl $(FLOW_COMMON) $(ENGINE_SDC)

@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins: [llength [concat {*}[dict values $sram_pins]]] taken off the tree"
 
+source flow/common/gate_regroup.tcl
+regroup_clock_gates $block
+detailed_placement
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tool_options
 report_cts -out_file $build_dir/reports/cts.rpt
 

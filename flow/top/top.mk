@@ -67,7 +67,7 @@ $(UNIT_BUILD)/keys/floorplan.key: $(UNIT_BUILD)/synth/synth.v flow/top/floorplan
 $(UNIT_BUILD)/keys/scan.key: $(UNIT_BUILD)/1_floorplan.odb flow/top/scan.tcl $(UNIT_FLOW)
 $(UNIT_BUILD)/keys/place.key: $(UNIT_BUILD)/1_scan.odb flow/top/place.tcl $(UNIT_FLOW) $(UNIT_SDC)
 $(UNIT_BUILD)/keys/report.key: $(UNIT_BUILD)/2_place.odb flow/top/report.tcl $(UNIT_FLOW) $(UNIT_SDC)
-$(UNIT_BUILD)/keys/cts.key: $(UNIT_BUILD)/2_place.odb flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/corners.tcl \
+$(UNIT_BUILD)/keys/cts.key: $(UNIT_BUILD)/2_place.odb flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/corners.tcl flow/common/gate_regroup.tcl \
   $(UNIT_FLOW) $(UNIT_SDC)
 $(UNIT_BUILD)/keys/groute.key: $(UNIT_BUILD)/3_cts.odb flow/top/groute.tcl flow/top/corners.tcl $(UNIT_FLOW) $(UNIT_SDC)
 $(UNIT_BUILD)/keys/droute.key: $(UNIT_BUILD)/4_groute.odb flow/top/droute.tcl flow/top/corners.tcl $(UNIT_FLOW) $(UNIT_SDC)
