@@ -2,6 +2,7 @@
 import argparse
 import re
 import statistics
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -10,6 +11,7 @@ parser.add_argument("level")
 parser.add_argument("netlist")
 parser.add_argument("--expect-share", type=float)
 parser.add_argument("--depth", type=int, default=1)
+parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST")
 args = parser.parse_args()
 
 # kit cell families
@@ -298,5 +300,27 @@ print(f"{args.level}: ungated flops by group (clock source)")
 for group, by_source in sorted(ungated.items(), key=lambda item: -sum(item[1].values())):
     detail = ", ".join(f"{source} {count}" for source, count in by_source.most_common())
     print(f"  {group} {sum(by_source.values())} ({detail})")
-if args.expect_share is not None and share < args.expect_share:
-    fail(f"gated share {share:.3f} below {args.expect_share}")
+
+# hardened blocks
+# A block's own netlist is counted by this script, and its figures go in once for each instance.
+judged = share
+if args.block:
+    whole_gated = gated
+    whole_total = total
+    for entry in args.block:
+        master, _, netlist = entry.partition("=")
+        if not netlist:
+            fail(f"--block {entry}: expected MASTER=NETLIST")
+        if master not in black_boxes:
+            fail(f"--block {master}: no instance of it in {args.netlist}")
+        result = subprocess.run([sys.executable, sys.argv[0], master, netlist], capture_output=True, text=True)
+        found = re.search(rf"^{re.escape(master)}: gated flops (\d+) of (\d+), share", result.stdout, re.M)
+        if result.returncode != 0 or not found:
+            fail(f"--block {master}: no count from {netlist}: {result.stderr.strip() or result.stdout.strip()}")
+        whole_gated += black_boxes[master] * int(found.group(1))
+        whole_total += black_boxes[master] * int(found.group(2))
+        print(f"{args.level}: {master} {black_boxes[master]} instances of {found.group(1)} gated flops of {found.group(2)}")
+    judged = whole_gated / whole_total
+    print(f"{args.level}: with its blocks, gated flops {whole_gated} of {whole_total}, share {judged:.3f}")
+if args.expect_share is not None and judged < args.expect_share:
+    fail(f"gated share {judged:.3f} below {args.expect_share}")

@@ -19,30 +19,56 @@ proc pin_centre {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# own clk trunk and engine branches
-# The trunk climbs the spine from its foot to the point between the four engine clock pins. There one buffer
-# feeds a branch up and a branch down, each ending between two engine pins, and the root of the spine's tree.
+# spine and ring trees
+# The engines' clock pins leave the clk net while the tree builder builds the spine's tree from the clock port, so
+# that it balances the branches behind the spine's clock gates against the rest. The engines then get a trunk of
+# their own from the same port.
+source flow/common/gate_regroup.tcl
+regroup_clock_gates $block
+detailed_placement
+set clock_port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_place [list [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
+  [expr {[ord::dbu_to_microns [$port_box yMax]] + 1.0}]]
 set engine_pins {}
 foreach {name place} $engines {
-  dict set engine_pins $name [pin_centre [[$block findInst $name] findITerm clk]]
+  set pin [[$block findInst $name] findITerm clk]
+  dict set engine_pins $name [pin_centre $pin]
+  $pin disconnect
 }
+clock_tree_synthesis {*}$tool_options
+set spine_roots {}
+foreach pin [$clock_port_net getITerms] {
+  lappend spine_roots "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+if {![llength $spine_roots]} {
+  error "the tree builder left no cell on the clk port"
+}
+foreach {name place} $engines {
+  [[$block findInst $name] findITerm clk] connect $clock_port_net
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# own clk trunk and engine branches
+# The trunk climbs the spine from its foot to the point between the four engine clock pins. There one buffer
+# feeds a branch up and a branch down, each ending between two engine pins.
 set centre_x [expr {([lindex [dict get $engine_pins u_engine0] 0] + [lindex [dict get $engine_pins u_engine2] 0]) / 2}]
 set low_y [expr {([lindex [dict get $engine_pins u_engine0] 1] + [lindex [dict get $engine_pins u_engine2] 1]) / 2}]
 set high_y [expr {([lindex [dict get $engine_pins u_engine1] 1] + [lindex [dict get $engine_pins u_engine3] 1]) / 2}]
 set centre_y [expr {($low_y + $high_y) / 2}]
 set spine_sinks {}
-foreach pin [get_pins -of_objects [get_nets clk]] {
-  if {![string match {u_engine*} [get_full_name $pin]]} {
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match {u_engine*} [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
     lappend spine_sinks $pin
   }
 }
-set spine_root [insert_buffer -buffer_cell $branch_buffer -load_pins $spine_sinks -location [list $centre_x $centre_y] \
-  -buffer_name clk_spine_root -net_name clk_spine]
 set branch_low [insert_buffer -buffer_cell $branch_buffer -load_pins {u_engine0/clk u_engine2/clk} \
   -location [list $centre_x $low_y] -buffer_name clk_branch_low -net_name clk_branch_low]
 set branch_high [insert_buffer -buffer_cell $branch_buffer -load_pins {u_engine1/clk u_engine3/clk} \
   -location [list $centre_x $high_y] -buffer_name clk_branch_high -net_name clk_branch_high]
-set loads [list [get_full_name $spine_root]/A [get_full_name $branch_low]/A [get_full_name $branch_high]/A]
+set loads [list [get_full_name $branch_low]/A [get_full_name $branch_high]/A]
 set trunk [list [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $centre_x $centre_y] \
   -buffer_name clk_centre -net_name clk_centre]]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
@@ -52,12 +78,8 @@ for {set step 1} {$step <= $steps} {incr step} {
   lappend trunk [insert_buffer -buffer_cell $trunk_buffer -load_pins [list [get_full_name [lindex $trunk end]]/A] \
     -location [list $centre_x $y] -buffer_name clk_trunk_$step -net_name clk_trunk_$step]
 }
-set hand_cells [concat $trunk [list $branch_low $branch_high $spine_root]]
+set hand_cells [concat $trunk [list $branch_low $branch_high]]
 puts "clk trunk: [llength $trunk] buffers from the spine foot to ([format %.1f $centre_x], [format %.1f $centre_y])"
-
-# spine and ring trees
-set spine_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine_root]/Y]]]
-clock_tree_synthesis -clk_nets [list $spine_net ring_clk] {*}$tool_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -65,18 +87,18 @@ estimate_parasitics -placement
 # The engines' sinks lie behind their clock pins by the latency that their views give. Buffers are added ahead of
 # the spine's root, or ahead of both branches alike, until the mean arrival of the spine's sinks meets that of the
 # engines' sinks at the slow corner.
-proc view_latency {pin_name} {
+proc view_latency {pin_name {view_pin clk}} {
   global engine_lib
   set slew [get_property [get_pins $pin_name] slew_max]
   set file [open $engine_lib]
   set lines [split [read $file] "\n"]
   close $file
-  set at [lsearch -glob $lines {*pin("clk")*}]
+  set at [lsearch -glob $lines "*pin(\"$view_pin\")*"]
   set at [lsearch -start $at -glob $lines {*timing_type : max_clock_tree_path;*}]
   set at [lsearch -start $at -glob $lines {*cell_rise(*}]
   if {$at < 0 || ![regexp {cell_rise\((\w+)\)} [lindex $lines $at] -> template]
     || ![regexp {values\("([^"]+)"\)} [lindex $lines [expr {$at + 1}]] -> values]} {
-    error "$engine_lib has no max_clock_tree_path table on clk"
+    error "$engine_lib has no max_clock_tree_path table on $view_pin"
   }
   set at [lsearch -glob $lines "*lu_table_template($template)*"]
   if {$at < 0 || ![regexp {index_1\("([^"]+)"\)} [lindex $lines [expr {$at + 2}]] -> index]} {
@@ -126,8 +148,10 @@ while {1} {
   set last_gap $gap
   if {abs($gap) <= max($balance_tolerance, $step / 2.0) || $added >= 40} break
   if {$gap > 0} {
-    lappend hand_cells [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_full_name $spine_root]/A] \
-      -location [list $centre_x $centre_y] -buffer_name clk_spine_delay -net_name clk_spine_delay]
+    set delay [insert_buffer -buffer_cell $delay_buffer -load_pins $spine_roots -location $port_place \
+      -buffer_name clk_spine_delay -net_name clk_spine_delay]
+    lappend hand_cells $delay
+    set spine_roots [list [get_full_name $delay]/A]
   } else {
     foreach branch [list $branch_low $branch_high] y [list $low_y $high_y] {
       lappend hand_cells [insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_full_name $branch]/A] \
@@ -141,6 +165,62 @@ if {abs($gap) > max($balance_tolerance, $step / 2.0)} {
   error [format "the spine and the engines stay %.1f ps apart after %d delay buffers" $gap $added]
 }
 puts "balance: $added delay buffers"
+
+# ring balance
+# The tree builder takes the engines' ring_clk pins as plain sinks, so the engines' ring registers came out up to
+# 20 ps ahead of the spine's. Delay buffers go ahead of the engines' pins, or ahead of the ring tree's root, in
+# the same way as for clk.
+set ring_sinks {}
+foreach pin [all_registers -clock [get_clocks ring_clk] -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match {u_engine*} [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
+    lappend ring_sinks $pin
+  }
+}
+set ring_roots {}
+foreach pin [[[$block findBTerm ring_clk] getNet] getITerms] {
+  lappend ring_roots "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+set ring_added 0
+set step 0.0
+set last_gap ""
+while {1} {
+  set sum 0.0
+  foreach pin $ring_sinks {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  set spine [expr {$sum / [llength $ring_sinks]}]
+  set engine {}
+  foreach {name place} $engines {
+    lappend engine [expr {[get_property [get_pins $name/ring_clk] arrival_max_rise] + [view_latency $name/ring_clk ring_clk]}]
+  }
+  set gap [expr {[tcl::mathop::+ {*}$engine] / 4.0 - $spine}]
+  puts [format "ring balance: spine %.1f ps, engine sinks %s ps, gap %.1f ps" $spine \
+    [join [lmap value $engine { format %.1f $value }] " "] $gap]
+  if {$last_gap ne ""} {
+    set step [expr {abs($gap - $last_gap)}]
+  }
+  set last_gap $gap
+  if {abs($gap) <= max($balance_tolerance, $step / 2.0) || $ring_added >= 20} break
+  if {$gap > 0} {
+    set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+    set delay [insert_buffer -buffer_cell $delay_buffer -load_pins $ring_roots \
+      -location [list [ord::dbu_to_microns [$ring_box xMin]] [expr {[ord::dbu_to_microns [$ring_box yMax]] + 1.0}]] \
+      -buffer_name ring_spine_delay -net_name ring_spine_delay]
+    lappend hand_cells $delay
+    set ring_roots [list [get_full_name $delay]/A]
+  } else {
+    foreach {name place} $engines {
+      lappend hand_cells [insert_buffer -buffer_cell $delay_buffer -load_pins [list $name/ring_clk] \
+        -location [pin_centre [[$block findInst $name] findITerm ring_clk]] -buffer_name ring_engine_delay \
+        -net_name ring_engine_delay]
+    }
+  }
+  incr ring_added
+  estimate_parasitics -placement
+}
+puts "ring balance: $ring_added delay steps"
+
 foreach cell $hand_cells {
   set_dont_touch $cell
 }

@@ -91,6 +91,11 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set trunk_step 110.0
 set balance_tolerance 6.0
 set hold_margin 5
+set shift_hold_margin 10
+# The top's ports count from the register nearest the mean clock arrival. Flat timing finds it among the engines'
+# own registers, the views only among the spine's, and a ring scan input read 15 ps less hold slack flat than in
+# the flow (unit-11). Shift repair sees the scan ports' minimum delays moved by this guard band.
+set scan_port_hold_guard 15
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 60
 

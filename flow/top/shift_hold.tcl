@@ -13,10 +13,20 @@ set_dont_use $flow_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# scan port guard band
+if {![info exists ::main_outside] || ![info exists ::ring_outside]} {
+  error "the constraints set no port reference for clk and ring_clk"
+}
+foreach chain [lsort -integer [lmap port [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {
+  set outside [expr {$chain in $::ring_chains ? $::ring_outside : $::main_outside}]
+  set_input_delay {*}$outside -min [expr {-$scan_port_hold_guard}] [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -min $scan_port_hold_guard [get_ports "scan_out\[$chain\]"]
+}
+
 # shift hold
 # The functional repair leaves the scan paths alone, because func holds scan_en at 0.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
