@@ -2,8 +2,10 @@ Design review
 =============
 
 R1 to R8 are the findings of the review of the plan before design work, and S1
-to S5 those of a second review of the plan. The fixes are part of the
-Specification document and the Interface document.
+to S5 those of a second review of the plan. G1 to G6 are the faults that runs
+showed when clock gating throughout, the fixed outlines, the top clock tree
+from the port and the engine's scan order by clock leaf were brought in. The
+fixes are part of the Specification document and the Interface document.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,9 @@ Specification document and the Interface document.
      - medium-high
      - The clock-gate wrapper ORs the synchronized reset into its enable.
      - unit bench, run test=reset_mid_traffic, and the four-state simulation
-       after reset (not yet run)
+       after reset, which passes on the RTL of both levels and on the engine's
+       synthesized and placed netlists (878 ``clk`` and 97 ``ring_clk``
+       samples without X in each)
    * - R4
      - Weights read live can change within a job. A ring write between
        candidates 8 and 9 doubles every quarter-sample cost, so a better
@@ -86,8 +90,10 @@ Specification document and the Interface document.
      - medium
      - Skew is measured with the derate on the paths that are not common. The
        nominal budget is 25 + 20 + 15 ps, which leaves 40 ps for the derate.
-     - clock skew script over both levels on the routed top, every corner,
-       nominal and derated (not yet run)
+     - clock skew script over both levels on the routed top at SS and FF,
+       nominal and derated (unit-10: 65.2 ps derated at SS). Since unit-11 the
+       ``clk`` port is the only common point, and the derated skew is 82.1 ps
+       at SS (G3).
    * - R8
      - With every sink at about 550 ps, the output ports miss their budgets
        (result output at -203 ps).
@@ -95,8 +101,9 @@ Specification document and the Interface document.
      - Not a fault. Port budgets count from the mean clock arrival at the
        level's registers, so insertion cancels. Registers on port paths must be
        clocked within 30 ps of that mean.
-     - sign-off constraint and clock checks at the top, and port slack per
-       instance in the flat timing run (neither yet run)
+     - sign-off constraint and clock checks at the top (unit-10, SIGNOFF
+       PASS), and port slack per instance in the flat timing run (unit-10 and
+       unit-11)
    * - S1
      - Rows released out of ring order let fills overwrite rows in use. In
        bottom areas with jobs only in block rows 0 and 1, rows 32 to 47 meet
@@ -147,6 +154,78 @@ Specification document and the Interface document.
        arrives. ``ring_rst_n`` alone returns the ring registers to their reset
        values (Y 4, Cb 1, Cr 1), and the node sends them.
      - unit bench, run test=reset_weights
+   * - G1
+     - Inferred clock gates that took ``scan_en`` or ``test_mode`` as their
+       test enable opened in the capture cycles of test mode, where the RTL
+       holds those registers. The final engine netlist of eng-14 failed the
+       engine bench's run test=held, which takes a reset in test mode, in the
+       sign-off's gate-level simulation.
+     - high
+     - Inferred gates take ``scan_en`` alone, which the scan stage connects.
+       The RTL's gate wrapper keeps ``scan_en`` or ``test_mode``, as the RTL
+       models it. The equivalence check no longer holds ``test_mode`` at 0.
+     - engine bench, run test=held, in the sign-off's gate-level simulation
+       of the final netlist, and the equivalence proof of the placed netlist
+       of eng-15, which passes with only ``scan_en`` held at 0
+   * - G2
+     - Synthesis leaves an enable ungated where it carries ``port_reset``,
+       which shares the timing exception of ``rst_n``. The spine's result skid
+       and output registers and its fill credit state would keep their hold
+       multiplexers, and the spine had no gate at all in unit-10.
+     - low
+     - The RTL puts these registers behind the gate wrapper. Every other
+       group of four or more registers that keeps its value loads under an
+       enable from which synthesis infers a gate. Datapath stages load only
+       under their stage valid.
+     - ``scripts/clock_gates.py`` in ``make signoff``, at least 90% (eng-15:
+       98.6%, unit-11 with its engines: 98.0%), and both benches with the same
+       cycle figures (30.12 cycles per candidate, 120.6 per block)
+   * - G3
+     - The tree builder buffers the nets behind the spine's new clock gates
+       only when it builds a clock from its root. Given the spine's nets under
+       the old trunk from the corner to the spine centre, it did not buffer
+       the nets behind the gates. The top's insertion was already 560.4 ps of
+       595 ps in unit-10.
+     - high
+     - The spine's tree is built from the ``clk`` port while the engines'
+       clock pins are off the net. The engines keep a hand-placed trunk and
+       branches from the same port, and delay buffers balance the two means at
+       SS. ``ring_clk`` is balanced the same way against the engines' views.
+     - clock skew script over both levels (unit-11: insertion 456.1 ps, skew
+       22.9 ps nominal and 82.1 ps derated at SS), and flat timing (unit-11:
+       spine setup +42.1 ps at SS, hold +7.3 ps at FF)
+   * - G4
+     - Flat timing counts the top's port budgets from an engine register, the
+       flow from a spine register. A ring scan input that met hold in the flow
+       read -0.6 ps in flat timing in shift mode.
+     - medium
+     - The top's shift hold repair moves the scan ports' minimum delays by a
+       guard band of 15 ps.
+     - flat timing in shift mode at FF (unit-11: spine hold +7.1 ps)
+   * - G5
+     - With clock gates throughout, chains stitched in placement order hop
+       between the trees of different gates, where 180 ps of clock path is
+       unshared on average at FF. Hold repair put 2,813 of the 4,474 hold
+       buffers of eng-13 on scan hops, and with gating there were 7,429 hops
+       between clock leaves.
+     - medium
+     - The engine's chains are stitched again after the clock tree, leaf by
+       leaf, each keeping its flops and length (``scan_chains_final.txt``).
+     - eng-15: 799 hops between leaves and 451 scan hold buffers
+       (``flow/engine/hold_report.tcl``), and the scan shift check on the
+       final netlists of eng-15 and unit-11 (8 and 36 chains pass)
+   * - G6
+     - The floorplan sized the outline from each new netlist at 54%, so a
+       netlist change moved the engine's outline and the top's with it, while
+       the requirement fixes the outline at RTL freeze. Gating took the
+       engine from 48,952 cells from synthesis (eng-12) to 45,842 (eng-15).
+     - medium
+     - Both outlines are fixed numbers: engine die 152.064 x 211.416 um with a
+       core of 149.526 x 209.250 um, top die 348.246 x 435.240 um. The
+       floorplan reports the utilization and stops above 60% in the engine.
+       The sign-off limits bound the die area of both levels.
+     - sign-off goal ``die_area_um2`` at both levels (at most 32,149 and
+       151,571 um2), and the floorplan of eng-15 at 52.6%
 
 Runs named above
 ----------------
@@ -216,5 +295,4 @@ simulation.
 
 The four-state simulation after reset (tests/four_state) passes at both
 levels. The clock skew script over both levels, the flat timing run and the
-sign-off constraint and clock checks at the top are recorded in runs/ as they
-are made.
+sign-off runs of both levels are recorded in runs/.

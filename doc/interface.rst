@@ -30,7 +30,7 @@ Port               Dir    Width   Clock     Function
 ``ring_in``        in     16      ring_clk  ring word from the ring master
 ``ring_out``       out    16      ring_clk  ring word to the ring master
 ``scan_en``        in     1                 scan shift enable
-``test_mode``      in     1                 test mode: clock gates open, reset synchronizers bypassed
+``test_mode``      in     1                 test mode: the RTL gate wrappers open, reset synchronizers bypassed
 ``scan_in``        in     36                scan chain inputs
 ``scan_out``       out    36                scan chain outputs
 =================  =====  ======  ========  ==============================================

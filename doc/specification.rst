@@ -16,21 +16,36 @@ partition placed four times, as a left pair (E0, E1) and a mirrored right pair
 map and reset behaviour at the pins are defined in the Interface document and
 are not repeated here.
 
-The sizes, cell counts and delays in this document are derivations or
-estimates. None has been measured yet.
+A figure that names a run (such as eng-15 for the engine layout or unit-11
+for the top) was measured in that run. The other sizes, cell counts and delays
+are derivations or estimates.
 
 Levels, clocks and modes
 ------------------------
 
-============  ==================================================  ===================
-Level         Content                                             Cell estimate
-============  ==================================================  ===================
-fme_engine    six engine units, ring node, two reset              26,000
-              controllers, six fakeram7_64x256, one
-              fakeregfile_64x64
-fme_unit      spine units, reset controllers, four fme_engine     12,000 (spine only)
-              instances
-============  ==================================================  ===================
+============  ============================================  ==========================================
+Level         Content                                       Planned size at ``COLS`` = 4
+============  ============================================  ==========================================
+fme_engine    six engine units, ring node, two reset        45,842 cells from synthesis and 51,491
+              controllers, six fakeram7_64x256, one         after layout (eng-15), plus the seven
+              fakeregfile_64x64                             SRAMs
+fme_unit      spine units, reset controllers, four          spine 6,691 cells from synthesis and
+              fme_engine instances                          13,771 after layout (unit-11)
+============  ============================================  ==========================================
+
+The plan estimated 26,000 cells for the engine and 12,000 for the spine. The
+engine's size is corrected to the measured one, because the estimate did not
+price the storage and pipelining that the design needs. The engine holds 9,878
+registers, of which the source block copy takes 1,920 and the vertical filter's
+row history 1,664, and every register is a scan flop. Synthesis also keeps
+every register under its RTL name and does not use FAx1, whose weak carry made
+the SATD sums slow ripple chains. Clock gating removed the hold multiplexers of
+the registers that keep their value, which took the engine from 48,952 cells
+from synthesis (eng-12) to 45,842 (eng-15). Layout adds the clock tree, hold
+buffers and timing repair. The spine's count from synthesis stays under its
+estimate, because its wide registers hold no arithmetic, and the top's trees,
+hold buffers and repair take it over the estimate after layout. The run record
+Choice of COLS gives the counts at ``COLS`` = 4 and 8.
 
 =========  ==================  ========================================  ======
 Clock      Port                Period                                    Mode
@@ -359,9 +374,10 @@ The window SRAM wrappers in ``u_window`` are ``u_ram_y_even``,
 ``u_ram_y_odd``, ``u_ram_cb_even``, ``u_ram_cb_odd``, ``u_ram_cr_even`` and
 ``u_ram_cr_odd`` (each an ``fme_sram_window``), and the source SRAM wrapper in
 ``u_satd`` is ``u_ram_source`` (an ``fme_sram_source``). Each wrapper's macro
-is ``u_macro``. Each SRAM, clock gate and synchronizer is instantiated
-through its wrapper (``fme_sram_window``, ``fme_sram_source``,
-``fme_clock_gate`` and ``fme_sync``). ``fme_engine`` itself holds the boundary
+is ``u_macro``. Each SRAM, clock gate and synchronizer of the RTL is
+instantiated through its wrapper (``fme_sram_window``, ``fme_sram_source``,
+``fme_clock_gate`` and ``fme_sync``). Synthesis adds the other clock gates from
+load enables (section Clock gating). ``fme_engine`` itself holds the boundary
 registers. The fill,
 job and res inputs are registered on entry and the outputs are driven from
 flops. ``COLS`` is a parameter of ``fme_engine``, passed down to the units.
@@ -628,7 +644,8 @@ each end.
 
 Registers use synchronous reset, because the ASAP7 scan flops have no
 asynchronous reset, and only control state is reset. The clock-gate wrapper
-ORs ``core_reset`` into the enable of its gate, so gated registers see clock
+ORs ``core_reset`` into the enable of its gate, and an inferred gate opens on
+every load of its registers, the reset included, so gated registers see clock
 edges during reset.
 
 Reset sequence
@@ -671,9 +688,16 @@ fall that lands in its setup window, which moves the sequence one edge later.
 Testbenches must change ``rst_n`` away from the rising edge of ``clk``.
 
 The ``ring_clk`` controller follows the same sequence on ``ring_clk``. The ring
-output registers carry idle words (0) while the ring domain is in reset. In test mode the synchronizers are bypassed, so
-``port_reset`` follows the reset pin at once and ``core_reset`` one cycle
-later.
+output registers carry idle words (0) while the ring domain is in reset. In
+test mode the synchronizers are bypassed, so ``port_reset`` follows the reset
+pin at once and ``core_reset`` one cycle later.
+
+The bypass is instantiated as two cells, INVx1_ASAP7_75t_R on ``test_mode``
+and AOI22x1_ASAP7_75t_R, whose output is the reset request,
+``test_mode ? ~rst_n : ~rst_n_synced``. Written as a multiplexer in RTL, the
+select came out of synthesis as an OA222 whose consensus term tied ``rst_n`` to
+the port registers in functional mode, where case analysis on ``test_mode``
+cannot cut it.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -737,11 +761,23 @@ before the held word changes adds margin.
 Test mode and scan
 ------------------
 
-``test_mode`` holds all clock gates open and bypasses the reset
-synchronizers. The clock gates are ICG cells whose test enable is driven by
-``scan_en`` or ``test_mode``. Full scan uses SDFH flops, which replace the
-plain flops after the floorplan and are stitched in placement order. Each chain
-stays in one clock domain and holds at most about 1,500 flops.
+In shift (``scan_en`` at 1) every clock gate is open, so every flop is
+clocked. Inferred gates take ``scan_en`` as their test enable and the wrapper
+takes ``scan_en`` or ``test_mode`` (section Clock gating). In the capture
+cycles of test mode the wrapper's gates are open and the inferred gates follow
+their enables, as the RTL does. ``test_mode`` also bypasses the reset
+synchronizers (section Resets).
+
+Full scan uses SDFH flops, which replace the plain flops after the floorplan
+and are stitched in placement order after a first global placement. Each chain
+stays in one clock domain and holds at most about 1,500 flops. In the engine
+the chains are stitched again once the clock tree is built. Each chain keeps
+its flops and its length but takes them leaf by leaf, so that a shift hop
+seldom crosses between the trees of two gates, where it would need hold
+buffers (section Hold repair in the engine). In eng-15 this cut the hops
+between clock leaves from 7,429 to 799. The final chain map is
+``scan_chains_final.txt``, which the scan shift check of the final netlist and
+the top read.
 
 ================  ============  =======================================
 Chains            Clock         Content
@@ -756,6 +792,12 @@ top 35            ``ring_clk``  spine ring logic
 Each engine can carry 10,500 ``clk`` flops and the spine 4,500 at the chain
 limit. At 100 MHz a full chain loads in 15 us. The shift mode is timed at
 10 ns and simulated through every chain.
+
+The top's shift hold repair moves the minimum delays of the scan ports by a
+guard band of 15 ps (scan inputs to -15 ps, scan outputs to 15 ps). Flat timing
+counts the top's port budgets from an engine register, while the flow counts
+them from a spine register, and a ring scan input that met hold in the flow
+read -0.6 ps in flat timing before the guard band.
 
 Floorplan
 ---------
@@ -791,12 +833,18 @@ the two pin edges, next to their two banks. Filters, SATD, cost, sequencer and
 the source SRAM fill the band between the second column and the spine edge,
 and the boundary registers line the spine edge.
 
-The netlist at COLS = 4 holds about 48,600 cells rather than 26,000, so the
-same rule gives a larger outline. The floorplan stage computes it from the
-synthesized netlist: 16,650 um2 of cells and SRAMs at 54% give a core of
-149.31 x 208.98 um and a die of 152.064 x 211.416 um (run eng-10), still at
-1:1.4. The macro columns are unchanged and the logic band widens to about
-56 um.
+The netlist at ``COLS`` = 4 held about 48,600 cells rather than 26,000, so the
+same rule gave a larger outline. At RTL freeze (eng-10) 16,650 um2 of cells and
+SRAMs at 54% gave a die of 152.064 x 211.416 um (32,149 um2), still at 1:1.4.
+That outline is now fixed, with a core of 149.526 x 209.250 um. The macro
+columns are unchanged and the logic band is about 56 um wide.
+
+A later netlist keeps the outline, and only its utilization moves. The
+floorplan reports the cell and SRAM area of the netlist as a share of the fixed
+core, and it stops with an error above 60%, because the taps, the clock tree
+and timing repair then leave too little room. The netlist of eng-15 fills
+52.6% (16,460.7 um2). The sign-off limits bound the die area of each level by
+its fixed outline.
 
 Top
 ~~~
@@ -805,7 +853,8 @@ The top outline is about 316 um wide and 392 um tall. Two engines and the
 40 um spine give 136 + 40 + 136 = 312 um, and two engines and a 10 um channel
 give 190 + 10 + 190 = 390 um. The rest is edge clearance. With the engine of
 152.064 x 211.416 um the same construction gives a die of 348.246 x 435.240 um
-(run unit-07).
+(151,571 um2, run unit-07), with a channel of 9.96 um. This outline was fixed
+at RTL freeze together with the engine's.
 
 ========  ===========  ===========
 Engine    Position     Orientation
@@ -831,46 +880,283 @@ short, so M7 takes the rest. The 66 result pins fit on M5.
 Clocking
 --------
 
-The top clock runs from the corner port to the centre of the spine and
-branches symmetrically to the four engine clock pins and the sinks of the spine.
-The SRAM clock pins hang on the register tree. Each has a buffer of its own,
-level with the pin and on the nearest power strap outside the macro halos, so
-that its current enters the grid at a via stack. ``ring_clk`` has a separate
-small tree under the same bounds. After routing, leaf buffers whose sinks
-arrive more than 22 ps ahead of the latest sink are changed from SLVT to the
-LVT cell of the same size and footprint, which delays them by a few ps and
-needs no new wiring.
+Top
+~~~
+
+The top's ``clk`` tree has two parts that meet only at the ``clk`` port in the
+lower-left corner. The tree builder builds the spine's tree, with the branches
+behind the spine's clock gates, from the port while the engines' clock pins
+are off the net. It buffers the nets behind clock gates only when it builds a
+clock from its root, and not when it is given a list of nets, which is why the
+spine's tree is built this way. The engines' clock pins are then connected
+again and get a hand-placed trunk from the same port. The trunk climbs the
+spine from its foot to the point between the four engine clock pins, where one
+buffer feeds a branch up and another a branch down, each ending between the
+clock pins of two engines.
+
+The engines' sinks lie behind their clock pins by the latency that the
+engine's timing view gives. Delay buffers are added ahead of the spine's root,
+or ahead of both branches alike, until the mean arrival of the spine's sinks
+meets that of the engines' sinks at SS. ``ring_clk`` is built from its own port
+on the bottom edge, with the engines' ``ring_clk`` pins as sinks, and is
+balanced in the same way against the latency of the engines' ``ring_clk``
+views.
+
+Engine
+~~~~~~
+
+Inside the engine the tree builder builds the ``clk`` and ``ring_clk`` trees
+from the clock pins through the clock gates, after the sibling gates have been
+regrouped by place (section Clock gating). The SRAM clock pins hang on the
+register tree. Each has a buffer of its own, level with the pin and on the
+nearest power strap outside the macro halos, so that its current enters the
+grid at a via stack.
+
+After routing, the ECO stage trims the spread of ``clk`` arrivals at SS. A
+clock gate that drives its registers directly counts as a leaf. The latest of
+these gates are first made faster (LVT to SLVT). Then every leaf buffer or gate
+whose earliest sink arrives more than 22 ps ahead of the latest sink is made
+slower, buffers from SLVT to LVT and gates from LVT to RVT. Each swap keeps the
+size and footprint of the cell, so no wire changes.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
 
 Insertion delay from ``clk`` to any flop or SRAM is at most 595 ps with the 5%
 derate applied.
 
-==============================================  ======
-Part                                            Budget
-==============================================  ======
-Top, port to engine clock pins and spine sinks  300 ps
-Engine, clock pin to sinks                      250 ps
-Reserve                                         45 ps
-Total                                           595 ps
-==============================================  ======
+================================  ======  ===================================
+Part                              Budget  Measured at SS, derated
+================================  ======  ===================================
+Top, port to engine clock pins    300 ps  245.4 ps (unit-11)
+Engine, clock pin to sinks        250 ps  208.8 ps, 198.8 ps nominal (eng-15)
+Reserve                           45 ps
+Total                             595 ps  456.1 ps (unit-11)
+================================  ======  ===================================
+
+The spine's sinks are balanced against the engines' sinks, so they arrive
+with them and not at the end of the top's part.
 
 Skew is the spread of clock arrival over all flop and SRAM clock pins of both
 levels at each corner, and it must stay within 100 ps with the derate applied
 to the paths that are not common.
 
-=========================================  ========
-Part                                       Budget
-=========================================  ========
-Inside one engine                          25 ps
-Between the engine clock pins              20 ps
+=========================================  ========  =========================
+Part                                       Budget    Measured, nominal at SS
+=========================================  ========  =========================
+Inside one engine                          25 ps     22.4 ps (eng-15)
+Between the engine clock pins              20 ps     0.4 ps (unit-11)
 Between spine sinks and engine sinks       15 ps
 Derate on the paths that are not common    40 ps
 Total                                      100 ps
-=========================================  ========
+=========================================  ========  =========================
 
-The trunk from the corner to the spine centre is common to every sink, and
-about 325 ps of each sink's path of about 550 ps lies after it. A late derate
-of 5% on one sink and an early derate of 5% on another add
-2 x 0.05 x 325 = 32.5 ps, which fits in the 40 ps with 7.5 ps to spare.
+``scripts/clock_skew_levels.tcl`` measures both levels together on the routed
+top with extracted parasitics.
+
+=======================  ========  ========  =======
+Figure (unit-11)         SS        FF        Limit
+=======================  ========  ========  =======
+Insertion, late          456.1 ps  297.8 ps  595 ps
+Skew, nominal            22.9 ps   42.2 ps
+Skew, derated            82.1 ps   74.6 ps   100 ps
+=======================  ========  ========  =======
+
+The ``clk`` port is the last point that every sink shares, since the spine's
+tree and the engines' trunk part there, so the derate applies to whole paths.
+At SS it widens the spread from 22.9 ps to 82.1 ps, which is more than the
+40 ps share of the budget. The nominal parts use 22.9 ps of their 60 ps and
+leave room for it. unit-10, whose own trunk ran from the corner to the spine
+centre and was common to every sink, measured 560.4 ps of insertion and 26.5 ps
+nominal and 65.2 ps derated skew at SS.
+
+Hold repair in the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers behind different clock gates share their clock path only down to
+the point where the gates' trees part. Where data passes between them, the
+derate on the unshared part counts against hold, and hold is repaired with
+buffers. ``flow/engine/hold_report.tcl`` classes the hold buffers of the final
+engine at FF by the paths that they serve. Each buffer is counted once, in the
+first of the classes scan, ports and functional that it serves.
+
+==========================  ========  ========
+Hold buffers                eng-13    eng-15
+==========================  ========  ========
+Scan                        2,813     451
+Ports                       1,186     1,290
+Functional                  475       1,506
+Total                       4,474     3,247
+Engine cells after layout   56,090    51,491
+==========================  ========  ========
+
+In eng-15, 428 of the 451 scan buffers sit on hops between the trees of
+different gates. The clock path that the two flops of such a buffered hop do
+not share is 180 ps on average at FF, against 3.5 ps on a shared leaf. The
+restitch by clock leaf keeps such hops few (section Test mode and scan).
+Most of the other buffers sit on three kinds of path:
+
+* the store rows of the SATD unit (``u_satd.g_store``), where the head takes
+  the tail's value with no logic between two wrapper gates (475 endpoints)
+* the vertical filter's delay lines (``history_y``, ``history_cb``,
+  ``history_cr`` and ``delay_chroma``), where neighbouring stages hang on
+  sibling gates (about 410 endpoints)
+* the port inputs ``fill_data`` and ``job_data``, whose minimum input delay is
+  0 (978 and 267 buffers)
+
+Clock gating
+------------
+
+Every group of four or more registers that keeps its value in some cycle is
+behind a clock gate. Datapath pipeline stages load only under their stage
+valid, so they are gated as well. This covers the filters, SATD stages s1 to
+s4, cost stages c1, c2 and c4, the sequencer's fill stage and the engine's port
+registers, which load under ``fill_valid`` and ``job_valid``. The Gray
+counters load only when the count changes. Gating changes no port behaviour
+and no latency.
+
+Gates come from two sources:
+
+* Synthesis infers a gate (ICGx4_ASAP7_75t_L) from each load enable of four
+  bits or more and puts at most 32 registers behind one gate. The cell and both
+  limits are settings of each level.
+* The RTL instantiates the gate wrapper ``fme_clock_gate`` (ICGx2_ASAP7_75t_R)
+  for the source block copy and the store rows of the SATD unit in the engine,
+  and for the four result skid registers, the result output register and the
+  fill credit state of the spine (oldest row and its generation, newest row
+  ahead, initial credits). The spine's enables carry ``port_reset``, which
+  shares the timing exception of ``rst_n``, and synthesis leaves such an
+  enable ungated.
+
+The wrapper ORs ``core_reset`` into its enable. An inferred gate opens
+whenever its registers load, and a synchronous reset is one of those loads, so
+every reset register sees the clock during reset whichever gate it is behind.
+
+Test enable
+~~~~~~~~~~~
+
+=============  ============================  ============  ==========================
+Gate           Test enable (SE)              Shift         Capture in test mode
+=============  ============================  ============  ==========================
+inferred       ``scan_en``                   open          follows its enable
+wrapper        ``scan_en`` or ``test_mode``  open          open
+=============  ============================  ============  ==========================
+
+Synthesis ties the SE pin of an inferred gate low, and the scan stage connects
+it to ``scan_en``. An inferred gate must not take ``test_mode``. It has no
+counterpart in the RTL, and under ``test_mode`` it would load registers that the
+RTL holds. The final engine netlist of eng-14, whose inferred gates took
+``scan_en`` or ``test_mode``, failed the engine bench's run test=held in the
+sign-off's gate-level simulation, because that run takes a reset in test mode.
+The wrapper keeps ``scan_en`` or ``test_mode``, as the RTL models it.
+
+Regrouping of sibling gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis splits a wide enable among sibling gates by bit order. Siblings
+have the same enable, test enable, clock and cell, so neighbouring registers,
+such as the stages of a delay line, can hang on different siblings and lose the
+clock path that they would share. Before the tree is built, the registers of
+each sibling group are shared out again by place, in compact clusters of the
+siblings' sizes, and each gate moves to the centre of its cluster. eng-15
+regrouped 56 groups and moved 2,711 clock pins, and unit-11 15 groups and 130
+pins.
+
+Gated share
+~~~~~~~~~~~
+
+``scripts/clock_gates.py`` follows the clock of every flop of a final netlist
+through the tree to a gate, and counts a hardened block from its own netlist.
+``make signoff`` fails when the engine, or the unit with its four engines, has
+less than 90% of its flops behind a gate.
+
+=====================  =======  ================================  =================  =======
+Level                  Run      Gates                             Gated flops        Share
+=====================  =======  ================================  =================  =======
+engine                 eng-15   334 (295 inferred, 39 wrapper)    9,737 of 9,878     98.6%
+spine                  unit-11  82 (74 inferred, 8 wrapper)       2,247 of 2,512     89.5%
+unit with its engines  unit-11  82 and 4 x 334                    41,195 of 42,024   98.0%
+engine                 eng-13   39 (wrapper)                                         29.5%
+spine                  unit-10  none                              0 of 2,512         0%
+=====================  =======  ================================  =================  =======
+
+The spine's own share is under 90% because 187 of its 265 ungated flops are
+synchronizers and ring path registers on ``ring_clk``, which take a new value on
+every edge.
+
+Ungated registers
+~~~~~~~~~~~~~~~~~
+
+The engine keeps 141 flops ungated (eng-15).
+``python3 scripts/clock_gates.py fme_engine build/fme_engine/6_final.v --depth 2``
+lists them exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 10 34
+
+   * - Group
+     - Flops
+     - Reason
+   * - ring hop, ``ring_out`` and hop data (``u_ring_node.u_hop``)
+     - 17
+     - on ``ring_clk``, takes a word every edge
+   * - synchronizers (``fme_sync``) of the job count Gray code, the weight
+       handshake and the resets
+     - 42
+     - take a new value every edge
+   * - reset controllers, ``request_d1`` and ``request_d2``
+     - 3
+     - take a new value every edge
+   * - single-bit stage and port valids with reset, such as ``valid_y``,
+       ``s1_valid`` to ``s4_valid``, ``cand_valid`` and ``res_valid``, and the
+       cost unit's c5 bits
+     - 33
+     - one bit, loaded every cycle
+   * - walker queue counts, pointers and flags
+     - 24
+     - groups of fewer than four bits
+   * - sequencer state (``phase``, ``slot_half_best``, ``holdoff``,
+       ``rows_ok``, ``run_state``)
+     - 18
+     - groups of fewer than four bits
+   * - ring node ``request``, ``send_pending``, ``request_seen`` and
+       ``weights_valid``
+     - 4
+     - single bits
+
+The spine keeps 265 flops ungated (unit-11).
+``python3 scripts/clock_gates.py fme_unit build/fme_unit/6_final.v --depth 2``
+lists them exactly.
+
+====================  =====  ===============================================================
+Unit                  Flops  Registers and reason
+====================  =====  ===============================================================
+``u_ring``            187    ring path registers (``ring_in_registered``, ``ring_out``, hop)
+                             and the Gray, status and reset synchronizers, all on
+                             ``ring_clk`` and taking a new value every edge
+``u_dispatch``        44     status flags (``busy``, ``holding``) recomputed every cycle, and
+                             single valid and ready bits
+``u_result_arbiter``  15     skid valid bits, ready bits, finished flags, ``last_served``
+``u_fill``            11     valid, started, credit and link bits
+reset controllers     8      synchronizers and ``request_d1``, ``request_d2``
+====================  =====  ===============================================================
+
+Power
+~~~~~
+
+Power is the sign-off's figure at TT on the sustained workload (engine bench
+run test=workload, unit bench run test=throughput).
+
+=============================  ==================  =========================================
+Figure                         Before              After
+=============================  ==================  =========================================
+Engine, total                  73.51 mW (eng-13)   70.36 mW (eng-15)
+Engine, clock network          5.05 mW (eng-13)    6.68 mW (eng-15)
+Engine, sequential cells       13.97 mW (eng-13)   10.08 mW (eng-15)
+Unit, total                    304.7 mW (unit-10)  AFTER_UNIT_TOTAL (unit-11 sign-off)
+Top's own clock network        1.76 mW (unit-10)   AFTER_UNIT_CLOCK (unit-11 sign-off)
+=============================  ==================  =========================================
 
 Power and IR drop
 -----------------
