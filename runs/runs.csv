@@ -50,3 +50,7 @@ eng-13,2026-12-25,fme_engine,route,8.5,0.0,7.3,0,0,56090,18331.6,extracted at SS
 unit-08,2026-12-25,fme_unit,final,47.2,0.0,8.4,0,0,12238,,bump grid centred on the die (63 VDD and 56 VSS bumps); eng-11 views; drop 1.81% VSS and 1.47% VDD
 unit-09,2026-12-25,fme_unit,final,42.4,0.0,8.9,0,0,12078,,eng-12 views; the balance loop stopped at half a delay step
 unit-10,2026-12-25,fme_unit,final,85.3,0.0,8.1,0,0,12113,,eng-13 views; flat insertion 560.4 ps and skew 26.5 ps nominal and 65.2 ps derated at SS; SIGNOFF PASS
+eng-14,2026-12-25,fme_engine,route,12.5,0.0,7.6,0,0,51484,17841.5,clock gating throughout (334 gates, 98.6% of flops); chains restitched by leaf; skew 27.7 ps failed the clock measure until the trim took gates as leaves (20.8 ps); sign-off failed gate simulation test held (inferred gates open in test mode)
+eng-15,2026-12-25,fme_engine,cts,27.1,0.0,6.2,,,,,inferred gates on scan_en; 56 sibling groups regrouped by place; 799 scan hops between leaves
+eng-15,2026-12-25,fme_engine,grt,23.2,0.0,-7.8,0,,,,before repair at global route; 1.6% of the die above 100% of routing capacity
+eng-15,2026-12-25,fme_engine,route,9.0,0.0,8.7,0,0,51491,17817.4,extracted at SS and FF; insertion 198.8 ps and skew 22.4 ps at SS; 3247 hold buffers; sign-off passed all but record (figures of eng-13)
