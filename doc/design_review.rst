@@ -4,7 +4,8 @@ Design review
 R1 to R8 are the findings of the review of the plan before design work, and S1
 to S5 those of a second review of the plan. G1 to G6 are the faults that runs
 showed when clock gating throughout, the fixed outlines, the top clock tree
-from the port and the engine's scan order by clock leaf were brought in. The
+from the port and the engine's scan order by clock leaf were brought in, and
+G7 to G12 those of a review of these changes. The
 fixes are part of the Specification document and the Interface document.
 
 .. list-table::
@@ -89,7 +90,8 @@ fixes are part of the Specification document and the Interface document.
        against the 100 ps limit.
      - medium
      - Skew is measured with the derate on the paths that are not common. The
-       nominal budget is 25 + 20 + 15 ps, which leaves 40 ps for the derate.
+       nominal budget was 25 + 20 + 15 ps, which left 40 ps for the derate
+       (re-derived in G10).
      - clock skew script over both levels on the routed top at SS and FF,
        nominal and derated (unit-10: 65.2 ps derated at SS). Since unit-11 the
        ``clk`` port is the only common point, and the derated skew is 82.1 ps
@@ -296,3 +298,52 @@ simulation.
 The four-state simulation after reset (tests/four_state) passes at both
 levels. The clock skew script over both levels, the flat timing run and the
 sign-off runs of both levels are recorded in runs/.
+   * - G7
+     - Shift hold repair moved the scan outputs' minimum delay to +15 ps,
+       which eases an output's hold check instead of tightening it
+       (``scan_out[32]``: 55.5 ps in sign-off, seen as 70.5 ps by the repair).
+     - medium
+     - Both scan inputs and outputs are moved to -15 ps. Flat timing now also
+       reports the top's own input and output ports (row ``top_ports``).
+     - flat timing of the release run, row ``top_ports``
+   * - G8
+     - The engine's sign-off equivalence held ``test_mode`` at 0, so it could
+       not see the eng-14 fault of inferred gates that open in test mode; the
+       project's own proof with ``test_mode`` free covers only the placed
+       netlist.
+     - medium
+     - The engine's sign-off configuration holds only ``scan_en`` at 0, as the
+       top's does.
+     - sign-off check ``equiv`` of the engine with ``test_mode`` free
+   * - G9
+     - The Gray job counter loads only on a change. A mutant that drops bit 15
+       from that test (mutant 16) freezes the count at the wrap after 65,536
+       results, about 30 ms of full rate, which no bench run reaches.
+     - medium
+     - None in this round: the benches stay as they are for the gating change.
+       The mutant is listed as a miss.
+     - none (listed in the Tests document, section Surviving mutants)
+   * - G10
+     - With the port as the only common point, the derate on whole paths is
+       5% of 434.4 + 411.5 ps, 42.3 ps, over the 40 ps derate share, and at FF
+       the spine's sinks come about 21 ps ahead of the engines'.
+     - medium
+     - The split is re-derived for a tree rooted at the port: 40 ps nominal
+       and 60 ps derate, with figures at SS and FF (82.1 and 74.6 ps).
+     - clock skew script at SS and FF (unit-11)
+   * - G11
+     - The ``ring_clk`` balance stopped after 20 steps without an error, and
+       no project check measures ``ring_clk`` skew after routing.
+     - low
+     - The balance now stops with an error outside its tolerance. The
+       ``ring_clk`` skew after routing is left to the sign-off's clock checks.
+     - top clock tree stage (unit-11: gap -4.3 ps, no step)
+   * - G12
+     - Documents disagreed with the code: the balance uses the engines'
+       latest sink and not their mean, the skid gates' reason was given as
+       ``port_reset``, ``port_reset`` in test mode was said to follow the pin
+       at once on release, and a figure of unshared clock path exceeded the
+       engine's insertion.
+     - low
+     - The Specification document and the run record were corrected.
+     - none (documents)

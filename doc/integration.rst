@@ -8,8 +8,8 @@ all four orientations. The chip places ``fme_unit`` as a whole. The engine
 views are delivered as well, for flat timing and for changes inside the
 unit.
 
-Each figure below names the run that gave it. eng-13 is the engine layout of
-the hand-off and unit-10 the top built around it. Figures marked hand-off come
+Each figure below names the run that gave it. eng-15 is the engine layout of
+the hand-off and unit-11 the top built around it. Figures marked hand-off come
 from ``make handoff`` on those two databases.
 
 Hand-off views
@@ -35,7 +35,7 @@ the source and checksum of each file.
    * - ``fme_unit_func.sdc``, ``fme_unit_shift.sdc``
      - top constraints, one file a mode
    * - ``fme_unit_scan_chains.txt``
-     - flops of chains 32 to 35 in shift order
+     - flops of the spine's chains 32 to 35 in shift order
    * - ``fme_engine.gds``
      - engine layout
    * - ``fme_engine.lef``
@@ -49,7 +49,8 @@ the source and checksum of each file.
    * - ``fme_engine_func_rebudgeted.sdc`` and three more
      - engine constraints, one file a mode and budget set
    * - ``fme_engine_scan_chains.txt``
-     - flops of engine chains 0 to 7 in shift order
+     - flops of engine chains 0 to 7 in shift order, as restitched by clock
+       leaf
    * - ``flat_func_SS.txt`` and three more
      - flat timing of both levels per instance, one file a mode and corner
    * - ``clock_skew_SS.txt``, ``clock_skew_FF.txt``
@@ -69,9 +70,9 @@ Outline and pins
 Top level
 ~~~~~~~~~
 
-The die of ``fme_unit`` is 348.246 x 435.240 um (unit-10). The engines stand
-as two pairs on either side of a vertical spine of 40.014 um, and the plain
-channel between the engines of a pair is 9.960 um.
+The die of ``fme_unit`` is 348.246 x 435.240 um and was fixed at RTL freeze.
+The engines stand as two pairs on either side of a vertical spine of
+40.014 um, and the plain channel between the engines of a pair is 9.960 um.
 
 ===========  ===========  ======================  ======================
 Instance     Orientation  Lower left (um)         Upper right (um)
@@ -83,7 +84,7 @@ u_engine3    R180         194.130, 222.480        346.194, 433.896
 ===========  ===========  ======================  ======================
 
 The signal pins lie on the bottom and top edges, and none on the side edges
-(unit-10).
+(unit-11).
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +102,12 @@ The signal pins lie on the bottom and top edges, and none on the side edges
        ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - bottom
-     - M5 (249 pins), M7 (185 pins)
+     - M5 (256 pins), M7 (178 pins)
      - x = 154.128 to 194.124 um, under the spine
    * - ``res_valid``, ``res_data``, ``res_ready``
      - top
      - M5 (38 pins), M7 (28 pins)
-     - x = 168.464 to 172.524 um, over the spine
+     - x = 170.796 to 174.636 um, over the spine
 
 The pin placer chose the order within each span, so the bits of a bus are not
 in index order. The top GDS labels every pin on its layer (datatype 2), and
@@ -119,7 +120,7 @@ The engine is 152.064 x 211.416 um. All 443 signal pins stand on M4 on the
 east edge in R0, which is the edge that faces the spine. They run in
 interface order from the bottom, with ``clk`` at the middle of the edge, so a
 flip top to bottom leaves ``clk`` where it was. The pitch is 0.288 um below
-``clk`` and 0.864 um above it (eng-13).
+``clk`` and 0.864 um above it (eng-15).
 
 =======================================  ====================
 Pins, bottom to top in R0                Height (um)
@@ -173,7 +174,7 @@ The chip feeds ``fme_unit`` through bumps at a 50 um pitch over the die. The
 VDD and VSS bumps form a checkerboard, half a pitch apart in both directions
 and centred on the die, and each bump column has an M9 strap of 2 um under it.
 A bump feeds its strap at three points, 6 um apart along its 16 um pad. The
-sign-off's drop check takes its feed points from the same list (unit-10).
+sign-off's drop check takes its feed points from the same list (unit-11).
 
 ======  =====  =======  ====  ========================  ========================
 Rail    Bumps  Columns  Rows  Column centres x (um)     Row centres y (um)
@@ -188,23 +189,37 @@ their drops add. The top has 2.0% and the engine 1.0%.
 ==========  ======  ============================  ==========
 Level       Share   Worst static drop             Run
 ==========  ======  ============================  ==========
-fme_engine  1.0%    0.59%                         eng-13
-fme_unit    2.0%    VSS 1.82% (12.8 mV),          unit-10
-                    VDD 1.48%
+fme_engine  1.0%    0.55%                         eng-15
+fme_unit    2.0%    UNIT_DROP_AFTER               unit-11
 ==========  ======  ============================  ==========
 
-The worst rail therefore reads about 2.4% from the bumps to an engine cell.
-The sign-off gave 304.7 mW for the unit, of which 294.0 mW in the four
-engines (unit-10). The SRAM power figures of 3 mW per 64x256 and 1 mW per
-64x64 are estimates, so both the power and the drop are estimates.
+The drop from the bumps to an engine cell is the sum of the two rows.
+
+Power is the sign-off's figure at TT on the sustained workload of the
+testbench of each level. One engine takes 70.36 mW on the engine workload
+(eng-15), and the unit takes UNIT_POWER_AFTER (unit-11). The SRAM power
+figures of 3 mW per 64x256 and 1 mW per 64x64 are estimates, so both the
+power and the drop are estimates.
 
 Clock
 -----
 
 ``clk`` enters at the lower-left corner, next to the encoder's clock
-generator. A trunk runs from the pin to the centre of the spine and branches
-evenly to the four engine clock pins and the sinks of the spine. ``ring_clk``
-enters on the bottom edge under the spine and has a separate small tree.
+generator. Two trees leave the pin and share nothing beyond it. The tree
+builder grew the spine's tree from the pin, through the spine's clock gates to
+its registers. The four engine clock pins are fed by a hand-placed trunk of
+buffers, which runs from the pin to the foot of the spine and climbs it to the
+point between the four engine clock pins (x = 174.1 um, y = 217.5 um). There
+one buffer drives a branch down to u_engine0 and u_engine2 and another a
+branch up to u_engine1 and u_engine3. The mean arrival at the spine's sinks is
+balanced at SS against that of the engines' sinks, which lie behind their
+clock pins by the latency of the engine timing view. In unit-11 the two stood
+2.8 ps apart once the tree was built, within the tolerance, so no delay buffer
+was added.
+
+``ring_clk`` enters on the bottom edge under the spine (x = 166.860 um) and has
+a tree of its own, with the engines' ``ring_clk`` pins among its sinks. It is
+balanced in the same way against the engines' ``ring_clk`` latency.
 
 The clock generator must give the following at the pins:
 
@@ -227,19 +242,50 @@ limit.
 =============================================  ========  ========  =======
 Clock figure, flat across both levels          SS        FF        Limit
 =============================================  ========  ========  =======
-insertion, latest sink, derated (ps)           560.4     343.9     595
-earliest sink, derated (ps)                    464.0     269.9
-skew, nominal (ps)                             26.5      33.6
-skew, derated on the paths not shared (ps)     65.2      56.3      100
-spread at the four engine clock pins (ps)      1.5       1.1
-clock-pin slew (ps)                            37.0      22.8
+insertion, latest sink, derated (ps)           456.1     297.8     595
+earliest sink, derated (ps)                    374.0     223.2
+engine clock pins, latest, derated (ps)        245.4     160.9
+skew, nominal (ps)                             22.9      42.2
+skew, derated (ps)                             82.1      74.6      100
+spread at the four engine clock pins (ps)      0.4       0.4
+clock-pin slew (ps)                            34.1      22.1
 =============================================  ========  ========  =======
 
-All figures are from unit-10. The top's port budgets count from the mean clock
-arrival at its registers, and the hand-off files fix that arrival at one
-reference register. At SS ``clk`` reaches it 467.5 ps (early) to 537.5 ps
-(late) after the pin, and at FF 274.5 to 314.0 ps (hand-off). Chip timing to
-and from the ports of the unit must count from there.
+All figures are from unit-11 with eng-15, measured over all 41,407 ``clk``
+sinks of both levels, 28 of them SRAM clock pins. Because the two trees part
+at the pin, the derate applies to the whole clock path of every sink, which is
+why the derated skew is far wider than the nominal one. The balance is made at
+SS. At FF the spine's sinks arrive earlier than the engines' sinks, so the
+nominal skew is wider there.
+
+The top's port budgets count from the mean clock arrival at its registers,
+and the hand-off files fix that arrival at one reference register
+(``u_fill.beat_data[249]$_DFFE_PP_``). At SS ``clk`` reaches it 393.2 ps
+(early) to 447.2 ps (late) after the pin, and at FF 230.7 to 262.2 ps
+(hand-off). Chip timing to and from the ports of the unit must count from
+there.
+
+Clock gating
+------------
+
+The unit gates its clocks inside, and the chip sees nothing of it at the
+ports. No port enables or controls a gate, and gating changes no port
+behaviour and no latency. A synchronous reset opens the gate of every register
+that it clears, so the resets act as they would without gates. In test, the
+gates follow ``scan_en`` and ``test_mode`` as section Scan describes.
+
+=====================  ================================  ====================  =======
+Level                  Gates                             Gated flops           Share
+=====================  ================================  ====================  =======
+engine (eng-15)        334 (295 inferred, 39 wrapper)    9,737 of 9,878        98.6%
+spine (unit-11)        82 (74 inferred, 8 wrapper)       2,247 of 2,512        89.5%
+unit with its engines  82 and 4 x 334                    41,195 of 42,024      98.0%
+=====================  ================================  ====================  =======
+
+Synthesis infers ICGx4_ASAP7_75t_L gates from the load enables, and the RTL's
+gate wrapper instantiates ICGx2_ASAP7_75t_R. The gates are cells of the
+hand-off netlists and lie on the clock paths that the clock figures above
+measure.
 
 Resets
 ------
@@ -277,7 +323,29 @@ engines sample the same pins, so they can differ by one cycle at each end.
 The constraints bound the path from each reset pin to its synchronizers to one
 main period (888.8 ps) and drop its hold check. Reset distribution outside the
 unit is not timed by the hand-off files. In test mode the synchronizers are
-bypassed and the pins act at once.
+bypassed, so the port registers see the reset pin at once and the logic
+behind them one ``clk`` or ``ring_clk`` cycle later.
+
+Fill latency
+------------
+
+A fill beat that the unit accepts is written into the window SRAMs of all four
+engines on exactly the fourth ``clk`` edge, counting as edge 1 the edge at
+which the top's input register takes it. The credit loop of the reference
+cache depends on this latency, and no stage may be added to the path. The
+Specification document, section Window and fill, gives the register that
+takes the beat at each edge.
+
+``make fill-latency`` checks the latency in every run of the unit testbench.
+A checker bound into the top and into each engine's window watches the fill
+port and the window SRAM pins. It decides from the ports alone which beats the
+unit accepts, and requires each of them to be written on edge 4, with its
+data, into the right bank and entry of every engine. The
+twelve runs checked 42,099 beats on the RTL with clock gating and passed.
+``make fill-latency-extra-stage`` runs the same check on a copy of the RTL with
+one more register between the spine and the engines, and it fails in every
+run. The Tests document, section Fill latency check, gives the rules and the
+count of each run.
 
 Scan
 ----
@@ -298,12 +366,21 @@ Top chains         Clock         Length (flops)       Content
 
 Engine e is u_engine0, u_engine1, u_engine2 or u_engine3 for e from 0 to 3, so
 chains 7, 15, 23, 31 and 35 shift on ``ring_clk``. The chains hold 42,024
-flops (unit-10 with eng-13). The chain files of the hand-off give the flop at
-each position.
+flops (unit-11 with eng-15). The chain files of the hand-off give the flop at
+each position. The engine's chains were stitched again by clock leaf once its
+clock tree was built, each keeping its flops and its length, so only the
+engine's final chain map (``scan_chains_final.txt`` of the engine build,
+handed off as ``fme_engine_scan_chains.txt``) matches the netlist. The spine's
+map is ``reports/scan_chains.txt`` of the top build, handed off as
+``fme_unit_scan_chains.txt``.
 
-``test_mode`` opens every clock gate and bypasses the reset synchronizers. The
-shift procedure is the one that the scan simulation of the final netlists ran
-(unit-10 with eng-13):
+In shift (``scan_en`` at 1) every clock gate is open, so every register is
+clocked. ``test_mode`` opens the gates that the RTL instantiates through its
+gate wrapper and bypasses the reset synchronizers. The gates that synthesis
+inferred take ``scan_en`` alone as their test enable, so in the capture
+cycles of test mode (``test_mode`` at 1, ``scan_en`` at 0) they follow their
+load enables, as the RTL does. The shift procedure is the one that the scan
+simulation of the final netlists ran (unit-11 with eng-15):
 
 #. Hold ``test_mode`` at 1 for the whole test.
 #. Hold ``rst_n`` and ``ring_rst_n`` at 1.
@@ -361,10 +438,9 @@ Port delays count from the clock's arrival at one register clock pin, given by
 the level at both corners. A timer must accept that option. Each file's header
 names the register and gives the early and late arrival there at both
 corners. The register is chosen with the extracted parasitics loaded. The
-flow's own final stage reads its constraints before the parasitics and picks
-another register at the top, so there the worst hold at FF reads 8.1 ps,
-against 6.6 ps with ``fme_unit_func.sdc`` (unit-10, hand-off), at input
-``job_data[39]``.
+flow's own final stage reads its constraints before the parasitics and can
+pick another register, but for unit-11 its worst slacks agree with those
+below to 0.1 ps.
 
 ``make handoff`` times each final database with each written file and with the
 project's file, and fails if a worst slack or the slack of any port
@@ -373,18 +449,18 @@ differs by more than 0.1 ps.
 =================================  ========  =======  =======
 Constraint file (hand-off)         Setup SS  Hold SS  Hold FF
 =================================  ========  =======  =======
-``fme_engine_func_rebudgeted``     8.5       18.7     7.3
-``fme_engine_func_first``          8.5       18.7     7.3
-``fme_engine_shift_rebudgeted``    426.7     18.7     7.3
-``fme_engine_shift_first``         426.7     18.7     7.3
-``fme_unit_func``                  85.3      21.9     6.6
-``fme_unit_shift``                 115.1     21.9     6.6
+``fme_engine_func_rebudgeted``     9.0       24.3     8.7
+``fme_engine_func_first``          9.0       24.3     8.7
+``fme_engine_shift_rebudgeted``    477.6     24.3     8.7
+``fme_engine_shift_first``         477.6     24.3     8.7
+``fme_unit_func``                  42.1      25.2     7.3
+``fme_unit_shift``                 135.1     25.2     7.3
 =================================  ========  =======  =======
 
 Slacks are in ps, and each equals that of the project's file to 0.001 ps at
 every port as well. The sign-off command times with its own settings and
-reported setup +15.6 ps and hold +6.8 ps for the engine (eng-13), and setup
-+97.2 ps in func, +133.5 ps in shift and hold +7.1 ps for the top (unit-10).
+reported setup +15.3 ps and hold +8.6 ps for the engine (eng-15), and
+UNIT_SIGNOFF_SLACK_AFTER for the top (unit-11).
 
 Flat timing
 -----------
@@ -400,57 +476,58 @@ engine views alone cannot show the paths that cross an engine boundary.
    bound on paths from ``ring_clk`` to ``clk`` (888.8 ps, hold not checked),
    which the top lacks.
 #. It reads the top's SPEF, and the engine's SPEF once for each instance.
-#. It fails if a net that drives a load has no parasitics. 400 nets have
+#. It fails if a net that drives a load has no parasitics. 403 nets have
    none, and each of them drives nothing (unused SRAM and adder outputs).
 #. It reports, for each instance, the worst setup and hold slack inside it,
    the worst slack through its input and output pins and the clock arrival at
    its ``clk`` pin, and the same for the registers of the spine.
 
 ``make unit-clock-skew`` measures insertion and skew over every flop and SRAM
-clock pin of both levels in the same way. ``make handoff`` runs both again into
-the hand-off folder, and its reports equal those of unit-10.
+clock pin on ``clk`` at both levels in the same way. ``make handoff`` runs both
+again into the hand-off folder, and its reports equal those of unit-11.
 
-Func mode, unit-10 with eng-13, slacks and arrivals in ps:
+Func mode, unit-11 with eng-15, slacks and arrivals in ps:
 
 =========  ======  =====  ========  =======  =========  ========  =============
 SS         Setup   Hold   In setup  In hold  Out setup  Out hold  clk late and
                                                                   early
 =========  ======  =====  ========  =======  =========  ========  =============
-u_engine0  8.5     18.7   540.0     105.5    248.1      52.6      342.8, 298.9
-u_engine1  8.5     18.7   378.0     108.9    146.4      66.6      341.5, 297.8
-u_engine2  8.5     18.7   549.4     107.5    188.1      51.7      342.5, 298.7
-u_engine3  8.5     18.7   381.7     107.2    218.3      60.8      341.2, 297.5
-spine      85.3    24.2
+u_engine0  9.0     24.3   459.1     110.4    353.8      35.9      245.4, 215.4
+u_engine1  9.0     24.3   386.7     133.8    186.8      37.2      245.3, 215.4
+u_engine2  9.0     24.3   482.1     130.9    308.9      35.0      245.1, 215.2
+u_engine3  9.0     24.3   341.7     133.3    166.5      38.6      245.0, 215.1
+spine      42.1    23.6
 =========  ======  =====  ========  =======  =========  ========  =============
 
 =========  ======  =====  ========  =======  =========  ========  =============
 FF         Setup   Hold   In setup  In hold  Out setup  Out hold  clk late and
                                                                   early
 =========  ======  =====  ========  =======  =========  ========  =============
-u_engine0  381.1   7.3    704.6     35.8     530.5      34.1      201.7, 176.3
-u_engine1  381.1   7.3    617.5     38.1     462.2      42.0      200.8, 175.6
-u_engine2  381.1   7.3    710.5     38.7     497.0      35.3      201.3, 176.0
-u_engine3  381.1   7.3    623.8     36.8     499.6      31.4      200.5, 175.3
-spine      247.2   8.1
+u_engine0  373.9   8.7    664.7     31.6     562.9      32.9      160.9, 140.3
+u_engine1  373.9   8.7    622.5     33.5     467.5      38.8      160.8, 140.3
+u_engine2  373.9   8.7    679.5     32.2     538.6      33.2      160.5, 140.0
+u_engine3  373.9   8.7    601.1     31.7     457.2      30.3      160.5, 140.0
+spine      261.9   7.3
 =========  ======  =====  ========  =======  =========  ========  =============
 
-Shift mode, unit-10 with eng-13, worst slacks in ps:
+Shift mode, unit-11 with eng-15, worst slacks in ps:
 
 =========  ========  =======  ========  =======
 Level      Setup SS  Hold SS  Setup FF  Hold FF
 =========  ========  =======  ========  =======
-u_engine0  512.0     18.7     698.3     7.3
-u_engine1  285.4     18.7     578.6     7.3
-u_engine2  511.5     18.7     697.8     7.3
-u_engine3  284.8     18.7     578.0     7.3
-spine      115.1     24.2     454.7     8.1
+u_engine0  581.1     24.3     726.0     8.7
+u_engine1  397.2     24.3     619.5     8.7
+u_engine2  580.7     24.3     725.5     8.7
+u_engine3  396.7     24.3     619.0     8.7
+spine      135.1     23.5     476.7     7.1
 =========  ========  =======  ========  =======
 
 Each report also lists, for every instance and link port group, the mean
 clock arrival at the instance's registers, the latest data arrival less that
 mean, and the slack. The rebudget of the engine ports was taken from these
 lines, and the record of run unit-10 gives each instance's worst port slack
-before and after it.
+before and after it. In unit-11 the worst link slack is 166.5 ps, at the
+result outputs of u_engine3 in func mode at SS.
 
 Limits of the hand-off
 ----------------------
@@ -461,8 +538,8 @@ Limits of the hand-off
   Liberty views say so in their header.
 * The SRAMs have no layout in the kit. They are empty cells in both GDS files
   and black boxes in DRC and LVS, and real macros must take their place.
-* The sign-off DRC covered 71 of 352 windows of the engine (eng-13) and 308
-  of 1,540 windows of the top (unit-10).
+* The sign-off DRC covered 71 of 352 windows of the engine (eng-15) and
+  UNIT_DRC_WINDOWS_AFTER windows of the top (unit-11).
 * The kit has one set of extraction rules, so hold at FF is timed with the
   same parasitics as setup at SS.
 * Only the func and shift modes are timed. Capture with ``test_mode`` at 1 and
@@ -471,3 +548,5 @@ Limits of the hand-off
   the slack of every port, not every path.
 * Power and static drop rest on the given SRAM power figures and are
   estimates.
+* The fill latency checker runs with the unit testbench on the RTL only. The
+  sign-off's simulations of the netlists do not include it.

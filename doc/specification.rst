@@ -689,8 +689,9 @@ Testbenches must change ``rst_n`` away from the rising edge of ``clk``.
 
 The ``ring_clk`` controller follows the same sequence on ``ring_clk``. The ring
 output registers carry idle words (0) while the ring domain is in reset. In
-test mode the synchronizers are bypassed, so ``port_reset`` follows the reset
-pin at once and ``core_reset`` one cycle later.
+test mode the synchronizers are bypassed. ``port_reset`` then rises with the
+reset pin and falls two edges after the pin's release, and ``core_reset``
+follows the pin one edge later in both directions.
 
 The bypass is instantiated as two cells, INVx1_ASAP7_75t_R on ``test_mode``
 and AOI22x1_ASAP7_75t_R, whose output is the reset request,
@@ -794,7 +795,7 @@ limit. At 100 MHz a full chain loads in 15 us. The shift mode is timed at
 10 ns and simulated through every chain.
 
 The top's shift hold repair moves the minimum delays of the scan ports by a
-guard band of 15 ps (scan inputs to -15 ps, scan outputs to 15 ps). Flat timing
+guard band of 15 ps (the minimum delays of scan inputs and outputs to -15 ps). Flat timing
 counts the top's port budgets from an engine register, while the flow counts
 them from a spine register, and a ring scan input that met hold in the flow
 read -0.6 ps in flat timing before the guard band.
@@ -897,7 +898,9 @@ clock pins of two engines.
 The engines' sinks lie behind their clock pins by the latency that the
 engine's timing view gives. Delay buffers are added ahead of the spine's root,
 or ahead of both branches alike, until the mean arrival of the spine's sinks
-meets that of the engines' sinks at SS. ``ring_clk`` is built from its own port
+meets the engines' clock pin arrival plus the latency of the view at SS. The
+view gives the engine's latest sink (its max_clock_tree_path), so the spine is
+balanced against the late end of the engines' trees. ``ring_clk`` is built from its own port
 on the bottom edge, with the engines' ``ring_clk`` pins as sinks, and is
 balanced in the same way against the latency of the engines' ``ring_clk``
 views.
@@ -941,15 +944,25 @@ Skew is the spread of clock arrival over all flop and SRAM clock pins of both
 levels at each corner, and it must stay within 100 ps with the derate applied
 to the paths that are not common.
 
-=========================================  ========  =========================
-Part                                       Budget    Measured, nominal at SS
-=========================================  ========  =========================
+With the port as the only common point, the derate takes 5% of both whole
+paths, about 0.1 times the insertion, so it is budgeted at 60 ps and the
+nominal parts at 40 ps. The balance is made at SS, so at FF the spine's sinks
+come ahead of the engines' and the nominal spread is wider while the derate is
+narrower.
+
+=========================================  ========  ==================  ==================
+Part                                       Budget    SS (unit-11)        FF (unit-11)
+=========================================  ========  ==================  ==================
 Inside one engine                          25 ps     22.4 ps (eng-15)
-Between the engine clock pins              20 ps     0.4 ps (unit-11)
-Between spine sinks and engine sinks       15 ps
-Derate on the paths that are not common    40 ps
-Total                                      100 ps
-=========================================  ========  =========================
+Between the engine clock pins              5 ps      0.4 ps              0.4 ps
+Between spine sinks and engine sinks       10 ps
+Nominal spread, both levels                40 ps     22.9 ps             42.2 ps
+Derate on the paths that are not common    60 ps     59.2 ps             32.4 ps
+Total                                      100 ps    82.1 ps             74.6 ps
+=========================================  ========  ==================  ==================
+
+At FF the nominal spread exceeds its 40 ps share by 2.2 ps, which the smaller
+derate covers, and the total stays within the limit at both corners.
 
 ``scripts/clock_skew_levels.tcl`` measures both levels together on the routed
 top with extracted parasitics.
@@ -964,9 +977,7 @@ Skew, derated            82.1 ps   74.6 ps   100 ps
 
 The ``clk`` port is the last point that every sink shares, since the spine's
 tree and the engines' trunk part there, so the derate applies to whole paths.
-At SS it widens the spread from 22.9 ps to 82.1 ps, which is more than the
-40 ps share of the budget. The nominal parts use 22.9 ps of their 60 ps and
-leave room for it. unit-10, whose own trunk ran from the corner to the spine
+At SS it widens the spread from 22.9 ps to 82.1 ps. unit-10, whose own trunk ran from the corner to the spine
 centre and was common to every sink, measured 560.4 ps of insertion and 26.5 ps
 nominal and 65.2 ps derated skew at SS.
 
@@ -991,8 +1002,8 @@ Engine cells after layout   56,090    51,491
 ==========================  ========  ========
 
 In eng-15, 428 of the 451 scan buffers sit on hops between the trees of
-different gates. The clock path that the two flops of such a buffered hop do
-not share is 180 ps on average at FF, against 3.5 ps on a shared leaf. The
+different gates. The two flops of such a buffered hop part high in the tree,
+where a shared leaf leaves them only a few ps of clock path apart. The
 restitch by clock leaf keeps such hops few (section Test mode and scan).
 Most of the other buffers sit on three kinds of path:
 
@@ -1024,9 +1035,11 @@ Gates come from two sources:
   for the source block copy and the store rows of the SATD unit in the engine,
   and for the four result skid registers, the result output register and the
   fill credit state of the spine (oldest row and its generation, newest row
-  ahead, initial credits). The spine's enables carry ``port_reset``, which
-  shares the timing exception of ``rst_n``, and synthesis leaves such an
-  enable ungated.
+  ahead, initial credits). The result output register and the fill credit
+  state load under enables that carry ``port_reset``, which shares the timing
+  exception of ``rst_n``, and synthesis leaves such an enable ungated. The
+  skid registers load under the engines' ``res_valid``, which synthesis
+  reported as late or untimed and left ungated too.
 
 The wrapper ORs ``core_reset`` into its enable. An inferred gate opens
 whenever its registers load, and a synchronous reset is one of those loads, so

@@ -71,8 +71,8 @@ Mutants caught                        28 of 30  27 of 30  27 of 30
 The hold buffers of eng-15 by the class of their first path
 (``flow/engine/hold_report.tcl`` at FF) are 451 on scan hops, 1,290 on port
 inputs and 1,506 on functional paths, against 2,813, 1,186 and 475 in eng-13.
-The scan buffers all sit on the 760 hops that cross between two gates' trees,
-where the two flops share none of their last 180 ps of clock path. The
+Of the 451 scan buffers, 428 sit on hops that cross between two gates'
+trees and the rest on hops at the scan ports. The
 functional buffers sit on register transfers without logic between two gates'
 trees: the SATD store rows' ``head <= tail`` (475 endpoints) and the vertical
 filter's delay lines (about 410). The port buffers follow the minimum input
