@@ -28,7 +28,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set test_level [expr {$mode eq "shift" ? 1 : 0}]
 # scan_en is held low in func and high in shift, so each mode times only its own scan mux leg
 set_case_analysis $test_level [get_ports scan_en]
-# test_mode is high in shift only, where it opens every clock gate and bypasses the reset synchronizers
+# test_mode is high in shift only. It opens the RTL's gate wrappers and bypasses the reset synchronizers, and
+# scan_en opens every gate.
 set_case_analysis $test_level [get_ports test_mode]
 
 # drivers and loads

@@ -138,6 +138,20 @@ foreach level [concat $engines spine] {
   dict set arrivals $level [list $late $early]
   puts $report [format "%s %.1f %.1f" $line $late $early]
 }
+# the top's own ports, against the budgets of the top's constraints
+set top_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] in {clk ring_clk scan_en test_mode}} continue
+  lappend top_inputs $port
+}
+set line "top_ports - -"
+foreach ports [list $top_inputs [all_outputs]] side {in out} {
+  foreach delay {max min} {
+    append line [format " %.1f" [through_slack $ports $delay "top $side $delay"]]
+  }
+}
+puts $report "$line - -"
+
 # the engine's link ports as its constraints budget them
 # For each instance and port group: the mean clock arrival at the instance's rising-edge registers (the reference
 # of the engine's budgets), and at the group's worst pin the latest data arrival less that mean and the slack.

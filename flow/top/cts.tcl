@@ -219,6 +219,9 @@ while {1} {
   incr ring_added
   estimate_parasitics -placement
 }
+if {abs($gap) > max($balance_tolerance, $step / 2.0)} {
+  error [format "ring_clk of the spine and the engines stays %.1f ps apart after %d delay steps" $gap $ring_added]
+}
 puts "ring balance: $ring_added delay steps"
 
 foreach cell $hand_cells {

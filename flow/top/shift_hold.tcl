@@ -20,7 +20,7 @@ if {![info exists ::main_outside] || ![info exists ::ring_outside]} {
 foreach chain [lsort -integer [lmap port [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_full_name $port] {\1}}]] {
   set outside [expr {$chain in $::ring_chains ? $::ring_outside : $::main_outside}]
   set_input_delay {*}$outside -min [expr {-$scan_port_hold_guard}] [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -min $scan_port_hold_guard [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min [expr {-$scan_port_hold_guard}] [get_ports "scan_out\[$chain\]"]
 }
 
 # shift hold
