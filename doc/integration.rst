@@ -190,14 +190,14 @@ their drops add. The top has 2.0% and the engine 1.0%.
 Level       Share   Worst static drop             Run
 ==========  ======  ============================  ==========
 fme_engine  1.0%    0.55%                         eng-15
-fme_unit    2.0%    UNIT_DROP_AFTER               unit-11
+fme_unit    2.0%    VSS 1.74%, VDD 1.42%          unit-11
 ==========  ======  ============================  ==========
 
 The drop from the bumps to an engine cell is the sum of the two rows.
 
 Power is the sign-off's figure at TT on the sustained workload of the
 testbench of each level. One engine takes 70.36 mW on the engine workload
-(eng-15), and the unit takes UNIT_POWER_AFTER (unit-11). The SRAM power
+(eng-15), and the unit takes 284.1 mW on its throughput run (unit-11). The SRAM power
 figures of 3 mW per 64x256 and 1 mW per 64x64 are estimates, so both the
 power and the drop are estimates.
 
@@ -460,7 +460,7 @@ Constraint file (hand-off)         Setup SS  Hold SS  Hold FF
 Slacks are in ps, and each equals that of the project's file to 0.001 ps at
 every port as well. The sign-off command times with its own settings and
 reported setup +15.3 ps and hold +8.6 ps for the engine (eng-15), and
-UNIT_SIGNOFF_SLACK_AFTER for the top (unit-11).
+setup +45.8 ps and hold +7.0 ps for the top (unit-11).
 
 Flat timing
 -----------
@@ -539,7 +539,7 @@ Limits of the hand-off
 * The SRAMs have no layout in the kit. They are empty cells in both GDS files
   and black boxes in DRC and LVS, and real macros must take their place.
 * The sign-off DRC covered 71 of 352 windows of the engine (eng-15) and
-  UNIT_DRC_WINDOWS_AFTER windows of the top (unit-11).
+  308 of 1,540 windows of the top (unit-11), each drawn at random by the sign-off.
 * The kit has one set of extraction rules, so hold at FF is timed with the
   same parasitics as setup at SS.
 * Only the func and shift modes are timed. Capture with ``test_mode`` at 1 and

@@ -1167,8 +1167,8 @@ Figure                         Before              After
 Engine, total                  73.51 mW (eng-13)   70.36 mW (eng-15)
 Engine, clock network          5.05 mW (eng-13)    6.68 mW (eng-15)
 Engine, sequential cells       13.97 mW (eng-13)   10.08 mW (eng-15)
-Unit, total                    304.7 mW (unit-10)  AFTER_UNIT_TOTAL (unit-11 sign-off)
-Top's own clock network        1.76 mW (unit-10)   AFTER_UNIT_CLOCK (unit-11 sign-off)
+Unit, total                    304.7 mW (unit-10)  284.14 mW (unit-11)
+Top's own clock network        1.76 mW (unit-10)   0.88 mW (unit-11)
 =============================  ==================  =========================================
 
 Power and IR drop
