@@ -54,3 +54,7 @@ eng-14,2026-12-25,fme_engine,route,12.5,0.0,7.6,0,0,51484,17841.5,clock gating t
 eng-15,2026-12-25,fme_engine,cts,27.1,0.0,6.2,,,,,inferred gates on scan_en; 56 sibling groups regrouped by place; 799 scan hops between leaves
 eng-15,2026-12-25,fme_engine,grt,23.2,0.0,-7.8,0,,,,before repair at global route; 1.6% of the die above 100% of routing capacity
 eng-15,2026-12-25,fme_engine,route,9.0,0.0,8.7,0,0,51491,17817.4,extracted at SS and FF; insertion 198.8 ps and skew 22.4 ps at SS; 3247 hold buffers; sign-off passed all but record (figures of eng-13)
+unit-11,2026-12-25,fme_unit,cts,,,,,,,,first build with the spine's gates: gated nets left unbuffered by a listed tree build (1140 ps slew); spine 841.8 ps against engines 658.8 ps
+unit-11,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13771,,tree built from the port with the engines off the net; eng-15 views; flat insertion 456.1 ps and skew 22.9 ps nominal and 82.1 ps derated at SS; a trial with SLVT clock buffers gave 147.9 ps derated and was dropped; sign-off passed all but levels and record
+release-1.0,2026-12-25,fme_engine,final,9.0,0.0,8.7,0,0,51491,17817.4,make signoff from a clean clone of 2b364c9 with empty build and HOME; same figures as eng-15; SIGNOFF PASS
+release-1.0,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13771,,same clean run; same figures as unit-11; SIGNOFF PASS; make handoff in the same clone passed

@@ -1,29 +1,29 @@
 name,figure,value
 fme_engine,bench_cycles_per_candidate,30.12
-fme_engine,cell_area_um2,8760.95
+fme_engine,cell_area_um2,8246.71
 fme_engine,core_area_um2,31288.3
 fme_engine,die_area_um2,32148.8
-fme_engine,excepted_endpoints,194
+fme_engine,excepted_endpoints,192
 fme_engine,exceptions,10
-fme_engine,hold_slack_ns,0.006772
+fme_engine,hold_slack_ns,0.008615
 fme_engine,max_delays_ns,0.8888
 fme_engine,period_ns,0.8888
-fme_engine,power_mw,73.5085
-fme_engine,setup_slack_ns,0.015639
-fme_engine,synth_cells,48952
-fme_engine,timed_endpoints,42729
-fme_engine,wire_length_um,352228
+fme_engine,power_mw,70.3646
+fme_engine,setup_slack_ns,0.015334
+fme_engine,synth_cells,45842
+fme_engine,timed_endpoints,43306
+fme_engine,wire_length_um,348711
 fme_unit,bench_cycles_per_block,120.6
-fme_unit,cell_area_um2,1666.55
+fme_unit,cell_area_um2,1761.56
 fme_unit,core_area_um2,15551.9
 fme_unit,die_area_um2,151571
-fme_unit,excepted_endpoints,702
+fme_unit,excepted_endpoints,706
 fme_unit,exceptions,10
-fme_unit,hold_slack_ns,0.00713
+fme_unit,hold_slack_ns,0.006986
 fme_unit,max_delays_ns,0.8888
 fme_unit,period_ns,0.8888
-fme_unit,power_mw,304.698
-fme_unit,setup_slack_ns,0.097191
-fme_unit,synth_cells,6863
-fme_unit,timed_endpoints,13044
-fme_unit,wire_length_um,248589
+fme_unit,power_mw,284.136
+fme_unit,setup_slack_ns,0.04581
+fme_unit,synth_cells,6691
+fme_unit,timed_endpoints,13206
+fme_unit,wire_length_um,252737
