@@ -37,7 +37,10 @@ eng-15
 
 Sibling gates (one enable, test enable, clock and cell) now share out their
 registers by place before the tree is built, which moved 2,711 register
-clock pins among 56 groups. ``signoff run signoff/fme_engine.toml -j 8``
+clock pins among 56 groups. A trial of this step on the netlist of eng-14 had
+cut the hold buffers from 3,139 to 2,921, those of functional paths from 1,661
+to 1,346, for 14 ps more insertion, and it was kept because each gate then
+stands among the registers that it drives. ``signoff run signoff/fme_engine.toml -j 8``
 passed every check but ``record``, whose recorded figures are those of
 eng-13 (``make signoff`` records again)::
 
