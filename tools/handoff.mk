@@ -10,8 +10,20 @@ HANDOFF_LOAD := flow/handoff/load.tcl $(FLOW_COMMON) $(UNIT_FLOW) flow/top/corne
 HANDOFF_ENGINE_FINAL := $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef
 HANDOFF_UNIT_FINAL := $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/6_final.spef $(UNIT_VIEWS)
 
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/MANIFEST.txt
+# make handoff writes release 1.1, the ECO's databases, and make handoff-1.0 the databases of release 1.0; each
+# runs the rules below on its own build folders
+HANDOFF_RELEASE ?= 1.0
+
+.PHONY: handoff handoff-1.0 handoff-views
+handoff: eco-unit
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 HANDOFF_DIR=build/handoff/1.1 \
+	  ENGINE_BUILD=$(ECO_ENGINE) ENGINE_DESIGN=$(ECO_ENGINE_DESIGN) UNIT_BUILD=$(ECO_UNIT) UNIT_DESIGN=$(ECO_UNIT_DESIGN) \
+	  -o $(ECO_ENGINE)/5_3_eco.odb -o $(ECO_UNIT)/5_route.odb
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF_DIR=build/handoff/1.0
+
+handoff-views: $(HANDOFF_DIR)/MANIFEST.txt
 
 # Each recipe leaves the source of its file under work/sources, from which the manifest is written.
 handoff_source = mkdir -p $(HANDOFF_WORK)/sources && echo $(1) > $(HANDOFF_WORK)/sources/$(@F)
@@ -133,7 +145,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	test $$(wc -l < $(HANDOFF_WORK)/snapshot.sha256) -eq 7 \
 	  && cd $(ENGINE_BUILD) && sha256sum --quiet -c $(abspath $(HANDOFF_WORK))/snapshot.sha256 \
 	  || { echo "the top was built with other engine views than those of $(ENGINE_BUILD)"; exit 1; }
-	{ echo "Hand-off views of fme_engine and fme_unit, written by make handoff."; \
+	{ echo "Hand-off views of fme_engine and fme_unit, release $(HANDOFF_RELEASE), written by make handoff."; \
 	  echo "The top was built with the engine views listed here ($(UNIT_ROUTED_VIEWS)/snapshot.sha256)."; \
 	  echo; printf '%-34s %-16s %s\n' file sha256 source; \
 	  for file in $(HANDOFF_FILES); do \
