@@ -137,8 +137,9 @@ Credits and link
 
 ``fill_link_up`` is low while ``clk``'s domain is in reset and for at least one
 cycle after. The reference cache clears its credit count while it is low. After
-it rises, the unit sends 64 ``fill_credit`` pulses, one per cycle, and one more
-pulse for each window row that it releases. Each pulse allows the cache to send
+it rises, the unit sends 64 ``fill_credit`` pulses on consecutive cycles, the
+first one cycle after the rise, and then one more pulse for each window row
+that it releases. Each pulse allows the cache to send
 one more window row (six beats, in any order). The cache sends rows in sequence
 order. After a reset it starts with row 0 of an area.
 
@@ -229,7 +230,7 @@ Spine registers (node 0):
 ===  ===================  ====  ==============================================
 Reg  Name                 Type  Content
 ===  ===================  ====  ==============================================
-0    ``ID``               RO    0xF3E1
+0    ``ID``               RO    0xF3E2
 1    ``STATUS``           RO    bit 0 link up, bits 4:1 engines holding jobs
 2    ``FILL_TAG_ERRORS``  RO    beats dropped for a bad tag, saturating
 3    ``FILL_DOWN_BEATS``  RO    beats dropped while the link was down, saturating
@@ -239,15 +240,20 @@ Reg  Name                 Type  Content
 
 Engine registers (nodes 1 to 4):
 
-===  ==============  ====  =====================================================
-Reg  Name            Type  Content
-===  ==============  ====  =====================================================
-0    ``WEIGHT_Y_CB`` RW    bits 7:0 luma weight, bits 15:8 Cb weight; reset 0x0104
-1    ``WEIGHT_CR``   RW    bits 7:0 Cr weight, bits 15:8 read as 0; reset 0x0001
-2    ``JOBS_DONE``   RO    results sent by this engine, modulo 2^16
-3    ``STATUS``      RO    bit 0 weights loaded into the job clock's shadow,
-                           bits 15:1 read as 0
-===  ==============  ====  =====================================================
+===  ===============  ====  =====================================================
+Reg  Name             Type  Content
+===  ===============  ====  =====================================================
+0    ``WEIGHT_Y_CB``  RW    bits 7:0 luma weight, bits 15:8 Cb weight; reset 0x0204
+1    ``WEIGHT_CR``    RW    bits 7:0 Cr weight, bits 15:8 read as 0; reset 0x0002
+2    ``JOBS_DONE``    RO    results sent by this engine, modulo 2^16
+3    ``STATUS``       RO    bit 0 weights loaded into the job clock's shadow,
+                            bits 15:1 read as 0
+===  ===============  ====  =====================================================
+
+The tables give the values of release 1.1. Release 1.0 reads 0xF3E1 in
+``ID`` and resets the weights to luma 4, Cb 1 and Cr 1 (``WEIGHT_Y_CB``
+0x0104, ``WEIGHT_CR`` 0x0001). The reset weights of release 1.1 are luma 4, Cb
+2 and Cr 2, so that chroma costs half as much as luma from the first job.
 
 The counters are 16 bits wide. They count in ``clk``'s domain, are cleared by
 ``rst_n`` and kept by ``ring_rst_n``, and cross to the ring as Gray codes
@@ -275,7 +281,8 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized inside each
 level by two flops. ``rst_n`` must stay low for at least 32 ``clk`` cycles and
 ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. In test mode both
-synchronizers are bypassed.
+synchronizers are bypassed, and the ``clk`` sequence below then runs two edges
+earlier.
 
 When ``rst_n`` falls, the port flops of ``job_ready``, ``res_valid``,
 ``fill_credit`` and ``fill_link_up`` clear on the edge after the synchronizer
@@ -284,8 +291,20 @@ from the first rising edge of ``clk`` that samples ``rst_n`` low, a handshake
 can still complete on edges 1 to 3, since the port flop shows its old value up
 to and including the edge that clears it. Such a beat is taken by logic that is
 not yet in reset and is lost with it. On release, the logic leaves reset first
-and the ports open one cycle later. ``ring_out`` carries idle words (0) from one
-``ring_clk`` cycle before the ring logic enters reset until it leaves it.
+and the ports open one cycle later, so the first transfer can complete on edge 6
+counted from the first rising edge that samples ``rst_n`` high. ``ring_out``
+carries idle words (0) from one ``ring_clk`` cycle before the ring logic enters
+reset until it leaves it.
+
+A low pulse of ``rst_n`` across a single rising edge of ``clk``, as a two-cycle
+pulse leaves when the synchronizer misses its first edge, holds the logic in
+reset on edge 4 alone. That one edge clears every job, result and credit in
+flight, also a job whose round ends on it. Transfers can complete on edges 1 to
+3 of such a pulse, the ports are closed on edges 4 to 6 and the first transfer
+after it can complete on edge 7. A job's result reaches the engine's ``res_valid``
+on the second edge after the one on which the engine ends the job's quarter
+round, and the unit's ``res_valid`` two edges later when no other result is
+waiting.
 
 ``rst_n`` alone clears the job, fill, result and release state of the spine and
 engines, the engines' weight shadows and the window tables. The window SRAMs and

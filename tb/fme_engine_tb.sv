@@ -18,6 +18,12 @@ module fme_engine_tb;
   // write or reset; the handshake needs about four ring cycles
   localparam real WEIGHT_SETTLE_NS = 128.0;
 
+  // a result reaches res_valid two edges after the engine ends the job's
+  // quarter round, and a pulse across one edge holds the logic in reset on
+  // its edge 4 alone
+  localparam int RESULT_AFTER_ROUND = 2;
+  localparam int PULSE_LOGIC_EDGE = 4;
+
   // job states
   localparam int JOB_NEW = 0;
   localparam int JOB_QUEUED = 1;
@@ -1931,10 +1937,9 @@ module fme_engine_tb;
       @(negedge clk);
     end
 
-    // with offset 0, edge 1 of the pulse is five edges before the one that
-    // would take the result, so core_reset falls in the cycle in which the
-    // cost unit hands it over
-    pulse_edge = job_start_edge[pair[0]] + delay[slot] - 5 + offset;
+    // with offset 0 the logic's one reset edge is the one on which the slot's
+    // quarter round ends
+    pulse_edge = job_start_edge[pair[0]] + delay[slot] - RESULT_AFTER_ROUND - (PULSE_LOGIC_EDGE - 1) + offset;
     while (cycle < pulse_edge - 1) begin
       @(negedge clk);
     end
@@ -1960,9 +1965,10 @@ module fme_engine_tb;
     end else begin
       lost = 1'b1;
     end
-    for (int edge_index = 3; edge_index <= 5; edge_index++) begin
+    // the ports are closed on edges 4 to 6
+    for (int edge_index = PULSE_LOGIC_EDGE; edge_index <= PULSE_LOGIC_EDGE + 2; edge_index++) begin
       if (res_valid !== 1'b0 || job_ready !== 1'b0) begin
-        fail($sformatf("res_valid %b, job_ready %b after edge %0d of a one-edge rst_n pulse", res_valid,
+        fail($sformatf("res_valid %b, job_ready %b on edge %0d of a one-edge rst_n pulse", res_valid,
                        job_ready, edge_index));
       end
       @(negedge clk);
@@ -2002,8 +2008,8 @@ module fme_engine_tb;
       reset_during_job(offset, area);
     end
 
-    // one-edge pulses around the result of each slot, timed from a pair
-    // that runs without one
+    // one-edge pulses around the end of each slot's quarter round, placed by
+    // the results of a pair that runs without one
     begin
       int first;
       int second;

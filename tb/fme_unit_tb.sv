@@ -17,6 +17,11 @@ module fme_unit_tb;
   localparam int FIRST_RUN_EDGE = 4;
   localparam int FIRST_TRANSFER_EDGE = 6;
   localparam int RING_FIRST_TAKEN_EDGE = 4;
+
+  // test mode bypasses the synchronizers and moves the clk sequence two edges earlier
+  localparam int BYPASS_EDGES = 2;
+
+  localparam int INITIAL_CREDITS = 64;
   localparam int RING_LATENCY = 7;
 
   // a result that has entered its skid register leaves behind at most the
@@ -28,14 +33,13 @@ module fme_unit_tb;
   localparam int WEIGHT_SETTLE_CYCLES = 360;
   localparam int WEIGHT_REACH_CYCLES = 90;
 
-  // eight jobs held on the last beat of row 23 start their half rounds on one
-  // edge in every engine. counted from the cycle that drives that beat, the cost
-  // unit of each engine raises its half result for slot s on edge HALF_EDGE[s],
-  // and the first result reaches the port on edge FIRST_RESULT_EDGE. these were
-  // read from this RTL and are checked through the last one.
+  // one-edge pulses on held jobs. a result reaches res_valid four edges after
+  // its engine ends the job's quarter round, and a round is eight candidates of
+  // 30 to 32 cycles
   localparam int PULSE_HOLD_CYCLES = 400;
-  localparam int HALF_EDGE [0:1] = '{270, 511};
-  localparam int FIRST_RESULT_EDGE = 757;
+  localparam int RESULT_AFTER_ROUND = 4;
+  localparam int ROUND_MIN_CYCLES = 240;
+  localparam int ROUND_MAX_CYCLES = 256;
   localparam int PULSE_SPREAD = 3;
 
   localparam int JOB_QUEUED = 0;
@@ -213,7 +217,8 @@ module fme_unit_tb;
   int inject_kind [$];
   int tag_error_beats;
   int down_beats;
-  int fill_credit_checked;
+  int fill_beats_sent;
+  bit fill_grant_short;
 
   // result port
   int res_ready_percent;
@@ -235,6 +240,8 @@ module fme_unit_tb;
   int main_cuts;
   int main_releases;
   real main_fall_time;
+  int main_bypass;
+  logic main_test_mode;
 
   // weights as the ring registers hold them, and the epochs that the shadows can show
   int weight_y_cb [0:3];
@@ -402,6 +409,19 @@ module fme_unit_tb;
       end
     end
     return word;
+  endfunction
+
+  // edges of the clk reset in progress, or of the last one
+  function automatic int last_transfer_edge();
+    return LAST_TRANSFER_EDGE - main_bypass;
+  endfunction
+
+  function automatic int first_run_edge();
+    return FIRST_RUN_EDGE - main_bypass;
+  endfunction
+
+  function automatic int first_transfer_edge();
+    return FIRST_TRANSFER_EDGE - main_bypass;
   endfunction
 
   function automatic int max_reader(int row);
@@ -573,17 +593,27 @@ module fme_unit_tb;
     return 1'b1;
   endfunction
 
+  // the initial grant comes on the cycles right after link-up, and every
+  // later credit releases the next stream row by the release rule
   function automatic void credit_arrived();
     int stream_row;
 
     fill_credits = fill_credits + 1;
-    if (fill_credits <= 64) begin
+    if (fill_credits <= INITIAL_CREDITS) begin
+      if (cycle != fill_link_up_cycle + fill_credits) begin
+        fail($sformatf("initial credit %0d came %0d cycles after fill_link_up rose, not %0d", fill_credits,
+                       cycle - fill_link_up_cycle, fill_credits));
+      end
       return;
     end
-    stream_row = fill_credits - 65;
+    stream_row = fill_credits - INITIAL_CREDITS - 1;
     if (stream_latest_key <= 4 * (stream_row / 48) + max_reader(stream_row % 48)) begin
       fail($sformatf("credit %0d releases stream row %0d (area position %0d row %0d) before the job stream moved past its block rows",
                      fill_credits, stream_row, stream_row / 48, stream_row % 48));
+    end
+    if (stream_row >= fill_rows_sent) begin
+      fail($sformatf("credit %0d releases stream row %0d before the cache has sent all six beats of it",
+                     fill_credits, stream_row));
     end
     guard_jobs(stream_row, "released");
   endfunction
@@ -762,9 +792,9 @@ module fme_unit_tb;
       job_beats_taken = job_beats_taken + 1;
       if (await_first_job_beat) begin
         await_first_job_beat = 1'b0;
-        if (first_beat_presented && main_high_edges != FIRST_TRANSFER_EDGE) begin
+        if (first_beat_presented && main_high_edges != first_transfer_edge()) begin
           fail($sformatf("first job beat after the reset was taken on release edge %0d, not on edge %0d",
-                         main_high_edges, FIRST_TRANSFER_EDGE));
+                         main_high_edges, first_transfer_edge()));
         end
       end
       if (send_kind == ITEM_JOB) begin
@@ -806,7 +836,7 @@ module fme_unit_tb;
       job_valid <= 1'b1;
       job_data <= word;
       job_valid_drive = 1'b1;
-      if (await_first_job_beat && main_high_edges < FIRST_TRANSFER_EDGE) begin
+      if (await_first_job_beat && main_high_edges < first_transfer_edge()) begin
         first_beat_presented = 1'b1;
       end
     end else begin
@@ -831,7 +861,7 @@ module fme_unit_tb;
   function automatic void fill_beat_arrival(logic link);
     bit in_reset;
 
-    in_reset = (main_low_edges >= FIRST_RUN_EDGE) || (main_low_edges == 0 && main_high_edges < FIRST_RUN_EDGE);
+    in_reset = (main_low_edges >= first_run_edge()) || (main_low_edges == 0 && main_high_edges < first_run_edge());
     if (fill_beat_kind == BEAT_NONE || in_reset) begin
       return;
     end
@@ -867,11 +897,12 @@ module fme_unit_tb;
     fill_beat_arrival(link);
 
     if (link !== 1'b1) begin
-      if (credit === 1'b1 && judging && main_low_edges == 0 && main_high_edges >= FIRST_TRANSFER_EDGE) begin
+      if (credit === 1'b1 && judging && main_low_edges == 0 && main_high_edges >= first_transfer_edge()) begin
         fail("fill_credit while fill_link_up is low");
       end
       fill_link_seen = 1'b0;
       fill_credits = 0;
+      fill_beats_sent = 0;
       fill_rows_started = 0;
       fill_rows_sent = 0;
       fill_row_beat = 6;
@@ -880,19 +911,17 @@ module fme_unit_tb;
       if (!fill_link_seen) begin
         fill_link_seen = 1'b1;
         fill_link_up_cycle = cycle;
-        fill_credit_checked = 0;
+        fill_grant_short = 1'b0;
         drop_down_beats();
       end
       if (credit === 1'b1) begin
         credit_arrived();
       end else if (credit !== 1'b0) begin
         fail("fill_credit unknown while the link is up");
-      end
-      if (fill_credit_checked == 0 && cycle - fill_link_up_cycle > 80) begin
-        fill_credit_checked = 1;
-        if (fill_credits < 64) begin
-          fail($sformatf("only %0d credits in the 80 cycles after link-up", fill_credits));
-        end
+      end else if (fill_credits < INITIAL_CREDITS && cycle > fill_link_up_cycle + fill_credits &&
+                   !fill_grant_short) begin
+        fill_grant_short = 1'b1;
+        fail($sformatf("the initial grant stopped after %0d of its %0d credits", fill_credits, INITIAL_CREDITS));
       end
     end
 
@@ -963,6 +992,10 @@ module fme_unit_tb;
         end
         fill_beat_kind = BEAT_GOOD;
         send = 1'b1;
+        fill_beats_sent = fill_beats_sent + 1;
+        if (fill_beats_sent > 6 * fill_credits) begin
+          fail($sformatf("cache sent %0d beats on %0d credits", fill_beats_sent, fill_credits));
+        end
       end
     end
 
@@ -1012,8 +1045,12 @@ module fme_unit_tb;
     sample_credit = fill_credit;
     sample_link = fill_link_up;
 
-    // reset edges
+    // reset edges, in the sequence of the mode in which rst_n fell
     if (rst_n === 1'b0) begin
+      if (main_low_edges == 0) begin
+        main_test_mode = test_mode;
+        main_bypass = (test_mode === 1'b1) ? BYPASS_EDGES : 0;
+      end
       main_low_edges = main_low_edges + 1;
       main_high_edges = 0;
     end else begin
@@ -1021,7 +1058,7 @@ module fme_unit_tb;
         main_pulse_edges = main_low_edges;
         main_low_edges = 0;
         main_high_edges = 0;
-        if (judging && main_pulse_edges >= LAST_TRANSFER_EDGE) begin
+        if (judging && main_pulse_edges >= last_transfer_edge()) begin
           main_release();
         end
       end
@@ -1029,12 +1066,15 @@ module fme_unit_tb;
         main_high_edges = main_high_edges + 1;
       end
     end
+    if ((main_low_edges != 0 || main_high_edges < first_transfer_edge()) && test_mode !== main_test_mode) begin
+      fail("bench: test_mode changed during a reset of clk's domain");
+    end
 
     // a pulse shorter than the cut edge closes the ports on the same edges as a
     // long one, counted from its fall, and they reopen as after a long one
-    closed = (main_low_edges > LAST_TRANSFER_EDGE) ||
-             (main_low_edges == 0 && main_high_edges < FIRST_TRANSFER_EDGE &&
-              main_pulse_edges + main_high_edges > LAST_TRANSFER_EDGE);
+    closed = (main_low_edges > last_transfer_edge()) ||
+             (main_low_edges == 0 && main_high_edges < first_transfer_edge() &&
+              main_pulse_edges + main_high_edges > last_transfer_edge());
     if (verbose && judging) begin
       $display("clk %0d low %0d high %0d ready %b valid %b credit %b link %b fill %b %h job %b %h res %b %h credits %0d rows %0d",
                cycle, main_low_edges, main_high_edges < 100 ? main_high_edges : 99, sample_ready, sample_valid,
@@ -1085,11 +1125,11 @@ module fme_unit_tb;
         finish_run_now();
       end
     end
-    if (main_low_edges == LAST_TRANSFER_EDGE) begin
+    if (main_low_edges == last_transfer_edge()) begin
       main_cut();
     end
-    if (main_low_edges == 0 && main_pulse_edges < LAST_TRANSFER_EDGE &&
-        main_pulse_edges + main_high_edges == LAST_TRANSFER_EDGE) begin
+    if (main_low_edges == 0 && main_pulse_edges < last_transfer_edge() &&
+        main_pulse_edges + main_high_edges == last_transfer_edge()) begin
       main_cut();
       main_release();
     end
@@ -1596,7 +1636,7 @@ module fme_unit_tb;
     endtask
 
     static task wait_ports_open();
-      wait (main_low_edges == 0 && main_high_edges >= FIRST_TRANSFER_EDGE);
+      wait (main_low_edges == 0 && main_high_edges >= first_transfer_edge());
     endtask
 
     static task wait_idle();
@@ -2201,6 +2241,27 @@ module fme_unit_tb;
       position = new_area(0);
       add_area_jobs(position, 0, 1, 0);
       main_reset_end(32);
+
+      // a third rst_n alone, taken in test mode, which opens the gate wrappers and
+      // bypasses the synchronizers. registers behind the wrappers are clocked on
+      // every edge in test mode, so the unit is idle and the cache holds back
+      // until test mode ends, four cycles after the ports open
+      wait_idle();
+      fill_hold_until = FAR;
+      wait_cycles(8);
+      test_mode = 1'b1;
+      wait_cycles(16);
+      main_reset_begin();
+      begin_stream(1);
+      main_reset_end(32);
+      wait_ports_open();
+      wait_cycles(4);
+      test_mode = 1'b0;
+      fill_hold_until = 0;
+      for (int area = 0; area < 2; area++) begin
+        position = new_area(area % 2);
+        add_area_jobs(position, 0, 3, 0);
+      end
       finish_run();
     endtask
 
@@ -2219,7 +2280,7 @@ module fme_unit_tb;
       taken_before = job_beats_taken;
       main_reset_before_next_edge();
       taken_after = job_beats_taken - taken_before;
-      if (taken_after > LAST_TRANSFER_EDGE) begin
+      if (taken_after > last_transfer_edge()) begin
         fail($sformatf("%0d job beats taken after rst_n fell", taken_after));
       end
 
@@ -2301,8 +2362,11 @@ module fme_unit_tb;
       int job;
       int taken;
       int jobs [$];
-      int first;
       string summary;
+      int done [$];
+      int result_edge [0:1];
+      int round;
+      int half_end [0:1];
 
       start_run(1'b0);
       fill_rate = 100;
@@ -2318,35 +2382,53 @@ module fme_unit_tb;
       end
       $display("beats taken after the fall, for a fall before beat 0 to 32:%s", summary);
 
-      // held jobs without a pulse, to confirm the edges of the half results
+      // held jobs without a pulse: the first result among the engines' first jobs
+      // and among their second jobs, counted from the cycle that drives the late
+      // beat, and the round time between them
       res_ready_percent = 100;
       main_reset_begin();
       main_reset_end(32);
       held_jobs(jobs);
       wait_idle();
       check_late_jobs(jobs, 23);
-      first = FAR;
-      foreach (jobs[i]) begin
-        if (job_done_cycle[jobs[i]] - late_sent_cycle < first) begin
-          first = job_done_cycle[jobs[i]] - late_sent_cycle;
+      result_edge[0] = FAR;
+      result_edge[1] = FAR;
+      for (int engine = 0; engine < 4; engine++) begin
+        done.delete();
+        foreach (jobs[i]) begin
+          if (job_engine[jobs[i]] == engine) begin
+            done.push_back(job_done_cycle[jobs[i]] - late_sent_cycle);
+          end
+        end
+        done.sort();
+        if (done.size() != 2) begin
+          fail($sformatf("bench: E%0d ran %0d of the held jobs, not two", engine, done.size()));
+        end else begin
+          result_edge[0] = done[0] < result_edge[0] ? done[0] : result_edge[0];
+          result_edge[1] = done[1] < result_edge[1] ? done[1] : result_edge[1];
         end
       end
-      $display("held jobs: late beat driven at cycle %0d, first result on edge %0d after it", late_sent_cycle, first);
-      if (first != FIRST_RESULT_EDGE) begin
-        fail($sformatf("bench: the first result of the held jobs came on edge %0d after the late beat, not on edge %0d, so the pulses below may miss the half results",
-                       first, FIRST_RESULT_EDGE));
+      round = result_edge[1] - result_edge[0];
+      $display("held jobs: late beat driven at cycle %0d, first results of the two jobs on edges %0d and %0d after it",
+               late_sent_cycle, result_edge[0], result_edge[1]);
+      if (round < ROUND_MIN_CYCLES || round > ROUND_MAX_CYCLES) begin
+        fail($sformatf("bench: the held jobs' results are %0d cycles apart, not one round of %0d to %0d, so the pulses below may miss the half rounds",
+                       round, ROUND_MIN_CYCLES, ROUND_MAX_CYCLES));
       end
 
-      // one-edge pulses around the half result of each slot. with offset 0, edge 1
-      // of the pulse is two edges before the one that raises the half result, so
-      // core_reset lasts only the cycle in which the result is handed over, and
-      // the slot that it clears must stay free
+      // an engine runs half A, half B, quarter A, quarter B, so the half round of
+      // a job ends two rounds before its quarter round. a one-edge pulse holds the
+      // logic in reset on its edge 4 alone, and with offset 0 that edge is the one
+      // on which the half round ends; the job that the pulse clears must stay gone
+      for (int slot = 0; slot < 2; slot++) begin
+        half_end[slot] = result_edge[slot] - RESULT_AFTER_ROUND - 2 * round;
+      end
       main_reset_begin();
       main_reset_end(32);
       for (int slot = 0; slot < 2; slot++) begin
         for (int offset = -PULSE_SPREAD; offset <= PULSE_SPREAD; offset++) begin
           held_jobs(jobs);
-          main_pulse(late_sent_cycle + HALF_EDGE[slot] - 2 + offset);
+          main_pulse(late_sent_cycle + half_end[slot] - LAST_TRANSFER_EDGE + offset);
         end
       end
       fill_hold_until = 0;
@@ -2612,7 +2694,8 @@ module fme_unit_tb;
     fill_link_seen = 1'b0;
     fill_valid_drive = 1'b0;
     fill_beat_kind = BEAT_NONE;
-    fill_credit_checked = 1;
+    fill_beats_sent = 0;
+    fill_grant_short = 1'b0;
     tag_error_beats = 0;
     down_beats = 0;
     res_ready_percent = 100;
@@ -2629,6 +2712,8 @@ module fme_unit_tb;
     main_cuts = 0;
     main_releases = 0;
     main_fall_time = 0.0;
+    main_bypass = 0;
+    main_test_mode = 1'b0;
     ring_low_edges = 0;
     ring_high_edges = FAR;
     ring_cuts = 0;
