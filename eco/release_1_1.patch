@@ -48,7 +48,7 @@ diff -ruN a/tb/fme_engine_tb.sv b/tb/fme_engine_tb.sv
    localparam int BURST_BEATS = 200;
    // a word leaves the ring node on the ring edge before clk edge c1 and loads
    // into the shadow on c3, after the two synchronizer flops; a job whose last
-@@ -1746,8 +1746,8 @@
+@@ -1752,8 +1752,8 @@
      start_up(1'b0, 1'b0);
  
      // registers after reset, read-only and unknown addresses
@@ -59,7 +59,7 @@ diff -ruN a/tb/fme_engine_tb.sv b/tb/fme_engine_tb.sv
      expect_register(2, 16'h0000, "no job yet");
      expect_loaded("after reset");
      expect_register(9, 16'h0000, "unknown register");
-@@ -1769,7 +1769,7 @@
+@@ -1775,7 +1775,7 @@
          fail($sformatf("read for hop 1 replaced the data word with %h", reply));
        end
      end
@@ -68,7 +68,7 @@ diff -ruN a/tb/fme_engine_tb.sv b/tb/fme_engine_tb.sv
  
      area = random_range(0, 3);
      start_stream(area, 2);
-@@ -2034,15 +2034,15 @@
+@@ -2040,15 +2040,15 @@
        end
      end
  
@@ -87,7 +87,7 @@ diff -ruN a/tb/fme_engine_tb.sv b/tb/fme_engine_tb.sv
        queue_job(id);
      end
      close_run(20000);
-@@ -2118,10 +2118,18 @@
+@@ -2124,10 +2124,18 @@
  
    task automatic run_reset_weights();
      int area;
@@ -106,7 +106,7 @@ diff -ruN a/tb/fme_engine_tb.sv b/tb/fme_engine_tb.sv
      for (int offset = 0; offset < 40; offset++) begin
        reset_in_transfer(0, offset, area);
      end
-@@ -2150,21 +2158,22 @@
+@@ -2156,21 +2164,22 @@
      // the first ring access after the reset
      pulse_ring_reset(4);
      wait_ring_running();
@@ -138,7 +138,7 @@ diff -ruN a/tb/fme_engine_tb.sv b/tb/fme_engine_tb.sv
 diff -ruN a/tb/fme_unit_tb.sv b/tb/fme_unit_tb.sv
 --- a/tb/fme_unit_tb.sv
 +++ b/tb/fme_unit_tb.sv
-@@ -1163,9 +1163,9 @@
+@@ -1203,9 +1203,9 @@
  
    function automatic void ring_fall();
      for (int engine = 0; engine < 4; engine++) begin
@@ -151,7 +151,7 @@ diff -ruN a/tb/fme_unit_tb.sv b/tb/fme_unit_tb.sv
      end
    endfunction
  
-@@ -1256,7 +1256,7 @@
+@@ -1296,7 +1296,7 @@
        if (!ring_judging) begin
          for (int engine = 0; engine < 4; engine++) begin
            epoch_count[engine] = 0;
@@ -160,7 +160,7 @@ diff -ruN a/tb/fme_unit_tb.sv b/tb/fme_unit_tb.sv
          end
        end
        ring_cut();
-@@ -1711,7 +1711,7 @@
+@@ -1751,7 +1751,7 @@
  
        // counters cross as Gray codes and lag by a few ring cycles
        wait_ring_cycles(24);
@@ -169,7 +169,7 @@ diff -ruN a/tb/fme_unit_tb.sv b/tb/fme_unit_tb.sv
        ring_read_check(0, 1, 16'h0001, "STATUS");
        ring_read_check(0, 2, tag_error_beats > 65535 ? 65535 : tag_error_beats, "FILL_TAG_ERRORS");
        ring_read_check(0, 3, down_beats > 65535 ? 65535 : down_beats, "FILL_DOWN_BEATS");
-@@ -1731,7 +1731,7 @@
+@@ -1771,7 +1771,7 @@
  
        // read-only registers ignore writes, and a header past the last node acts nowhere
        ring_write(0, 0, 16'h1234);
@@ -178,7 +178,7 @@ diff -ruN a/tb/fme_unit_tb.sv b/tb/fme_unit_tb.sv
        ring_write(2, 2, 16'h5a5a);
        ring_read_check(2, 2, engine_results[1] & 16'hffff, "E1 JOBS_DONE after a write");
        ring_write(3, 1, 16'hab00 | weight_cr[2]);
-@@ -2172,7 +2172,7 @@
+@@ -2212,7 +2212,7 @@
          add_area_jobs(position, 0, 3, 0);
        end
        main_reset_end(random_range(32, 60));
@@ -187,7 +187,7 @@ diff -ruN a/tb/fme_unit_tb.sv b/tb/fme_unit_tb.sv
  
        // ring_rst_n alone in mid-traffic, with a read in the first ring cycle that it takes
        wait (results_total >= 40);
-@@ -2183,9 +2183,9 @@
+@@ -2223,9 +2223,9 @@
        wait_ring_cycles(3);
        ring_reset_begin();
        fork
@@ -200,7 +200,7 @@ diff -ruN a/tb/fme_unit_tb.sv b/tb/fme_unit_tb.sv
        join_none
        ring_reset_end(random_range(4, 9));
        while (ring_queue.size() != 0) begin
-@@ -2438,16 +2438,21 @@
+@@ -2520,16 +2520,21 @@
        job = add_job(position, 0, 0, 0);
        wait_job(job);
  
@@ -225,7 +225,7 @@ diff -ruN a/tb/fme_unit_tb.sv b/tb/fme_unit_tb.sv
        weight_check_jobs(cycle + WEIGHT_SETTLE_CYCLES);
  
        // both together at their minimum
-@@ -2642,10 +2647,10 @@
+@@ -2727,10 +2732,10 @@
      for (int engine = 0; engine < 4; engine++) begin
        engine_results[engine] = 0;
        mid_job_writes[engine] = 0;
