@@ -8,6 +8,7 @@ ECO_CHECKS ?= build/checks/eco
 ECO_ENGINE_DESIGN := $(ECO_SRC)/designs/fme_engine.json
 ECO_UNIT_DESIGN := $(ECO_SRC)/designs/fme_unit.json
 ECO_FLOW := flow/eco/patch.tcl
+ECO_UNIT_VIEWS := $(ECO_UNIT)/engine_views/routed
 
 .PHONY: eco eco-engine eco-unit eco-engine-synth eco-unit-synth eco-engine-signoff eco-unit-signoff eco-scripts
 
@@ -46,8 +47,6 @@ eco-engine-signoff: eco-engine
 	signoff run signoff/fme_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # top, with the ECO engine in all four instances
-ECO_UNIT_VIEWS := $(ECO_UNIT)/engine_views/routed
-
 $(ECO_UNIT_VIEWS)/snapshot.sha256: $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/fme_engine_SS.lib $(ECO_ENGINE)/fme_engine_FF.lib
 	$(MAKE) --no-print-directory unit-engine-snapshot ENGINE_BUILD=$(ECO_ENGINE) UNIT_BUILD=$(ECO_UNIT)
 
@@ -67,7 +66,11 @@ $(ECO_UNIT)/5_route.odb: $(ECO_UNIT)/keys/stage.key
 endif
 endif
 
-ECO_UNIT_MAKE = $(MAKE) --no-print-directory UNIT_BUILD=$(ECO_UNIT) UNIT_DESIGN=$(ECO_UNIT_DESIGN) -o $(ECO_UNIT)/5_route.odb
+# the flat timing's inputs are exported with the values of release 1.0, so the ECO's are named
+ECO_FLAT = FLAT_TOP_NETLIST=$(ECO_UNIT)/6_final.v FLAT_TOP_SPEF=$(ECO_UNIT)/6_final.spef \
+  FLAT_ENGINE_NETLIST=$(ECO_UNIT_VIEWS)/6_final.v FLAT_ENGINE_SPEF=$(ECO_UNIT_VIEWS)/6_final.spef
+ECO_UNIT_MAKE = $(MAKE) --no-print-directory UNIT_BUILD=$(ECO_UNIT) UNIT_DESIGN=$(ECO_UNIT_DESIGN) $(ECO_FLAT) \
+  -o $(ECO_UNIT)/5_route.odb
 
 eco-unit: eco-engine eco-unit-synth $(ECO_UNIT)/5_route.odb
 	$(ECO_UNIT_MAKE) $(ECO_UNIT)/6_final.odb $(ECO_UNIT)/6_final.gds

@@ -18,7 +18,7 @@ HANDOFF_RELEASE ?= 1.0
 handoff: eco-unit
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 HANDOFF_DIR=build/handoff/1.1 \
 	  ENGINE_BUILD=$(ECO_ENGINE) ENGINE_DESIGN=$(ECO_ENGINE_DESIGN) UNIT_BUILD=$(ECO_UNIT) UNIT_DESIGN=$(ECO_UNIT_DESIGN) \
-	  -o $(ECO_ENGINE)/5_3_eco.odb -o $(ECO_UNIT)/5_route.odb
+	  $(ECO_FLAT) -o $(ECO_ENGINE)/5_3_eco.odb -o $(ECO_UNIT)/5_route.odb
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF_DIR=build/handoff/1.0
