@@ -58,3 +58,5 @@ unit-11,2026-12-25,fme_unit,cts,,,,,,,,first build with the spine's gates: gated
 unit-11,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13771,,tree built from the port with the engines off the net; eng-15 views; flat insertion 456.1 ps and skew 22.9 ps nominal and 82.1 ps derated at SS; a trial with SLVT clock buffers gave 147.9 ps derated and was dropped; sign-off passed all but levels and record
 release-1.0,2026-12-25,fme_engine,final,9.0,0.0,8.7,0,0,51491,17817.4,make signoff from a clean clone of 2b364c9 with empty build and HOME; same figures as eng-15; SIGNOFF PASS
 release-1.0,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13771,,same clean run; same figures as unit-11; SIGNOFF PASS; make handoff in the same clone passed
+eco-01,2026-12-25,fme_engine,final,9.0,0.0,8.7,0,0,51496,17817.8,release 1.1 reset weights as an ECO on the routed release 1.0 engine: 5 cells added in filler sites; 0 removed; resized or moved; 10 nets rerouted; SIGNOFF PASS
+eco-02,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13777,,release 1.1 ID as an ECO on the routed release 1.0 top with the eco-01 engine: 6 cells added; 16 nets rerouted; a first sign-off failed on gate and net names alike; SIGNOFF PASS after renaming
