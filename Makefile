@@ -56,7 +56,7 @@ engine-signoff: engine-views engine-clock-check
 # own scripts, and the same for the ECO of release 1.1 on the routed databases of 1.0
 # The top reads a snapshot of the routed engine's views, taken once the engine's own sign-off has run; make is
 # started again for the top so that it finds the snapshot.
-# Both runs write their figures to runs/signoff.csv.
+# Every sign-off run writes its figures to runs/signoff.csv.
 signoff: SIGNOFF_FLAGS = --record
 signoff: engine-signoff
 	$(MAKE) unit-engine-snapshot
