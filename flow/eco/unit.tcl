@@ -26,12 +26,12 @@ set address_zero [eco_net eco_id_address_zero]
 set read_word [eco_net eco_id_read_word]
 set id_read_n [eco_net eco_id_read_n]
 set id_read [eco_net eco_id_read]
-set address_gate [eco_gate eco_id_address_zero AND4x1_ASAP7_75t_L [dict create A [eco_output $hop.address\[0\]] \
+set address_gate [eco_gate eco_id_address_and AND4x1_ASAP7_75t_L [dict create A [eco_output $hop.address\[0\]] \
   B [eco_output $hop.address\[1\]] C [eco_output $hop.address\[2\]] D [eco_output $hop.address\[3\]] Y $address_zero]]
-set read_gate [eco_gate eco_id_read_word NOR2x1_ASAP7_75t_L [dict create A $data_next_n B $selected_n Y $read_word]]
-set select_gate [eco_gate eco_id_read_n NAND3x1_ASAP7_75t_L [dict create A $address_zero B $read_word \
+set read_gate [eco_gate eco_id_read_nor NOR2x1_ASAP7_75t_L [dict create A $data_next_n B $selected_n Y $read_word]]
+set select_gate [eco_gate eco_id_read_nand NAND3x1_ASAP7_75t_L [dict create A $address_zero B $read_word \
   C $write_command_n Y $id_read_n]]
-set select_inverter [eco_gate eco_id_read INVx1_ASAP7_75t_L [dict create A $id_read_n Y $id_read]]
+set select_inverter [eco_gate eco_id_read_inv INVx1_ASAP7_75t_L [dict create A $id_read_n Y $id_read]]
 
 # bit 0 clears; the register's reset already clears it
 set register $hop.ring_out\[0\]
