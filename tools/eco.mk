@@ -47,17 +47,28 @@ eco-engine-signoff: eco-engine
 	signoff run signoff/fme_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # top, with the ECO engine in all four instances
-$(ECO_UNIT_VIEWS)/snapshot.sha256: $(ECO_ENGINE)/6_final.gds $(ECO_ENGINE)/fme_engine_SS.lib $(ECO_ENGINE)/fme_engine_FF.lib
-	$(MAKE) --no-print-directory unit-engine-snapshot ENGINE_BUILD=$(ECO_ENGINE) UNIT_BUILD=$(ECO_UNIT)
+# A folder of engine views matches an engine build when the seven views in its snapshot have the build's hashes.
+# $(1) snapshot, $(2) engine build
+engine_views_match = grep -E '  ($(HANDOFF_VIEWS))$$' $(1) > $(1).views 2>/dev/null; \
+  test $$(wc -l < $(1).views) -eq 7 && (cd $(2) && sha256sum --quiet -c $(abspath $(1).views)); status=$$?; \
+  rm -f $(1).views; test $$status -eq 0
+
+# the snapshot is taken again whenever a view of the ECO engine differs from it
+$(ECO_UNIT_VIEWS)/snapshot.sha256: FORCE
+	@$(call engine_views_match,$@,$(ECO_ENGINE)) \
+	  || $(MAKE) --no-print-directory unit-engine-snapshot ENGINE_BUILD=$(ECO_ENGINE) UNIT_BUILD=$(ECO_UNIT)
 
 eco-unit-synth: eco-sources $(ECO_UNIT_VIEWS)/snapshot.sha256
 	$(MAKE) --no-print-directory unit-synth UNIT_BUILD=$(ECO_UNIT) UNIT_DESIGN=$(ECO_UNIT_DESIGN)
 
 $(ECO_UNIT)/keys/stage.key: $(UNIT_BUILD)/6_final.odb $(ECO_UNIT_VIEWS)/snapshot.sha256 flow/eco/unit.tcl $(ECO_FLOW) \
-  $(UNIT_FLOW) $(UNIT_SDC)
+  $(UNIT_FLOW) flow/top/corners.tcl $(UNIT_SDC)
 
+# the top of release 1.0 must have been built with the engine of release 1.0 that the ECO engine starts from
 $(ECO_UNIT)/5_route.odb: $(ECO_UNIT)/keys/stage.key
 	mkdir -p $(@D)/logs $(@D)/reports
+	$(call engine_views_match,$(UNIT_ROUTED_VIEWS)/snapshot.sha256,$(ENGINE_BUILD)) \
+	  || { echo "$(UNIT_BUILD) was built with other engine views than those of $(ENGINE_BUILD)"; exit 1; }
 	UNIT_BUILD=$(ECO_UNIT) UNIT_ENGINE_LEF=$(ECO_UNIT_VIEWS)/fme_engine.lef UNIT_ENGINE_LIB=$(ECO_UNIT_VIEWS)/fme_engine_SS.lib \
 	  UNIT_ENGINE_FAST_LIB=$(ECO_UNIT_VIEWS)/fme_engine_FF.lib ECO_START=$(UNIT_BUILD)/6_final.odb \
 	  $(UNIT_PNR) -log $(ECO_UNIT)/logs/eco.log flow/eco/unit.tcl > /dev/null || { tail -20 $(ECO_UNIT)/logs/eco.log; exit 1; }
