@@ -15,7 +15,7 @@ $(ECO_KEYS)/%.key: FORCE
 	@{ sha256sum $(filter-out FORCE,$^); $(if $(KEY_EXTRA),echo '$(KEY_EXTRA)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
-$(ECO_KEYS)/sources.key: $(ECO_PATCH) $(ECO_DESIGNS) $(ECO_COPY) eco/designs.py eco/sources.mk
+$(ECO_KEYS)/sources.key: $(ECO_PATCH) $(ECO_DESIGNS) $(ECO_COPY) $(wildcard tests/cases/*) eco/designs.py eco/sources.mk
 $(ECO_KEYS)/sources.key: private KEY_EXTRA = $(ECO_SRC)
 
 # The case files are made again by their generator. The bench opens them by a path from the project's root, so
