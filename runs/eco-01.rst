@@ -13,8 +13,8 @@ The cone
 
 Four registers change their reset value: bits 0 and 1 of Cb and of Cr. In
 the routed 1.0 database each of them is a scan flop whose D pin is driven by
-its next-state cone (the ring data bit, gated or forced by the ring reset, then
-a hold buffer). The ECO keeps these cones and adds one gate after each. Bit 0
+its next-state cone (the ring data bit, gated or forced by the ring reset, and
+for three of them a hold buffer after it). The ECO keeps these cones and adds one gate after each. Bit 0
 now clears in reset, so an AND2 joins the cone with the reset's inverse, which
 the reset register's QN gives. Bit 1 now sets in reset, so an OR2 joins the
 cone with the reset itself, which one new inverter makes from the same QN.
@@ -64,9 +64,10 @@ Sign-off
 
 ``signoff run signoff/fme_engine_eco.toml`` (``make eco-engine-signoff``) ended
 in SIGNOFF PASS: 29 passed, with antenna, rebuilt, levels and faults not
-applicable and the record written. The bench of this run was the patched
-copy of the benches in their state before the credit and reset test changes
-of the same release; the release run repeats it with the final ones.
+applicable and the record written. The bench of this run was the patched copy
+of the benches in their state before the credit and reset test changes of the
+same release; the release run repeated it with the final ones and passed with
+the same figures (``runs/release.rst``).
 
 ====================  ========  ===========================
 Frozen figure         Goal      eco-01

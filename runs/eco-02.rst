@@ -69,7 +69,8 @@ SIGNOFF PASS: 30 passed, with antenna, rebuilt and faults not applicable and
 the record written. Its levels check read the engine's eco-01 sign-off, which
 had passed on the same GDS and RTL. The benches were those of the patched copy
 before the credit and reset test changes of the same release; the release
-run repeats the sign-off with the final ones.
+run repeated the sign-off with the final ones and passed with the same figures
+(``runs/release.rst``).
 
 ====================  ========  ===========================
 Frozen figure         Goal      eco-02
@@ -102,18 +103,19 @@ Insertion / derated skew, flat, SS   456.1 / 82.1 ps    456.1 / 82.1 ps
 Derated skew, flat, FF               74.6 ps            74.6 ps
 ===================================  =================  =================
 
-Each instance's worst port slack from the flat run of both levels
-(``make eco-scripts``), the worse of its inputs and outputs on ``clk``, is
-unchanged, since neither the engine's ports nor the spine's paths to them
-changed:
+Each instance's worst port slack from the flat run of both levels, the worse
+of its inputs and outputs on ``clk``, is within 0.1 ps of release 1.0, since
+neither the engine's ports nor the spine's paths to them changed. Both columns
+come from the release run (``runs/release.rst``), release 1.0 from ``make
+unit-flat-timing`` and the ECO from ``make eco-scripts``:
 
 ==========  ======================  ======================  ======================  ======================
 Instance    func setup at SS        func hold at FF         shift setup at SS       shift hold at FF
             1.0 / eco-02            1.0 / eco-02            1.0 / eco-02            1.0 / eco-02
 ==========  ======================  ======================  ======================  ======================
 u_engine0   +353.8 / +353.8         +31.6 / +31.6           +581.1 / +581.1         +31.6 / +31.6
-u_engine1   +186.8 / +186.8         +33.5 / +33.5           +397.2 / +397.2         +33.5 / +33.5
-u_engine2   +308.9 / +308.9         +32.2 / +32.2           +580.7 / +580.7         +32.2 / +32.2
+u_engine1   +186.8 / +186.8         +33.5 / +33.5           +397.2 / +397.1         +33.5 / +33.5
+u_engine2   +308.9 / +308.9         +32.2 / +32.2           +580.7 / +580.6         +32.2 / +32.2
 u_engine3   +166.5 / +166.5         +30.3 / +30.3           +396.7 / +396.7         +30.3 / +30.3
 ==========  ======================  ======================  ======================  ======================
 
