@@ -9,16 +9,24 @@ views are delivered as well, for flat timing and for changes inside the
 unit.
 
 Each figure below names the run that gave it. eng-15 is the engine layout of
-the hand-off and unit-11 the top built around it. Figures marked hand-off come
-from ``make handoff`` on those two databases.
+release 1.0 and unit-11 the top built around it. Release 1.1 is the ECO of
+eco-01 on that engine and eco-02 on that top. It changes the reset weights and
+the ``ID`` value (Interface document, section Register ring) and nothing that
+integration sees. The pins, pin order, outlines, clock trees and placement of
+both levels are those of release 1.0, and the figures below hold for both
+releases within 0.1 ps. Figures marked hand-off come from ``make handoff-1.0``
+on release 1.0; ``make handoff`` on release 1.1 gave them within the same
+0.1 ps (``runs/release.rst``).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the final
-databases of both levels. It first checks that the top was built with the
-engine views that it hands off, and it ends with ``MANIFEST.txt``, which gives
-the source and checksum of each file.
+``make handoff`` writes the views of release 1.1 into ``build/handoff/1.1/``
+from the ECO databases of both levels, and ``make handoff-1.0`` those of
+release 1.0 into ``build/handoff/1.0/``. Each first checks that the top was
+built with the engine views that it hands off, and ends with
+``MANIFEST.txt``, which gives the release and the source and checksum of each
+file. The engine abstract of release 1.1 is the same as that of release 1.0.
 
 .. list-table::
    :header-rows: 1

@@ -714,9 +714,9 @@ search restarts from the first job of an area and the reference cache from row
 node sees the reset end and resends its weight word, and its engine starts no
 job until the word has arrived.
 
-``ring_rst_n`` alone returns all ring registers to its reset value (weights
-Y 4, Cb 1 and Cr 1), clears the ring path and leaves the ``clk`` domain
-running. When the reset ends each engine node sends the reset weights. Jobs
+``ring_rst_n`` alone returns all ring registers to their reset values (weights
+Y 4, Cb 2 and Cr 2 in release 1.1, Y 4, Cb 1 and Cr 1 in release 1.0), clears
+the ring path and leaves the ``clk`` domain running. When the reset ends each engine node sends the reset weights. Jobs
 that start before the word arrives use the old weights.
 
 A reset of the ``clk`` domain changes the counters in one step that is not a

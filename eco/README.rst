@@ -15,8 +15,10 @@ Register                    Node  Release 1.0  Release 1.1
 
 The sources of release 1.0 stay as they are, so that make still rebuilds its
 database from them. The Interface document (section Register ring) gives the
-release 1.0 values. The change is kept as ``release_1_1.patch``, which is
-applied to a copy of the sources.
+values of release 1.1 and those of release 1.0. The change is kept as
+``release_1_1.patch``, which is applied to a copy of the sources. The layout
+change is a scripted stage on each level's routed database of release 1.0
+(``flow/eco/``, run records eco-01 and eco-02).
 
 Changes
 -------
@@ -79,21 +81,19 @@ lock,design,bench`` then check the new patch.
 Verification
 ------------
 
-The ECO's sign-off of both levels was run with ``--only lock,design,bench``.
-Both ended SIGNOFF PARTIAL with lock, design and bench passed, and all twelve
-bench runs of each level passed. In these runs the benches took 1.8 s of
-simulation for the engine and 3.7 s for the unit, against 40 s. The reference
-model's 14 checks were run on the copy and passed.
+The patched copy is checked at every landing: ``make eco-sources`` and the
+lock, design and bench checks of both ECO configurations
+(``signoff/fme_engine_eco.toml`` and ``signoff/fme_unit_eco.toml``), so that
+the patch cannot fall behind the sources of release 1.0. ``make signoff`` runs
+both ECO configurations whole, with coverage, mutants and gate simulation of
+the patched benches, after the sign-off of release 1.0 (``runs/release.rst``).
 
-The patched benches were also run against the release 1.0 RTL. At the engine,
-11 of the 12 runs failed, on register reads after reset (``reset value:
-register 0 reads 0104, expected 0204``) and on results costed with the reset
-word. Only ``cases`` passed. At the unit, all 12 runs failed at their first
-result that was costed with the reset word. With only the spine's ``ID`` left at
-release 1.0, all 12 unit runs failed on the ``ID`` read (``ring read of ID after
-ring_rst_n (node 0 register 0): f3e1, expected f3e2`` in ``reset_weights``).
-The unit bench stops at its first error, so its weight register reads after
-``ring_rst_n`` were not seen to fail.
-
-Coverage, mutants, gate-level simulation and the rest of the sign-off were not
-run on the copy.
+When it was written, the patched benches were also run against the release
+1.0 RTL. At the engine, 11 of the 12 runs failed, on register reads after
+reset (``reset value: register 0 reads 0104, expected 0204``) and on results
+costed with the reset word. Only ``cases`` passed. At the unit, all 12 runs
+failed at their first result that was costed with the reset word. With only
+the spine's ``ID`` left at release 1.0, all 12 unit runs failed on the ``ID``
+read (``ring read of ID after ring_rst_n (node 0 register 0): f3e1, expected
+f3e2`` in ``reset_weights``). The unit bench stops at its first error, so its
+weight register reads after ``ring_rst_n`` were not seen to fail on their own.
