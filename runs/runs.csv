@@ -60,3 +60,5 @@ release-1.0,2026-12-25,fme_engine,final,9.0,0.0,8.7,0,0,51491,17817.4,make signo
 release-1.0,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13771,,same clean run; same figures as unit-11; SIGNOFF PASS; make handoff in the same clone passed
 eco-01,2026-12-25,fme_engine,final,9.0,0.0,8.7,0,0,51496,17817.8,release 1.1 reset weights as an ECO on the routed release 1.0 engine: 5 cells added in filler sites; 0 removed; resized or moved; 10 nets rerouted; SIGNOFF PASS
 eco-02,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13777,,release 1.1 ID as an ECO on the routed release 1.0 top with the eco-01 engine: 6 cells added; 16 nets rerouted; a first sign-off failed on gate and net names alike; SIGNOFF PASS after renaming
+release-1.1,2026-12-25,fme_engine,final,9.0,0.0,8.7,0,0,51496,17817.8,make signoff from a clean clone of 0ca4b8d with empty build and HOME; release 1.0 rebuilt and signed off with the new benches; ECO as eco-01; SIGNOFF PASS at both
+release-1.1,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13777,,same clean run; release 1.0 top as unit-11 and ECO as eco-02; SIGNOFF PASS at both; make handoff and make handoff-1.0 in the same clone passed

@@ -11,6 +11,7 @@ gds = "build/eco/fme_engine/6_final.gds"
 [frozen]
 start = "build/fme_engine/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# no cell is excepted: the ECO removes and moves no start cell, and fillers are not counted
 reason = "the reset word changes after hand-off; cells are only added, in filler sites, and no start cell moves"
 
 # goals from the change's cone: four weight registers (bits 1:0 of Cb and Cr) take one gate each after their
