@@ -18,8 +18,6 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/top/top.mk
 include tools/handoff.mk
-include eco/sources.mk
-include tools/eco.mk
 
 # stages
 engine-synth: $(ENGINE_BUILD)/synth/synth.v
@@ -52,8 +50,7 @@ engine-early: $(ENGINE_BUILD)/3_place.odb
 engine-signoff: engine-views engine-clock-check
 	signoff run signoff/fme_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# the hand-off: both levels of release 1.0 to GDS, the sign-off command at each level in turn, then the project's
-# own scripts, and the same for the ECO of release 1.1 on the routed databases of 1.0
+# the hand-off: both levels to GDS, the sign-off command at each level in turn, then the project's own scripts
 # The top reads a snapshot of the routed engine's views, taken once the engine's own sign-off has run; make is
 # started again for the top so that it finds the snapshot.
 # Every sign-off run writes its figures to runs/signoff.csv.
@@ -70,9 +67,6 @@ signoff: engine-signoff
 	  --expect-share 0.90
 	python3 scripts/vt_cells.py fme_engine $(ENGINE_BUILD)/6_final.v --estimate 26000
 	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
-	$(MAKE) eco-engine-signoff SIGNOFF_FLAGS=--record
-	$(MAKE) eco-unit-signoff SIGNOFF_FLAGS=--record
-	$(MAKE) eco-scripts
 
 # landing checks
 check:

@@ -250,7 +250,8 @@ Reg  Name             Type  Content
                             bits 15:1 read as 0
 ===  ===============  ====  =====================================================
 
-The tables give the values of release 1.1. Release 1.0 reads 0xF3E1 in
+The tables give the values of releases 1.1 and 2.0, which read alike: release
+2.0 changes only the layout. Release 1.0 reads 0xF3E1 in
 ``ID`` and resets the weights to luma 4, Cb 1 and Cr 1 (``WEIGHT_Y_CB``
 0x0104, ``WEIGHT_CR`` 0x0001). The reset weights of release 1.1 are luma 4, Cb
 2 and Cr 2, so that chroma costs half as much as luma from the first job.

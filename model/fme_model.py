@@ -25,7 +25,7 @@ CHROMA_COEF = (
     (-2, 16, 54, -4),
 )
 
-DEFAULT_WEIGHTS = (4, 1, 1)
+DEFAULT_WEIGHTS = (4, 2, 2)
 
 
 def clip(value, low, high):

@@ -58,8 +58,8 @@ module eng_ring_node (
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       weight_y <= 8'd4;
-      weight_cb <= 8'd1;
-      weight_cr <= 8'd1;
+      weight_cb <= 8'd2;
+      weight_cr <= 8'd2;
     end else if (write && address == 4'd0) begin
       weight_y <= write_data[7:0];
       weight_cb <= write_data[15:8];

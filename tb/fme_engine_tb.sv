@@ -7,7 +7,7 @@ module fme_engine_tb;
   localparam int MAX_JOBS = 1024;
   localparam int MAX_REPORTS = 40;
   localparam int RING_SLOTS = 64;
-  localparam logic [23:0] RESET_WEIGHTS = 24'h010104;
+  localparam logic [23:0] RESET_WEIGHTS = 24'h020204;
   localparam int BURST_BEATS = 200;
   // a word leaves the ring node on the ring edge before clk edge c1 and loads
   // into the shadow on c3, after the two synchronizer flops; a job whose last
@@ -1752,8 +1752,8 @@ module fme_engine_tb;
     start_up(1'b0, 1'b0);
 
     // registers after reset, read-only and unknown addresses
-    expect_register(0, 16'h0104, "reset value");
-    expect_register(1, 16'h0001, "reset value");
+    expect_register(0, RESET_WEIGHTS[15:0], "reset value");
+    expect_register(1, {8'd0, RESET_WEIGHTS[23:16]}, "reset value");
     expect_register(2, 16'h0000, "no job yet");
     expect_loaded("after reset");
     expect_register(9, 16'h0000, "unknown register");
@@ -1775,7 +1775,7 @@ module fme_engine_tb;
         fail($sformatf("read for hop 1 replaced the data word with %h", reply));
       end
     end
-    expect_register(0, 16'h0104, "after commands for other nodes");
+    expect_register(0, RESET_WEIGHTS[15:0], "after commands for other nodes");
 
     area = random_range(0, 3);
     start_stream(area, 2);
@@ -2040,15 +2040,15 @@ module fme_engine_tb;
       end
     end
 
-    // weights 4, 2, 2 survive rst_n alone
-    set_weights(24'h020204);
+    // weights 6, 3, 1 survive rst_n alone
+    set_weights(24'h010306);
     pulse_main_reset(32);
     area += 1;
     start_stream(area, 1);
     begin
       int id;
       make_job(area, 0, random_range(4, 36), 4, SOURCE_NOISY, id);
-      fix_weights(id, 24'h020204);
+      fix_weights(id, 24'h010306);
       queue_job(id);
     end
     close_run(20000);
@@ -2124,10 +2124,18 @@ module fme_engine_tb;
 
   task automatic run_reset_weights();
     int area;
+    int id;
     start_up(1'b0, 1'b0);
     area = random_range(0, 3);
     start_stream(area, 1);
     wait_fill_done(2000);
+
+    // a job before any ring write runs on the reset word
+    make_job(area, 0, random_range(4, 36), random_range(4, 12), SOURCE_NOISY, id);
+    fix_weights(id, RESET_WEIGHTS);
+    queue_job(id);
+    wait_result(id, 3000, "reset weights: job before any ring write");
+
     for (int offset = 0; offset < 40; offset++) begin
       reset_in_transfer(0, offset, area);
     end
@@ -2156,21 +2164,22 @@ module fme_engine_tb;
     // the first ring access after the reset
     pulse_ring_reset(4);
     wait_ring_running();
-    expect_register(0, 16'h0104, "first access after ring reset");
+    expect_register(0, RESET_WEIGHTS[15:0], "first access after ring reset");
+    expect_register(1, {8'd0, RESET_WEIGHTS[23:16]}, "after ring reset");
 
-    // weights 4, 2, 2 give way to 4, 1, 1 after ring_rst_n alone
-    set_weights(24'h020204);
+    // weights 6, 3, 1 give way to 4, 2, 2 after ring_rst_n alone
+    set_weights(24'h010306);
     make_job(area + 1, 2, random_range(4, 36), random_range(20, 28), SOURCE_NOISY, id);
-    fix_weights(id, 24'h020204);
+    fix_weights(id, 24'h010306);
     queue_job(id);
-    wait_result(id, 3000, "ring reset: job with weights 4, 2, 2");
+    wait_result(id, 3000, "ring reset: job with weights 6, 3, 1");
     pulse_ring_reset(4);
     wait_ring_running();
     wait_settle();
     make_job(area + 1, 2, random_range(4, 36), random_range(20, 28), SOURCE_NOISY, id);
     fix_weights(id, RESET_WEIGHTS);
     queue_job(id);
-    wait_result(id, 3000, "ring reset: job with weights 4, 1, 1");
+    wait_result(id, 3000, "ring reset: job with weights 4, 2, 2");
 
     // each cycle of a weight transfer
     area += 1;

@@ -1203,9 +1203,9 @@ module fme_unit_tb;
 
   function automatic void ring_fall();
     for (int engine = 0; engine < 4; engine++) begin
-      weight_y_cb[engine] = 16'h0104;
-      weight_cr[engine] = 1;
-      push_epoch(engine, EPOCH_RING_RESET, cycle, FAR, 4, 1, 1);
+      weight_y_cb[engine] = 16'h0204;
+      weight_cr[engine] = 2;
+      push_epoch(engine, EPOCH_RING_RESET, cycle, FAR, 4, 2, 2);
     end
   endfunction
 
@@ -1296,7 +1296,7 @@ module fme_unit_tb;
       if (!ring_judging) begin
         for (int engine = 0; engine < 4; engine++) begin
           epoch_count[engine] = 0;
-          push_epoch(engine, EPOCH_RING_RESET, cycle, FAR, 4, 1, 1);
+          push_epoch(engine, EPOCH_RING_RESET, cycle, FAR, 4, 2, 2);
         end
       end
       ring_cut();
@@ -1751,7 +1751,7 @@ module fme_unit_tb;
 
       // counters cross as Gray codes and lag by a few ring cycles
       wait_ring_cycles(24);
-      ring_read_check(0, 0, 16'hf3e1, "ID");
+      ring_read_check(0, 0, 16'hf3e2, "ID");
       ring_read_check(0, 1, 16'h0001, "STATUS");
       ring_read_check(0, 2, tag_error_beats > 65535 ? 65535 : tag_error_beats, "FILL_TAG_ERRORS");
       ring_read_check(0, 3, down_beats > 65535 ? 65535 : down_beats, "FILL_DOWN_BEATS");
@@ -1771,7 +1771,7 @@ module fme_unit_tb;
 
       // read-only registers ignore writes, and a header past the last node acts nowhere
       ring_write(0, 0, 16'h1234);
-      ring_read_check(0, 0, 16'hf3e1, "ID after a write");
+      ring_read_check(0, 0, 16'hf3e2, "ID after a write");
       ring_write(2, 2, 16'h5a5a);
       ring_read_check(2, 2, engine_results[1] & 16'hffff, "E1 JOBS_DONE after a write");
       ring_write(3, 1, 16'hab00 | weight_cr[2]);
@@ -2212,7 +2212,7 @@ module fme_unit_tb;
         add_area_jobs(position, 0, 3, 0);
       end
       main_reset_end(random_range(32, 60));
-      ring_read_check(0, 0, 16'hf3e1, "ID after rst_n");
+      ring_read_check(0, 0, 16'hf3e2, "ID after rst_n");
 
       // ring_rst_n alone in mid-traffic, with a read in the first ring cycle that it takes
       wait (results_total >= 40);
@@ -2223,9 +2223,9 @@ module fme_unit_tb;
       wait_ring_cycles(3);
       ring_reset_begin();
       fork
-        ring_read_check(0, 0, 16'hf3e1, "ID in the first ring cycle after ring_rst_n");
-        ring_read_check(1, 0, 16'h0104, "E0 WEIGHT_Y_CB after ring_rst_n");
-        ring_read_check(4, 1, 16'h0001, "E3 WEIGHT_CR after ring_rst_n");
+        ring_read_check(0, 0, 16'hf3e2, "ID in the first ring cycle after ring_rst_n");
+        ring_read_check(1, 0, 16'h0204, "E0 WEIGHT_Y_CB after ring_rst_n");
+        ring_read_check(4, 1, 16'h0002, "E3 WEIGHT_CR after ring_rst_n");
       join_none
       ring_reset_end(random_range(4, 9));
       while (ring_queue.size() != 0) begin
@@ -2520,16 +2520,21 @@ module fme_unit_tb;
       job = add_job(position, 0, 0, 0);
       wait_job(job);
 
-      // weights 4, 2, 2, then rst_n alone: the next jobs use 4, 2, 2
-      write_all_weights(4, 2, 2);
+      // weights 6, 3, 1, then rst_n alone: the next jobs use 6, 3, 1
+      write_all_weights(6, 3, 1);
       main_reset_begin();
       begin_stream(1);
       main_reset_end(32);
       weight_check_jobs(0);
 
-      // ring_rst_n alone: jobs after the new word use 4, 1, 1
+      // ring_rst_n alone: the registers read 4, 2, 2 and jobs after the new word use them
       ring_reset_begin();
       ring_reset_end(4);
+      ring_read_check(0, 0, 16'hf3e2, "ID after ring_rst_n");
+      for (int engine = 0; engine < 4; engine++) begin
+        ring_read_check(engine + 1, 0, 16'h0204, $sformatf("E%0d WEIGHT_Y_CB after ring_rst_n", engine));
+        ring_read_check(engine + 1, 1, 16'h0002, $sformatf("E%0d WEIGHT_CR after ring_rst_n", engine));
+      end
       weight_check_jobs(cycle + WEIGHT_SETTLE_CYCLES);
 
       // both together at their minimum
@@ -2727,10 +2732,10 @@ module fme_unit_tb;
     for (int engine = 0; engine < 4; engine++) begin
       engine_results[engine] = 0;
       mid_job_writes[engine] = 0;
-      weight_y_cb[engine] = 16'h0104;
-      weight_cr[engine] = 1;
+      weight_y_cb[engine] = 16'h0204;
+      weight_cr[engine] = 2;
       epoch_count[engine] = 0;
-      push_epoch(engine, EPOCH_RING_RESET, 0, 0, 4, 1, 1);
+      push_epoch(engine, EPOCH_RING_RESET, 0, 0, 4, 2, 2);
       stream_floor[0][engine] = 0;
     end
     for (int i = 0; i < 65536; i++) begin

@@ -1,124 +1,0 @@
-include = "signoff/fme_engine.limits.toml"
-name = "fme_engine-eco"
-design = "build/eco/src/designs/fme_engine.json"
-
-[files]
-synth = "build/eco/fme_engine/synth/synth.v"
-def = "build/eco/fme_engine/6_final.def"
-gds = "build/eco/fme_engine/6_final.gds"
-
-# release 1.1 is an ECO on the routed database of release 1.0
-[frozen]
-start = "build/fme_engine/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# no cell is excepted: the ECO removes and moves no start cell, and fillers are not counted
-reason = "the reset word changes after hand-off; cells are only added, in filler sites, and no start cell moves"
-
-# goals from the change's cone: four weight registers (bits 1:0 of Cb and Cr) take one gate each after their
-# next-state cones, and one inverter gives the ring reset's true polarity; the nets are the four old and four new
-# inputs, the inverter's output and the reset register's output, which gains loads
-[[goal]]
-figure = "cells_added"
-max = 5
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 10
-
-[[mode]]
-name = "func"
-sdc = ["constraints/fme_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fme_engine.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["fill_data[251]", "fill_data[252]", "fill_data[253]", "fill_data[254]", "fill_data[255]"]
-reason = "bits 255:251 of a fill beat are reserved and must be 0 by the interface, so the engine never reads them"
-
-# port budgets, each from the mean clock arrival at the engine's registers
-[[timing.port]]
-name = ["ring_in*", "ring_out*"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-against = "mean"
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-against = "mean"
-
-[[timing.port]]
-name = ["rst_n", "ring_rst_n", "scan_en", "test_mode"]
-input_ns = [0.0, 0.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-against = "mean"
-
-[[timing.port]]
-name = "*"
-input_pct = [0, 50]
-output_pct = [0, 50]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-against = "mean"
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each synchronized by two flops in its own fme_reset_ctrl"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request$*"]
-reason = "weight-word request toggle from ring_clk into clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.hold*"]
-reason = "weight word held stable in ring_clk while the synchronized request toggle enables its capture in clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.request_seen$*", "u_ring_node.weights_valid$*"]
-reason = "weight-word acknowledge and shadow-loaded flag from clk into ring_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.u_jobs_done.gray*"]
-reason = "Gray-coded job count from clk into ring_clk, one bit changing per count"
