@@ -10,18 +10,10 @@ HANDOFF_LOAD := flow/handoff/load.tcl $(FLOW_COMMON) $(UNIT_FLOW) flow/top/corne
 HANDOFF_ENGINE_FINAL := $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef
 HANDOFF_UNIT_FINAL := $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/6_final.spef $(UNIT_VIEWS)
 
-# make handoff writes release 1.1, the ECO's databases, and make handoff-1.0 the databases of release 1.0; each
-# runs the rules below on its own build folders
-HANDOFF_RELEASE ?= 1.0
+HANDOFF_RELEASE ?= 2.0
 
-.PHONY: handoff handoff-1.0 handoff-views
-handoff: eco-unit
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.1 HANDOFF_DIR=build/handoff/1.1 \
-	  ENGINE_BUILD=$(ECO_ENGINE) ENGINE_DESIGN=$(ECO_ENGINE_DESIGN) UNIT_BUILD=$(ECO_UNIT) UNIT_DESIGN=$(ECO_UNIT_DESIGN) \
-	  $(ECO_FLAT) -o $(ECO_ENGINE)/5_3_eco.odb -o $(ECO_UNIT)/5_route.odb
-
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff-views HANDOFF_RELEASE=1.0 HANDOFF_DIR=build/handoff/1.0
+.PHONY: handoff handoff-views
+handoff: handoff-views
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST.txt
 
