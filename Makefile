@@ -57,7 +57,7 @@ engine-signoff: engine-views engine-clock-check
 signoff: SIGNOFF_FLAGS = --record
 signoff: engine-signoff
 	$(MAKE) unit-engine-snapshot
-	$(MAKE) unit-gds
+	$(MAKE) unit-gds unit-lef
 	signoff run signoff/fme_unit.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) unit-flat-timing unit-clock-skew four-state fill-latency
 	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v SCAN_CHAINS=$(ENGINE_BUILD)/scan_chains_final.txt CHECKS_BUILD=build/checks/final

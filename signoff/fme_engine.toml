@@ -6,6 +6,11 @@ synth = "build/fme_engine/synth/synth.v"
 def = "build/fme_engine/6_final.def"
 gds = "build/fme_engine/6_final.gds"
 
+# the abstract must equal release 1.1's, so that the chip takes this release as a drop-in replacement
+[[rebuilt]]
+committed = "views/fme_engine.lef"
+built = "build/fme_engine/fme_engine.lef"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fme_engine.sdc"]

@@ -97,19 +97,44 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $row_halo -halo_width_y [expr {$channel_max / 2 + $row_halo}]
 
 # pins
+# Every signal pin stands where the abstract of release 1.1 has it, so that the chip takes this layout as a
+# drop-in replacement. The pin placer chose those places once, from a netlist that has since changed.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$edge_margin_x / 2}] 0] -force_to_die_boundary
-set top_ports [get_ports $result_ports]
-set bottom_ports {}
-foreach port [get_ports *] {
-  if {[get_name $port] ne "clk" && $port ni $top_ports} {
-    lappend bottom_ports [get_name $port]
+set shapes {}
+set abstract [open $pin_abstract]
+set name ""
+while {[gets $abstract line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    PIN {set name [lindex $words 1]; set layer ""}
+    LAYER {set layer [lindex $words 1]}
+    RECT {
+      if {$name ne "" && $layer ne ""} {
+        dict lappend shapes $name [list $layer {*}[lrange $words 1 4]]
+      }
+    }
+    END {
+      if {[lindex $words 1] eq $name} {
+        set name ""
+      }
+    }
   }
 }
-set spine_region [format "%.3f-%.3f" $spine_left $spine_right]
-set_io_pin_constraint -pin_names [lmap port $top_ports { get_name $port }] -region top:$spine_region
-set_io_pin_constraint -pin_names $bottom_ports -region bottom:$spine_region
-place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layers
+close $abstract
+set tech [ord::get_db_tech]
+set placed 0
+foreach term [$block getBTerms] {
+  set port [$term getName]
+  if {![dict exists $shapes $port] || [llength [dict get $shapes $port]] != 1} {
+    error "the abstract $pin_abstract gives port $port no single pin shape"
+  }
+  lassign [lindex [dict get $shapes $port] 0] layer x0 y0 x1 y1
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+  $pin setPlacementStatus FIRM
+  incr placed
+}
+puts "pins: $placed placed as in $pin_abstract"
 
 # power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

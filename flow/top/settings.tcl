@@ -41,11 +41,8 @@ set engines {
   u_engine3 {column right row top orient R180}
 }
 
-# pins
-set clock_pin_layer M5
-set edge_pin_layers {M5 M7}
-set side_pin_layers {M4 M6}
-set result_ports {res_valid res_data[*] res_ready}
+# pins, as in the abstract of release 1.1
+set pin_abstract views/fme_unit.lef
 
 # taps
 set tap_distance 25.0

@@ -28,7 +28,7 @@ export UNIT_BUILD UNIT_ENGINE_LEF UNIT_ENGINE_LIB UNIT_ENGINE_FAST_LIB UNIT_THRE
 include tools/unit.mk
 
 .PHONY: unit-synth unit-floorplan unit-scan unit-place unit-report unit-cts unit-route unit-final unit-gds unit-images \
-  unit-early unit-engine-views unit-engine-snapshot unit-flat-timing unit-clock-skew unit-bump-sources
+  unit-lef unit-early unit-engine-views unit-engine-snapshot unit-flat-timing unit-clock-skew unit-bump-sources
 
 unit-synth: $(UNIT_BUILD)/synth/synth.v
 unit-floorplan: $(UNIT_BUILD)/1_floorplan.odb $(UNIT_BUILD)/reports/bumps_checked.txt $(UNIT_BUILD)/images/1_floorplan.png
@@ -39,6 +39,7 @@ unit-cts: $(UNIT_BUILD)/3_cts.odb
 unit-route: $(UNIT_BUILD)/4_groute.odb $(UNIT_BUILD)/5_route.odb
 unit-final: $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/reports/bumps_checked.txt
 unit-gds: $(UNIT_BUILD)/6_final.gds
+unit-lef: $(UNIT_BUILD)/fme_unit.lef
 unit-images: $(UNIT_BUILD)/images/1_floorplan.png $(UNIT_BUILD)/images/2_place.png
 unit-engine-views: $(UNIT_PLACED_VIEWS)/fme_engine_SS.lib $(UNIT_PLACED_VIEWS)/fme_engine_TT.lib $(UNIT_PLACED_VIEWS)/fme_engine_FF.lib
 
@@ -72,6 +73,8 @@ $(UNIT_BUILD)/keys/cts.key: $(UNIT_BUILD)/2_place.odb flow/top/cts.tcl flow/top/
 $(UNIT_BUILD)/keys/groute.key: $(UNIT_BUILD)/3_cts.odb flow/top/groute.tcl flow/top/corners.tcl $(UNIT_FLOW) $(UNIT_SDC)
 $(UNIT_BUILD)/keys/droute.key: $(UNIT_BUILD)/4_groute.odb flow/top/droute.tcl flow/top/corners.tcl $(UNIT_FLOW) $(UNIT_SDC)
 $(UNIT_BUILD)/keys/final.key: $(UNIT_BUILD)/5_route.odb flow/top/final.tcl flow/top/corners.tcl $(UNIT_FLOW) $(UNIT_SDC)
+$(UNIT_BUILD)/keys/abstract.key: $(UNIT_BUILD)/6_final.odb flow/top/abstract.tcl $(UNIT_FLOW)
+$(UNIT_BUILD)/keys/abstract.key: private KEY_VIEWS = $(UNIT_ENGINE_LEF)
 
 $(UNIT_BUILD)/keys/synth.key: private KEY_VIEWS = $(UNIT_ENGINE_LIB)
 $(addprefix $(UNIT_BUILD)/keys/,floorplan.key place.key report.key cts.key groute.key droute.key final.key): \
@@ -138,6 +141,11 @@ $(UNIT_BUILD)/5_route.odb: $(UNIT_BUILD)/keys/droute.key
 $(UNIT_BUILD)/6_final.odb: $(UNIT_BUILD)/keys/final.key
 	$(call unit_stage,final)
 	cat $(UNIT_BUILD)/reports/final_summary.txt
+
+# abstract of the top for the chip
+$(UNIT_BUILD)/fme_unit.lef: $(UNIT_BUILD)/keys/abstract.key
+	VIEW_DB=$(UNIT_BUILD)/6_final.odb VIEW_LEF=$@ $(UNIT_PNR) -log $(UNIT_BUILD)/logs/abstract.log flow/top/abstract.tcl > /dev/null \
+	  || { tail -20 $(UNIT_BUILD)/logs/abstract.log; exit 1; }
 
 $(UNIT_BUILD)/1_floorplan.def: $(UNIT_BUILD)/1_floorplan.odb ;
 $(UNIT_BUILD)/2_place.def: $(UNIT_BUILD)/2_place.odb ;

@@ -1,0 +1,5 @@
+source flow/top/settings.tcl
+source flow/top/libraries.tcl
+read_lef $engine_lef
+read_db $::env(VIEW_DB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
