@@ -65,6 +65,13 @@ $(ENGINE_BUILD)/images/%.png: $(ENGINE_BUILD)/%.def flow/engine/image.tcl flow/c
 	  || { tail -20 $(ENGINE_BUILD)/logs/image_$*.log; exit 1; }
 	test -s $@
 
+# the spare groups marked on the final layout
+$(ENGINE_BUILD)/images/spares.png: $(ENGINE_BUILD)/6_final.def flow/engine/image.tcl flow/common/lefs.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIRES=0 IMAGE_SPARES=1 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/engine/image.tcl > $(ENGINE_BUILD)/logs/image_spares.log 2>&1 \
+	  || { tail -20 $(ENGINE_BUILD)/logs/image_spares.log; exit 1; }
+	test -s $@
+
 # equivalence of the placed netlist with the RTL
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real build folder with
 # its inputs one level below. scan_en is held off, and the scan outputs leave both designs. The synthesis hints
@@ -185,3 +192,18 @@ $(ENGINE_BUILD)/reports/clock_tree_%.rpt: $(ENGINE_BUILD)/keys/clock_check.key
 	  CLOCK_CORNER=$* CLOCK_SDC=$(ENGINE_SDC) CLOCK_REPORT=$@.new \
 	  $(PNR) -log $(ENGINE_BUILD)/logs/clock_tree_$*.log scripts/clock_tree_check.tcl > /dev/null; \
 	  status=$$?; grep '^clock tree' $(ENGINE_BUILD)/logs/clock_tree_$*.log; test $$status -eq 0 && mv $@.new $@
+
+# hold buffers of a final layout by the clock relation of the paths that they serve
+.PHONY: hold-report-engine hold-report-unit
+hold-report-engine:
+	HOLD_LEVEL=fme_engine HOLD_DB=$(ENGINE_BUILD)/6_final.odb HOLD_SPEF=$(ENGINE_BUILD)/6_final.spef \
+	  HOLD_REPORT=$(ENGINE_BUILD)/reports/hold_buffers.rpt $(PNR) -log $(ENGINE_BUILD)/logs/hold_report.log \
+	  flow/engine/hold_report.tcl > /dev/null || { tail -5 $(ENGINE_BUILD)/logs/hold_report.log; exit 1; }
+	grep '^hold buffers:' $(ENGINE_BUILD)/logs/hold_report.log
+
+hold-report-unit:
+	HOLD_LEVEL=fme_unit HOLD_DB=$(UNIT_BUILD)/6_final.odb HOLD_SPEF=$(UNIT_BUILD)/6_final.spef \
+	  HOLD_ENGINE_VIEWS=$(UNIT_ROUTED_VIEWS) HOLD_REPORT=$(UNIT_BUILD)/reports/hold_buffers.rpt \
+	  $(UNIT_PNR) -log $(UNIT_BUILD)/logs/hold_report.log flow/engine/hold_report.tcl > /dev/null \
+	  || { tail -5 $(UNIT_BUILD)/logs/hold_report.log; exit 1; }
+	grep '^hold buffers:' $(UNIT_BUILD)/logs/hold_report.log
