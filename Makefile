@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/top/top.mk
 include tools/handoff.mk
+include tools/spares.mk
 
 # stages
 engine-synth: $(ENGINE_BUILD)/synth/synth.v
@@ -67,6 +68,7 @@ signoff: engine-signoff
 	  --expect-share 0.90
 	python3 scripts/vt_cells.py fme_engine $(ENGINE_BUILD)/6_final.v --estimate 26000
 	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
+	$(MAKE) spare-report-engine spare-report-unit spare-report-removed
 
 # landing checks
 check:
@@ -87,7 +89,7 @@ $(ENGINE_BUILD)/keys/%.key: FORCE
 $(ENGINE_BUILD)/keys/synth.key: $(ENGINE_DESIGN) $(ENGINE_FILES) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk flow/engine/settings.tcl
 $(ENGINE_BUILD)/keys/floorplan.key: $(ENGINE_BUILD)/synth/synth.v flow/engine/floorplan.tcl $(FLOW_COMMON)
 $(ENGINE_BUILD)/keys/scan.key: $(ENGINE_BUILD)/1_floorplan.odb flow/engine/scan.tcl $(FLOW_COMMON)
-$(ENGINE_BUILD)/keys/place.key: $(ENGINE_BUILD)/2_scan.odb flow/engine/place.tcl $(FLOW_COMMON) $(ENGINE_SDC)
+$(ENGINE_BUILD)/keys/place.key: $(ENGINE_BUILD)/2_scan.odb flow/engine/place.tcl flow/common/spares.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/report.key: $(ENGINE_BUILD)/3_place.odb flow/engine/report.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/checks.key: $(ENGINE_BUILD)/3_place.odb flow/engine/checks.tcl $(FLOW_COMMON) $(ENGINE_SDC)
 $(ENGINE_BUILD)/keys/cts.key: $(ENGINE_BUILD)/3_place.odb flow/engine/cts.tcl flow/engine/restitch.tcl flow/common/gate_regroup.tcl $(FLOW_COMMON) $(ENGINE_SDC)

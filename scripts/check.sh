@@ -30,6 +30,7 @@ step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench,co
 step four-state-rtl make four-state-rtl
 step fill-latency make fill-latency
 step engine-flow make flow-ci
+step spare-reach make spare-report-engine LAYOUT=build/fme_engine/3_place.odb SPARE_DIR=build/check/spares
 step engine-early make engine-early
 step unit-early make unit-engine-views unit-early
 

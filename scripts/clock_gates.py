@@ -12,6 +12,8 @@ parser.add_argument("netlist")
 parser.add_argument("--expect-share", type=float)
 parser.add_argument("--depth", type=int, default=1)
 parser.add_argument("--block", action="append", default=[], metavar="MASTER=NETLIST")
+parser.add_argument("--spares", default=r"^spare_\d+_", metavar="PATTERN",
+                    help="instance names of spare cells, counted apart from the function's")
 args = parser.parse_args()
 
 # kit cell families
@@ -253,13 +255,23 @@ def clock_source(net):
 
 
 # gates and flops
-gates = {name: master for master, name, pins in instances if kit_cell.search(master) and clock_gate.match(master)}
+# Spare flops hang on spare gates whose enable is tied high, so they are counted apart and, in the judged
+# share, as ungated.
+spare = re.compile(args.spares)
+spare_gates = {name for master, name, pins in instances
+               if kit_cell.search(master) and clock_gate.match(master) and spare.search(name)}
+spare_flops = Counter()
+gates = {name: master for master, name, pins in instances
+         if kit_cell.search(master) and clock_gate.match(master) and name not in spare_gates}
 flops = Counter()
 flops_per_gate = Counter({name: 0 for name in gates})
 ungated = defaultdict(Counter)
 gated = 0
 for master, name, pins in instances:
     if not kit_cell.search(master) or not flop.match(master):
+        continue
+    if spare.search(name):
+        spare_flops[master] += 1
         continue
     flops[master] += 1
     clock_bits = pins.get("CLK", [])
@@ -285,11 +297,15 @@ if total == 0:
 
 # report
 share = gated / total
+spare_total = sum(spare_flops.values())
 print(f"{args.level}: flops {total} ({', '.join(f'{master} {count}' for master, count in sorted(flops.items()))})")
+print(f"{args.level}: spare flops {spare_total}, spare clock gates {len(spare_gates)}")
 for master, count in sorted(black_boxes.items()):
     print(f"{args.level}: {master} {count} instances are black boxes, their registers are not counted")
 print(f"{args.level}: clock gates {len(gates)} ({', '.join(f'{master} {count}' for master, count in sorted(Counter(gates.values()).items()))})")
 print(f"{args.level}: gated flops {gated} of {total}, share {share:.3f}")
+with_spares = gated / (total + spare_total)
+print(f"{args.level}: with the spare flops as ungated, gated flops {gated} of {total + spare_total}, share {with_spares:.3f}")
 if gates:
     counts = sorted(flops_per_gate.values())
     print(f"{args.level}: flops per gate min {counts[0]} median {statistics.median(counts):g} max {counts[-1]}")
@@ -303,10 +319,10 @@ for group, by_source in sorted(ungated.items(), key=lambda item: -sum(item[1].va
 
 # hardened blocks
 # A block's own netlist is counted by this script, and its figures go in once for each instance.
-judged = share
+judged = with_spares
 if args.block:
     whole_gated = gated
-    whole_total = total
+    whole_total = total + spare_total
     for entry in args.block:
         master, _, netlist = entry.partition("=")
         if not netlist:
@@ -314,13 +330,16 @@ if args.block:
         if master not in black_boxes:
             fail(f"--block {master}: no instance of it in {args.netlist}")
         result = subprocess.run([sys.executable, sys.argv[0], master, netlist], capture_output=True, text=True)
-        found = re.search(rf"^{re.escape(master)}: gated flops (\d+) of (\d+), share", result.stdout, re.M)
+        found = re.search(rf"^{re.escape(master)}: with the spare flops as ungated, gated flops (\d+) of (\d+), share",
+                          result.stdout, re.M)
         if result.returncode != 0 or not found:
             fail(f"--block {master}: no count from {netlist}: {result.stderr.strip() or result.stdout.strip()}")
         whole_gated += black_boxes[master] * int(found.group(1))
         whole_total += black_boxes[master] * int(found.group(2))
-        print(f"{args.level}: {master} {black_boxes[master]} instances of {found.group(1)} gated flops of {found.group(2)}")
+        print(f"{args.level}: {master} {black_boxes[master]} instances of {found.group(1)} gated flops of {found.group(2)}"
+              " (spare flops counted as ungated)")
     judged = whole_gated / whole_total
-    print(f"{args.level}: with its blocks, gated flops {whole_gated} of {whole_total}, share {judged:.3f}")
+    print(f"{args.level}: with its blocks and every spare flop as ungated, gated flops {whole_gated} of {whole_total}, "
+          f"share {judged:.3f}")
 if args.expect_share is not None and judged < args.expect_share:
     fail(f"gated share {judged:.3f} below {args.expect_share}")

@@ -20,6 +20,9 @@ proc draw {} {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  if {[info exists ::env(IMAGE_SPARES)] && $::env(IMAGE_SPARES) eq "1"} {
+    select -type Inst -name spare_* -highlight 0
+  }
   save_image -resolution [expr {$height / 600.0}] $::env(IMAGE_PNG)
 }
 gui::show draw false

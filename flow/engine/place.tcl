@@ -13,6 +13,12 @@ set db [ord::get_db]
 # global placement
 global_placement -timing_driven -density $place_density
 
+# spare groups
+source flow/common/spares.tcl
+set spare_points [spare_grid $block $spare_pitch $spare_reach $spare_clearance $spare_pin_clearance]
+create_spare_groups $block $spare_points [$block findNet clk] [$block findNet ring_clk] [$block findNet scan_en] \
+  [register_centre $block ring_clk]
+
 # scan flops by clock
 set domain {}
 foreach clock {clk ring_clk} {

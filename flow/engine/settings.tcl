@@ -63,6 +63,14 @@ set min_clock_layer M4
 set tap_distance 25
 set place_density 0.65
 
+# spare cells
+# Groups stand about a pitch apart, and every row spot is kept within the design reach of a group's centre, so
+# that legalization leaves each register within the 30 um limit.
+set spare_pitch 25.0
+set spare_reach 26.0
+set spare_clearance 3.0
+set spare_pin_clearance 6.0
+
 # scan
 set clk_chains 7
 set ring_chain 7

@@ -8,4 +8,22 @@ read_lef $engine_lef
 read_def $::env(PICTURE_DEF)
 
 # supply wires hidden, so that cells and pins show
-save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+if {![info exists ::env(PICTURE_SPARES)] || $::env(PICTURE_SPARES) ne "1"} {
+  save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+  return
+}
+
+# spare groups over the spine, with the wires hidden
+proc draw {} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  select -type Inst -name spare_* -highlight 0
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+}
+gui::show draw false

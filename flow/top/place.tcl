@@ -80,6 +80,12 @@ foreach anchor $anchors {
   [lindex $anchor 0] setPlacementStatus PLACED
 }
 
+# spare groups
+source flow/common/spares.tcl
+set spare_points [spare_grid $block $spare_pitch $spare_reach $spare_clearance $spare_pin_clearance]
+create_spare_groups $block $spare_points [$block findNet clk] [$block findNet ring_clk] [$block findNet scan_en] \
+  [register_centre $block ring_clk]
+
 # scan flops by clock
 set db [ord::get_db]
 set domain {}

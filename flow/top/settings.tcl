@@ -75,6 +75,12 @@ set clock_layers M4-M7
 set place_density 0.55
 set engine_register_reach 15.0
 
+# spare cells, two columns either side of the spine's centre line
+set spare_pitch 25.0
+set spare_reach 26.0
+set spare_clearance 3.0
+set spare_pin_clearance 6.0
+
 # scan
 set clk_chains {32 33 34}
 set ring_chain 35

@@ -64,9 +64,9 @@ $(UNIT_BUILD)/keys/%.key: FORCE
 
 $(UNIT_BUILD)/keys/synth.key: $(UNIT_DESIGN) $(UNIT_FILES) $(UNIT_SDC) $(UNIT_SYNTH_SCRIPT) tools/unit.mk \
   flow/top/settings.tcl
-$(UNIT_BUILD)/keys/floorplan.key: $(UNIT_BUILD)/synth/synth.v flow/top/floorplan.tcl $(UNIT_FLOW) $(UNIT_SDC)
+$(UNIT_BUILD)/keys/floorplan.key: $(UNIT_BUILD)/synth/synth.v flow/top/floorplan.tcl views/fme_unit.lef $(UNIT_FLOW) $(UNIT_SDC)
 $(UNIT_BUILD)/keys/scan.key: $(UNIT_BUILD)/1_floorplan.odb flow/top/scan.tcl $(UNIT_FLOW)
-$(UNIT_BUILD)/keys/place.key: $(UNIT_BUILD)/1_scan.odb flow/top/place.tcl $(UNIT_FLOW) $(UNIT_SDC)
+$(UNIT_BUILD)/keys/place.key: $(UNIT_BUILD)/1_scan.odb flow/top/place.tcl flow/common/spares.tcl $(UNIT_FLOW) $(UNIT_SDC)
 $(UNIT_BUILD)/keys/report.key: $(UNIT_BUILD)/2_place.odb flow/top/report.tcl $(UNIT_FLOW) $(UNIT_SDC)
 $(UNIT_BUILD)/keys/cts.key: $(UNIT_BUILD)/2_place.odb flow/top/cts.tcl flow/top/shift_hold.tcl flow/top/corners.tcl flow/common/gate_regroup.tcl \
   $(UNIT_FLOW) $(UNIT_SDC)
@@ -190,6 +190,12 @@ $(UNIT_BUILD)/images/%.png: $(UNIT_BUILD)/%.def flow/top/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen $(VIEWER) flow/top/picture.tcl > $(UNIT_BUILD)/logs/picture_$*.log 2>&1 \
 	  || { tail -20 $(UNIT_BUILD)/logs/picture_$*.log; exit 1; }
 	test -s $@ && test $$(stat -c %s $@) -lt 300000
+
+$(UNIT_BUILD)/images/spares.png: $(UNIT_BUILD)/6_final.def flow/top/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 PICTURE_SPARES=1 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/top/picture.tcl > $(UNIT_BUILD)/logs/picture_spares.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/logs/picture_spares.log; exit 1; }
+	test -s $@
 
 # flat timing across both levels, one mode and corner a session
 FLAT_TOP_NETLIST ?= $(UNIT_BUILD)/6_final.v
