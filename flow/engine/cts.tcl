@@ -212,8 +212,10 @@ report_clock_latency -digits 1 > $build_dir/reports/cts_latency.rpt
 report_clock_skew -digits 1 >> $build_dir/reports/cts_latency.rpt
 
 # repair at both corners
+# Hold repair pads only the ends that miss the margin. By default it also spends free room on ends that already
+# meet it, and most of eng-15's functional and scan hold buffers met hold without their delay once routed.
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -107,7 +107,7 @@ if {$setup >= 0 && $hold >= $hold_margin} {
 
   # repair on extracted parasitics
   global_route -start_incremental
-  repair_timing -setup -hold -hold_margin $hold_margin
+  repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
   detailed_placement
 
   # rewire every net that touches a new, moved or resized cell

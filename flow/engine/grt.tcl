@@ -21,7 +21,7 @@ puts [format "global route: wns %.1f ps, tns %.1f ps, hold %.1f ps" [worst_slack
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -1,9 +1,24 @@
-# scan chains by clock leaf
-# Each chain keeps its flops and its length, but its flops are taken leaf by leaf, so that a scan hop crosses
-# from one clock leaf to another only once per leaf. A hop between leaves sees the derate on the clock path that
-# its flops do not share, which took most of the engine's hold buffers. Leaves follow the mean position of their
-# flops in the placed chain, and each leaf keeps the placed order, so the chain stays short. A synchronizer's
-# two stages stay together.
+# scan chains by clock gate and leaf
+# Each chain keeps its flops and its length, but its flops are taken gate by gate and, under each gate, leaf by
+# leaf, so that a scan hop leaves a gate's tree only once per gate and a leaf only once per leaf. A hop between
+# two gates' trees sees the derate on all of both subtrees, which took most of the engine's scan hold buffers.
+# Gates and leaves follow the mean position of their flops in the placed chain, and each leaf keeps the placed
+# order, so the chain stays short. A synchronizer's two stages stay together.
+proc leaf_source {net} {
+  while 1 {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 proc restitch_by_leaf {block chain_path out_path sync_pattern} {
   set chains {}
   set input [open $chain_path]
@@ -28,6 +43,8 @@ proc restitch_by_leaf {block chain_path out_path sync_pattern} {
   puts $output "chain position flop clock inverted"
   set crossings_before 0
   set crossings_after 0
+  set gates_before 0
+  set gates_after 0
   dict for {index members} $chains {
     # units and their leaves
     set units {}
@@ -45,43 +62,50 @@ proc restitch_by_leaf {block chain_path out_path sync_pattern} {
     }
     set leaf_sum {}
     set leaf_count {}
+    set gate_sum {}
+    set gate_count {}
+    set source_of {}
     foreach unit $units {
       lassign $unit leaf position
+      if {![dict exists $source_of $leaf]} {
+        dict set source_of $leaf [leaf_source $leaf]
+      }
+      set source [dict get $source_of $leaf]
       dict incr leaf_count $leaf
       dict set leaf_sum $leaf [expr {[dict exists $leaf_sum $leaf] ? [dict get $leaf_sum $leaf] + $position : $position}]
-    }
-    set leaf_order {}
-    dict for {leaf count} $leaf_count {
-      lappend leaf_order [list [expr {double([dict get $leaf_sum $leaf]) / $count}] $leaf]
-    }
-    set rank {}
-    set number 0
-    foreach item [lsort -real -index 0 $leaf_order] {
-      dict set rank [lindex $item 1] $number
-      incr number
+      dict incr gate_count $source
+      dict set gate_sum $source [expr {[dict exists $gate_sum $source] ? [dict get $gate_sum $source] + $position : $position}]
     }
     set keyed {}
     foreach unit $units {
       lassign $unit leaf position unit_members
-      lappend keyed [list [dict get $rank $leaf] $position $unit_members]
+      set source [dict get $source_of $leaf]
+      lappend keyed [list [expr {double([dict get $gate_sum $source]) / [dict get $gate_count $source]}] \
+        [expr {double([dict get $leaf_sum $leaf]) / [dict get $leaf_count $leaf]}] $position $unit_members]
     }
     set ordered {}
-    foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend ordered {*}[lindex $unit 2]
+    foreach unit [lsort -real -index 0 [lsort -real -index 1 [lsort -integer -index 2 $keyed]]] {
+      lappend ordered {*}[lindex $unit 3]
     }
     if {[llength $ordered] != [llength $members]} {
       error "chain $index lost flops in the new order"
     }
 
-    # hop counts across leaves
-    foreach list [list $members $ordered] counter {crossings_before crossings_after} {
+    # hop counts across leaves and gates
+    foreach list [list $members $ordered] counter {crossings_before crossings_after} gate_counter {gates_before gates_after} {
       set last ""
+      set last_source ""
       foreach entry $list {
         set leaf [[[lindex $entry 0] findITerm CLK] getNet]
+        set source [leaf_source $leaf]
         if {$last ne "" && $leaf ne $last} {
           incr $counter
         }
+        if {$last_source ne "" && $source ne $last_source} {
+          incr $gate_counter
+        }
         set last $leaf
+        set last_source $source
       }
     }
 
@@ -134,4 +158,5 @@ proc restitch_by_leaf {block chain_path out_path sync_pattern} {
   }
   puts "scan restitch: $removed buffers without loads removed"
   puts "scan restitch: $crossings_before hops between clock leaves before, $crossings_after after"
+  puts "scan restitch: $gates_before hops between clock gates' trees before, $gates_after after"
 }

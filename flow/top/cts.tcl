@@ -238,7 +238,7 @@ repair_design
 repair_timing -setup -skip_pin_swap
 # hold buffers may be delay cells, which are barred elsewhere
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

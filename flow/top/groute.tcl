@@ -22,7 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental

@@ -26,7 +26,7 @@ foreach chain [lsort -integer [lmap port [get_ports scan_in*] {regsub {.*\[(\d+)
 # shift hold
 # The functional repair leaves the scan paths alone, because func holds scan_en at 0.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $shift_hold_margin -max_buffer_percent $hold_buffer_percent -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
