@@ -92,7 +92,10 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set branch_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 set trunk_step 110.0
-set balance_tolerance 6.0
+# The placed estimate read the spine against the engines 14 ps off the routed gap (unit-13: -19.5 ps placed,
+# -5.7 ps routed without a buffer), and a delay buffer moves the gap by about 22 ps, so a buffer is added only
+# beyond 20 ps. At 6 ps unit-13 took one, and the engines came 20 ps late, 40 ps at FF.
+set balance_tolerance 20.0
 set hold_margin 5
 set shift_hold_margin 10
 # The top's ports count from the register nearest the mean clock arrival. Flat timing finds it among the engines'
