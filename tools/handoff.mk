@@ -4,7 +4,7 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach set,rebudgeted first,fme_engine_$(mode)_$(set))) fme_unit_func fme_unit_shift
 HANDOFF_FLAT := $(foreach mode,func shift,$(foreach corner,SS FF,flat_$(mode)_$(corner).txt)) clock_skew_SS.txt clock_skew_FF.txt
 HANDOFF_FILES := fme_engine.gds fme_engine.lef fme_engine_SS.lib fme_engine_TT.lib fme_engine_FF.lib fme_engine.v \
-  fme_engine_slow.spef fme_engine_fast.spef fme_engine_scan_chains.txt fme_unit.gds fme_unit.v fme_unit_slow.spef \
+  fme_engine_slow.spef fme_engine_fast.spef fme_engine_scan_chains.txt fme_unit.gds fme_unit.lef fme_unit.v fme_unit_slow.spef \
   fme_unit_fast.spef fme_unit_scan_chains.txt $(HANDOFF_SDCS:%=%.sdc) $(HANDOFF_FLAT) sdc_comparison.txt
 HANDOFF_LOAD := flow/handoff/load.tcl $(FLOW_COMMON) $(UNIT_FLOW) flow/top/corners.tcl
 HANDOFF_ENGINE_FINAL := $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef
@@ -31,6 +31,8 @@ $(HANDOFF_DIR)/fme_engine.v: $(ENGINE_BUILD)/6_final.v
 $(HANDOFF_DIR)/fme_unit.gds: $(UNIT_BUILD)/6_final.gds
 	$(handoff_copy)
 $(HANDOFF_DIR)/fme_unit.v: $(UNIT_BUILD)/6_final.v
+	$(handoff_copy)
+$(HANDOFF_DIR)/fme_unit.lef: $(UNIT_BUILD)/fme_unit.lef
 	$(handoff_copy)
 
 # scan chains as the top's shift check reads them
