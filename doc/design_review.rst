@@ -5,7 +5,9 @@ R1 to R8 are the findings of the review of the plan before design work, and S1
 to S5 those of a second review of the plan. G1 to G6 are the faults that runs
 showed when clock gating throughout, the fixed outlines, the top clock tree
 from the port and the engine's scan order by clock leaf were brought in, and
-G7 to G12 those of a review of these changes. The
+G7 to G12 those of a review of these changes. B1 to B4 are the findings of the
+review of the release 2.0 plan (spare cells and the hold repair at its cause),
+and B5 to B9 the faults that the runs of release 2.0 showed. The
 fixes are part of the Specification document and the Interface document.
 
 .. list-table::
@@ -229,6 +231,144 @@ fixes are part of the Specification document and the Interface document.
      - sign-off goal ``die_area_um2`` at both levels (at most 32,149 and
        151,571 um2), and the floorplan of eng-15 at 52.6%
 
+   * - G7
+     - Shift hold repair moved the scan outputs' minimum delay to +15 ps,
+       which eases an output's hold check instead of tightening it
+       (``scan_out[32]``: 55.5 ps in sign-off, seen as 70.5 ps by the repair).
+     - medium
+     - Both scan inputs and outputs are moved to -15 ps. Flat timing now also
+       reports the top's own input and output ports (row ``top_ports``).
+     - flat timing of the release run, row ``top_ports``
+   * - G8
+     - The engine's sign-off equivalence held ``test_mode`` at 0, so it could
+       not see the eng-14 fault of inferred gates that open in test mode; the
+       project's own proof with ``test_mode`` free covers only the placed
+       netlist.
+     - medium
+     - The engine's sign-off configuration holds only ``scan_en`` at 0, as the
+       top's does.
+     - sign-off check ``equiv`` of the engine with ``test_mode`` free
+   * - G9
+     - The Gray job counter loads only on a change. A mutant that drops bit 15
+       from that test (mutant 16) freezes the count at the wrap after 65,536
+       results, about 30 ms of full rate, which no bench run reaches.
+     - medium
+     - None in this round: the benches stay as they are for the gating change.
+       The mutant is listed as a miss.
+     - none (listed in the Tests document, section Surviving mutants)
+   * - G10
+     - With the port as the only common point, the derate on whole paths is
+       5% of 434.4 + 411.5 ps, 42.3 ps, over the 40 ps derate share, and at FF
+       the spine's sinks come about 21 ps ahead of the engines'.
+     - medium
+     - The split is re-derived for a tree rooted at the port: 40 ps nominal
+       and 60 ps derate, with figures at SS and FF (82.1 and 74.6 ps).
+     - clock skew script at SS and FF (unit-11)
+   * - G11
+     - The ``ring_clk`` balance stopped after 20 steps without an error, and
+       no project check measures ``ring_clk`` skew after routing.
+     - low
+     - The balance now stops with an error outside its tolerance. The
+       ``ring_clk`` skew after routing is left to the sign-off's clock checks.
+     - top clock tree stage (unit-11: gap -4.3 ps, no step)
+   * - G12
+     - Documents disagreed with the code: the balance uses the engines'
+       latest sink and not their mean, the skid gates' reason was given as
+       ``port_reset``, ``port_reset`` in test mode was said to follow the pin
+       at once on release, and a figure of unshared clock path exceeded the
+       engine's insertion.
+     - low
+     - The Specification document and the run record were corrected.
+     - none (documents)
+   * - B1
+     - A single column of 16 spine groups cannot reach the engine-facing
+       registers at the spine's edges: a register halfway between two groups
+       is 24 um away in a straight line and 34 um in wire distance, and the
+       reach check fails.
+     - medium
+     - Two columns of groups, 8.98 um either side of the spine's centre line
+       (the quarter points of its 35.9 um rows), at 24.06 um upright, 36
+       groups. The reach is measured as wire distance to a group's centre.
+     - ``make spare-report-unit`` and ``make spare-report-engine`` on both
+       final layouts (worst 20.6 and 25.8 um); ``make spare-report-removed``
+       on the engine, where the report fails without one group (32.6 um). At
+       the top no single group's loss pushes a register past 30 um (29.4 um at
+       most), so the failing case is shown on the engine only.
+   * - B2
+     - Comparing release 2.0's whole abstract with release 1.1's cannot pass:
+       the Liberty arcs follow the new tree and the recovered hold buffers.
+     - high
+     - Only the LEF abstracts (pins, outline, obstructions of whole layers)
+       are compared with release 1.1's, which stand in the project as
+       generated views. The Liberty views are release 2.0's own, and the
+       budgets are judged by the flat run.
+     - the sign-off's rebuilt check at both levels; flat timing per instance
+       against release 1.1's figures (run record unit-13)
+   * - B3
+     - A spare flop on the nearest leaf sits behind an unrelated gate whose
+       enable has no reset term, so a bit made from it is unknown after reset.
+       A flop on the gate's input net arrives a gate and a subtree early and
+       breaks the skew budget. No spare flop exists on ``ring_clk``.
+     - medium
+     - Each group's flop hangs on a clock gate of its own, enable tied high
+       and test enable ``scan_en``. The group nearest each level's
+       ``ring_clk`` registers adds a ``ring_clk`` flop on the ``ring_clk``
+       chain.
+     - the clock measure across both levels, the scan shift check through
+       every chain and the four-state check, all with the spare flops in
+       (``make signoff``)
+   * - B4
+     - Ungated spare flops lower the spine's own gated share.
+     - low
+     - The gated share is given for the functional flops and, judged, with
+       every spare flop counted as ungated. The engine and the unit with its
+       engines stay above 90%; the spine's own share is recorded alone.
+     - ``scripts/clock_gates.py``, which prints the share without and with the
+       spare flops
+   * - B5
+     - The top's pins moved. The pin placer places them from the netlist, and
+       release 2.0's netlist differs in the ``ID`` constant, so 430 of 501
+       pins left their release 1.1 places and the top's abstract differed
+       (unit-12).
+     - high
+     - The top's floorplan takes every signal pin from the committed abstract
+       of release 1.1.
+     - the sign-off's rebuilt check of the top's abstract (unit-13 onwards)
+   * - B6
+     - The regrouping compared sibling gates by the names of their enable and
+       test enable nets. Placement had buffered those nets, so the gates of
+       one delay line fell into different families, and 349 of the 416
+       delay-line hold buffers of eng-15 sat between such gates.
+     - medium
+     - Siblings are found by the source of each pin, traced through buffers
+       and inverter pairs, and registers joined by a transfer without logic
+       move to one gate as a unit.
+     - hold buffer report of eng-18: no buffered pair between sibling gates
+   * - B7
+     - Hold repair pads ends that already meet its margin, so most of
+       eng-15's functional and scan buffers were not needed once routed (all
+       but 59 functional pairs and 18 scan hops met hold without them).
+     - medium
+     - Repair pads only the ends that miss the 5 ps margin, at every stage of
+       both levels.
+     - hold buffer report of eng-18 and unit-13; hold at FF in both modes in
+       the sign-off and in flat timing
+   * - B8
+     - Hanging the two wrapper gates of a store row on one clock net still
+       leaves their own subtrees, about 160 ps of unshared clock path, and
+       raised the engine's hold buffers from 2,601 to 2,948 (eng-17).
+     - low
+     - The step was dropped. The store rows keep their two gates, which
+       their enables need, and 49 buffers remain on them.
+     - hold buffer report of eng-18
+   * - B9
+     - The hold report stopped at the open outputs of spare cells, which have
+       no net.
+     - low
+     - An unannotated driver without a net is skipped, as one with no load
+       was.
+     - hold buffer report of eng-18
+
 Runs named above
 ----------------
 
@@ -298,52 +438,3 @@ simulation.
 The four-state simulation after reset (tests/four_state) passes at both
 levels. The clock skew script over both levels, the flat timing run and the
 sign-off runs of both levels are recorded in runs/.
-   * - G7
-     - Shift hold repair moved the scan outputs' minimum delay to +15 ps,
-       which eases an output's hold check instead of tightening it
-       (``scan_out[32]``: 55.5 ps in sign-off, seen as 70.5 ps by the repair).
-     - medium
-     - Both scan inputs and outputs are moved to -15 ps. Flat timing now also
-       reports the top's own input and output ports (row ``top_ports``).
-     - flat timing of the release run, row ``top_ports``
-   * - G8
-     - The engine's sign-off equivalence held ``test_mode`` at 0, so it could
-       not see the eng-14 fault of inferred gates that open in test mode; the
-       project's own proof with ``test_mode`` free covers only the placed
-       netlist.
-     - medium
-     - The engine's sign-off configuration holds only ``scan_en`` at 0, as the
-       top's does.
-     - sign-off check ``equiv`` of the engine with ``test_mode`` free
-   * - G9
-     - The Gray job counter loads only on a change. A mutant that drops bit 15
-       from that test (mutant 16) freezes the count at the wrap after 65,536
-       results, about 30 ms of full rate, which no bench run reaches.
-     - medium
-     - None in this round: the benches stay as they are for the gating change.
-       The mutant is listed as a miss.
-     - none (listed in the Tests document, section Surviving mutants)
-   * - G10
-     - With the port as the only common point, the derate on whole paths is
-       5% of 434.4 + 411.5 ps, 42.3 ps, over the 40 ps derate share, and at FF
-       the spine's sinks come about 21 ps ahead of the engines'.
-     - medium
-     - The split is re-derived for a tree rooted at the port: 40 ps nominal
-       and 60 ps derate, with figures at SS and FF (82.1 and 74.6 ps).
-     - clock skew script at SS and FF (unit-11)
-   * - G11
-     - The ``ring_clk`` balance stopped after 20 steps without an error, and
-       no project check measures ``ring_clk`` skew after routing.
-     - low
-     - The balance now stops with an error outside its tolerance. The
-       ``ring_clk`` skew after routing is left to the sign-off's clock checks.
-     - top clock tree stage (unit-11: gap -4.3 ps, no step)
-   * - G12
-     - Documents disagreed with the code: the balance uses the engines'
-       latest sink and not their mean, the skid gates' reason was given as
-       ``port_reset``, ``port_reset`` in test mode was said to follow the pin
-       at once on release, and a figure of unshared clock path exceeded the
-       engine's insertion.
-     - low
-     - The Specification document and the run record were corrected.
-     - none (documents)

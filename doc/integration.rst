@@ -16,7 +16,7 @@ integration sees. The pins, pin order, outlines, clock trees and placement of
 both levels are those of release 1.0, and the figures below hold for both
 releases within 0.1 ps. Figures marked hand-off come from ``make handoff-1.0``
 on release 1.0; ``make handoff`` on release 1.1 gave them within the same
-0.1 ps (``runs/release.rst``).
+0.1 ps (``runs/release-1.1.rst``).
 
 Hand-off views
 --------------

@@ -773,10 +773,13 @@ Full scan uses SDFH flops, which replace the plain flops after the floorplan
 and are stitched in placement order after a first global placement. Each chain
 stays in one clock domain and holds at most about 1,500 flops. In the engine
 the chains are stitched again once the clock tree is built. Each chain keeps
-its flops and its length but takes them leaf by leaf, so that a shift hop
-seldom crosses between the trees of two gates, where it would need hold
-buffers (section Hold repair in the engine). In eng-15 this cut the hops
-between clock leaves from 7,429 to 799. The final chain map is
+its flops and its length but takes them gate by gate and, under each gate,
+leaf by leaf, so that a shift hop seldom crosses between the trees of two
+gates, where it would need hold buffers (section Hold repair in the engine).
+In eng-15 the order by leaf alone cut the hops between clock leaves from 7,429
+to 799. From release 2.0 the order by gate first leaves 566 hops between two
+gates' trees (eng-18). Every spare flop is on a chain of its own clock
+(section Spare cells). The final chain map is
 ``scan_chains_final.txt``, which the scan shift check of the final netlist and
 the top read.
 
@@ -877,6 +880,86 @@ it.
 The bottom edge takes 434 pins. Under the 40 um spine, M5 has 833 tracks and
 M7 has 625. At one pin on every second track, M5 gives 416 places, which is
 short, so M7 takes the rest. The 66 result pins fit on M5.
+
+The pin placer set these places once, from the netlist of release 1.0. From
+release 2.0 the floorplan takes every signal pin, with its layer and shape,
+from the top's abstract of release 1.1, which stands in the project as a
+generated view. The placer's result follows the netlist, and the netlist of
+release 2.0 differs in the ``ID`` constant, so it moved 430 of 501 pins.
+The rebuilt check of the sign-off compares the abstract of each level with
+release 1.1's.
+
+Spare cells
+-----------
+
+Groups of spare cells let a later change be made in the metal layers alone.
+Each group holds the cells below, all LVT. The combinational inputs are tied
+to the group's own TIELO cell and their outputs are open. The flop hangs on the
+group's own clock gate, whose enable is tied high by the group's TIEHI cell and
+whose test enable is ``scan_en``. The flop is therefore clocked in reset and
+in functional mode, balanced by the tree like any gated register, and a change
+can still gate it by moving the enable off its tie. Its D input is tied low,
+and it sits on a ``clk`` scan chain, so shift tests it and a change can use it
+without touching the base layers.
+
+==============================  =====  ================================
+Cell                            Count  Use
+==============================  =====  ================================
+NAND2x1, NOR2x1, INVx1          2      general logic
+AOI22x1, OAI22x1, XOR2x1        1      wider functions, inversion with
+                                       an input tied
+BUFx2                           1      buffering, delay
+ICGx4                           1      the flop's clock gate
+SDFHx1                          1      state bit on a ``clk`` chain
+TIELOx1, TIEHIx1                1      the group's ties
+SDFHx1 on ``ring_clk``          1      one group at each level only
+==============================  =====  ================================
+
+The group nearest the centre of the level's ``ring_clk`` registers (the
+engine's ring node, the spine's ring logic) also holds a flop on ``ring_clk``,
+on the ``ring_clk`` chain, so that a ring-readable status bit needs no
+crossing of its own.
+
+Groups are created after the first global placement and before the scan
+chains are stitched and the tree is built. Their combinational cells and ties
+are dont_touch, so repair neither sizes nor removes them. The clock gate and
+the flop are left to the tree builder and the clock trim. The instances are
+named ``spare_NN_role``, by which ``scripts/spare_report.tcl`` lists them.
+
+Grid
+~~~~
+
+The placement script reads the standard-cell area from the rows and the
+keep-outs from the macros and pins. The core is cut into rows of groups at
+about 25 um. On each such row, every run of placement rows between two macros
+gets as many groups as it takes 25 um pitches, at the centres of equal parts,
+and a place closer than 3 um to a macro or 6 um to a pin edge is dropped.
+Spots of the standard-cell area that the grid leaves further than 26 um (wire
+distance, x plus y) from a group then get a group of their own, worst spot
+first. The limit for a register is 30 um to the centre of the nearest complete
+group, so legalization and the spread of a group's cells have 4 um.
+
+=======  ======================================================  ======
+Level    Grid                                                    Groups
+=======  ======================================================  ======
+engine   9 rows of 23.25 um; 1 group in the aligner channel      42
+         (21 um), 3 in the logic band beside the banks, 2 beside
+         the source SRAM, 6 across each gap between bank rows,
+         and 4 to fill the gaps' corners
+spine    18 rows of 24.06 um; the 35.9 um spine rows get 2       36
+         groups each, 8.98 um either side of the centre line
+=======  ======================================================  ======
+
+A single column of spine groups would leave the engine-facing registers at the
+spine's edges about 34 um away in wire distance, so the spine has two.
+
+The engine's groups add 589 cells (14 a group and the ring flop), 0.6% of its
+cell area, and the spine's 505. The run records and tables count them apart
+from the function's cells. ``make spare-report-engine`` and
+``make spare-report-unit`` list every group with its cells and places, and
+fail if a group is incomplete or a register lies more than 30 um from a
+complete group. ``make spare-report-removed`` removes the group whose loss
+leaves a register farthest away and must see the report fail.
 
 Clocking
 --------
@@ -987,33 +1070,69 @@ Hold repair in the engine
 Registers behind different clock gates share their clock path only down to
 the point where the gates' trees part. Where data passes between them, the
 derate on the unshared part counts against hold, and hold is repaired with
-buffers. ``flow/engine/hold_report.tcl`` classes the hold buffers of the final
-engine at FF by the paths that they serve. Each buffer is counted once, in the
-first of the classes scan, ports and functional that it serves.
+buffers. ``flow/engine/hold_report.tcl`` (``make hold-report-engine``, and
+``make hold-report-unit`` for the top) classes the hold buffers of a final
+layout at FF. Each buffer is counted once, in the first of the classes scan,
+ports and functional that it serves. For every buffered pair of registers the
+report also gives the clock relation of the two ends, whether logic lies
+between them, the timer's hold slack and the need, which is the buffers'
+delay less that slack.
 
-==========================  ========  ========
-Hold buffers                eng-13    eng-15
-==========================  ========  ========
-Scan                        2,813     451
-Ports                       1,186     1,290
-Functional                  475       1,506
-Total                       4,474     3,247
-Engine cells after layout   56,090    51,491
-==========================  ========  ========
+==========================  ========  ========  ========
+Hold buffers                eng-13    eng-15    eng-18
+==========================  ========  ========  ========
+Scan                        2,813     451       64
+Ports                       1,186     1,290     1,006
+Functional                  475       1,506     355
+Total                       4,474     3,247     1,425
+Engine cells after layout   56,090    51,491    50,330
+==========================  ========  ========  ========
 
-In eng-15, 428 of the 451 scan buffers sit on hops between the trees of
-different gates. The two flops of such a buffered hop part high in the tree,
-where a shared leaf leaves them only a few ps of clock path apart. The
-restitch by clock leaf keeps such hops few (section Test mode and scan).
-Most of the other buffers sit on three kinds of path:
+In eng-15 the functional buffers sat on transfers without logic: the SATD
+store rows' ``head <= tail`` (504 buffers, 435 pairs), the vertical filter's
+delay lines (416) and the job beat into the source SRAM (173). The scan
+buffers sat on hops between two gates' trees (428 of 451). Three causes were
+found, and release 2.0 removes each at its source.
 
-* the store rows of the SATD unit (``u_satd.g_store``), where the head takes
-  the tail's value with no logic between two wrapper gates (475 endpoints)
-* the vertical filter's delay lines (``history_y``, ``history_cb``,
-  ``history_cr`` and ``delay_chroma``), where neighbouring stages hang on
-  sibling gates (about 410 endpoints)
-* the port inputs ``fill_data`` and ``job_data``, whose minimum input delay is
-  0 (978 and 267 buffers)
+* The sibling gates of a delay line were not found. Placement buffers the
+  wide enable and scan enable nets, so siblings compared by net name fell into
+  different families, and 349 of the 416 delay-line buffers sat between gates
+  that the regrouping held unrelated. Siblings are now found by the source of
+  their clock, enable and test enable, traced through buffers and inverter
+  pairs (section Regrouping of sibling gates).
+* The regrouping split a delay line's stages by place. Registers joined by a
+  transfer without logic now move as one unit, so both ends hang on one gate
+  (eng-18: 1,712 transfers).
+* Hold repair padded ends that already met its margin. By default it spends
+  free room on such ends, and in eng-15 all but 59 functional pairs and 18
+  scan hops met hold without their buffers in the final timing. Repair now
+  pads only the ends that miss the margin of 5 ps.
+
+The store rows' head and tail sit behind two wrapper gates with different
+enables, so they cannot share a gate. Placing the two gates side by side and
+hanging both on one clock net (eng-17) raised the buffers from 2,601 to 2,948,
+because each gate's own subtree is about three levels deep and leaves some
+160 ps of unshared clock path. That step was dropped. With the padding gone,
+49 buffers remain on these rows.
+
+The port buffers follow the minimum input delay of 0 against the mean clock
+arrival, which the budgets keep. The delay counts from the early, derated
+arrival of the reference, while each port register is checked at its late
+arrival, so the derate on the whole insertion, the uncertainty and the flop's
+hold time form a window of about 33 ps that the port path must fill. The port
+registers are clocked within 4 ps of the mean (eng-18: ``fill_data`` -1.1 to
++2.2 ps, ``job_data`` -3.8 to +0.6 ps), so no register lies late enough for
+its own arrival to lift the need, and the 808 ``fill_data`` and 187
+``job_data`` buffers stay (mean need 22 and 20 ps on 251 and 64 registers).
+
+At the top, the hold buffers of unit-14 are 147 scan, 699 port and 481
+functional (2,958 in all in release 1.1, 1,327 now). The functional ones sit on
+transfers between the spine and the engines' ports: 229 on logic-free paths
+from the fill and job registers and 244 on the results into the arbiter. Their
+unshared clock path runs through the spine's tree and the engine's whole tree
+(about 410 ps), since the two trees share only the ``clk`` port (section
+Insertion and skew). No hold buffer at the top sits between sibling gates'
+trees.
 
 Clock gating
 ------------
@@ -1071,9 +1190,13 @@ have the same enable, test enable, clock and cell, so neighbouring registers,
 such as the stages of a delay line, can hang on different siblings and lose the
 clock path that they would share. Before the tree is built, the registers of
 each sibling group are shared out again by place, in compact clusters of the
-siblings' sizes, and each gate moves to the centre of its cluster. eng-15
-regrouped 56 groups and moved 2,711 clock pins, and unit-11 15 groups and 130
-pins.
+siblings' sizes, and each gate moves to the centre of its cluster.
+Registers joined by a transfer without logic, through buffers and inverters
+only, form one unit that goes to a single cluster. Siblings are found by the
+source of each of the three pins, traced through buffers and inverter pairs,
+because placement has buffered the wide enable nets by then. eng-15, which
+compared net names, regrouped 56 groups and moved 2,711 clock pins. eng-18
+regrouped 26 larger groups and moved 4,528 pins.
 
 Gated share
 ~~~~~~~~~~~

@@ -67,7 +67,7 @@ in SIGNOFF PASS: 29 passed, with antenna, rebuilt, levels and faults not
 applicable and the record written. The bench of this run was the patched copy
 of the benches in their state before the credit and reset test changes of the
 same release; the release run repeated it with the final ones and passed with
-the same figures (``runs/release.rst``).
+the same figures (``runs/release-1.1.rst``).
 
 ====================  ========  ===========================
 Frozen figure         Goal      eco-01

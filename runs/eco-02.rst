@@ -70,7 +70,7 @@ the record written. Its levels check read the engine's eco-01 sign-off, which
 had passed on the same GDS and RTL. The benches were those of the patched copy
 before the credit and reset test changes of the same release; the release
 run repeated the sign-off with the final ones and passed with the same figures
-(``runs/release.rst``).
+(``runs/release-1.1.rst``).
 
 ====================  ========  ===========================
 Frozen figure         Goal      eco-02
@@ -106,7 +106,7 @@ Derated skew, flat, FF               74.6 ps            74.6 ps
 Each instance's worst port slack from the flat run of both levels, the worse
 of its inputs and outputs on ``clk``, is within 0.1 ps of release 1.0, since
 neither the engine's ports nor the spine's paths to them changed. Both columns
-come from the release run (``runs/release.rst``), release 1.0 from ``make
+come from the release run (``runs/release-1.1.rst``), release 1.0 from ``make
 unit-flat-timing`` and the ECO from ``make eco-scripts``:
 
 ==========  ======================  ======================  ======================  ======================

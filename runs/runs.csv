@@ -62,3 +62,10 @@ eco-01,2026-12-25,fme_engine,final,9.0,0.0,8.7,0,0,51496,17817.8,release 1.1 res
 eco-02,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13777,,release 1.1 ID as an ECO on the routed release 1.0 top with the eco-01 engine: 6 cells added; 16 nets rerouted; a first sign-off failed on gate and net names alike; SIGNOFF PASS after renaming
 release-1.1,2026-12-25,fme_engine,final,9.0,0.0,8.7,0,0,51496,17817.8,make signoff from a clean clone of 0ca4b8d with empty build and HOME; release 1.0 rebuilt and signed off with the new benches; ECO as eco-01; SIGNOFF PASS at both
 release-1.1,2026-12-25,fme_unit,final,42.1,0.0,7.3,0,0,13777,,same clean run; release 1.0 top as unit-11 and ECO as eco-02; SIGNOFF PASS at both; make handoff and make handoff-1.0 in the same clone passed
+eng-16,2026-12-25,fme_engine,final,8.9,0.0,7.2,0,0,51693,17866.6,release 2.0 sources; 42 spare groups (589 cells); transfers without logic under one gate; chains restitched by gate; hold buffers 2601
+eng-17,2026-12-25,fme_engine,final,30.2,0.0,5.2,0,0,52025,17947.8,as eng-16 with store-row gate pairs on one clock net; hold buffers 2948; step dropped
+eng-18,2026-12-25,fme_engine,final,10.6,0.0,5.1,0,0,50330,17742.3,siblings found by source; hold repair pads only misses; hold buffers 1425 (scan 64 ports 1006 functional 355); SIGNOFF PASS; abstract equals release 1.1
+unit-12,2026-12-25,fme_unit,final,63.7,0.0,8.4,0,0,,,first top with 36 spare groups (eng-16 views); pin placer moved the pins and the abstract differed from release 1.1
+unit-13,2026-12-25,fme_unit,final,45.2,0.0,6.2,0,0,13388,,pins from the release 1.1 abstract (equal); balance added one delay buffer; scan_out[32] -10.2 ps hold flat in shift at FF
+unit-14,2026-12-25,fme_unit,final,44.7,0.0,6.2,0,0,12598,,balance tolerance 20 ps (no delay buffer); derated skew 85.0 ps SS and 76.7 FF; hold buffers 1327; flat port hold met
+unit-15,2026-12-25,fme_unit,final,44.5,0.0,2.6,0,0,12708,,trial of the top's chains restitched by gate: scan buffers 147 to 50 but total 1381 and scan_out -7.1 ps hold flat in shift; dropped
