@@ -69,6 +69,7 @@ signoff: engine-signoff
 	python3 scripts/vt_cells.py fme_engine $(ENGINE_BUILD)/6_final.v --estimate 26000
 	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
 	$(MAKE) spare-report-engine spare-report-unit spare-report-removed
+	$(MAKE) hold-report-engine hold-report-unit
 
 # landing checks
 check:
