@@ -715,7 +715,7 @@ node sees the reset end and resends its weight word, and its engine starts no
 job until the word has arrived.
 
 ``ring_rst_n`` alone returns all ring registers to their reset values (weights
-Y 4, Cb 2 and Cr 2 in release 1.1, Y 4, Cb 1 and Cr 1 in release 1.0), clears
+Y 4, Cb 2 and Cr 2 in releases 1.1 and 2.0, Y 4, Cb 1 and Cr 1 in release 1.0), clears
 the ring path and leaves the ``clk`` domain running. When the reset ends each engine node sends the reset weights. Jobs
 that start before the word arrives use the old weights.
 
@@ -943,9 +943,9 @@ group, so legalization and the spread of a group's cells have 4 um.
 Level    Grid                                                    Groups
 =======  ======================================================  ======
 engine   9 rows of 23.25 um; 1 group in the aligner channel      42
-         (21 um), 3 in the logic band beside the banks, 2 beside
-         the source SRAM, 6 across each gap between bank rows,
-         and 4 to fill the gaps' corners
+         (21 um), 3 in the logic band beside the banks, 2
+         beside the source SRAM, 6 across each gap between bank
+         rows, and 4 to fill the gaps' corners
 spine    18 rows of 24.06 um; the 35.9 um spine rows get 2       36
          groups each, 8.98 um either side of the centre line
 =======  ======================================================  ======
@@ -1203,18 +1203,24 @@ Gated share
 
 ``scripts/clock_gates.py`` follows the clock of every flop of a final netlist
 through the tree to a gate, and counts a hardened block from its own netlist.
-``make signoff`` fails when the engine, or the unit with its four engines, has
-less than 90% of its flops behind a gate.
+Spare flops (section Spare cells) are counted apart. The share of the
+functional flops is given first, and the judged share counts every spare flop
+as ungated, although each hangs on a gate of its own. ``make signoff`` fails
+when the engine, or the unit with its four engines, has less than 90% of its
+flops behind a gate by the judged share.
 
-=====================  =======  ================================  =================  =======
-Level                  Run      Gates                             Gated flops        Share
-=====================  =======  ================================  =================  =======
-engine                 eng-15   334 (295 inferred, 39 wrapper)    9,737 of 9,878     98.6%
-spine                  unit-11  82 (74 inferred, 8 wrapper)       2,247 of 2,512     89.5%
-unit with its engines  unit-11  82 and 4 x 334                    41,195 of 42,024   98.0%
-engine                 eng-13   39 (wrapper)                                         29.5%
-spine                  unit-10  none                              0 of 2,512         0%
-=====================  =======  ================================  =================  =======
+=====================  =======  ================================  =================  =======  ==============
+Level                  Run      Gates                             Gated flops        Share    With spares
+                                                                                              as ungated
+=====================  =======  ================================  =================  =======  ==============
+engine                 eng-18   334 (295 inferred, 39 wrapper),   9,737 of 9,878     98.6%    98.1% (9,921)
+                                42 spare
+spine                  unit-14  82 (74 inferred, 8 wrapper),      2,247 of 2,512     89.5%    88.2% (2,549)
+                                36 spare
+unit with its engines  unit-14  82 and 4 x 334                    41,195 of 42,024   98.0%    97.5% (42,233)
+engine                 eng-15   334 (295 inferred, 39 wrapper)    9,737 of 9,878     98.6%    no spares
+spine                  unit-11  82 (74 inferred, 8 wrapper)       2,247 of 2,512     89.5%    no spares
+=====================  =======  ================================  =================  =======  ==============
 
 The spine's own share is under 90% because 187 of its 265 ungated flops are
 synchronizers and ring path registers on ``ring_clk``, which take a new value on
