@@ -72,10 +72,10 @@ order, and the 20 buffers between sibling gates stay.
 Results
 -------
 
-Figures of unit-14 from its flow and the project's scripts (flat timing, clock
-measure, hold and spare reports), beside release 1.1 (eco-02 on unit-11, from
-the release run of 0ca4b8d). The sign-off figures are those of the run in
-``runs/release.rst``.
+Figures of unit-14 from its flow, the project's scripts (flat timing, clock
+measure, hold and spare reports) and ``make signoff`` on main, beside release
+1.1 (eco-02 on unit-11, from the release run of 0ca4b8d; its cell area is
+unit-11's). The clean release run is compared in ``runs/release.rst``.
 
 =====================================  ===============  ===============
 Figure                                 1.1 (eco-02)     unit-14
@@ -83,6 +83,8 @@ Figure                                 1.1 (eco-02)     unit-14
 Top cells, routed, with spares         13,777           12,598
 Spare cells (36 groups)                0                505
 Top cells of the function              13,777           12,093
+Cell area, sign-off (um2)              1,761.6          1,735.9
+Utilization of the spine's rows        11.3%            11.2%
 Hold buffers                           2,958            1,327
 Scan / ports / functional (first)      135 / 838 /      147 / 699 /
                                        1,985            481
@@ -99,6 +101,9 @@ Spine flops behind a gate              89.5%            89.5%, 88.2% with
 Unit flops behind a gate               98.0%            97.5% with spares
                                                         as ungated
 Spare reach, worst (um)                -                20.5
+Setup at SS / hold at FF, sign-off     +45.8 / +7.0     +47.9 / +4.5
+(ps)
+Power, unit workload at TT (mW)        284.1            283.3
 =====================================  ===============  ===============
 
 Worst port slack of each instance from the flat runs, the worse of its inputs
