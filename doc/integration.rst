@@ -8,25 +8,30 @@ all four orientations. The chip places ``fme_unit`` as a whole. The engine
 views are delivered as well, for flat timing and for changes inside the
 unit.
 
-Each figure below names the run that gave it. eng-15 is the engine layout of
-release 1.0 and unit-11 the top built around it. Release 1.1 is the ECO of
-eco-01 on that engine and eco-02 on that top. It changes the reset weights and
-the ``ID`` value (Interface document, section Register ring) and nothing that
-integration sees. The pins, pin order, outlines, clock trees and placement of
-both levels are those of release 1.0, and the figures below hold for both
-releases within 0.1 ps. Figures marked hand-off come from ``make handoff-1.0``
-on release 1.0; ``make handoff`` on release 1.1 gave them within the same
-0.1 ps (``runs/release-1.1.rst``).
+Release 2.0 is a drop-in replacement for release 1.1. It is a new layout of
+both levels, and nothing changes at the pins. The pins, pin order, outlines,
+port budgets, clocks, modes and scan ports are those of release 1.1, and the
+abstracts of both levels equal release 1.1's byte for byte. The register map
+and the ``ID`` value are also those of release 1.1 (Interface document, section
+Register ring). The netlists, parasitics, timing views and constraint files are
+release 2.0's own and replace those of release 1.1, because the placement,
+clock trees and hold repair are new. Both levels now hold groups of spare cells,
+so that a later change can be made in the metal layers alone (section Spare
+cells).
+
+Each figure below names the run that gave it. eng-18 is the engine layout of
+release 2.0 and unit-14 the top built around it. Figures marked hand-off come
+from ``make handoff`` on release 2.0.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 into ``build/handoff/1.1/``
-from the ECO databases of both levels, and ``make handoff-1.0`` those of
-release 1.0 into ``build/handoff/1.0/``. Each first checks that the top was
-built with the engine views that it hands off, and ends with
-``MANIFEST.txt``, which gives the release and the source and checksum of each
-file. The engine abstract of release 1.1 is the same as that of release 1.0.
+``make handoff`` writes the views of release 2.0 into ``build/handoff/`` from
+the final databases of both levels. It first checks that the top was built
+with the engine views that it hands off, and ends with ``MANIFEST.txt``, which
+gives the release and the source and checksum of each file. The abstracts of
+both levels equal those of release 1.1, which the sign-off of each level
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +41,8 @@ file. The engine abstract of release 1.1 is the same as that of release 1.0.
      - Content
    * - ``fme_unit.gds``
      - top layout with the engine layout in each instance
+   * - ``fme_unit.lef``
+     - top abstract
    * - ``fme_unit.v``
      - top netlist, the engines as ``fme_engine`` instances
    * - ``fme_unit_slow.spef``, ``fme_unit_fast.spef``
@@ -57,8 +64,8 @@ file. The engine abstract of release 1.1 is the same as that of release 1.0.
    * - ``fme_engine_func_rebudgeted.sdc`` and three more
      - engine constraints, one file a mode and budget set
    * - ``fme_engine_scan_chains.txt``
-     - flops of engine chains 0 to 7 in shift order, as restitched by clock
-       leaf
+     - flops of engine chains 0 to 7 in shift order, as restitched by gate
+       and clock leaf
    * - ``flat_func_SS.txt`` and three more
      - flat timing of both levels per instance, one file a mode and corner
    * - ``clock_skew_SS.txt``, ``clock_skew_FF.txt``
@@ -69,8 +76,8 @@ file. The engine abstract of release 1.1 is the same as that of release 1.0.
 
 The kit has one set of extraction rules. The fast-corner SPEF of each level is
 therefore extracted again from the final database with those rules, and it is
-identical to the slow-corner file (hand-off). The hand-off holds no abstract
-and no timing view of ``fme_unit`` itself.
+identical to the slow-corner file (hand-off). The hand-off holds no timing
+view of ``fme_unit`` itself.
 
 Outline and pins
 ----------------
@@ -92,7 +99,7 @@ u_engine3    R180         194.130, 222.480        346.194, 433.896
 ===========  ===========  ======================  ======================
 
 The signal pins lie on the bottom and top edges, and none on the side edges
-(unit-11).
+(unit-14).
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +135,7 @@ The engine is 152.064 x 211.416 um. All 443 signal pins stand on M4 on the
 east edge in R0, which is the edge that faces the spine. They run in
 interface order from the bottom, with ``clk`` at the middle of the edge, so a
 flip top to bottom leaves ``clk`` where it was. The pitch is 0.288 um below
-``clk`` and 0.864 um above it (eng-15).
+``clk`` and 0.864 um above it (eng-18).
 
 =======================================  ====================
 Pins, bottom to top in R0                Height (um)
@@ -173,7 +180,9 @@ fme_unit      M2 to M7      M4 to M7    M1 and M2 rails, M5 and M6 straps in   M
 
 The engine abstract blocks M1 to M6 over its whole outline and offers VDD and
 VSS as horizontal M6 straps, 0.288 um wide at a 5.4 um pitch. The top's M7
-mesh straps cross them and connect through M6 to M7 vias.
+mesh straps cross them and connect through M6 to M7 vias. The top abstract
+blocks M1 to M9 over its whole outline and offers VDD and VSS as seven vertical
+M9 straps each, 2 um wide, under the bump columns (section Power).
 
 Power
 -----
@@ -182,7 +191,7 @@ The chip feeds ``fme_unit`` through bumps at a 50 um pitch over the die. The
 VDD and VSS bumps form a checkerboard, half a pitch apart in both directions
 and centred on the die, and each bump column has an M9 strap of 2 um under it.
 A bump feeds its strap at three points, 6 um apart along its 16 um pad. The
-sign-off's drop check takes its feed points from the same list (unit-11).
+sign-off's drop check takes its feed points from the same list (unit-14).
 
 ======  =====  =======  ====  ========================  ========================
 Rail    Bumps  Columns  Rows  Column centres x (um)     Row centres y (um)
@@ -197,15 +206,16 @@ their drops add. The top has 2.0% and the engine 1.0%.
 ==========  ======  ============================  ==========
 Level       Share   Worst static drop             Run
 ==========  ======  ============================  ==========
-fme_engine  1.0%    0.55%                         eng-15
-fme_unit    2.0%    VSS 1.74%, VDD 1.42%          unit-11
+fme_engine  1.0%    VSS 0.49%, VDD 0.46%          eng-18
+fme_unit    2.0%    VSS 1.74%, VDD 1.41%          unit-14
 ==========  ======  ============================  ==========
 
 The drop from the bumps to an engine cell is the sum of the two rows.
 
 Power is the sign-off's figure at TT on the sustained workload of the
-testbench of each level. One engine takes 70.36 mW on the engine workload
-(eng-15), and the unit takes 284.1 mW on its throughput run (unit-11). The SRAM power
+testbench of each level. One engine takes 70.09 mW on the engine workload
+(eng-18), and the unit takes 283.3 mW on its throughput run (unit-14). Both
+include the spare cells, whose flops are clocked on every edge. The SRAM power
 figures of 3 mW per 64x256 and 1 mW per 64x64 are estimates, so both the
 power and the drop are estimates.
 
@@ -221,9 +231,10 @@ point between the four engine clock pins (x = 174.1 um, y = 217.5 um). There
 one buffer drives a branch down to u_engine0 and u_engine2 and another a
 branch up to u_engine1 and u_engine3. The mean arrival at the spine's sinks is
 balanced at SS against that of the engines' sinks, which lie behind their
-clock pins by the latency of the engine timing view. In unit-11 the two stood
-2.8 ps apart once the tree was built, within the tolerance, so no delay buffer
-was added.
+clock pins by the latency of the engine timing view. The balance reads both on
+placement estimates and adds a delay buffer of about 22 ps only where they
+stand more than 20 ps apart. In unit-14 it read the spine's sinks 19.5 ps after
+the engines' sinks and added none. Routed, the two stand 5.7 ps apart at SS.
 
 ``ring_clk`` enters on the bottom edge under the spine (x = 166.860 um) and has
 a tree of its own, with the engines' ``ring_clk`` pins among its sinks. It is
@@ -250,16 +261,16 @@ limit.
 =============================================  ========  ========  =======
 Clock figure, flat across both levels          SS        FF        Limit
 =============================================  ========  ========  =======
-insertion, latest sink, derated (ps)           456.1     297.8     595
-earliest sink, derated (ps)                    374.0     223.2
-engine clock pins, latest, derated (ps)        245.4     160.9
-skew, nominal (ps)                             22.9      42.2
-skew, derated (ps)                             82.1      74.6      100
-spread at the four engine clock pins (ps)      0.4       0.4
-clock-pin slew (ps)                            34.1      22.1
+insertion, latest sink, derated (ps)           462.1     301.3     595
+earliest sink, derated (ps)                    377.0     224.5
+engine clock pins, latest, derated (ps)        246.4     161.4
+skew, nominal (ps)                             24.5      42.7
+skew, derated (ps)                             85.0      76.7      100
+spread at the four engine clock pins (ps)      0.8       0.8
+clock-pin slew (ps)                            42.7      25.2
 =============================================  ========  ========  =======
 
-All figures are from unit-11 with eng-15, measured over all 41,407 ``clk``
+All figures are from unit-14 with eng-18, measured over all 41,611 ``clk``
 sinks of both levels, 28 of them SRAM clock pins. Because the two trees part
 at the pin, the derate applies to the whole clock path of every sink, which is
 why the derated skew is far wider than the nominal one. The balance is made at
@@ -268,8 +279,8 @@ nominal skew is wider there.
 
 The top's port budgets count from the mean clock arrival at its registers,
 and the hand-off files fix that arrival at one reference register
-(``u_fill.beat_data[249]$_DFFE_PP_``). At SS ``clk`` reaches it 393.2 ps
-(early) to 447.2 ps (late) after the pin, and at FF 230.7 to 262.2 ps
+(``u_fill.engine_fill_data[1020]$_DFFE_PP_``). At SS ``clk`` reaches it
+399.0 ps (early) to 457.3 ps (late) after the pin, and at FF 231.5 to 264.8 ps
 (hand-off). Chip timing to and from the ports of the unit must count from
 there.
 
@@ -285,15 +296,18 @@ gates follow ``scan_en`` and ``test_mode`` as section Scan describes.
 =====================  ================================  ====================  =======
 Level                  Gates                             Gated flops           Share
 =====================  ================================  ====================  =======
-engine (eng-15)        334 (295 inferred, 39 wrapper)    9,737 of 9,878        98.6%
-spine (unit-11)        82 (74 inferred, 8 wrapper)       2,247 of 2,512        89.5%
+engine (eng-18)        334 (295 inferred, 39 wrapper)    9,737 of 9,878        98.6%
+spine (unit-14)        82 (74 inferred, 8 wrapper)       2,247 of 2,512        89.5%
 unit with its engines  82 and 4 x 334                    41,195 of 42,024      98.0%
 =====================  ================================  ====================  =======
 
 Synthesis infers ICGx4_ASAP7_75t_L gates from the load enables, and the RTL's
 gate wrapper instantiates ICGx2_ASAP7_75t_R. The gates are cells of the
 hand-off netlists and lie on the clock paths that the clock figures above
-measure.
+measure. The table leaves out the spare groups, each with a clock gate of its
+own (42 gates and 43 flops in the engine, 36 and 37 in the spine). With the
+spare flops counted as ungated, the shares are 98.1% for the engine, 88.2% for
+the spine and 97.5% for the unit (41,195 of 42,233).
 
 Resets
 ------
@@ -349,7 +363,7 @@ A checker bound into the top and into each engine's window watches the fill
 port and the window SRAM pins. It decides from the ports alone which beats the
 unit accepts, and requires each of them to be written on edge 4, with its
 data, into the right bank and entry of every engine. The
-twelve runs checked 42,099 beats on the RTL with clock gating and passed.
+twelve runs checked 42,675 beats on the RTL of release 2.0 and passed.
 ``make fill-latency-extra-stage`` runs the same check on a copy of the RTL with
 one more register between the spine and the engines, and it fails in every
 run. The Tests document, section Fill latency check, gives the rules and the
@@ -364,21 +378,26 @@ output follows its scan input without inversion.
 =================  ============  ===================  ================================
 Top chains         Clock         Length (flops)       Content
 =================  ============  ===================  ================================
-8e                 ``clk``       1,396                chain 0 of engine e
-8e + 1 to 8e + 6   ``clk``       1,395 each           chains 1 to 6 of engine e
-8e + 7             ``ring_clk``  112                  chain 7 of engine e, the ring
+8e                 ``clk``       1,402                chain 0 of engine e
+8e + 1 to 8e + 6   ``clk``       1,401 each           chains 1 to 6 of engine e
+8e + 7             ``ring_clk``  113                  chain 7 of engine e, the ring
                                                       node and ring reset controller
-32, 33, 34         ``clk``       772, 772, 771        spine logic
-35                 ``ring_clk``  197                  spine ring logic
+32, 33, 34         ``clk``       784, 784, 783        spine logic
+35                 ``ring_clk``  198                  spine ring logic
 =================  ============  ===================  ================================
 
 Engine e is u_engine0, u_engine1, u_engine2 or u_engine3 for e from 0 to 3, so
-chains 7, 15, 23, 31 and 35 shift on ``ring_clk``. The chains hold 42,024
-flops (unit-11 with eng-15). The chain files of the hand-off give the flop at
-each position. The engine's chains were stitched again by clock leaf once its
-clock tree was built, each keeping its flops and its length, so only the
-engine's final chain map (``scan_chains_final.txt`` of the engine build,
-handed off as ``fme_engine_scan_chains.txt``) matches the netlist. The spine's
+chains 7, 15, 23, 31 and 35 shift on ``ring_clk``. The chains hold 42,233
+flops (unit-14 with eng-18). Of these, 9,921 are in each engine and 2,549 in
+the spine, and 209 are spare flops (43 in each engine, 37 in the spine). Every
+spare flop is on a chain of its own clock. The one ``ring_clk`` spare flop of
+each level is on its ring chain, ``spare_23_ring_flop`` on chain 7 of each
+engine and ``spare_10_ring_flop`` on chain 35. The chain files of the hand-off
+give the flop at each position. The engine's chains were stitched again by
+gate and clock leaf once its clock tree was built, each keeping its flops and
+its length, so only the engine's final chain map (``scan_chains_final.txt`` of
+the engine build, handed off as ``fme_engine_scan_chains.txt``) matches the
+netlist. The spine's
 map is ``reports/scan_chains.txt`` of the top build, handed off as
 ``fme_unit_scan_chains.txt``.
 
@@ -388,7 +407,7 @@ gate wrapper and bypasses the reset synchronizers. The gates that synthesis
 inferred take ``scan_en`` alone as their test enable, so in the capture
 cycles of test mode (``test_mode`` at 1, ``scan_en`` at 0) they follow their
 load enables, as the RTL does. The shift procedure is the one that the scan
-simulation of the final netlists ran (unit-11 with eng-15):
+simulation of the final netlists ran (unit-14 with eng-18):
 
 #. Hold ``test_mode`` at 1 for the whole test.
 #. Hold ``rst_n`` and ``ring_rst_n`` at 1.
@@ -398,7 +417,7 @@ simulation of the final netlists ran (unit-11 with eng-15):
 #. A chain of L flops shows at ``scan_out``, before rising edge t, the bit
    that was driven before edge t - L.
 
-The longest chain loads in 1,396 cycles, which is 14 us at 10 ns. In func mode
+The longest chain loads in 1,402 cycles, which is 14 us at 10 ns. In func mode
 the tester must leave the scan inputs still, because their paths are bounded
 only by one main period there.
 
@@ -447,7 +466,7 @@ the level at both corners. A timer must accept that option. Each file's header
 names the register and gives the early and late arrival there at both
 corners. The register is chosen with the extracted parasitics loaded. The
 flow's own final stage reads its constraints before the parasitics and can
-pick another register, but for unit-11 its worst slacks agree with those
+pick another register, but for unit-14 its worst slacks agree with those
 below to 0.1 ps.
 
 ``make handoff`` times each final database with each written file and with the
@@ -457,18 +476,18 @@ differs by more than 0.1 ps.
 =================================  ========  =======  =======
 Constraint file (hand-off)         Setup SS  Hold SS  Hold FF
 =================================  ========  =======  =======
-``fme_engine_func_rebudgeted``     9.0       24.3     8.7
-``fme_engine_func_first``          9.0       24.3     8.7
-``fme_engine_shift_rebudgeted``    477.6     24.3     8.7
-``fme_engine_shift_first``         477.6     24.3     8.7
-``fme_unit_func``                  42.1      25.2     7.3
-``fme_unit_shift``                 135.1     25.2     7.3
+``fme_engine_func_rebudgeted``     10.6      18.0     5.1
+``fme_engine_func_first``          10.6      18.0     5.1
+``fme_engine_shift_rebudgeted``    472.2     18.0     5.1
+``fme_engine_shift_first``         472.2     18.0     5.1
+``fme_unit_func``                  44.7      19.6     6.2
+``fme_unit_shift``                 43.1      19.6     6.2
 =================================  ========  =======  =======
 
 Slacks are in ps, and each equals that of the project's file to 0.001 ps at
 every port as well. The sign-off command times with its own settings and
-reported setup +15.3 ps and hold +8.6 ps for the engine (eng-15), and
-setup +45.8 ps and hold +7.0 ps for the top (unit-11).
+reported setup +16.1 ps and hold +3.8 ps for the engine (eng-18), and
+setup +47.9 ps and hold +4.5 ps for the top (unit-14).
 
 Flat timing
 -----------
@@ -484,58 +503,118 @@ engine views alone cannot show the paths that cross an engine boundary.
    bound on paths from ``ring_clk`` to ``clk`` (888.8 ps, hold not checked),
    which the top lacks.
 #. It reads the top's SPEF, and the engine's SPEF once for each instance.
-#. It fails if a net that drives a load has no parasitics. 403 nets have
-   none, and each of them drives nothing (unused SRAM and adder outputs).
+#. It fails if a net that drives a load has no parasitics. 2,445 nets have
+   none, and none of them drives a load: unused SRAM and adder outputs, and
+   the open outputs of the spare cells (ten a group, 2,040 over the four
+   engines and the spine).
 #. It reports, for each instance, the worst setup and hold slack inside it,
    the worst slack through its input and output pins and the clock arrival at
-   its ``clk`` pin, and the same for the registers of the spine.
+   its ``clk`` pin, the same for the registers of the spine, and the worst
+   slack at the top's own ports against the top's budgets.
 
 ``make unit-clock-skew`` measures insertion and skew over every flop and SRAM
 clock pin on ``clk`` at both levels in the same way. ``make handoff`` runs both
-again into the hand-off folder, and its reports equal those of unit-11.
+again into the hand-off folder, and its reports equal those of unit-14.
 
-Func mode, unit-11 with eng-15, slacks and arrivals in ps:
+Func mode, unit-14 with eng-18, slacks and arrivals in ps:
 
 =========  ======  =====  ========  =======  =========  ========  =============
 SS         Setup   Hold   In setup  In hold  Out setup  Out hold  clk late and
                                                                   early
 =========  ======  =====  ========  =======  =========  ========  =============
-u_engine0  9.0     24.3   459.1     110.4    353.8      35.9      245.4, 215.4
-u_engine1  9.0     24.3   386.7     133.8    186.8      37.2      245.3, 215.4
-u_engine2  9.0     24.3   482.1     130.9    308.9      35.0      245.1, 215.2
-u_engine3  9.0     24.3   341.7     133.3    166.5      38.6      245.0, 215.1
-spine      42.1    23.6
+u_engine0  10.6    18.0   483.9     85.7     286.4      28.5      246.0, 216.1
+u_engine1  10.6    18.0   389.0     98.6     254.6      52.9      246.4, 216.4
+u_engine2  10.6    18.0   478.0     91.0     206.3      26.2      245.7, 215.7
+u_engine3  10.6    18.0   346.2     100.4    214.3      50.6      246.1, 216.1
+spine      44.7    19.6
+top ports                 107.0     19.7     38.0       122.0
 =========  ======  =====  ========  =======  =========  ========  =============
 
 =========  ======  =====  ========  =======  =========  ========  =============
 FF         Setup   Hold   In setup  In hold  Out setup  Out hold  clk late and
                                                                   early
 =========  ======  =====  ========  =======  =========  ========  =============
-u_engine0  373.9   8.7    664.7     31.6     562.9      32.9      160.9, 140.3
-u_engine1  373.9   8.7    622.5     33.5     467.5      38.8      160.8, 140.3
-u_engine2  373.9   8.7    679.5     32.2     538.6      33.2      160.5, 140.0
-u_engine3  373.9   8.7    601.1     31.7     457.2      30.3      160.5, 140.0
-spine      261.9   7.3
+u_engine0  362.4   5.1    677.0     7.0      513.4      34.9      161.0, 140.6
+u_engine1  362.4   5.1    632.4     11.9     496.1      51.4      161.4, 140.9
+u_engine2  362.4   5.1    673.5     9.1      477.3      33.4      160.6, 140.2
+u_engine3  362.4   5.1    608.5     11.5     478.9      31.5      161.1, 140.7
+spine      242.2   7.0
+top ports                 218.9     10.7     273.0      28.7
 =========  ======  =====  ========  =======  =========  ========  =============
 
-Shift mode, unit-11 with eng-15, worst slacks in ps:
+Shift mode, unit-14 with eng-18, worst slacks in ps:
 
 =========  ========  =======  ========  =======
 Level      Setup SS  Hold SS  Setup FF  Hold FF
 =========  ========  =======  ========  =======
-u_engine0  581.1     24.3     726.0     8.7
-u_engine1  397.2     24.3     619.5     8.7
-u_engine2  580.7     24.3     725.5     8.7
-u_engine3  396.7     24.3     619.0     8.7
-spine      135.1     23.5     476.7     7.1
+u_engine0  528.8     18.0     705.8     5.1
+u_engine1  245.3     18.0     557.2     5.1
+u_engine2  528.7     18.0     705.7     5.1
+u_engine3  244.9     18.0     556.7     5.1
+spine      43.1      19.6     433.3     7.0
+top ports  43.1      19.7     433.3     1.7
 =========  ========  =======  ========  =======
 
 Each report also lists, for every instance and link port group, the mean
 clock arrival at the instance's registers, the latest data arrival less that
 mean, and the slack. The rebudget of the engine ports was taken from these
 lines, and the record of run unit-10 gives each instance's worst port slack
-before and after it. In unit-11 the worst link slack is 166.5 ps, at the
-result outputs of u_engine3 in func mode at SS.
+before and after it. In unit-14 the worst link slack is 206.3 ps, at the
+result outputs of u_engine2 in func mode at SS, and the record of unit-14 gives
+each instance's worst port slack beside that of release 1.1.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells, so that a change after hand-off can be
+made in the metal layers alone. The groups stand on a grid over the
+standard-cell area, and every register lies within 30 um (wire distance, x
+plus y) of the centre of a complete group. The Specification document, section
+Spare cells, gives the grid.
+
+=======  ======  =====  ===========  ==============================  =======
+Level    Groups  Cells  Worst reach  Place                           Run
+=======  ======  =====  ===========  ==============================  =======
+engine   42      589    25.8 um      9 rows of 23.25 um between and  eng-18
+                                     beside the macros, 4 more at
+                                     the corners of the gaps
+                                     between bank rows
+spine    36      505    20.5 um      two columns, 8.98 um either     unit-14
+                                     side of the spine's centre
+                                     line, 18 rows of 24.06 um
+=======  ======  =====  ===========  ==============================  =======
+
+Each group holds two NAND2x1, two NOR2x1 and two INVx1 cells, one each of
+AOI22x1, OAI22x1, XOR2x1 and BUFx2, a clock gate ICGx4, a flop SDFHx1 and its
+own TIELOx1 and TIEHIx1, all LVT. The inputs of the combinational cells are
+tied to the group's TIELO cell and their outputs are open. The flop is clocked
+through the group's own clock gate, whose enable is tied high by the group's
+TIEHI cell and whose test enable is ``scan_en``. The flop is therefore clocked
+on every edge and balanced by the tree like any gated register, and a change
+can gate it by moving the enable off its tie. Its D input is tied low, and it
+sits on a ``clk`` chain (section Scan). One group at each level also holds a
+flop on ``ring_clk``, on the ring chain, so that a ring-readable status bit
+needs no crossing of its own. That group is ``spare_23`` in the engine and
+``spare_10`` in the spine.
+
+Every spare cell is named ``spare_NN_role``, where NN is the group and role is
+one of ``tie_lo``, ``tie_hi``, ``nand2_a``, ``nand2_b``, ``nor2_a``,
+``nor2_b``, ``inv_a``, ``inv_b``, ``aoi22``, ``oai22``, ``xor2``, ``buf``,
+``icg``, ``flop`` and ``ring_flop`` (for example ``spare_07_nor2_b``). The
+hand-off netlists and layouts carry these names. The four engine instances
+share one layout, so a change inside the engine applies to all four.
+
+The list of the groups, with each cell's master, place and orientation, is
+``spares/spares.rpt`` in the build folder of each level
+(``build/fme_engine/spares/spares.rpt`` and
+``build/fme_unit/spares/spares.rpt``). ``make spare-report-engine`` and
+``make spare-report-unit`` write it again from the final layout, and fail if
+a group is incomplete or a register lies more than 30 um from a complete
+group. The report reads a layout as it stands, so ``LAYOUT`` can name the
+database of a change. Its trial table maps the change of release 1.1 onto the
+spares. The engine's five gates come from ``spare_23`` and ``spare_22``, at
+most 27.0 um from their registers, and the spine's six from ``spare_08`` and
+``spare_09``, at most 26.4 um away.
 
 Limits of the hand-off
 ----------------------
@@ -546,8 +625,8 @@ Limits of the hand-off
   Liberty views say so in their header.
 * The SRAMs have no layout in the kit. They are empty cells in both GDS files
   and black boxes in DRC and LVS, and real macros must take their place.
-* The sign-off DRC covered 71 of 352 windows of the engine (eng-15) and
-  308 of 1,540 windows of the top (unit-11), each drawn at random by the sign-off.
+* The sign-off DRC covered 71 of 352 windows of the engine (eng-18) and
+  308 of 1,540 windows of the top (unit-14), each drawn at random by the sign-off.
 * The kit has one set of extraction rules, so hold at FF is timed with the
   same parasitics as setup at SS.
 * Only the func and shift modes are timed. Capture with ``test_mode`` at 1 and
@@ -556,5 +635,8 @@ Limits of the hand-off
   the slack of every port, not every path.
 * Power and static drop rest on the given SRAM power figures and are
   estimates.
+* No change has been made from the spare groups yet. The trial table of the
+  spare report maps a change onto them by place and recipe only, without
+  routing or timing it.
 * The fill latency checker runs with the unit testbench on the RTL only. The
   sign-off's simulations of the netlists do not include it.

@@ -1014,10 +1014,10 @@ derate applied.
 ================================  ======  ===================================
 Part                              Budget  Measured at SS, derated
 ================================  ======  ===================================
-Top, port to engine clock pins    300 ps  245.4 ps (unit-11)
-Engine, clock pin to sinks        250 ps  208.8 ps, 198.8 ps nominal (eng-15)
+Top, port to engine clock pins    300 ps  246.4 ps (unit-14)
+Engine, clock pin to sinks        250 ps  211.8 ps, 201.7 ps nominal (eng-18)
 Reserve                           45 ps
-Total                             595 ps  456.1 ps (unit-11)
+Total                             595 ps  462.1 ps (unit-14)
 ================================  ======  ===================================
 
 The spine's sinks are balanced against the engines' sinks, so they arrive
@@ -1034,33 +1034,35 @@ come ahead of the engines' and the nominal spread is wider while the derate is
 narrower.
 
 =========================================  ========  ==================  ==================
-Part                                       Budget    SS (unit-11)        FF (unit-11)
+Part                                       Budget    SS (unit-14)        FF (unit-14)
 =========================================  ========  ==================  ==================
-Inside one engine                          25 ps     22.4 ps (eng-15)
-Between the engine clock pins              5 ps      0.4 ps              0.4 ps
+Inside one engine                          25 ps     22.6 ps (eng-18)    18.4 ps (eng-18)
+Between the engine clock pins              5 ps      0.8 ps              0.8 ps
 Between spine sinks and engine sinks       10 ps
-Nominal spread, both levels                40 ps     22.9 ps             42.2 ps
-Derate on the paths that are not common    60 ps     59.2 ps             32.4 ps
-Total                                      100 ps    82.1 ps             74.6 ps
+Nominal spread, both levels                40 ps     24.5 ps             42.7 ps
+Derate on the paths that are not common    60 ps     60.5 ps             34.0 ps
+Total                                      100 ps    85.0 ps             76.7 ps
 =========================================  ========  ==================  ==================
 
-At FF the nominal spread exceeds its 40 ps share by 2.2 ps, which the smaller
-derate covers, and the total stays within the limit at both corners.
+At FF the nominal spread exceeds its 40 ps share by 2.7 ps, and at SS the
+derate exceeds its 60 ps share by 0.5 ps. The other part covers each, and the
+total stays within the limit at both corners. Release 1.1 (unit-11) measured
+22.9 and 82.1 ps at SS and 42.2 and 74.6 ps at FF.
 
 ``scripts/clock_skew_levels.tcl`` measures both levels together on the routed
 top with extracted parasitics.
 
 =======================  ========  ========  =======
-Figure (unit-11)         SS        FF        Limit
+Figure (unit-14)         SS        FF        Limit
 =======================  ========  ========  =======
-Insertion, late          456.1 ps  297.8 ps  595 ps
-Skew, nominal            22.9 ps   42.2 ps
-Skew, derated            82.1 ps   74.6 ps   100 ps
+Insertion, late          462.1 ps  301.3 ps  595 ps
+Skew, nominal            24.5 ps   42.7 ps
+Skew, derated            85.0 ps   76.7 ps   100 ps
 =======================  ========  ========  =======
 
 The ``clk`` port is the last point that every sink shares, since the spine's
 tree and the engines' trunk part there, so the derate applies to whole paths.
-At SS it widens the spread from 22.9 ps to 82.1 ps. unit-10, whose own trunk ran from the corner to the spine
+At SS it widens the spread from 24.5 ps to 85.0 ps (unit-14). unit-10, whose own trunk ran from the corner to the spine
 centre and was common to every sink, measured 560.4 ps of insertion and 26.5 ps
 nominal and 65.2 ps derated skew at SS.
 
