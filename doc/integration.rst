@@ -504,9 +504,10 @@ engine views alone cannot show the paths that cross an engine boundary.
    which the top lacks.
 #. It reads the top's SPEF, and the engine's SPEF once for each instance.
 #. It fails if a net that drives a load has no parasitics. 2,445 nets have
-   none, and none of them drives a load: unused SRAM and adder outputs, and
-   the open outputs of the spare cells (ten a group, 2,040 over the four
-   engines and the spine).
+   none, and none of them drives a load. Release 1.1 had 403 (unused SRAM and
+   adder outputs). The open outputs of the spare cells, ten a group and 2,040
+   over the four engines and the spine, account for all but two of the rise;
+   the nets were not listed one by one.
 #. It reports, for each instance, the worst setup and hold slack inside it,
    the worst slack through its input and output pins and the clock arrival at
    its ``clk`` pin, the same for the registers of the spine, and the worst
