@@ -69,3 +69,5 @@ unit-12,2026-12-25,fme_unit,final,63.7,0.0,8.4,0,0,,,first top with 36 spare gro
 unit-13,2026-12-25,fme_unit,final,45.2,0.0,6.2,0,0,13388,,pins from the release 1.1 abstract (equal); balance added one delay buffer; scan_out[32] -10.2 ps hold flat in shift at FF
 unit-14,2026-12-25,fme_unit,final,44.7,0.0,6.2,0,0,12598,,balance tolerance 20 ps (no delay buffer); derated skew 85.0 ps SS and 76.7 FF; hold buffers 1327; flat port hold met
 unit-15,2026-12-25,fme_unit,final,44.5,0.0,2.6,0,0,12708,,trial of the top's chains restitched by gate: scan buffers 147 to 50 but total 1381 and scan_out -7.1 ps hold flat in shift; dropped
+release-2.0,2026-12-25,fme_engine,final,10.6,0.0,5.1,0,0,50330,17742.3,make signoff from a clean clone of 1113d92 with empty build and HOME; same figures as eng-18; SIGNOFF PASS; abstract equals release 1.1
+release-2.0,2026-12-25,fme_unit,final,44.7,0.0,6.2,0,0,12598,,same clean run; same figures as unit-14; SIGNOFF PASS; abstract equals release 1.1; make handoff in the same clone passed
