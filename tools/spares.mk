@@ -10,6 +10,7 @@ SPARE_TRIAL_UNIT ?= scripts/spare_trial_unit.txt
 define spare_report
 	mkdir -p $(SPARE_DIR)
 	SPARE_LEVEL=$(1) SPARE_LAYOUT=$(LAYOUT) SPARE_REPORT=$(SPARE_DIR)/spares.rpt SPARE_TRIAL=$(3) SPARE_REMOVE= \
+	  SPARE_ECO=$(SPARE_ECO) \
 	  $(2) -log $(SPARE_DIR)/spares.log scripts/spare_report.tcl > /dev/null; \
 	  status=$$?; grep -E '^(trial|spares|spare report):' $(SPARE_DIR)/spares.log; \
 	  test $$status -eq 0 || { tail -3 $(SPARE_DIR)/spares.log; exit 1; }
