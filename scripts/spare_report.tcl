@@ -8,6 +8,9 @@ proc argument {name {default ""}} {
   return $default
 }
 set level [argument SPARE_LEVEL fme_engine]
+# a layout after a metal-only change: its used cells are marked, and the reach is given for the groups left
+# complete without the bar, which holds for the base layout
+set eco_layout [expr {[info exists ::env(SPARE_ECO)] && $::env(SPARE_ECO) eq "1"}]
 set layout [argument SPARE_LAYOUT]
 set report_file [argument SPARE_REPORT /dev/stdout]
 set reach_limit [format %g [argument SPARE_REACH_UM 30]]
@@ -167,6 +170,19 @@ proc has_load {pin} {
   return 0
 }
 
+# a spare gate that a change has wired in: an input off its group's low tie or a load on its output
+proc spare_used {inst tie_net} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne $tie_net} {
+      return 1
+    }
+    if {[$pin isOutputSignal] && [has_load $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # scan chain hop: driven from a register output or a port, and passing its output on
 proc expect_chain {group inst} {
   set source [signal_source [$inst findITerm SI]]
@@ -196,6 +212,7 @@ foreach {role master} [concat $spare_ties $spare_logic [list icg $spare_gate flo
 set roles [dict keys $expected]
 set required [lsearch -all -inline -not -exact $roles ring_flop]
 set failures {}
+set used {}
 
 # groups by name
 set groups {}
@@ -242,6 +259,11 @@ foreach group $group_names {
   foreach {role master} $spare_logic {
     if {![dict exists $cells $role]} continue
     set inst [dict get $cells $role]
+    set tie [$block findInst ${group}_tie_lo]
+    if {$eco_layout && $tie ne "NULL" && [spare_used $inst [[$tie findITerm L] getNet]]} {
+      dict set used $group $role 1
+      continue
+    }
     foreach pin [$inst getITerms] {
       if {[$pin isInputSignal]} {
         expect_source $group $inst [[$pin getMTerm] getName] pin $low
@@ -298,7 +320,7 @@ foreach group $group_names {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set state [expr {[dict exists $faults $group] ? "incomplete" : "complete"}]
+  set state [expr {[dict exists $faults $group] ? "incomplete" : [dict exists $used $group] ? "used" : "complete"}]
   if {$state eq "complete"} {
     lappend centres [list $group $x $y]
   }
@@ -307,8 +329,12 @@ foreach group $group_names {
     if {[dict exists $cells $role]} {
       set inst [dict get $cells $role]
       lassign [centre $inst] cell_x cell_y
-      puts $report [join [concat $head [list $role [$inst getName] [[$inst getMaster] getName] [microns $cell_x] \
-        [microns $cell_y] [$inst getOrient]]]]
+      set line [concat $head [list $role [$inst getName] [[$inst getMaster] getName] [microns $cell_x] \
+        [microns $cell_y] [$inst getOrient]]]
+      if {[dict exists $used $group $role]} {
+        lappend line used
+      }
+      puts $report [join $line]
     } elseif {$role ne "ring_flop"} {
       puts $report [join [concat $head [list $role - - - - -]]]
     }
@@ -393,7 +419,7 @@ if {[lindex $worst 1] ne ""} {
   lassign $worst name group distance
   set worst_text [format "%.1f um (%s to %s)" [expr {$distance / $dbu}] $name $group]
   puts $report "worst register $name at [format %.1f [expr {$distance / $dbu}]] um from $group"
-  if {$distance > $limit} {
+  if {$distance > $limit && !$eco_layout} {
     lappend failures [format "reach %.1f um at %s (nearest %s) over the %g um limit, %d registers beyond it" \
       [expr {$distance / $dbu}] $name $group $reach_limit [llength $over]]
   }
@@ -570,6 +596,11 @@ if {$trial_file ne "none"} {
 # verdict
 set summary [format "spares: %d groups, %d complete, %d cells, worst reach %s, %d of %d registers over %g um" \
   [llength $group_names] [llength $centres] $spare_cells $worst_text [llength $over] [llength $registers] $reach_limit]
+if {$eco_layout} {
+  set used_cells [tcl::mathop::+ 0 {*}[lmap group [dict keys $used] {dict size [dict get $used $group]}]]
+  append summary [format ", %d cells used in %d groups (%s), reach bar not applied after a change" $used_cells \
+    [dict size $used] [join [dict keys $used] {, }]]
+}
 foreach failure $failures {
   puts $report "FAIL $failure"
   puts "spare report: FAIL $failure"
