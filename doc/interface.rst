@@ -230,7 +230,7 @@ Spine registers (node 0):
 ===  ===================  ====  ==============================================
 Reg  Name                 Type  Content
 ===  ===================  ====  ==============================================
-0    ``ID``               RO    0xF3E2
+0    ``ID``               RO    0xF3E3
 1    ``STATUS``           RO    bit 0 link up, bits 4:1 engines holding jobs
 2    ``FILL_TAG_ERRORS``  RO    beats dropped for a bad tag, saturating
 3    ``FILL_DOWN_BEATS``  RO    beats dropped while the link was down, saturating
@@ -247,14 +247,25 @@ Reg  Name             Type  Content
 1    ``WEIGHT_CR``    RW    bits 7:0 Cr weight, bits 15:8 read as 0; reset 0x0002
 2    ``JOBS_DONE``    RO    results sent by this engine, modulo 2^16
 3    ``STATUS``       RO    bit 0 weights loaded into the job clock's shadow,
-                            bits 15:1 read as 0
+                            bit 1 update pending, bits 15:2 read as 0
 ===  ===============  ====  =====================================================
 
-The tables give the values of releases 1.1 and 2.0, which read alike: release
-2.0 changes only the layout. Release 1.0 reads 0xF3E1 in
-``ID`` and resets the weights to luma 4, Cb 1 and Cr 1 (``WEIGHT_Y_CB``
-0x0104, ``WEIGHT_CR`` 0x0001). The reset weights of release 1.1 are luma 4, Cb
-2 and Cr 2, so that chroma costs half as much as luma from the first job.
+The tables give release 2.1. The earlier releases differ from it in the values
+below and in nothing else. Release 2.0 has the register map of release 1.1 and
+changes only the layout, and release 2.1 is a metal stepping of release 2.0.
+
+========================  =====  ===========  ============  =================
+Value                     Node   Release 1.0  Releases 1.1  Release 2.1
+                                              and 2.0
+========================  =====  ===========  ============  =================
+``ID``                    0      0xF3E1       0xF3E2        0xF3E3
+``WEIGHT_Y_CB`` at reset  1 - 4  0x0104       0x0204        0x0204
+``WEIGHT_CR`` at reset    1 - 4  0x0001       0x0002        0x0002
+``STATUS`` bit 1          1 - 4  reads 0      reads 0       update pending
+========================  =====  ===========  ============  =================
+
+The reset weights of release 1.1 are luma 4, Cb 2 and Cr 2, so that chroma
+costs half as much as luma from the first job.
 
 The counters are 16 bits wide. They count in ``clk``'s domain, are cleared by
 ``rst_n`` and kept by ``ring_rst_n``, and cross to the ring as Gray codes
@@ -271,10 +282,58 @@ ends. The word reaches the shadow within 6 ``ring_clk`` cycles of the write
 or of the end of the reset. A job copies the shadow when it starts (when the
 engine begins its half round), and all sixteen of its
 candidates use that copy. After a reset of ``clk``'s domain an engine starts no
-job until the word has arrived. Writes that arrive while a word is in flight
-update the registers, and the newest values follow as soon as the handshake
-ends. For identical results from all engines, weights are changed while the
-unit is idle.
+job until the word has arrived. For identical results from all engines, weights
+are changed while the unit is idle.
+
+Only a write to ``WEIGHT_CR`` starts a send. A write to ``WEIGHT_Y_CB`` changes
+the register alone, and its values reach the shadow with the next write to
+``WEIGHT_CR`` or with the resend after a reset. A write to ``WEIGHT_CR`` that
+arrives while a word is in flight is sent as soon as that word's handshake
+ends, with all three registers as they stand then. A write to ``WEIGHT_Y_CB``
+that arrives while a word is in flight is not sent when the handshake ends and
+waits for the next write to ``WEIGHT_CR``. An update of the weights therefore
+ends with its write to ``WEIGHT_CR``. This holds in every release.
+
+Update pending
+--------------
+
+In release 2.1, bit 1 of an engine's ``STATUS`` reads 1 while a weight word is
+due or in flight. It is set by a write to ``WEIGHT_CR`` and by either reset, and
+it reads 0 once the send that carries the newest write to ``WEIGHT_CR``, or the
+resend after the reset, has been acknowledged. A write to ``WEIGHT_Y_CB`` does
+not set it. Software that changes the weights between streams writes
+``WEIGHT_CR`` last and releases the next job once bit 1 reads 0 in every engine.
+Bit 0 stays 1 from the first load on and cannot show an update.
+
+Edges below are ``ring_clk`` edges at the engine's node. A read returns the
+state after the edge before the one on which the node takes the read's data
+word. In the unit, a word that is on ``ring_in`` before edge k is taken by the
+node of engine Ee on edge k + 2 + e.
+
+* A send starts on the edge after the node takes a write to ``WEIGHT_CR``, or,
+  while a word is in flight, on the edge after that word's acknowledge arrives.
+  A write taken on the edge on which a send starts is not carried by it.
+* A send that starts on edge s shows as in flight to reads taken up to edge
+  s + 2. After a single write taken on edge w, bit 1 reads 1 on edges w + 1 to
+  w + 3 and 0 from edge w + 4. Writes taken on edges w and w + 2 keep it at 1 up
+  to edge w + 6, and a third on edge w + 4 up to edge w + 9.
+* After ``ring_rst_n`` the node starts its resend on edge 4, counted from the
+  first ``ring_clk`` edge that samples ``ring_rst_n`` high, which is the first
+  edge on which the node runs, and bit 1 reads 1 up to edge 6. Where ``rst_n``
+  has left the shadow empty and the ``clk`` side has not taken a word since, the
+  node sends once more after that acknowledge, and bit 1 reads 1 up to edge 9.
+* After ``rst_n`` bit 1 is set at the latest on the third ``ring_clk`` edge
+  after edge 4 of the assertion (section Resets). That edge comes before the
+  shortest ``rst_n`` ends, so a read in the first ring cycle after ``rst_n``
+  rises reads 1. The Specification document derives this bound (section Resets,
+  Minimum lengths). The ``clk`` side takes the word in flight on edge 4 of the
+  release, the node sees it acknowledged and the shadow loaded on the second
+  ``ring_clk`` edge after that, starts one more send on the next edge, and bit 1
+  reads 0 from the third edge after that send starts.
+
+The acknowledge crosses through two-flop synchronizers. The edges above are
+those of a simulation without metastability, and in silicon an acknowledge can
+arrive one edge later.
 
 Resets
 ------
