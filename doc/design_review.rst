@@ -7,7 +7,9 @@ showed when clock gating throughout, the fixed outlines, the top clock tree
 from the port and the engine's scan order by clock leaf were brought in, and
 G7 to G12 those of a review of these changes. B1 to B4 are the findings of the
 review of the release 2.0 plan (spare cells and the hold repair at its cause),
-and B5 to B9 the faults that the runs of release 2.0 showed. The
+and B5 to B9 the faults that the runs of release 2.0 showed. C1 to C4 are the
+findings of the review of the release 2.1 plan (a metal-only change from the
+spares), and C5 to C7 the faults that its runs showed. The
 fixes are part of the Specification document and the Interface document.
 
 .. list-table::
@@ -368,6 +370,87 @@ fixes are part of the Specification document and the Interface document.
      - An unannotated driver without a net is skipped, as one with no load
        was.
      - hold buffer report of eng-18
+
+   * - C1
+     - The pending bit read 0 while the weights differed from the shadow: a
+       write of ``WEIGHT_CR`` at cycle w, then of ``WEIGHT_Y_CB`` at w+3 while
+       that word is in flight. The acknowledge at about w+5 leaves
+       ``send_pending`` at 0, so the node holds (8, 3, 5) against the shadow's
+       (4, 2, 5) with no send due. A write of ``WEIGHT_Y_CB`` alone never
+       sets it. The Interface document's sentence that the newest values
+       follow once the handshake ends was false for ``WEIGHT_Y_CB`` in release
+       2.0 already.
+     - medium
+     - Bit 1 is exactly the sender's state (a ``WEIGHT_CR`` word or a resend
+       after a reset due or in flight). Only ``WEIGHT_CR`` starts a send, so an
+       update ends with ``WEIGHT_CR``, and the Interface document says so for
+       both releases.
+     - patched benches: ``WEIGHT_Y_CB`` alone reads bit 1 as 0 and changes no
+       result until a ``WEIGHT_CR`` write; ``WEIGHT_CR`` then ``WEIGHT_Y_CB``
+       in flight reads 0 after the acknowledge, and the next ``WEIGHT_CR``
+       carries both
+   * - C2
+     - Taking each gate from the nearest complete group cannot supply a cone
+       of about 13 cells. A group has two NAND2 and two NOR2, so the next gate
+       comes from a group 25 um further out, and the cone spreads over about
+       13 groups, 60 to 75 um from the ring node.
+     - medium-low
+     - Each gate comes from the nearest group that still has a free cell of
+       its type, counting cells already taken, within 30 um of the logic that
+       it joins.
+     - ECO stage report (every gate with its group and distance) and the
+       spare report on the release 2.1 layouts (run record eco-21)
+   * - C3
+     - The router cannot hold M5 and above on the routed database: it moves
+       neighbours and clock trunks (the engine's clocks run on M4 to M6), and
+       wire type FIXED and dont_touch change nothing. Lowering its top layer
+       there stops at old guides.
+     - medium
+     - The changed nets are routed in a session of their own from the DEF,
+       with every held net special, on M2 to M4 only, and spliced into the
+       patched DEF; the rerouted nets are counted from the splice.
+     - the ECO sign-off configurations' [frozen] table with the held layers,
+       and the goal on rerouted nets, at both levels
+   * - C4
+     - After a reset of the ``clk`` domain alone with ``request`` even, bit 1
+       rises only through the synchronized shadow status, about 27.6 ns after
+       the reset starts, against 28.4 ns of minimum ``rst_n``: 0.8 ns of
+       margin where a wide margin was assumed.
+     - low
+     - The Specification document derives the bound for bit 1, and the bench
+       reads it in the first ring cycle after ``rst_n`` ends.
+     - patched benches: ``rst_n`` alone at its minimum length from both
+       request phases, with a read in the first ring cycle after it ends
+   * - C5
+     - A net that only gains an input (a register output that feeds the
+       cone) was rerouted whole when it stayed a routed net in the routing
+       session, which took the reset's and the acknowledge's M5 jogs off. With
+       its wiring held and all its pins connected, pins shut in by that wiring
+       had no access point (DRT-0073).
+     - medium
+     - Such a net keeps its wiring as fixed shapes, and only its driver and
+       new inputs stay connected in the session, so the router adds a branch.
+       Markers whose sources are only such nets and their cut pins are
+       accepted; any other marker fails the stage.
+     - the [frozen] layers item at both levels; the stage's marker check,
+       seen failing with routing held to M2 and M3 (eco-21)
+   * - C6
+     - Reading the spliced DEF made the supply pins before the signal pins,
+       so the engine's abstract listed them first and differed from the
+       committed one.
+     - low
+     - The load step makes the supply pins again after the signal pins, as
+       the routed database of release 2.0 has them.
+     - the sign-off's rebuilt check of both abstracts
+   * - C7
+     - The engine's cone needs six NAND2 and takes four groups. After the
+       change the worst register lies 49.4 um from a complete group, and 437
+       registers lie beyond 30 um.
+     - low
+     - None in release 2.1; the 30 um bar is a bar of the base layouts. A
+       later change near the ring node has the remaining cells of the four
+       groups and the groups beyond them.
+     - spare report on the release 2.1 engine (eco-21)
 
 Runs named above
 ----------------

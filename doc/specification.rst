@@ -511,7 +511,7 @@ Ring node
 
 ``u_ring_node`` is one register stage of the ring on ``ring_clk``. It decodes
 commands, holds the weight registers and returns the job counter and the
-status bit, as listed in the Interface document, section Register ring.
+status bits, as listed in the Interface document, section Register ring.
 
 The three weights cross to ``clk`` as one 24-bit word. The ``ring_clk`` side
 copies the registers into a held word and toggles a request, which crosses to
@@ -520,18 +520,34 @@ shadow when it sees the toggle, and returns the toggle as the acknowledge
 through another ``fme_sync``. The ``ring_clk`` side starts a transfer only when
 the acknowledge matches its request. It sends a word after a write to
 ``WEIGHT_CR``, and whenever the shadow status, synchronized to ``ring_clk``,
-reads not loaded. Writes that arrive during a transfer update the registers,
-and the newest values follow once the transfer is acknowledged. Each engine
-takes a new word at its next job start, so results from different engines
-agree only if the weights are changed while the unit is idle.
+reads not loaded. A write to ``WEIGHT_CR`` during a transfer leaves
+``send_pending`` set, so the next transfer starts on the edge after the
+acknowledge arrives and carries the registers as they stand then. The held word
+takes the registers as they stood before the edge on which a transfer starts,
+so a write taken on that edge waits for the next transfer. A write to
+``WEIGHT_Y_CB`` never starts a transfer, and its values wait for the next write
+to ``WEIGHT_CR`` or for a resend after a reset. Each engine takes a new word at
+its next job start, so results from different engines agree only if the
+weights are changed while the unit is idle.
 
-While the ``clk`` domain is in reset, its side of the handshake follows the
-request without loading, and the shadow status stays cleared until a word is
-loaded after the reset. The node therefore sends the word again once that
-domain runs. A reset of the ring domain returns the request to 0. The ``clk``
-side can take that as a toggle and load the held word, which still holds the
-old weights. The node waits three ``ring_clk`` cycles after that reset
-before it changes the held word, and then sends the reset weights.
+The reset of the ``clk`` domain clears the acknowledge and the shadow status and
+holds both at 0 while it lasts. On the first edge on which the domain runs it
+takes a request that differs from 0, which is safe because the held word is
+stable whenever the request differs from the acknowledge. The request crosses
+through two flops, so that edge takes the request as it stood two ``clk`` edges
+before. The node sees the shadow empty and sends the word again once the
+shadow reads loaded. A reset of the ring domain returns the request to 0. The ``clk`` side
+can take that as a toggle and load the held word, which still holds the old
+weights. The node waits three ``ring_clk`` cycles after that reset before it
+changes the held word, and then sends the reset weights.
+
+In release 2.1 bit 1 of ``STATUS`` reads ``send_pending | (request !=
+acknowledge_synced)``, the sender's own state: a transfer due, or a request
+that is not yet acknowledged. Both terms come from ``ring_clk`` flops of the
+node or from the last stage of its synchronizer, so the bit needs no new flop
+and no new crossing. Its timing at the ring is given in the Interface document,
+section Update pending, and its bound after ``rst_n`` in section Minimum
+lengths below.
 
 The job counter crosses from ``clk`` as a Gray code through synchronizers, and
 the status bit through an ``fme_sync``.
@@ -745,10 +761,48 @@ pipeline, so one edge of ``core_reset`` clears all of them, and the clock gates
 open on that edge.
 
 For ``rst_n`` the weight handshake needs no extra length. The ``clk`` side
-follows the request without loading while it is in reset, and the shadow
-status stays cleared from the first reset edge until a word is loaded, so the
-node resends after any reset that the controllers take. The 32 cycles leave a
-wide margin over the two that are needed.
+holds its acknowledge and the shadow status at 0 from the first reset edge
+until a word is loaded, so the node resends after any reset that the
+controllers take.
+
+In release 2.1 the length also bounds the update-pending bit of ``STATUS``,
+because a read in the first ring cycle after ``rst_n`` ends must read 1. The
+ring domain runs on while ``rst_n`` is low. Counted from the fall of ``rst_n``,
+with ``clk`` at 0.889 ns and ``ring_clk`` at 8 ns:
+
+=====================================================  ==========================  ========
+Step (``fme_reset_ctrl``, then the ring node)          Latest, in cycles           ns
+=====================================================  ==========================  ========
+first synchronizer flop takes the low level (edge 1)   1 ``clk``                   0.89
+``core_reset`` rises (edge 3)                          3 ``clk``                   2.67
+``weights_valid`` and ``request_seen`` clear (edge 4)  4 ``clk``                   3.56
+first flop of ``u_sync_loaded`` takes the clear        4 ``clk`` + 1 ``ring_clk``  11.56
+``loaded_synced`` falls                                4 ``clk`` + 2 ``ring_clk``  19.56
+``send_pending`` sets, and bit 1 reads 1               4 ``clk`` + 3 ``ring_clk``  27.56
+=====================================================  ==========================  ========
+
+When the request toggle is odd, ``acknowledge_synced`` falls through
+``u_sync_acknowledge`` on the same edge as ``loaded_synced``, the request then
+differs from it, and bit 1 rises one ``ring_clk`` cycle earlier, at most
+19.56 ns after the fall. When the toggle is even, bit 1 rises through
+``send_pending``, on the edge on which the node also starts its resend.
+
+The shortest ``rst_n`` lasts 32 ``clk`` cycles, 28.44 ns. A read in the first
+ring cycle after ``rst_n`` rises is one whose data word the node takes on the
+first ``ring_clk`` edge after the rise. The hop replaces the data word with the
+register as it stands before that edge, which is the state after the previous
+``ring_clk`` edge, and that edge lies before the rise. Bit 1 is set on a
+``ring_clk`` edge at most 27.56 ns after the fall, which is also before the
+rise, so it is set by that previous edge at the latest and the read returns 1.
+The margin is 0.89 ns. A synchronizer's first
+flop can miss a change that lands in its setup window and take it one edge
+later, but that edge follows the change by no more than one period and the
+window, so each crossing adds at most its setup window to the figures above.
+
+The bound does not depend on the length of ``rst_n``, and a longer reset only
+widens the margin. After ``rst_n`` rises, the ``clk`` side takes the request in
+flight on edge 4 of the release, and bit 1 falls as the Interface document
+gives it (section Update pending).
 
 For ``ring_rst_n`` the weight handshake sets the length. The request returns
 to 0 on the first edge of ``core_reset``, and the ``clk`` side can take this as
@@ -960,6 +1014,67 @@ from the function's cells. ``make spare-report-engine`` and
 fail if a group is incomplete or a register lies more than 30 um from a
 complete group. ``make spare-report-removed`` removes the group whose loss
 leaves a register farthest away and must see the report fail.
+
+Release 2.1 from the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes two registers of release 2.0 in metal alone (Interface
+document, section Register ring). Both changes add a term to the next state of
+one bit of a ring hop's output word, because both read 0 in release 2.0 where
+release 2.1 reads the new value.
+
+=========  ===================================  ==============================
+Level      Register bit                         Added term (ring side)
+=========  ===================================  ==============================
+engine     ``u_ring_node.u_hop.ring_out[1]``    read of register 3 and
+                                                (``send_pending`` or
+                                                ``request`` differing from
+                                                ``acknowledge_synced``)
+spine      ``u_ring.u_hop.ring_out[0]``         read of register 0
+=========  ===================================  ==============================
+
+A read is ``data_next``, ``selected`` and not ``write_command``, with the
+register number in ``address``. The term is also cleared by the ring side's
+core reset (``u_reset_ring.request_d1``), because the hop's output word is
+cleared in reset. Every input is a register output, found by its RTL name, and
+the scan flops give it inverted (QN). The term is ORed onto the net that feeds
+the register's D input in release 2.0, so the rest of the word is untouched.
+``flow/eco/cone_engine.sv`` and ``flow/eco/cone_unit.sv`` write each change
+over those nets.
+
+Synthesis maps each cone onto the spare cell types alone (NAND2, NOR2, INV,
+AOI22, OAI22, XOR2 and BUF). The ECO stage then takes the gates from the gate
+that drives the register back to the inputs. Each gate goes to the nearest
+complete group that still has a free cell of its type, counting the cells
+already taken. Its distance is measured from the group's centre to the mean of
+the places that its nets join (registers, the old D driver and the spare cells
+already chosen), and it must be at most 30 um. A group holds two NAND2 and two
+NOR2, so the engine's six NAND2 need three groups and spread the cone over
+four.
+
+========  =====================================  =======  =====================
+Level     Cells                                  Groups   Farthest from its
+                                                          logic
+========  =====================================  =======  =====================
+engine    6 NAND2, 4 NOR2, 3 INV, 1 XOR2 (14)    4        27.5 um (spare_29)
+spine     4 NAND2, 4 NOR2, 1 INV (9)             2        19.5 um (spare_09)
+========  =====================================  =======  =====================
+
+The masks from M5 up are held. The router moves neighbours and clock trunks
+on a routed database, and it cannot lower its top layer there, so the changed
+nets are routed in a session of their own from the patched DEF. In that
+session every other net is special, its wiring fixed as special wires, and
+only the changed nets are routed, on M2 to M4. A net that only gains an input
+(a register output that feeds the cone) keeps its wiring as fixed shapes of
+its own, and only its driver and new inputs stay connected there, so the
+router adds a branch from the driver. Its other pins are cut off for that
+session alone, and the router marks them against the fixed wiring that
+reaches them. Those markers are accepted only where each of their sources is
+such a net or one of its cut pins. The rest of the changed nets (the old and
+new D net, the cone's own nets and the low ties of the groups used) are routed
+anew. ``flow/eco/splice.py`` then puts the session's wiring into the patched
+DEF, checks that it lies on M1 to M4 and their vias, and counts the rerouted
+nets. The engine reroutes 30 nets (11 branches), the spine 20 (8 branches).
 
 Clocking
 --------
