@@ -19,6 +19,15 @@ clock trees and hold repair are new. Both levels now hold groups of spare cells,
 so that a later change can be made in the metal layers alone (section Spare
 cells).
 
+Release 2.1 is a metal stepping of release 2.0. Bit 1 of each engine's
+``STATUS`` shows a weight update that is due or in flight, and the spine's
+``ID`` reads 0xF3E3 (Interface document, sections Register ring and Update
+pending). It was made from the spare cells of release 2.0 on masks M1 to M4
+and their vias alone: every cell, the clock trees, the pins and the layers from
+M5 up are those of release 2.0, and both abstracts are unchanged. The chip
+takes it as a change of the lower metal masks. Its netlists, parasitics,
+timing views and GDS are its own (run record eco-21).
+
 Each figure below names the run that gave it. eng-18 is the engine layout of
 release 2.0 and unit-14 the top built around it. Figures marked hand-off come
 from ``make handoff`` on release 2.0.
@@ -26,8 +35,10 @@ from ``make handoff`` on release 2.0.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.0 into ``build/handoff/`` from
-the final databases of both levels. It first checks that the top was built
+``make handoff`` writes the views of release 2.0 into
+``build/handoff/release-2.0/`` from the final databases of both levels, and
+those of release 2.1, with the same files, into ``build/handoff/release-2.1/``
+from the databases of its ECO. It first checks that the top was built
 with the engine views that it hands off, and ends with ``MANIFEST.txt``, which
 gives the release and the source and checksum of each file. The abstracts of
 both levels equal those of release 1.1, which the sign-off of each level

@@ -75,7 +75,7 @@ Results
 Figures of unit-14 from its flow, the project's scripts (flat timing, clock
 measure, hold and spare reports) and ``make signoff`` on main, beside release
 1.1 (eco-02 on unit-11, from the release run of 0ca4b8d; its cell area is
-unit-11's). The clean release run is compared in ``runs/release.rst``.
+unit-11's). The clean release run is compared in ``runs/release-2.0.rst``.
 
 =====================================  ===============  ===============
 Figure                                 1.1 (eco-02)     unit-14
