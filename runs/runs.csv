@@ -71,3 +71,5 @@ unit-14,2026-12-25,fme_unit,final,44.7,0.0,6.2,0,0,12598,,balance tolerance 20 p
 unit-15,2026-12-25,fme_unit,final,44.5,0.0,2.6,0,0,12708,,trial of the top's chains restitched by gate: scan buffers 147 to 50 but total 1381 and scan_out -7.1 ps hold flat in shift; dropped
 release-2.0,2026-12-25,fme_engine,final,10.6,0.0,5.1,0,0,50330,17742.3,make signoff from a clean clone of 1113d92 with empty build and HOME; same figures as eng-18; SIGNOFF PASS; abstract equals release 1.1
 release-2.0,2026-12-25,fme_unit,final,44.7,0.0,6.2,0,0,12598,,same clean run; same figures as unit-14; SIGNOFF PASS; abstract equals release 1.1; make handoff in the same clone passed
+eco-21,2026-12-26,fme_engine,eco,10.6,0.0,5.0,0,0,50330,17742.3,release 2.1 from 14 spare cells in 4 groups on the eng-18 database; 30 nets rerouted on M2-M4; frozen base layers clock tree pins and M5 up; SIGNOFF PASS (fme_engine-eco)
+eco-21,2026-12-26,fme_unit,eco,44.7,0.0,6.2,0,0,12598,,release 2.1 from 9 spare cells in 2 groups on the unit-14 database with the eco-21 engine; 20 nets rerouted on M2-M4; flat port slack within 0.5 ps of unit-14; SIGNOFF PASS (fme_unit-eco)
