@@ -35,7 +35,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# counted from the patch before the first run: the STATUS change: 11 register outputs that gain an input, the old and new D net of ring_out[1], 13 nets inside the 14-gate cone and the low ties of the four groups that it takes
+# counted from the patch before the first run, for the STATUS change (11 register outputs that gain an input, the old
+# and new D net of ring_out[1], 13 nets inside the 14-gate cone and the low ties of the four groups that it takes)
 [[goal]]
 figure = "nets_rerouted"
 max = 30
