@@ -1,5 +1,5 @@
 eco-21: release 2.1 from the spare cells of release 2.0
-======================================================
+=======================================================
 
 Release 2.1 adds the update-pending bit to each engine's ``STATUS`` and
 changes the spine's ``ID`` to 0xF3E3, in the metal layers alone, on the routed
@@ -128,69 +128,77 @@ Figures
 Engine, release 2.0 (eng-18, sign-off on main) against release 2.1 (sign-off
 of ``signoff/fme_engine_eco.toml``):
 
-==================================  ==============  ==============
-Figure                              2.0             2.1
-==================================  ==============  ==============
-cells (spares among them)           50,330 (589)    50,330 (589)
-spare cells used                    0               14 in 4 groups
-nets rerouted                       \-              30
-wire length                         351,198 um      351,641 um
-wire on M2, M3, M4                  53,461, 91,974  53,450, 92,139
-                                    and 81,591 um   and 81,880 um
-wire on M5, M6                      72,480 and      72,480 and
-                                    51,692 um       51,692 um
-vias                                480,189         480,413
-setup, func at SS                   +16.1 ps        +16.1 ps
-hold, func at FF                    +3.8 ps         +3.8 ps
-hold, func at SS                    +17.2 ps        +17.2 ps
-setup, shift at SS                  +475.7 ps       +475.3 ps
-hold, shift at FF                   +3.8 ps         +3.8 ps
-clock latency at SS (sign-off)      202.1 ps        202.1 ps
-clock skew at SS (sign-off)         19.4 ps         19.3 ps
-power, workload at TT               70.09 mW        70.09 mW
-static drop, worst rail             0.49%           0.49%
-hold buffers (scan, ports,          1,425 (64,      1,425 (64,
-functional)                         1,006, 355)     1,006, 355)
-gated share (spares as ungated)     98.1%           98.1%
-SLVT share                          4.1%            4.1%
-DRC, LVS, router markers            clean           clean
-coverage, lines and branches        100%, 100%      100%, 100%
-mutants, all and control            27/30, 20/20    27/30, 20/20
-==================================  ==============  ==============
+==================================  ==================  ==================
+Figure                              2.0                 2.1
+==================================  ==================  ==================
+cells (spares among them)           50,330 (589)        50,330 (589)
+spare cells used                    0                   14 in 4 groups
+nets rerouted                       \-                  30
+wire length                         351,198 um          351,641 um
+wire on M2, M3, M4                  53,461, 91,974      53,450, 92,139
+                                    and 81,591 um       and 81,880 um
+wire on M5, M6                      72,480 and          72,480 and
+                                    51,692 um           51,692 um
+vias                                480,189             480,413
+setup, func at SS, TT, FF           +16.1, +164.2,      +16.1, +164.7,
+                                    +188.4 ps           +188.1 ps
+hold, func at SS, TT, FF            +17.2, +10.1,       +17.2, +10.1,
+                                    +3.8 ps             +3.8 ps
+setup, shift at SS, TT, FF          +475.7, +589.6,     +475.3, +588.9,
+                                    +650.2 ps           +650.5 ps
+hold, shift at SS, TT, FF           +17.2, +10.1,       +17.2, +10.1,
+                                    +3.8 ps             +3.8 ps
+clock latency at SS (sign-off)      202.1 ps            202.1 ps
+clock skew at SS (sign-off)         19.4 ps             19.3 ps
+power, workload at TT               70.09 mW            70.09 mW
+static drop, worst rail             0.49%               0.49%
+hold buffers (scan, ports,          1,425 (64,          1,425 (64,
+functional)                         1,006, 355)         1,006, 355)
+gated share (spares as ungated)     98.1%               98.1%
+SLVT share                          4.1%                4.1%
+DRC, LVS, router markers            clean               clean
+coverage, lines and branches        100%, 100%          100%, 100%
+mutants, all and control            27/30, 20/20        27/30, 20/20
+==================================  ==================  ==================
 
 
 Top, release 2.0 (unit-14, sign-off on main) against release 2.1 (sign-off of
 ``signoff/fme_unit_eco.toml``, with the release 2.1 engine in all four
 instances):
 
-==================================  ==============  ==============
-Figure                              2.0             2.1
-==================================  ==============  ==============
-cells (spares among them)           12,598 (505)    12,598 (505)
-spare cells used                    0               9 in 2 groups
-nets rerouted                       \-              20
-wire length                         251,817 um      251,983 um
-wire on M2, M3, M4                  14,155, 63,557  14,188, 63,572
-                                    and 36,748 um   and 36,865 um
-wire on M5, M6, M7                  92,301, 6,863   92,301, 6,863
-                                    and 38,194 um   and 38,194 um
-vias                                114,202         114,326
-setup, func at SS                   +47.9 ps        +47.9 ps
-hold, func at FF                    +4.5 ps         +4.5 ps
-setup, shift at SS                  +52.1 ps        +52.1 ps
-insertion, flat at SS, derated      462.1 ps        462.1 ps
-skew, flat, derated, SS and FF      85.0, 76.7 ps   84.8, 76.8 ps
-power, workload at TT               283.31 mW       283.31 mW
-static drop, worst rail             1.74%           1.74%
-hold buffers                        1,327           1,327
-gated share, unit with engines      97.5%           97.5%
-(spares as ungated); spine alone    89.5%           89.5%
-SLVT share                          0.0%            0.0%
-scan shift, 36 chains               42,233 flops    42,233 flops
-DRC, LVS, router markers            clean           clean
-coverage, lines and branches        100%, 100%      100%, 100%
-mutants, all and control            28/30, 19/20    28/30, 19/20
-==================================  ==============  ==============
+==================================  ==================  ==================
+Figure                              2.0                 2.1
+==================================  ==================  ==================
+cells (spares among them)           12,598 (505)        12,598 (505)
+spare cells used                    0                   9 in 2 groups
+nets rerouted                       \-                  20
+wire length                         251,817 um          251,983 um
+wire on M2, M3, M4                  14,155, 63,557      14,188, 63,572
+                                    and 36,748 um       and 36,865 um
+wire on M5, M6, M7                  92,301, 6,863       92,301, 6,863
+                                    and 38,194 um       and 38,194 um
+vias                                114,202             114,326
+setup, func at SS, TT, FF           +47.9, +183.3,      +47.9, +183.6,
+                                    +236.3 ps           +236.3 ps
+hold, func at SS, TT, FF            +20.6, +13.6,       +20.6, +13.6,
+                                    +4.5 ps             +4.5 ps
+setup, shift at SS, TT, FF          +52.1, +297.5,      +52.1, +297.5,
+                                    +434.8 ps           +434.8 ps
+hold, shift at SS, TT, FF           +20.6, +13.6,       +20.6, +13.6,
+                                    +4.5 ps             +4.5 ps
+insertion, flat at SS, derated      462.1 ps            462.1 ps
+skew, flat, derated, SS and FF      85.0, 76.7 ps       84.8, 76.8 ps
+power, workload at TT               283.31 mW           283.31 mW
+static drop, worst rail             1.74%               1.74%
+hold buffers                        1,327               1,327
+gated share, unit with engines      97.5%               97.5%
+(spares as ungated); spine alone    89.5%               89.5%
+SLVT share                          0.0%                0.0%
+scan shift, 36 chains               42,233 flops        42,233 flops
+DRC, LVS, router markers            clean               clean
+coverage, lines and branches        100%, 100%          100%, 100%
+mutants, all and control            28/30, 19/20        28/30, 19/20
+==================================  ==================  ==================
 
 Hold at FF in the top's sign-off moved from 4.548 ps to 4.527 ps, and shift
 setup from 52.13 to 52.08 ps: the top reads the timing views of the release
