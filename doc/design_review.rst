@@ -425,8 +425,8 @@ fixes are part of the Specification document and the Interface document.
      - A net that only gains an input (a register output that feeds the
        cone) was rerouted whole when it stayed a routed net in the routing
        session, which took the reset's and the acknowledge's M5 jogs off. With
-       its wiring held and all its pins connected, pins shut in by that wiring
-       had no access point (DRT-0073).
+       its wiring held and all its pins connected, the router stopped on pins
+       that this wiring shuts in, which had no access point.
      - medium
      - Such a net keeps its wiring as fixed shapes, and only its driver and
        new inputs stay connected in the session, so the router adds a branch.

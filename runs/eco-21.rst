@@ -66,9 +66,10 @@ reset's and the acknowledge's outputs with it::
     removed: M5 ( 140460 134316 ) ( * 134412 ), M4 ( 140460 134412 ) VIA45, ...
 
 With their wiring held as fixed shapes of their own and all their pins still
-connected, the router found no access to pins that this wiring shuts in::
-
-  [ERROR DRT-0073] No access point for _064037_/B (OR3x1_ASAP7_75t_L).
+connected, the router stopped: it found no access point on three pins that
+this wiring shuts in (the B input of an OR3 and the B3 inputs of an AO33 and an
+OA331 on the address nets; the router's message is in the tool page,
+section Log excerpts).
 
 The stage now keeps only the driver and the new inputs of such a net
 connected in the session, so the router adds a branch from the driver, and
