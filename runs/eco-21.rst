@@ -68,7 +68,7 @@ reset's and the acknowledge's outputs with it::
 With their wiring held as fixed shapes of their own and all their pins still
 connected, the router stopped: it found no access point on three pins that
 this wiring shuts in (the B input of an OR3 and the B3 inputs of an AO33 and an
-OA331 on the address nets; the router's message is in the tool page,
+OA331 on the address nets; the router's message is in the Tools page,
 section Log excerpts).
 
 The stage now keeps only the driver and the new inputs of such a net
