@@ -73,3 +73,5 @@ release-2.0,2026-12-25,fme_engine,final,10.6,0.0,5.1,0,0,50330,17742.3,make sign
 release-2.0,2026-12-25,fme_unit,final,44.7,0.0,6.2,0,0,12598,,same clean run; same figures as unit-14; SIGNOFF PASS; abstract equals release 1.1; make handoff in the same clone passed
 eco-21,2026-12-26,fme_engine,eco,10.6,0.0,5.0,0,0,50330,17742.3,release 2.1 from 14 spare cells in 4 groups on the eng-18 database; 30 nets rerouted on M2-M4; frozen base layers clock tree pins and M5 up; SIGNOFF PASS (fme_engine-eco)
 eco-21,2026-12-26,fme_unit,eco,44.7,0.0,6.2,0,0,12598,,release 2.1 from 9 spare cells in 2 groups on the unit-14 database with the eco-21 engine; 20 nets rerouted on M2-M4; flat port slack within 0.5 ps of unit-14; SIGNOFF PASS (fme_unit-eco)
+release-2.1,2026-12-26,fme_engine,eco,10.6,0.0,5.0,0,0,50330,17742.3,make signoff from a clean clone of 283c91b with empty build and HOME; release 2.0 rebuilt with its figures then the ECO; same figures as eco-21; SIGNOFF PASS (fme_engine and fme_engine-eco)
+release-2.1,2026-12-26,fme_unit,eco,44.7,0.0,6.2,0,0,12598,,same clean run; same figures as eco-21; SIGNOFF PASS (fme_unit and fme_unit-eco); make handoff wrote release-2.0 and release-2.1 views in the same clone
