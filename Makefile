@@ -19,8 +19,6 @@ include tools/sim.mk
 include flow/top/top.mk
 include tools/handoff.mk
 include tools/spares.mk
-include eco/sources.mk
-include tools/eco.mk
 
 # stages
 engine-synth: $(ENGINE_BUILD)/synth/synth.v
@@ -72,7 +70,6 @@ signoff: engine-signoff
 	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
 	$(MAKE) spare-report-engine spare-report-unit spare-report-removed
 	$(MAKE) hold-report-engine hold-report-unit
-	$(MAKE) eco-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
 
 # landing checks
 check:

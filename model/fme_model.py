@@ -274,3 +274,59 @@ def unpack_result(word):
 
 def pack_weights(weights):
     return (weights[0] & 255) | ((weights[1] & 255) << 8) | ((weights[2] & 255) << 16)
+
+
+# register ring
+
+SPINE_ID = 0xF3E3
+WEIGHT_Y_CB = 0
+WEIGHT_CR = 1
+RST_N_MIN_CYCLES = 32
+
+
+def engine_status(loaded, update_pending):
+    return (int(update_pending) << 1) | int(loaded)
+
+
+class WeightSender:
+    """Weight registers, sender and clk shadow of one engine node, by ring_clk edge.
+
+    step() takes the write whose data word the node takes on the edge, if any, and
+    returns bit 1 of STATUS as a read taken on that edge returns it. The clk side
+    runs throughout and takes a request within one ring cycle, so the acknowledge
+    of a send started on edge s is seen from edge s + 3 on.
+    """
+
+    def __init__(self, weights=DEFAULT_WEIGHTS):
+        self.registers = list(weights)
+        self.shadow = tuple(weights)
+        self.due = False
+        self.flight = None
+        self.edge = 0
+
+    def step(self, address=None, value=0):
+        self.edge += 1
+        pending = self.due or (self.flight is not None and self.edge <= self.flight[0] + 2)
+        if self.flight is not None and self.edge > self.flight[0]:
+            self.shadow = self.flight[1]
+        if self.flight is not None and self.edge > self.flight[0] + 2:
+            self.flight = None
+        start = self.due and self.flight is None
+        self.due = address == WEIGHT_CR or (self.due and not start)
+        if start:
+            self.flight = (self.edge, tuple(self.registers))
+        if address == WEIGHT_Y_CB:
+            self.registers[0] = value & 255
+            self.registers[1] = (value >> 8) & 255
+        elif address == WEIGHT_CR:
+            self.registers[2] = value & 255
+        return pending
+
+
+def pending_rise_bound_ns(clk_ns, ring_ns):
+    """Latest rise of STATUS bit 1 after rst_n falls, with ring_clk running.
+
+    The clk logic clears the shadow status on the fourth clk edge after the fall,
+    the node sees it after two ring_clk edges and sets its send due on the third.
+    """
+    return 4 * clk_ns + 3 * ring_ns

@@ -209,6 +209,58 @@ def test_rows_needed_cover_the_block_row():
             assert rows[0] >= 8 * brow and rows[-1] <= 8 * brow + 23
 
 
+def sender_trace(writes, edges):
+    """Bit 1 of STATUS on each edge; writes maps an edge to (address, value)."""
+    sender = fm.WeightSender()
+    return sender, [sender.step(*writes.get(edge, (None, 0))) for edge in range(edges)]
+
+
+def test_register_ring_values():
+    assert fm.SPINE_ID == 0xF3E3
+    assert fm.engine_status(True, False) == 0x0001
+    assert fm.engine_status(True, True) == 0x0003
+    assert fm.engine_status(False, True) == 0x0002
+
+
+def test_pending_after_a_weight_cr_write():
+    sender, pending = sender_trace({10: (fm.WEIGHT_CR, 5)}, 20)
+    assert [edge for edge, bit in enumerate(pending) if bit] == [11, 12, 13]
+    assert sender.shadow == (4, 2, 5)
+
+
+def test_pending_stays_set_for_writes_in_flight():
+    _, pending = sender_trace({10: (fm.WEIGHT_CR, 5), 12: (fm.WEIGHT_CR, 6)}, 24)
+    assert [edge for edge, bit in enumerate(pending) if bit] == list(range(11, 17))
+    sender, pending = sender_trace({10: (fm.WEIGHT_CR, 5), 12: (fm.WEIGHT_CR, 6), 14: (fm.WEIGHT_CR, 7)}, 24)
+    assert [edge for edge, bit in enumerate(pending) if bit] == list(range(11, 20))
+    assert sender.shadow == (4, 2, 7)
+
+
+def test_weight_y_cb_alone_sends_nothing():
+    sender, pending = sender_trace({10: (fm.WEIGHT_Y_CB, 0x0709)}, 20)
+    assert not any(pending)
+    assert sender.shadow == fm.DEFAULT_WEIGHTS
+    assert sender.registers == [9, 7, 2]
+
+
+def test_weight_y_cb_behind_a_word_in_flight_waits():
+    writes = {10: (fm.WEIGHT_CR, 5), 12: (fm.WEIGHT_Y_CB, 0x0308), 30: (fm.WEIGHT_CR, 6)}
+    sender = fm.WeightSender()
+    pending = [sender.step(*writes.get(edge, (None, 0))) for edge in range(20)]
+    assert [edge for edge, bit in enumerate(pending) if bit] == [11, 12, 13]
+    assert sender.shadow == (4, 2, 5)
+    for edge in range(20, 40):
+        sender.step(*writes.get(edge, (None, 0)))
+    assert sender.shadow == (8, 3, 6)
+
+
+def test_pending_rises_before_the_shortest_rst_n_ends():
+    clk_ns = 0.8888
+    bound = fm.pending_rise_bound_ns(clk_ns, 8.0)
+    assert abs(bound - 27.555) < 0.001
+    assert bound < fm.RST_N_MIN_CYCLES * clk_ns
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:

@@ -49,7 +49,7 @@ module eng_ring_node (
       4'd0: read_data = {weight_cb, weight_y};
       4'd1: read_data = {8'd0, weight_cr};
       4'd2: read_data = jobs_done_value;
-      4'd3: read_data = {15'd0, loaded_synced};
+      4'd3: read_data = {14'd0, send_pending | (request != acknowledge_synced), loaded_synced};
       default: read_data = 16'd0;
     endcase
   end

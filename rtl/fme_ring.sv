@@ -57,7 +57,7 @@ module fme_ring (
 
   always_comb begin
     case (address)
-      4'd0: read_data = 16'hf3e2;
+      4'd0: read_data = 16'hf3e3;
       4'd1: read_data = {11'd0, status_synced};
       4'd2: read_data = tag_errors_value;
       4'd3: read_data = down_beats_value;

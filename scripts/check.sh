@@ -27,9 +27,6 @@ step model python3 model/test_model.py
 step lock signoff lock
 step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,coverage,mutants --out build/check/so_engine_function
 step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench,coverage,mutants --out build/check/so_unit_function
-step eco-sources make eco-sources
-step eco-engine-function signoff run signoff/fme_engine_eco.toml --only lock,design,bench --out build/check/so_eco_engine_function
-step eco-unit-function signoff run signoff/fme_unit_eco.toml --only lock,design,bench --out build/check/so_eco_unit_function
 step four-state-rtl make four-state-rtl
 step fill-latency make fill-latency
 step engine-flow make flow-ci

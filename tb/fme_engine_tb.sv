@@ -23,6 +23,7 @@ module fme_engine_tb;
   // its edge 4 alone
   localparam int RESULT_AFTER_ROUND = 2;
   localparam int PULSE_LOGIC_EDGE = 4;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // job states
   localparam int JOB_NEW = 0;
@@ -563,6 +564,7 @@ module fme_engine_tb;
   function automatic void track_main_reset();
     int close_edge;
     int open_edge;
+    int clear_edge;
     if (rst_n !== 1'b1) begin
       main_low_edges = main_rst_prev ? 1 : main_low_edges + 1;
       main_high_edges = 0;
@@ -578,6 +580,25 @@ module fme_engine_tb;
 
     if (!main_rst_prev && main_low_edges == 4) begin
       judging = 1'b1;
+    end
+
+    // the clk side of the weight handshake clears on the edge on which the
+    // logic enters reset and takes a request again on the first edge on which
+    // it runs; a pulse under the minimum leaves the sender model in doubt
+    clear_edge = test_mode ? 2 : 4;
+    if (!main_rst_prev && main_low_edges == clear_edge) begin
+      clk_side_reset = 1'b1;
+      sender_drop_time = -1000.0;
+      clk_clear_time = $realtime;
+      clk_clear_edges = 0;
+    end
+    if (main_rst_prev && main_high_edges == 1 && main_pulse_edges < 32) begin
+      sender_doubt = 1'b1;
+    end
+    if (main_rst_prev && main_high_edges == clear_edge && main_pulse_edges >= clear_edge) begin
+      clk_side_reset = 1'b0;
+      clk_run_time = $realtime;
+      clk_run_edges = 0;
     end
 
     // test mode bypasses the synchronizer, so the ports close and open two edges earlier
@@ -863,6 +884,7 @@ module fme_engine_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_period_seen = $realtime - clk_edge_time;
     clk_edge_time = $realtime;
     if (!finishing) begin
       track_main_reset();
@@ -903,6 +925,160 @@ module fme_engine_tb;
   int ring_next_slot;
   longint cr_capture_cycle;
   real cr_capture_time;
+  longint ring_reply_edge [0:RING_SLOTS-1];
+  longint ring_release_edge;
+  logic [15:0] ring_expect_mask;
+
+  // the weight sender as the specification describes it, for bit 1 of
+  // STATUS. Edges are ring_cycle numbers, and a read whose data word the node
+  // takes on edge e returns the state after edge e - 1. A send in flight
+  // shows up to and including edge sender_land, and the node sees the shadow
+  // empty on edges sender_empty_first to sender_empty_last.
+  bit sender_due;
+  bit sender_flight;
+  longint sender_land;
+  longint sender_empty_first;
+  longint sender_empty_last;
+  longint sender_open_edge;
+  longint sender_judge_from;
+  bit sender_resync;
+  bit sender_doubt;
+  bit sender_cr_written;
+  real sender_drop_time;
+
+  // the clk side of the handshake, as the clk process tracks its reset
+  bit clk_side_reset;
+  real clk_clear_time;
+  int clk_clear_edges;
+  real clk_run_time;
+  int clk_run_edges;
+  real clk_period_seen;
+
+  function automatic void sender_idle();
+    sender_due = 1'b0;
+    sender_flight = 1'b0;
+    sender_land = 0;
+    sender_empty_first = NEVER;
+    sender_empty_last = NEVER;
+    sender_open_edge = -1;
+  endfunction
+
+  // every send has been acknowledged, so the model starts again from rest
+  function automatic void sender_settle();
+    sender_idle();
+    sender_resync = 1'b0;
+    sender_judge_from = ring_cycle + 1;
+  endfunction
+
+  // 1 or 0 as a read taken on this edge must return it, 2 where either may come
+  function automatic int sender_expect();
+    if (ring_cycle == sender_open_edge) begin
+      return 2;
+    end
+    if (ring_cycle < sender_judge_from) begin
+      return 2;
+    end
+    return int'(sender_due || (sender_flight && ring_cycle <= sender_land));
+  endfunction
+
+  function automatic void sender_step(input bit ring_reset);
+    longint now_edge;
+    bit can_take;
+    bit empty_before;
+    bit landed_before;
+    bit start;
+    bit cleared_2;
+    bit cleared_3;
+    bit ran_2;
+    now_edge = ring_cycle;
+
+    // a pulse under the minimum leaves the model in doubt until both domains
+    // run and the resends are over
+    if (sender_doubt) begin
+      sender_doubt = 1'b0;
+      sender_judge_from = NEVER;
+      sender_resync = 1'b1;
+    end
+    if (sender_resync && !clk_side_reset && rst_n === 1'b1 && !ring_reset) begin
+      sender_judge_from = now_edge + 12;
+      sender_resync = 1'b0;
+    end
+    if (sender_cr_written && sender_judge_from != NEVER && sender_judge_from > now_edge
+        && sender_judge_from < now_edge + 8) begin
+      sender_judge_from = now_edge + 8;
+    end
+
+    // ring edges since the clk side cleared its shadow, and since it ran again
+    cleared_2 = 1'b0;
+    cleared_3 = 1'b0;
+    ran_2 = 1'b0;
+    if (clk_clear_edges < 3 && $realtime > clk_clear_time) begin
+      clk_clear_edges++;
+      cleared_2 = clk_clear_edges == 2;
+      cleared_3 = clk_clear_edges == 3;
+    end
+    if (clk_run_edges < 2 && $realtime > clk_run_time) begin
+      clk_run_edges++;
+      ran_2 = clk_run_edges == 2;
+    end
+
+    // a due send starts once no send is in flight; the clk side takes the
+    // request within three of its edges, or on its first edge after a reset,
+    // and the acknowledge reaches the node two edges later
+    can_take = !clk_side_reset && rst_n === 1'b1;
+    empty_before = sender_empty_first <= now_edge && now_edge <= sender_empty_last;
+    landed_before = sender_flight && sender_land < now_edge;
+    if (ring_reset) begin
+      if (sender_flight && sender_land == NEVER) begin
+        sender_drop_time = $realtime;
+      end
+      sender_due = 1'b1;
+      sender_flight = 1'b0;
+    end else begin
+      start = (sender_due || empty_before) && (!sender_flight || landed_before);
+      sender_due = sender_cr_written || (sender_due && !start) || empty_before;
+      if (start) begin
+        sender_flight = 1'b1;
+        sender_land = can_take ? now_edge + 2 : NEVER;
+        if (can_take && sender_empty_first != NEVER && sender_empty_last == NEVER) begin
+          sender_empty_last = now_edge + 2;
+        end
+      end else if (landed_before) begin
+        sender_flight = 1'b0;
+      end
+    end
+
+    // after a clk reset the node sees the shadow empty; the edge after that
+    // may show either value, and from the next one a send is due and in
+    // flight until the clk side runs and takes it
+    if (cleared_2) begin
+      sender_empty_first = now_edge + 1;
+      sender_empty_last = NEVER;
+      sender_open_edge = now_edge + 1;
+    end
+    if (cleared_3 && !ring_reset) begin
+      sender_due = 1'b1;
+      sender_flight = 1'b1;
+      sender_land = NEVER;
+    end
+    // the clk side takes the request on its first edge after the reset when
+    // the request still stood two of its edges before, even where a ring
+    // reset has dropped it since
+    if (ran_2 && sender_flight && sender_land == NEVER) begin
+      sender_land = now_edge;
+      if (sender_empty_first != NEVER && sender_empty_last == NEVER) begin
+        sender_empty_last = now_edge;
+      end
+    end else if (ran_2 && sender_drop_time > clk_run_time - 2.0 * clk_period_seen - 0.0005
+                 && sender_empty_first != NEVER && sender_empty_last == NEVER) begin
+      sender_empty_last = now_edge;
+    end
+
+    if (now_edge + 1 == sender_judge_from) begin
+      sender_idle();
+    end
+    sender_cr_written = 1'b0;
+  endfunction
 
   function automatic void track_ring_reset();
     if (ring_rst_n !== 1'b1) begin
@@ -912,6 +1088,7 @@ module fme_engine_tb;
       if (!ring_rst_prev) begin
         ring_pulse_edges = ring_low_edges;
         ring_high_edges = 1;
+        ring_release_edge = ring_cycle;
       end else begin
         ring_high_edges++;
       end
@@ -960,7 +1137,11 @@ module fme_engine_tb;
     running = ring_judging && ring_rst_prev && ring_high_edges >= 5;
     ring_expect_valid = 1'b0;
     ring_expect_any = 1'b0;
+    ring_expect_mask = 16'hFFFF;
     ring_expect_slot = -1;
+    if (ring_driven_slot >= 0) begin
+      ring_reply_edge[ring_driven_slot] = ring_cycle;
+    end
     if (!running) begin
       if (ring_driven_slot >= 0 && !ring_reply_done[ring_driven_slot]) begin
         ring_reply_lost[ring_driven_slot] = 1'b1;
@@ -992,10 +1173,18 @@ module fme_engine_tb;
               cr_capture_cycle = cycle;
               cr_capture_time = $realtime;
               weight_event({ring_cr, ring_cb, ring_y});
+              sender_cr_written = 1'b1;
             end
           end else begin
             ring_expect_word = ring_register(address, any);
             ring_expect_any = any;
+
+            // STATUS: bit 0 is not modelled, bit 1 follows the sender
+            if (address == 3) begin
+              ring_expect_any = 1'b0;
+              ring_expect_word[1] = sender_expect() == 1;
+              ring_expect_mask = sender_expect() == 2 ? 16'hFFFC : 16'hFFFE;
+            end
           end
         end
       end
@@ -1019,8 +1208,8 @@ module fme_engine_tb;
     end
     if ($isunknown(ring_out)) begin
       fail($sformatf("unknown ring_out %h", ring_out));
-    end else if (!ring_expect_any && ring_out !== ring_expect_word) begin
-      fail($sformatf("ring_out %h, expected %h", ring_out, ring_expect_word));
+    end else if (!ring_expect_any && (ring_out & ring_expect_mask) !== (ring_expect_word & ring_expect_mask)) begin
+      fail($sformatf("ring_out %h, expected %h under mask %h", ring_out, ring_expect_word, ring_expect_mask));
     end
     if (ring_expect_slot >= 0) begin
       ring_reply[ring_expect_slot] = ring_out;
@@ -1055,6 +1244,8 @@ module fme_engine_tb;
       track_ring_reset();
       ring_check();
       ring_capture();
+      sender_step((!ring_rst_prev && ring_low_edges >= 4)
+                  || (ring_rst_prev && ring_pulse_edges >= 4 && ring_high_edges <= 3));
       ring_drive();
     end
   end
@@ -1124,6 +1315,237 @@ module fme_engine_tb;
     ring_read(3, value);
     if (value[0] !== 1'b1) begin
       fail($sformatf("%s: STATUS reads %h, weights not loaded", what, value));
+    end
+  endtask
+
+  // commands sent back to back from one falling edge, each after its own
+  // number of idle words; burst_edge gives the edge on which the node took
+  // each data word
+  bit burst_write [$];
+  int burst_address [$];
+  logic [15:0] burst_data [$];
+  int burst_gap [$];
+  logic [15:0] burst_reply [$];
+  longint burst_edge [$];
+
+  function automatic void burst_add(input bit write, input int address, input logic [15:0] data, input int gap);
+    burst_write.push_back(write);
+    burst_address.push_back(address);
+    burst_data.push_back(data);
+    burst_gap.push_back(gap);
+  endfunction
+
+  task automatic ring_burst();
+    int slots [$];
+    int waited;
+    bit done;
+    logic [15:0] header;
+    @(negedge ring_clk);
+    foreach (burst_write[k]) begin
+      repeat (burst_gap[k]) begin
+        ring_tx_word.push_back(16'h0000);
+        ring_tx_kind.push_back(WORD_IDLE);
+        ring_tx_slot.push_back(-1);
+      end
+      header = 16'h8000;
+      header[14] = burst_write[k];
+      header[3:0] = burst_address[k][3:0];
+      slots.push_back(ring_next_slot);
+      ring_reply_done[ring_next_slot] = 1'b0;
+      ring_reply_lost[ring_next_slot] = 1'b0;
+      ring_tx_word.push_back(header);
+      ring_tx_kind.push_back(WORD_HEADER);
+      ring_tx_slot.push_back(-1);
+      ring_tx_word.push_back(burst_data[k]);
+      ring_tx_kind.push_back(WORD_DATA);
+      ring_tx_slot.push_back(ring_next_slot);
+      ring_next_slot = (ring_next_slot + 1) % RING_SLOTS;
+    end
+    waited = 0;
+    done = 1'b0;
+    while (!done) begin
+      @(negedge ring_clk);
+      waited++;
+      done = 1'b1;
+      foreach (slots[k]) begin
+        done = done && ring_reply_done[slots[k]];
+      end
+      if (!done && waited > 64 + 4 * slots.size()) begin
+        fail("ring burst gave no reply");
+        finish_run();
+      end
+    end
+    burst_reply = {};
+    burst_edge = {};
+    foreach (slots[k]) begin
+      if (ring_reply_lost[slots[k]]) begin
+        fail($sformatf("ring burst: command %0d lost", k));
+      end
+      burst_reply.push_back(ring_reply[slots[k]]);
+      burst_edge.push_back(ring_reply_edge[slots[k]]);
+    end
+    burst_write = {};
+    burst_address = {};
+    burst_data = {};
+    burst_gap = {};
+  endtask
+
+  // a read whose data word the node takes on the given edge
+  task automatic ring_read_at(input int address, input longint target, output logic [15:0] value);
+    int slot;
+    logic [15:0] header;
+    if (ring_cycle > target - 3 || ring_tx_word.size() > 0) begin
+      fail($sformatf("bench: a read for ring edge %0d cannot be placed at edge %0d", target, ring_cycle));
+      finish_run();
+    end
+    while (ring_cycle < target - 3) begin
+      @(negedge ring_clk);
+    end
+    slot = ring_next_slot;
+    ring_next_slot = (ring_next_slot + 1) % RING_SLOTS;
+    ring_reply_done[slot] = 1'b0;
+    ring_reply_lost[slot] = 1'b0;
+    header = 16'h8000;
+    header[3:0] = address[3:0];
+    ring_tx_word.push_back(header);
+    ring_tx_kind.push_back(WORD_HEADER);
+    ring_tx_slot.push_back(-1);
+    ring_tx_word.push_back(16'hC3C3);
+    ring_tx_kind.push_back(WORD_DATA);
+    ring_tx_slot.push_back(slot);
+    while (!ring_reply_done[slot]) begin
+      @(negedge ring_clk);
+    end
+    value = ring_reply[slot];
+    if (ring_reply_lost[slot] || ring_reply_edge[slot] != target) begin
+      fail($sformatf("bench: the read meant for ring edge %0d reached the node on edge %0d", target,
+                     ring_reply_edge[slot]));
+    end
+  endtask
+
+  function automatic void expect_pending(input logic [15:0] value, input bit pending, input string what);
+    if (value[15:2] !== 14'd0 || value[1] !== pending) begin
+      fail($sformatf("%s: STATUS reads %h, expected update pending %b", what, value, pending));
+    end
+  endfunction
+
+  // WEIGHT_CR writes taken back to back, then STATUS read back to back after
+  // `gap` idle words. With nothing in flight a write taken on edge w starts
+  // its send on w + 1, and the send shows in flight up to edge s + 2 of its
+  // start s. A write taken on or after the start of the send before it needs
+  // a send of its own, which starts on the edge after that acknowledge.
+  task automatic pending_trace(input int writes, input int gap);
+    longint start;
+    longint land;
+    int ones;
+    int zeros;
+    for (int k = 0; k < writes; k++) begin
+      burst_add(1'b1, 1, {8'd0, 8'(random_range(1, 255))}, 0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      burst_add(1'b0, 3, 16'h5A5A, k == 0 ? gap : 0);
+    end
+    ring_burst();
+    start = burst_edge[0] + 1;
+    land = start + 2;
+    for (int k = 1; k < writes; k++) begin
+      if (burst_edge[k] >= start) begin
+        start = (burst_edge[k] > land ? burst_edge[k] : land) + 1;
+        land = start + 2;
+      end
+    end
+    ones = 0;
+    zeros = 0;
+    for (int k = writes; k < burst_edge.size(); k++) begin
+      expect_pending(burst_reply[k], burst_edge[k] <= land,
+                     $sformatf("%0d WEIGHT_CR writes, read %0d edges after the first", writes,
+                               burst_edge[k] - burst_edge[0]));
+      if (burst_edge[k] <= land) begin
+        ones++;
+      end else begin
+        zeros++;
+      end
+    end
+    if (ones == 0 || zeros == 0) begin
+      fail("bench: a pending trace did not cover both values of bit 1");
+    end
+  endtask
+
+  // rst_n falls now and stays low for exactly its minimum; a read in the
+  // first ring cycle after it rises must find an update pending
+  task automatic main_reset_with_read(input string what);
+    real rise;
+    longint target;
+    logic [15:0] value;
+    rst_n = 1'b0;
+    rise = $realtime + period_ns * 32;
+    target = ring_cycle + longint'($floor((rise - last_ring_edge_time) / 8.0)) + 1;
+    fork
+      begin
+        #(period_ns * 32);
+        rst_n = 1'b1;
+      end
+      ring_read_at(3, target, value);
+    join
+    expect_pending(value, 1'b1, $sformatf("%s, first ring cycle after rst_n", what));
+  endtask
+
+  // the fall comes just after a rising clk edge, which is the latest start of
+  // the reset sequence; the reads after the first follow the resend until
+  // its acknowledge
+  task automatic main_reset_first_read(input real after_ring_edge, input string what);
+    int ones;
+    @(posedge ring_clk);
+    #(after_ring_edge);
+    @(posedge clk);
+    #(period_ns * 0.15);
+    main_reset_with_read(what);
+    read_status_burst(8, ones);
+    if (burst_reply[7][1] !== 1'b0) begin
+      fail($sformatf("%s: update still pending after eight more reads", what));
+    end
+    wait_ports_open();
+    wait_settle();
+  endtask
+
+  // a read whose data word the node takes on the sixth edge after ring_rst_n
+  // rises, the first that the ring master can place
+  task automatic ring_reset_first_read(input string what);
+    logic [15:0] value;
+    while (ring_rst_prev) begin
+      @(negedge ring_clk);
+    end
+    while (!ring_rst_prev) begin
+      @(negedge ring_clk);
+    end
+    ring_read_at(3, ring_release_edge + 5, value);
+    expect_pending(value, 1'b1, $sformatf("%s, first read after ring_rst_n", what));
+  endtask
+
+  // STATUS read back to back; the sender model judges each reply
+  task automatic read_status_burst(input int count, output int ones);
+    for (int k = 0; k < count; k++) begin
+      burst_add(1'b0, 3, 16'h5A5A, 0);
+    end
+    ring_burst();
+    ones = 0;
+    foreach (burst_reply[k]) begin
+      if (burst_reply[k][1] === 1'b1) begin
+        ones++;
+      end
+    end
+  endtask
+
+  // STATUS read over and over, across a reset of the ring too
+  task automatic poll_status(input int count, output int ones);
+    logic [15:0] reply;
+    bit lost;
+    ones = 0;
+    repeat (count) begin
+      ring_command(1'b0, 0, 3, 16'h5A5A, reply, lost);
+      if (!lost && reply[1] === 1'b1) begin
+        ones++;
+      end
     end
   endtask
 
@@ -1344,7 +1766,7 @@ module fme_engine_tb;
     if (value !== 16'(results_since_reset)) begin
       fail($sformatf("JOBS_DONE reads %0d, %0d results since reset", value, results_since_reset));
     end
-    expect_loaded("end of run");
+    expect_register(3, 16'h0001, "end of run");
     finish_run();
   endtask
 
@@ -1381,6 +1803,7 @@ module fme_engine_tb;
     wait_ports_open();
     wait_ring_running();
     wait_settle();
+    sender_settle();
   endtask
 
   task automatic stream_jobs(input int first_area, input int areas, input int per_brow, input int clamp_percent,
@@ -1777,6 +2200,17 @@ module fme_engine_tb;
     end
     expect_register(0, RESET_WEIGHTS[15:0], "after commands for other nodes");
 
+    // bit 1 of STATUS after one, two and three WEIGHT_CR writes, each read in
+    // both phases of the ring cycle
+    for (int writes = 1; writes <= 3; writes++) begin
+      for (int gap = 0; gap < 2; gap++) begin
+        pending_trace(writes, gap);
+        wait_settle();
+      end
+    end
+    ring_write(1, {8'd0, RESET_WEIGHTS[23:16]});
+    wait_settle();
+
     area = random_range(0, 3);
     start_stream(area, 2);
     wait_fill_done(3000);
@@ -1813,8 +2247,17 @@ module fme_engine_tb;
     wait_idle(4000, "weights: pair across a weight write");
     wait_settle();
 
-    // WEIGHT_Y_CB alone sends nothing
-    ring_write(0, 16'h2222);
+    // WEIGHT_Y_CB alone sends nothing, and bit 1 stays 0
+    for (int gap = 0; gap < 2; gap++) begin
+      burst_add(1'b1, 0, 16'h2222, 0);
+      for (int k = 0; k < 3; k++) begin
+        burst_add(1'b0, 3, 16'h5A5A, k == 0 ? gap : 0);
+      end
+      ring_burst();
+      for (int k = 1; k < 4; k++) begin
+        expect_pending(burst_reply[k], 1'b0, "WEIGHT_Y_CB alone");
+      end
+    end
     wait_settle();
     make_job(area, 3, random_range(4, 36), random_range(28, 36), SOURCE_NOISY, id);
     fix_weights(id, first_weights);
@@ -1835,6 +2278,30 @@ module fme_engine_tb;
     expect_register(0, 16'h0709, "after back-to-back writes");
     make_job(area, 3, random_range(4, 36), random_range(28, 36), SOURCE_RANDOM, id);
     fix_weights(id, 24'h0D0709);
+    queue_job(id);
+    wait_idle(4000, "weights: after back-to-back writes");
+
+    // WEIGHT_Y_CB taken while a WEIGHT_CR word is in flight: bit 1 falls with
+    // the acknowledge, the shadow keeps the old luma and Cb weights, and the
+    // next WEIGHT_CR write carries them
+    burst_add(1'b1, 1, 16'h0008, 0);
+    burst_add(1'b1, 0, 16'h0403, 0);
+    for (int k = 0; k < 3; k++) begin
+      burst_add(1'b0, 3, 16'h5A5A, 0);
+    end
+    ring_burst();
+    for (int k = 2; k < 5; k++) begin
+      expect_pending(burst_reply[k], 1'b0, "WEIGHT_Y_CB while a WEIGHT_CR word is in flight");
+    end
+    wait_settle();
+    make_job(area, 3, random_range(4, 36), random_range(28, 36), SOURCE_NOISY, id);
+    fix_weights(id, 24'h080709);
+    queue_job(id);
+    wait_result(id, 3000, "weights: WEIGHT_Y_CB behind a WEIGHT_CR word");
+    ring_write(1, 16'h000A);
+    wait_settle();
+    make_job(area, 3, random_range(4, 36), random_range(28, 36), SOURCE_NOISY, id);
+    fix_weights(id, 24'h0A0403);
     queue_job(id);
 
     // jobs that start just before and just after a new word reaches the shadow;
@@ -1991,7 +2458,16 @@ module fme_engine_tb;
       start_stream(area, 2);
       stream_jobs(area, 2, 2, 10, 1'b0);
       wait_cycles(random_range(400, 1500));
-      pulse_main_reset(round == 0 ? 32 : random_range(33, 60));
+      begin
+        int ones;
+        fork
+          pulse_main_reset(round == 0 ? 32 : random_range(33, 60));
+          read_status_burst(40, ones);
+        join
+        if (ones == 0) begin
+          fail("rst_n in mid-traffic: no STATUS read showed an update pending");
+        end
+      end
       area += 2;
     end
     job_gap_percent = 0;
@@ -2079,9 +2555,7 @@ module fme_engine_tb;
         end
         case (which)
           0: begin
-            rst_n = 1'b0;
-            #(period_ns * 32);
-            rst_n = 1'b1;
+            main_reset_with_read($sformatf("rst_n %0d cycles into a weight transfer", offset));
           end
           1: begin
             ring_rst_n = 1'b0;
@@ -2106,6 +2580,7 @@ module fme_engine_tb;
       end
     join
     if (which != 0) begin
+      ring_reset_first_read($sformatf("reset %0d at %0d cycles into a weight transfer", which, offset));
       weights = RESET_WEIGHTS;
     end
     if (which != 1) begin
@@ -2136,6 +2611,22 @@ module fme_engine_tb;
     queue_job(id);
     wait_result(id, 3000, "reset weights: job before any ring write");
 
+    // rst_n alone at its minimum length, falling across the ring cycle, from
+    // both phases of the request toggle: a settled rst_n leaves it even, and
+    // one WEIGHT_CR write makes it odd
+    main_reset_first_read(0.5, "rst_n after start-up");
+    for (int phase = 0; phase < 8; phase++) begin
+      main_reset_first_read(0.5 + phase, $sformatf("rst_n from an even request, %0d ns into the ring cycle",
+                                                   phase));
+      ring_write(1, {8'd0, 8'(random_range(1, 255))});
+      wait_settle();
+      main_reset_first_read(0.5 + phase, $sformatf("rst_n from an odd request, %0d ns into the ring cycle",
+                                                   phase));
+    end
+    area += 1;
+    start_stream(area, 1);
+    wait_fill_done(2000);
+
     for (int offset = 0; offset < 40; offset++) begin
       reset_in_transfer(0, offset, area);
     end
@@ -2154,8 +2645,16 @@ module fme_engine_tb;
     drain_percent = 50;
     stream_jobs(area, 2, 2, 10, 1'b0);
     for (int round = 0; round < 3; round++) begin
+      int ones;
       wait_cycles(random_range(200, 900));
-      pulse_ring_reset(round == 0 ? 4 : random_range(4, 7));
+      fork
+        pulse_ring_reset(round == 0 ? 4 : random_range(4, 7));
+        ring_reset_first_read("ring_rst_n in mid-traffic");
+      join
+      poll_status(10, ones);
+      if (ones != 0) begin
+        fail("ring_rst_n in mid-traffic: an update still pending long after the reset");
+      end
     end
     wait_idle(20000, "ring reset in mid-traffic");
     job_gap_percent = 0;
@@ -2163,6 +2662,7 @@ module fme_engine_tb;
 
     // the first ring access after the reset
     pulse_ring_reset(4);
+    ring_reset_first_read("ring_rst_n alone");
     wait_ring_running();
     expect_register(0, RESET_WEIGHTS[15:0], "first access after ring reset");
     expect_register(1, {8'd0, RESET_WEIGHTS[23:16]}, "after ring reset");
@@ -2200,7 +2700,16 @@ module fme_engine_tb;
     start_stream(area, 2);
     stream_jobs(area, 2, 2, 10, 1'b0);
     wait_cycles(random_range(500, 1500));
-    pulse_both_resets();
+    begin
+      int ones;
+      fork
+        pulse_both_resets();
+        poll_status(40, ones);
+      join
+      if (ones == 0) begin
+        fail("both resets in mid-traffic: no STATUS read showed an update pending");
+      end
+    end
     area += 2;
     job_gap_percent = 0;
     drain_percent = 100;
@@ -2300,9 +2809,23 @@ module fme_engine_tb;
     ring_last_header = 16'd0;
     ring_expect_valid = 1'b0;
     ring_expect_any = 1'b0;
+    ring_expect_mask = 16'hFFFF;
     ring_expect_slot = -1;
     ring_next_slot = 0;
     cr_capture_cycle = -1;
+    ring_release_edge = 0;
+    sender_idle();
+    sender_judge_from = NEVER;
+    sender_resync = 1'b0;
+    sender_doubt = 1'b0;
+    sender_cr_written = 1'b0;
+    sender_drop_time = -1000.0;
+    clk_period_seen = 0.0;
+    clk_side_reset = 1'b0;
+    clk_clear_time = 0.0;
+    clk_clear_edges = 3;
+    clk_run_time = 0.0;
+    clk_run_edges = 2;
     for (int s = 0; s < RING_SLOTS; s++) begin
       ring_reply_done[s] = 1'b1;
       ring_reply_lost[s] = 1'b0;

@@ -12,6 +12,9 @@ module fme_unit_tb;
   localparam int NONE = -1;
   localparam int FAR = 32'h3fff_ffff;
 
+  // a command of this node is one idle word on the ring
+  localparam int IDLE_WORD = 99;
+
   // reset sequence, in edges counted from the rst_n or ring_rst_n change
   localparam int LAST_TRANSFER_EDGE = 3;
   localparam int FIRST_RUN_EDGE = 4;
@@ -177,6 +180,8 @@ module fme_unit_tb;
   bit job_noise [0:MAX_JOBS-1];
   int job_bit63_beat [0:MAX_JOBS-1];
   logic [63:0] job_header [0:MAX_JOBS-1];
+  bit job_fixed [0:MAX_JOBS-1];
+  int job_fixed_weight [0:MAX_JOBS-1][0:2];
   block_t job_source [0:MAX_JOBS-1][0:2];
   int tag_owner [0:65535];
   int tag_base;
@@ -278,6 +283,37 @@ module fme_unit_tb;
   logic [15:0] ring_expect_word [$];
   int ring_expect_command [$];
   int ring_expect_read [$];
+  int ring_pulse_edges;
+  int ring_command_data_edge [0:MAX_RING_COMMANDS-1];
+  int ring_command_status [0:MAX_RING_COMMANDS-1];
+
+  // the weight sender of each engine node as the specification describes it,
+  // for bit 1 of STATUS. Edges are ring_cycle numbers at the node, which takes
+  // a word that the bench drives on edge k on edge k + 3 + engine. A read
+  // that the node takes on edge e returns the state after edge e - 1. A send
+  // in flight shows up to and including edge sender_land, and the node sees
+  // the shadow empty on edges sender_empty_first to sender_empty_last.
+  int node_event_edge [0:3][$];
+  int node_event_command [0:3][$];
+  bit sender_due [0:3];
+  bit sender_flight [0:3];
+  int sender_land [0:3];
+  int sender_empty_first [0:3];
+  int sender_empty_last [0:3];
+  int sender_open_edge [0:3];
+  int sender_judge_from [0:3];
+  real sender_drop_time [0:3];
+  bit sender_resync;
+  bit sender_doubt;
+
+  // the clk side of the handshake, as the clk process tracks its reset
+  bit clk_side_reset;
+  real clk_clear_time;
+  int clk_clear_edges;
+  real clk_run_time;
+  int clk_run_edges;
+  real clk_edge_time;
+  real clk_period_seen;
 
   // the reference functions are large once unrolled, so every call goes
   // through this class, whose methods the simulator does not copy into each
@@ -752,7 +788,15 @@ module fme_unit_tb;
       $display("result tag %04h area position %0d block row %0d engine %0d sent at %0d", job_tag[job],
                job_position[job], job_brow[job], engine, job_send_cycle[job]);
     end
-    if (!result_matches(job, engine, data, expected, choices, mid_job)) begin
+    if (job_fixed[job]) begin
+      expected = reference_model::result(job, job_fixed_weight[job][0], job_fixed_weight[job][1],
+                                         job_fixed_weight[job][2]);
+      if ((expected & 64'hffff_3fff_ffff_ffff) !== (data & 64'hffff_3fff_ffff_ffff)) begin
+        fail($sformatf("result for tag %04h (engine %0d) with weights %0d, %0d, %0d in the shadow: expected %h, seen %h",
+                       data[63:48], engine, job_fixed_weight[job][0], job_fixed_weight[job][1],
+                       job_fixed_weight[job][2], expected, data));
+      end
+    end else if (!result_matches(job, engine, data, expected, choices, mid_job)) begin
       fail($sformatf("result for tag %04h (area position %0d, block row %0d, engine %0d, %0d weight sets): expected %h, seen %h",
                      data[63:48], job_position[job], job_brow[job], engine, choices, expected, data));
     end
@@ -1039,6 +1083,8 @@ module fme_unit_tb;
     bit closed;
 
     cycle = cycle + 1;
+    clk_period_seen = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
     sample_ready = job_ready;
     sample_valid = res_valid;
     sample_data = res_data;
@@ -1065,6 +1111,25 @@ module fme_unit_tb;
       if (main_high_edges < FAR) begin
         main_high_edges = main_high_edges + 1;
       end
+    end
+    // the clk side of the weight handshake clears on the edge on which the
+    // logic enters reset and takes a request again on the first edge on which
+    // it runs; a pulse under the minimum leaves the sender model in doubt
+    if (main_low_edges == first_run_edge()) begin
+      clk_side_reset = 1'b1;
+      clk_clear_time = $realtime;
+      clk_clear_edges = 0;
+      for (int engine = 0; engine < 4; engine++) begin
+        sender_drop_time[engine] = -1000.0;
+      end
+    end
+    if (main_low_edges == 0 && main_high_edges == 1 && main_pulse_edges < 32) begin
+      sender_doubt = 1'b1;
+    end
+    if (main_low_edges == 0 && main_high_edges == first_run_edge() && main_pulse_edges >= first_run_edge()) begin
+      clk_side_reset = 1'b0;
+      clk_run_time = $realtime;
+      clk_run_edges = 0;
     end
     if ((main_low_edges != 0 || main_high_edges < first_transfer_edge()) && test_mode !== main_test_mode) begin
       fail("bench: test_mode changed during a reset of clk's domain");
@@ -1229,6 +1294,11 @@ module fme_unit_tb;
         ring_command_value[command] = int'(word);
         ring_command_done[command] = 1'b1;
         ring_in_flight.delete(0);
+        if (ring_command_status[command] != NONE && (word[15:2] !== 14'd0 ||
+            (ring_command_status[command] != 2 && word[1] !== ring_command_status[command][0]))) begin
+          fail($sformatf("E%0d STATUS reads %04h, expected update pending %0d", ring_command_node[command] - 1,
+                         word, ring_command_status[command]));
+        end
       end else begin
         if (word !== ring_expect_word[0]) begin
           fail($sformatf("ring_out %04h, expected %04h", word, ring_expect_word[0]));
@@ -1259,6 +1329,163 @@ module fme_unit_tb;
     ring_expect_read.push_back(read);
   endfunction
 
+  // weight sender model
+
+  function automatic void sender_idle(int engine);
+    sender_due[engine] = 1'b0;
+    sender_flight[engine] = 1'b0;
+    sender_land[engine] = 0;
+    sender_empty_first[engine] = FAR;
+    sender_empty_last[engine] = FAR;
+    sender_open_edge[engine] = NONE;
+  endfunction
+
+  // every send has been acknowledged, so the model starts again from rest
+  function automatic void sender_settle();
+    for (int engine = 0; engine < 4; engine++) begin
+      sender_idle(engine);
+      sender_judge_from[engine] = ring_cycle + 1;
+    end
+    sender_resync = 1'b0;
+  endfunction
+
+  // 1 or 0 as a read taken on this edge must return it, 2 where either may come
+  function automatic int sender_expect(int engine);
+    if (ring_cycle == sender_open_edge[engine]) begin
+      return 2;
+    end
+    if (ring_cycle < sender_judge_from[engine]) begin
+      return 2;
+    end
+    return int'(sender_due[engine] || (sender_flight[engine] && ring_cycle <= sender_land[engine]));
+  endfunction
+
+  function automatic void sender_step(int engine, bit cr_written, bit ring_reset, bit cleared_2, bit cleared_3,
+                                      bit ran_2);
+    bit can_take;
+    bit empty_before;
+    bit landed_before;
+    bit start;
+
+    if (cr_written && sender_judge_from[engine] != FAR && sender_judge_from[engine] > ring_cycle &&
+        sender_judge_from[engine] < ring_cycle + 8) begin
+      sender_judge_from[engine] = ring_cycle + 8;
+    end
+
+    // a due send starts once no send is in flight; the clk side takes the
+    // request within three of its edges, or on its first edge after a reset,
+    // and the acknowledge reaches the node two edges later
+    can_take = !clk_side_reset && rst_n === 1'b1;
+    empty_before = sender_empty_first[engine] <= ring_cycle && ring_cycle <= sender_empty_last[engine];
+    landed_before = sender_flight[engine] && sender_land[engine] < ring_cycle;
+    if (ring_reset) begin
+      if (sender_flight[engine] && sender_land[engine] == FAR) begin
+        sender_drop_time[engine] = $realtime;
+      end
+      sender_due[engine] = 1'b1;
+      sender_flight[engine] = 1'b0;
+    end else begin
+      start = (sender_due[engine] || empty_before) && (!sender_flight[engine] || landed_before);
+      sender_due[engine] = cr_written || (sender_due[engine] && !start) || empty_before;
+      if (start) begin
+        sender_flight[engine] = 1'b1;
+        sender_land[engine] = can_take ? ring_cycle + 2 : FAR;
+        if (can_take && sender_empty_first[engine] != FAR && sender_empty_last[engine] == FAR) begin
+          sender_empty_last[engine] = ring_cycle + 2;
+        end
+      end else if (landed_before) begin
+        sender_flight[engine] = 1'b0;
+      end
+    end
+
+    // after a clk reset the node sees the shadow empty; the edge after that
+    // may show either value, and from the next one a send is due and in
+    // flight until the clk side runs and takes it
+    if (cleared_2) begin
+      sender_empty_first[engine] = ring_cycle + 1;
+      sender_empty_last[engine] = FAR;
+      sender_open_edge[engine] = ring_cycle + 1;
+    end
+    if (cleared_3 && !ring_reset) begin
+      sender_due[engine] = 1'b1;
+      sender_flight[engine] = 1'b1;
+      sender_land[engine] = FAR;
+    end
+    // the clk side takes the request on its first edge after the reset when
+    // the request still stood two of its edges before, even where a ring
+    // reset has dropped it since
+    if (ran_2 && sender_flight[engine] && sender_land[engine] == FAR) begin
+      sender_land[engine] = ring_cycle;
+      if (sender_empty_first[engine] != FAR && sender_empty_last[engine] == FAR) begin
+        sender_empty_last[engine] = ring_cycle;
+      end
+    end else if (ran_2 && sender_drop_time[engine] > clk_run_time - 2.0 * clk_period_seen - 0.0005 &&
+                 sender_empty_first[engine] != FAR && sender_empty_last[engine] == FAR) begin
+      sender_empty_last[engine] = ring_cycle;
+    end
+
+    if (ring_cycle + 1 == sender_judge_from[engine]) begin
+      sender_idle(engine);
+    end
+  endfunction
+
+  // the words that the nodes take on this edge, then each node's step
+  function automatic void sender_edge(bit ring_reset);
+    bit cleared_2;
+    bit cleared_3;
+    bit ran_2;
+    bit cr_written;
+    int command;
+
+    // a pulse under the minimum leaves the model in doubt until both domains
+    // run and the resends are over
+    if (sender_doubt) begin
+      sender_doubt = 1'b0;
+      for (int engine = 0; engine < 4; engine++) begin
+        sender_judge_from[engine] = FAR;
+      end
+      sender_resync = 1'b1;
+    end
+    if (sender_resync && !clk_side_reset && rst_n === 1'b1 && !ring_reset) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        sender_judge_from[engine] = ring_cycle + 12;
+      end
+      sender_resync = 1'b0;
+    end
+
+    // ring edges since the clk side cleared its shadows, and since it ran again
+    cleared_2 = 1'b0;
+    cleared_3 = 1'b0;
+    ran_2 = 1'b0;
+    if (clk_clear_edges < 3 && $realtime > clk_clear_time) begin
+      clk_clear_edges = clk_clear_edges + 1;
+      cleared_2 = clk_clear_edges == 2;
+      cleared_3 = clk_clear_edges == 3;
+    end
+    if (clk_run_edges < 2 && $realtime > clk_run_time) begin
+      clk_run_edges = clk_run_edges + 1;
+      ran_2 = clk_run_edges == 2;
+    end
+
+    for (int engine = 0; engine < 4; engine++) begin
+      cr_written = 1'b0;
+      while (node_event_edge[engine].size() > 0 && node_event_edge[engine][0] <= ring_cycle) begin
+        command = node_event_command[engine][0];
+        void'(node_event_edge[engine].pop_front());
+        void'(node_event_command[engine].pop_front());
+        if (ring_reset) begin
+          continue;
+        end
+        if (ring_command_write[command] != 0) begin
+          cr_written = cr_written || ring_command_reg[command] == 1;
+        end else if (ring_command_reg[command] == 3) begin
+          ring_command_status[command] = sender_expect(engine);
+        end
+      end
+      sender_step(engine, cr_written, ring_reset, cleared_2, cleared_3, ran_2);
+    end
+  endfunction
+
   always @(posedge ring_clk) begin
     logic [15:0] sample_out;
     logic [15:0] word;
@@ -1278,6 +1505,7 @@ module fme_unit_tb;
       ring_high_edges = 0;
     end else begin
       if (ring_low_edges != 0) begin
+        ring_pulse_edges = ring_low_edges;
         ring_low_edges = 0;
         ring_high_edges = 0;
         if (ring_judging) begin
@@ -1301,6 +1529,7 @@ module fme_unit_tb;
       end
       ring_cut();
     end
+    sender_edge((ring_low_edges >= 4) || (ring_low_edges == 0 && ring_pulse_edges >= 4 && ring_high_edges <= 3));
 
     // the word driven now is sampled on the next edge
     taken_next = ring_judging && ring_low_edges == 0 && ring_high_edges + 1 >= RING_FIRST_TAKEN_EDGE;
@@ -1316,6 +1545,11 @@ module fme_unit_tb;
       word = 16'(ring_command_data[command]);
       hop = ring_command_node[command];
       ring_command_data_cycle[command] = cycle;
+      ring_command_data_edge[command] = ring_cycle;
+      if (hop >= 1 && hop <= 4) begin
+        node_event_edge[hop - 1].push_back(ring_cycle + 2 + hop);
+        node_event_command[hop - 1].push_back(command);
+      end
       if (ring_command_write[command] != 0 || hop > 4) begin
         if (ring_command_write[command] != 0 && hop <= 4) begin
           ring_write_model(command);
@@ -1324,6 +1558,12 @@ module fme_unit_tb;
       end else begin
         ring_expect(word, command, 1);
       end
+    end else if (ring_queue.size() > 0 && ring_command_node[ring_queue[0]] == IDLE_WORD) begin
+      command = ring_queue.pop_front();
+      ring_command_data_edge[command] = ring_cycle;
+      ring_command_done[command] = 1'b1;
+      word = 16'h0000;
+      ring_expect(word, NONE, 0);
     end else if (ring_queue.size() > 0) begin
       command = ring_queue.pop_front();
       hop = ring_command_node[command];
@@ -1452,6 +1692,7 @@ module fme_unit_tb;
       job_no_gaps[job] = 1'b0;
       job_noise[job] = 1'b0;
       job_bit63_beat[job] = 0;
+      job_fixed[job] = 1'b0;
       header = pack_header(job_tag[job], gen, brow, x0, y0);
       job_header[job] = header;
       clamp_position(x0 & 63, y0 & 63, brow, x0_clamped, y0_clamped, clamped);
@@ -1493,7 +1734,7 @@ module fme_unit_tb;
 
     // ring master tasks
 
-    static task ring_command(int write, int node, int register, int data, output int value, output bit lost);
+    static function int new_command(int write, int node, int register, int data);
       int command;
 
       command = ring_command_total;
@@ -1510,6 +1751,14 @@ module fme_unit_tb;
       ring_command_done[command] = 1'b0;
       ring_command_lost[command] = 1'b0;
       ring_command_value[command] = NONE;
+      ring_command_status[command] = NONE;
+      return command;
+    endfunction
+
+    static task ring_command(int write, int node, int register, int data, output int value, output bit lost);
+      int command;
+
+      command = new_command(write, node, register, data);
       ring_queue.push_back(command);
       wait (ring_command_done[command]);
       value = ring_command_value[command];
@@ -1537,6 +1786,190 @@ module fme_unit_tb;
         fail($sformatf("ring read of %s (node %0d register %0d): %04h, expected %04h", name, node, register,
                        value & 16'hffff, expected));
       end
+    endtask
+
+    // commands queued together follow each other on the ring
+    static task ring_burst(int commands [$]);
+      foreach (commands[i]) begin
+        ring_queue.push_back(commands[i]);
+      end
+      foreach (commands[i]) begin
+        wait (ring_command_done[commands[i]]);
+        if (ring_command_lost[commands[i]]) begin
+          fail($sformatf("ring burst: command %0d lost", i));
+        end
+      end
+    endtask
+
+    // STATUS of each engine in turn, read back to back; the sender model
+    // judges each reply, and a ring reset may cut some
+    static task poll_status(int count, output int ones);
+      int commands [$];
+      ones = 0;
+      for (int i = 0; i < count; i++) begin
+        commands.push_back(new_command(0, 1 + i % 4, 3, i));
+        ring_queue.push_back(commands[i]);
+      end
+      foreach (commands[i]) begin
+        wait (ring_command_done[commands[i]]);
+      end
+      foreach (commands[i]) begin
+        if (!ring_command_lost[commands[i]] && ring_command_value[commands[i]] != NONE &&
+            ring_command_value[commands[i]][1]) begin
+          ones = ones + 1;
+        end
+      end
+    endtask
+
+    // WEIGHT_CR writes to one engine taken back to back, then its STATUS read
+    // back to back after `gap` idle words. With nothing in flight a write
+    // taken on edge w starts its send on w + 1, and the send shows in flight
+    // up to edge s + 2 of its start s. A write taken on or after the start of
+    // the send before it needs a send of its own, which starts on the edge
+    // after that acknowledge.
+    static task pending_trace(int engine, int writes, int gap);
+      int commands [$];
+      int first;
+      int start;
+      int land;
+      int taken;
+      int ones;
+      int zeros;
+
+      for (int k = 0; k < writes; k++) begin
+        commands.push_back(new_command(1, engine + 1, 1, random_range(1, 255)));
+      end
+      for (int k = 0; k < gap; k++) begin
+        commands.push_back(new_command(0, IDLE_WORD, 0, 0));
+      end
+      for (int k = 0; k < 4; k++) begin
+        commands.push_back(new_command(0, engine + 1, 3, k));
+      end
+      ring_burst(commands);
+      first = ring_command_data_edge[commands[0]];
+      start = first + 1;
+      land = start + 2;
+      for (int k = 1; k < writes; k++) begin
+        taken = ring_command_data_edge[commands[k]];
+        if (taken >= start) begin
+          start = (taken > land ? taken : land) + 1;
+          land = start + 2;
+        end
+      end
+      ones = 0;
+      zeros = 0;
+      for (int k = writes + gap; k < commands.size(); k++) begin
+        taken = ring_command_data_edge[commands[k]];
+        if (ring_command_value[commands[k]][1] != (taken <= land)) begin
+          fail($sformatf("E%0d after %0d WEIGHT_CR writes, read %0d edges after the first: STATUS %04h, expected update pending %0d",
+                         engine, writes, taken - first, ring_command_value[commands[k]], taken <= land));
+        end
+        if (taken <= land) begin
+          ones = ones + 1;
+        end else begin
+          zeros = zeros + 1;
+        end
+      end
+      if (ones == 0 || zeros == 0) begin
+        fail("bench: a pending trace did not cover both values of bit 1");
+      end
+    endtask
+
+    // a WEIGHT_Y_CB write to every engine, alone or behind a WEIGHT_CR write,
+    // each followed by STATUS reads that must show nothing pending
+    static task y_cb_without_send(bit behind_cr, int y, int cb, int cr);
+      int commands [$];
+      int reads [$];
+      for (int engine = 0; engine < 4; engine++) begin
+        commands = {};
+        reads = {};
+        if (behind_cr) begin
+          commands.push_back(new_command(1, engine + 1, 1, cr));
+        end
+        commands.push_back(new_command(1, engine + 1, 0, (cb << 8) | y));
+        for (int k = 0; k < 3; k++) begin
+          reads.push_back(new_command(0, engine + 1, 3, k));
+          commands.push_back(reads[k]);
+        end
+        ring_burst(commands);
+        foreach (reads[k]) begin
+          if (ring_command_value[reads[k]] != 1) begin
+            fail($sformatf("E%0d STATUS %04h after WEIGHT_Y_CB%s, expected 0001", engine, ring_command_value[reads[k]],
+                           behind_cr ? " behind a WEIGHT_CR word" : " alone"));
+          end
+        end
+      end
+    endtask
+
+    // a read of one engine's STATUS whose data word the node takes on the given edge
+    static task read_at(int engine, int target, output int value);
+      int command;
+      int driven;
+      driven = target - 3 - engine;
+      if (ring_cycle > driven - 2 || ring_queue.size() != 0 || ring_data_next != NONE) begin
+        fail($sformatf("bench: a read for ring edge %0d cannot be placed at edge %0d", target, ring_cycle));
+        finish_run_now();
+      end
+      while (ring_cycle < driven - 2) begin
+        @(negedge ring_clk);
+      end
+      command = new_command(0, engine + 1, 3, 16'h3c3c);
+      ring_queue.push_back(command);
+      wait (ring_command_done[command]);
+      value = ring_command_value[command];
+      if (ring_command_lost[command] || ring_command_data_edge[command] != driven) begin
+        fail($sformatf("bench: the read meant for ring edge %0d reached E%0d on edge %0d", target, engine,
+                       ring_command_data_edge[command] + 3 + engine));
+      end
+    endtask
+
+    // rst_n at its minimum, falling just after a rising clk edge, the latest
+    // start of the reset sequence. The read of one engine's STATUS in the
+    // first ring cycle after rst_n rises must find an update pending, and the
+    // reads after it follow the resends until their acknowledge.
+    static task main_reset_first_read(int engine, real after_ring_edge, string what);
+      real fall;
+      int target;
+      int value;
+      int ones;
+
+      @(posedge ring_clk);
+      fall = $realtime + 40.0 + after_ring_edge;
+      fall = clk_edge_time + $ceil((fall - clk_edge_time) / clk_period_seen) * clk_period_seen + 0.15 * period_ns;
+      target = ring_cycle + int'($floor((fall + 32 * period_ns - last_ring_edge_time) / 8.0)) + 1;
+      fork
+        begin
+          #(fall - $realtime);
+          rst_n = 1'b0;
+          main_fall_time = $realtime;
+          #(period_ns * 32);
+          rst_n = 1'b1;
+        end
+        read_at(engine, target, value);
+      join
+      if (value == NONE || value[15:2] != 0 || value[1] != 1'b1) begin
+        fail($sformatf("%s: E%0d STATUS %04h in the first ring cycle after rst_n, expected update pending",
+                       what, engine, value & 16'hffff));
+      end
+      begin_stream(0);
+      poll_status(16, ones);
+      wait_ports_open();
+      wait_cycles(WEIGHT_SETTLE_CYCLES);
+    endtask
+
+    // jobs on every engine whose results must use exactly these weights
+    static task fixed_weight_jobs(int y, int cb, int cr);
+      int position;
+      int job;
+      position = new_area(random_range(0, 1));
+      for (int i = 0; i < 8; i++) begin
+        job = add_job(position, 0, i % 4, 0);
+        job_fixed[job] = 1'b1;
+        job_fixed_weight[job][0] = y;
+        job_fixed_weight[job][1] = cb;
+        job_fixed_weight[job][2] = cr;
+      end
+      wait_idle();
     endtask
 
     static task write_weights(int engine, int y, int cb, int cr);
@@ -1743,6 +2176,7 @@ module fme_unit_tb;
       wait_ports_open();
       wait (ring_releases > 0);
       wait_cycles(WEIGHT_SETTLE_CYCLES);
+      sender_settle();
     endtask
 
     static task check_registers();
@@ -1751,7 +2185,7 @@ module fme_unit_tb;
 
       // counters cross as Gray codes and lag by a few ring cycles
       wait_ring_cycles(24);
-      ring_read_check(0, 0, 16'hf3e2, "ID");
+      ring_read_check(0, 0, 16'hf3e3, "ID");
       ring_read_check(0, 1, 16'h0001, "STATUS");
       ring_read_check(0, 2, tag_error_beats > 65535 ? 65535 : tag_error_beats, "FILL_TAG_ERRORS");
       ring_read_check(0, 3, down_beats > 65535 ? 65535 : down_beats, "FILL_DOWN_BEATS");
@@ -1771,7 +2205,7 @@ module fme_unit_tb;
 
       // read-only registers ignore writes, and a header past the last node acts nowhere
       ring_write(0, 0, 16'h1234);
-      ring_read_check(0, 0, 16'hf3e2, "ID after a write");
+      ring_read_check(0, 0, 16'hf3e3, "ID after a write");
       ring_write(2, 2, 16'h5a5a);
       ring_read_check(2, 2, engine_results[1] & 16'hffff, "E1 JOBS_DONE after a write");
       ring_write(3, 1, 16'hab00 | weight_cr[2]);
@@ -2189,6 +2623,7 @@ module fme_unit_tb;
     static task run_reset_mid_traffic();
       int position;
       int value;
+      int ones;
 
       start_run(1'b0);
       fill_rate = 100;
@@ -2203,16 +2638,25 @@ module fme_unit_tb;
         write_weights(engine, 8, 3, 5);
       end
 
-      // rst_n alone in mid-traffic, with the restarted stream waiting on the port through the reset
+      // rst_n alone in mid-traffic, with the restarted stream waiting on the
+      // port through the reset and STATUS read all the while
       wait (results_total >= 20);
-      main_reset_begin();
-      begin_stream(0);
-      for (int area = 0; area < 2; area++) begin
-        position = new_area(area % 2);
-        add_area_jobs(position, 0, 3, 0);
+      fork
+        begin
+          main_reset_begin();
+          begin_stream(0);
+          for (int area = 0; area < 2; area++) begin
+            position = new_area(area % 2);
+            add_area_jobs(position, 0, 3, 0);
+          end
+          main_reset_end(random_range(32, 60));
+        end
+        poll_status(32, ones);
+      join
+      if (ones == 0) begin
+        fail("rst_n in mid-traffic: no STATUS read showed an update pending");
       end
-      main_reset_end(random_range(32, 60));
-      ring_read_check(0, 0, 16'hf3e2, "ID after rst_n");
+      ring_read_check(0, 0, 16'hf3e3, "ID after rst_n");
 
       // ring_rst_n alone in mid-traffic, with a read in the first ring cycle that it takes
       wait (results_total >= 40);
@@ -2223,9 +2667,10 @@ module fme_unit_tb;
       wait_ring_cycles(3);
       ring_reset_begin();
       fork
-        ring_read_check(0, 0, 16'hf3e2, "ID in the first ring cycle after ring_rst_n");
+        ring_read_check(0, 0, 16'hf3e3, "ID in the first ring cycle after ring_rst_n");
         ring_read_check(1, 0, 16'h0204, "E0 WEIGHT_Y_CB after ring_rst_n");
         ring_read_check(4, 1, 16'h0002, "E3 WEIGHT_CR after ring_rst_n");
+        poll_status(12, ones);
       join_none
       ring_reset_end(random_range(4, 9));
       while (ring_queue.size() != 0) begin
@@ -2241,6 +2686,19 @@ module fme_unit_tb;
       position = new_area(0);
       add_area_jobs(position, 0, 1, 0);
       main_reset_end(32);
+
+      // both resets together in mid-traffic
+      wait (results_total >= 56);
+      fork
+        begin
+          both_resets();
+          begin_stream(3);
+          position = new_area(0);
+          add_area_jobs(position, 0, 3, 0);
+          release_both(32, 4);
+        end
+        poll_status(32, ones);
+      join
 
       // a third rst_n alone, taken in test mode, which opens the gate wrappers and
       // bypasses the synchronizers. registers behind the wrappers are clocked on
@@ -2520,6 +2978,50 @@ module fme_unit_tb;
       job = add_job(position, 0, 0, 0);
       wait_job(job);
 
+      // bit 1 of STATUS after one, two and three WEIGHT_CR writes on every
+      // engine, each read in both phases of the ring cycle
+      for (int engine = 0; engine < 4; engine++) begin
+        for (int writes = 1; writes <= 3; writes++) begin
+          for (int gap = 0; gap < 2; gap++) begin
+            pending_trace(engine, writes, gap);
+            wait_ring_cycles(12);
+          end
+        end
+      end
+
+      // WEIGHT_Y_CB alone sends nothing, and one taken while a WEIGHT_CR word
+      // is in flight waits for the next WEIGHT_CR write
+      write_all_weights(5, 3, 2);
+      wait_cycles(WEIGHT_SETTLE_CYCLES);
+      y_cb_without_send(1'b0, 7, 6, 0);
+      wait_cycles(WEIGHT_SETTLE_CYCLES);
+      fixed_weight_jobs(5, 3, 2);
+      y_cb_without_send(1'b1, 4, 1, 9);
+      wait_cycles(WEIGHT_SETTLE_CYCLES);
+      fixed_weight_jobs(7, 6, 9);
+      for (int engine = 0; engine < 4; engine++) begin
+        ring_write(engine + 1, 1, 8);
+      end
+      wait_cycles(WEIGHT_SETTLE_CYCLES);
+      fixed_weight_jobs(4, 1, 8);
+
+      // rst_n alone at its minimum length, falling across the ring cycle, from
+      // both phases of the request toggle: a settled rst_n leaves it even, and
+      // one WEIGHT_CR write makes it odd
+      main_reset_first_read(0, 0.5, "rst_n after the weight writes");
+      for (int phase = 0; phase < 8; phase++) begin
+        main_reset_first_read(phase % 4, 0.5 + phase, $sformatf("rst_n from an even request, %0d ns into the ring cycle", phase));
+        for (int engine = 0; engine < 4; engine++) begin
+          ring_write(engine + 1, 1, random_range(1, 255));
+        end
+        wait_cycles(WEIGHT_SETTLE_CYCLES);
+        main_reset_first_read((phase + 1) % 4, 0.5 + phase, $sformatf("rst_n from an odd request, %0d ns into the ring cycle", phase));
+      end
+      begin_stream(0);
+      position = new_area(0);
+      job = add_job(position, 0, 0, 0);
+      wait_job(job);
+
       // weights 6, 3, 1, then rst_n alone: the next jobs use 6, 3, 1
       write_all_weights(6, 3, 1);
       main_reset_begin();
@@ -2530,7 +3032,7 @@ module fme_unit_tb;
       // ring_rst_n alone: the registers read 4, 2, 2 and jobs after the new word use them
       ring_reset_begin();
       ring_reset_end(4);
-      ring_read_check(0, 0, 16'hf3e2, "ID after ring_rst_n");
+      ring_read_check(0, 0, 16'hf3e3, "ID after ring_rst_n");
       for (int engine = 0; engine < 4; engine++) begin
         ring_read_check(engine + 1, 0, 16'h0204, $sformatf("E%0d WEIGHT_Y_CB after ring_rst_n", engine));
         ring_read_check(engine + 1, 1, 16'h0002, $sformatf("E%0d WEIGHT_CR after ring_rst_n", engine));
@@ -2729,6 +3231,21 @@ module fme_unit_tb;
     ring_idle_random = 1'b0;
     ring_command_total = 0;
     ring_data_next = NONE;
+    ring_pulse_edges = 0;
+    for (int engine = 0; engine < 4; engine++) begin
+      sender_idle(engine);
+      sender_judge_from[engine] = FAR;
+      sender_drop_time[engine] = -1000.0;
+    end
+    sender_resync = 1'b0;
+    sender_doubt = 1'b0;
+    clk_side_reset = 1'b0;
+    clk_clear_time = 0.0;
+    clk_clear_edges = 3;
+    clk_run_time = 0.0;
+    clk_run_edges = 2;
+    clk_edge_time = 0.0;
+    clk_period_seen = 0.0;
     for (int engine = 0; engine < 4; engine++) begin
       engine_results[engine] = 0;
       mid_job_writes[engine] = 0;
