@@ -1,8 +1,5 @@
 # hand-off views of both levels, taken from their final databases
-# Release 2.0's views come from the databases of main, and release 2.1's from those of its ECO, each in a folder
-# of its own.
-HANDOFF_DIR ?= build/handoff/release-2.0
-HANDOFF_ECO_DIR ?= build/handoff/release-2.1
+HANDOFF_DIR ?= build/handoff/release-3.0
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach set,rebudgeted first,fme_engine_$(mode)_$(set))) fme_unit_func fme_unit_shift
 HANDOFF_FLAT := $(foreach mode,func shift,$(foreach corner,SS FF,flat_$(mode)_$(corner).txt)) clock_skew_SS.txt clock_skew_FF.txt
@@ -13,15 +10,10 @@ HANDOFF_LOAD := flow/handoff/load.tcl $(FLOW_COMMON) $(UNIT_FLOW) flow/top/corne
 HANDOFF_ENGINE_FINAL := $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef
 HANDOFF_UNIT_FINAL := $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/6_final.spef $(UNIT_VIEWS)
 
-HANDOFF_RELEASE ?= 2.0
+HANDOFF_RELEASE ?= 3.0
 
-.PHONY: handoff handoff-views handoff-eco
-handoff: handoff-views handoff-eco
-
-handoff-eco:
-	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO_ENGINE) UNIT_BUILD=$(ECO_UNIT) ENGINE_DESIGN=$(ECO_ENGINE_DESIGN) \
-	  UNIT_DESIGN=$(ECO_UNIT_DESIGN) HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_RELEASE=2.1 $(ECO_FLAT) \
-	  -o $(ECO_ENGINE)/5_3_eco.odb -o $(ECO_UNIT)/5_route.odb handoff-views
+.PHONY: handoff handoff-views
+handoff: handoff-views
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST.txt
 
