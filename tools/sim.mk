@@ -110,3 +110,47 @@ fill-latency-extra-stage:
 	cp -r $(CHECK_RTL) $(FILL_LATENCY_BAD)/rtl
 	patch -p1 -d $(FILL_LATENCY_BAD) < tests/fill_latency/extra_stage.patch
 	$(MAKE) --no-print-directory fill-latency CHECK_RTL=$(FILL_LATENCY_BAD)/rtl CHECKS_BUILD=$(FILL_LATENCY_BAD)
+
+# reset check of the 1.25 GHz grade: rst_n at the grade's minimum in every ring phase, and a run
+# of 33 cycles that must be seen to fail
+RESET_GRADE_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("designs/fme_engine_1250.json"))["clocks"][0]["period_ns"])')
+RESET_GRADE_CYCLES ?= 36
+RESET_GRADE_SHORT_CYCLES ?= 33
+RESET_GRADE_SEED ?= 1
+
+.PHONY: reset-grade reset-grade-short
+
+# $(1) level, $(2) rst_n cycles, $(3) log
+reset_grade_sim = $(SIM) $(RTL_CELLS) models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_$(1)_1250.json) \
+  +incdir+tests/reset_grade tests/reset_grade/reset_grade_$(1)_tb.sv --top reset_grade_$(1)_tb \
+  --seed $(RESET_GRADE_SEED) +period_ns=$(RESET_GRADE_PERIOD) +rst_cycles=$(2) > $(3) 2>&1
+
+# passes on exit 0 with the pass line
+define reset_grade_pass
+	@mkdir -p $(CHECKS_BUILD)/reset_grade
+	$(call reset_grade_sim,$(1),$(RESET_GRADE_CYCLES),$(CHECKS_BUILD)/reset_grade/$(1).log); status=$$?; \
+	  grep -E '^(case|alone|with|mid|weight|reset_grade)' $(CHECKS_BUILD)/reset_grade/$(1).log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^reset_grade fme_$(1): pass' $(CHECKS_BUILD)/reset_grade/$(1).log; then \
+	    echo "reset_grade fme_$(1): fail (exit $$status, log $(CHECKS_BUILD)/reset_grade/$(1).log)"; exit 1; fi
+endef
+
+# passes only where the bench ran to its end, found wrong reads and no fault of its own
+define reset_grade_fails
+	@mkdir -p $(CHECKS_BUILD)/reset_grade
+	$(call reset_grade_sim,$(1),$(RESET_GRADE_SHORT_CYCLES),$(CHECKS_BUILD)/reset_grade/$(1)_short.log); status=$$?; \
+	  grep -E '^(case|alone|with|mid|weight|reset_grade)' $(CHECKS_BUILD)/reset_grade/$(1)_short.log; \
+	  if [ $$status -eq 1 ] && grep -Eq '^reset_grade fme_$(1): fail, [1-9][0-9]* of [0-9]+ reads wrong, 0 bench errors$$' \
+	    $(CHECKS_BUILD)/reset_grade/$(1)_short.log; then \
+	    echo "reset_grade fme_$(1), $(RESET_GRADE_SHORT_CYCLES) cycles: failed as expected"; \
+	  else \
+	    echo "reset_grade fme_$(1), $(RESET_GRADE_SHORT_CYCLES) cycles: not seen failing (exit $$status, log $(CHECKS_BUILD)/reset_grade/$(1)_short.log)"; \
+	    exit 1; fi
+endef
+
+reset-grade:
+	$(call reset_grade_pass,engine)
+	$(call reset_grade_pass,unit)
+
+reset-grade-short:
+	$(call reset_grade_fails,engine)
+	$(call reset_grade_fails,unit)
