@@ -27,8 +27,13 @@ step model python3 model/test_model.py
 step lock signoff lock
 step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,coverage,mutants --out build/check/so_engine_function
 step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench,coverage,mutants --out build/check/so_unit_function
+step engine-function-1250 signoff run signoff/fme_engine_1250.toml --only lock,design,bench --out build/check/so_engine_function_1250
+step unit-function-1250 signoff run signoff/fme_unit_1250.toml --only lock,design,bench --out build/check/so_unit_function_1250
 step four-state-rtl make four-state-rtl
 step fill-latency make fill-latency
+step reset-grade make reset-grade
+step reset-grade-short make reset-grade-short
+step grade-configs python3 scripts/grade_configs.py --check
 step engine-flow make flow-ci
 step spare-reach make spare-report-engine LAYOUT=build/fme_engine/3_place.odb SPARE_DIR=build/check/spares
 step engine-early make engine-early
