@@ -1,4 +1,7 @@
 ENGINE_DESIGN ?= designs/fme_engine.json
+# The layouts of both levels are built at the 1.25 GHz grade (constraints' GRADE 1250) and signed off at both.
+GRADE ?= 1250
+export GRADE
 ENGINE_BUILD ?= build/fme_engine
 ENGINE_SDC := constraints/fme_engine.sdc
 ENGINE_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(ENGINE_DESIGN))
@@ -47,11 +50,13 @@ engine-floorplan-check: $(ENGINE_BUILD)/3_place.odb
 engine-early: $(ENGINE_BUILD)/3_place.odb
 	signoff run signoff/fme_engine.toml --early $(ENGINE_BUILD)/3_place.def
 
-# sign-off of the routed engine and the project's own clock tree measure
+# sign-off of the routed engine at both grades and the project's own clock tree measure
 engine-signoff: engine-views engine-clock-check
 	signoff run signoff/fme_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/fme_engine_1250.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# the hand-off: both levels to GDS, the sign-off command at each level in turn, then the project's own scripts
+# the hand-off: both levels to GDS, the sign-off command at each level and grade in turn, then the project's own
+# scripts, with flat timing at both grades
 # The top reads a snapshot of the routed engine's views, taken once the engine's own sign-off has run; make is
 # started again for the top so that it finds the snapshot.
 # Every sign-off run writes its figures to runs/signoff.csv.
@@ -60,7 +65,8 @@ signoff: engine-signoff
 	$(MAKE) unit-engine-snapshot
 	$(MAKE) unit-gds unit-lef
 	signoff run signoff/fme_unit.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) unit-flat-timing unit-clock-skew four-state fill-latency
+	signoff run signoff/fme_unit_1250.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) unit-flat-timing unit-clock-skew four-state fill-latency reset-grade reset-grade-short
 	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v SCAN_CHAINS=$(ENGINE_BUILD)/scan_chains_final.txt CHECKS_BUILD=build/checks/final
 	$(MAKE) scan-shift-unit CHECKS_BUILD=build/checks/final
 	python3 scripts/clock_gates.py fme_engine $(ENGINE_BUILD)/6_final.v --expect-share 0.90
@@ -84,7 +90,7 @@ flow-ci: engine-checks engine-floorplan-check engine-equivalence engine-views-pl
 # rewritten only when that content changes, so a stage is redone for a changed input and never for a date.
 $(ENGINE_BUILD)/keys/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS)'; $(if $(KEY_EXTRA),echo '$(KEY_EXTRA)';) } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS)'; echo 'grade $(GRADE)'; $(if $(KEY_EXTRA),echo '$(KEY_EXTRA)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 $(ENGINE_BUILD)/keys/synth.key: $(ENGINE_DESIGN) $(ENGINE_FILES) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk flow/engine/settings.tcl

@@ -9,9 +9,25 @@ if {$mode ni {func shift}} {
   error "fme_engine.sdc: unknown mode $mode"
 }
 
+# speed grade
+# GRADE selects the grade: 1125 for 1.125 GHz (888.8 ps) or 1250 for 1.25 GHz (800.0 ps). It sets the main
+# period in func mode, the one-period bound on crossings and asynchronous inputs in both modes, and the link-port
+# budget sets below. ring_clk and the shift clocks are the same at both grades.
+set grade 1125
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+}
+set grade_periods {1125 888.8 1250 800.0}
+if {![dict exists $grade_periods $grade]} {
+  error "fme_engine.sdc: unknown grade $grade"
+}
+set main_period [dict get $grade_periods $grade]
+
 # clocks
 if {$mode eq "func"} {
-  set clk_period 888.8
+  set clk_period $main_period
   set ring_period 8000.0
 } else {
   set clk_period 10000.0
@@ -61,28 +77,39 @@ source /opt/signoff/sdc.tcl
 
 # fill, job and result ports
 # Budgets count from the mean clock arrival at the engine's registers and give the share of the period that
-# lies outside the engine. The first set gave each side half of the period. The rebudgeted set comes from the
-# flat timing of both levels (layout unit-07 with engine eng-10, functional mode, SS): for each port group and
+# lies outside the engine. Each grade has its own sets. The first set of a grade gives each side half of its
+# period. A rebudgeted set comes from the flat timing of both levels at that grade: for each port group and
 # instance, the spine's share is the latest arrival at an input less the mean clock arrival, and for an output
 # the period less the setup uncertainty, the engine's own share and the flat slack. Each group's budget is the
 # spine's share plus half of the flat slack, at the instance that needs the most, rounded up to 5 ps, and never
-# less than half of the period, which the sign-off limits hold as the floor. Only the result outputs needed more.
-# Minimum delays stay at 0 ps, a bound that holds at every instance. In shift mode every link port gets half of
-# the shift period. BUDGET_SET selects a set; the hand-off uses the rebudgeted one.
+# less than half of the period, which the sign-off limits hold as the floor. Minimum delays stay at 0 ps, a
+# bound that holds at every instance. In shift mode every link port gets half of the shift period.
+# At 1.125 GHz the rebudgeted set comes from layout unit-07 with engine eng-10 and only the result outputs needed
+# more than half of the period. At 1.25 GHz it comes from layout unit-16 with engine eng-20, closed against the
+# first set, where the job inputs, res_ready and the result outputs needed more (scripts/rebudget.py).
+# BUDGET_SET selects a set of the grade; without it each grade takes the set that its layouts are closed against.
 set link_budget_sets {
-  first      {fill 444.4 job 444.4 res_ready 444.4 job_ready 444.4 res 444.4}
-  rebudgeted {fill 444.4 job 444.4 res_ready 444.4 job_ready 444.4 res 605.0}
+  1125 {
+    first      {fill 444.4 job 444.4 res_ready 444.4 job_ready 444.4 res 444.4}
+    rebudgeted {fill 444.4 job 444.4 res_ready 444.4 job_ready 444.4 res 605.0}
+  }
+  1250 {
+    first      {fill 400.0 job 400.0 res_ready 400.0 job_ready 400.0 res 400.0}
+    rebudgeted {fill 400.0 job 420.0 res_ready 405.0 job_ready 400.0 res 565.0}
+  }
 }
-set budget_set rebudgeted
+set default_budget_sets {1125 rebudgeted 1250 rebudgeted}
+set budget_set [dict get $default_budget_sets $grade]
 if {[info exists ::BUDGET_SET]} {
   set budget_set $::BUDGET_SET
 } elseif {[info exists ::env(BUDGET_SET)]} {
   set budget_set $::env(BUDGET_SET)
 }
-if {![dict exists $link_budget_sets $budget_set]} {
-  error "fme_engine.sdc: unknown budget set $budget_set"
+set grade_sets [dict get $link_budget_sets $grade]
+if {![dict exists $grade_sets $budget_set]} {
+  error "fme_engine.sdc: grade $grade has no budget set $budget_set"
 }
-set link_budget [dict get $link_budget_sets $budget_set]
+set link_budget [dict get $grade_sets $budget_set]
 if {$mode eq "shift"} {
   dict for {group budget} $link_budget {
     dict set link_budget $group [expr {0.5 * $clk_period}]
@@ -135,15 +162,15 @@ set_input_delay {*}$engine_clock 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$engine_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n are asynchronous and enter two-flop synchronizers, so only their delay is bounded,
-# to one main period, and their hold check is dropped.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# to one main period of the grade, and their hold check is dropped.
+set_max_delay $main_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock domain crossings
 # clk and ring_clk are asynchronous. Every path between them ends in a synchronizer's first stage or in the
 # weight shadow, whose capture a synchronized toggle enables, so the data delay is bounded to one main
-# period and hold is not checked.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# period of the grade and hold is not checked.
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

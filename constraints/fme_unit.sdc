@@ -8,12 +8,28 @@ if {$mode ni {func shift}} {
   error "fme_unit.sdc: unknown mode $mode"
 }
 
+# speed grade
+# GRADE selects the grade: 1125 for 1.125 GHz (888.8 ps) or 1250 for 1.25 GHz (800.0 ps). It sets the main
+# period in func mode and the one-period bound on crossings and asynchronous inputs in both modes. The I/O
+# budgets are the neighbours' and stay in ps at both grades; ring_clk and the shift clocks do not change.
+set grade 1125
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+}
+set grade_periods {1125 888.8 1250 800.0}
+if {![dict exists $grade_periods $grade]} {
+  error "fme_unit.sdc: unknown grade $grade"
+}
+set grade_period [dict get $grade_periods $grade]
+
 # clocks
 if {$mode eq "shift"} {
   set main_period 10000
   set ring_period 10000
 } else {
-  set main_period 888.8
+  set main_period $grade_period
   set ring_period 8000
 }
 create_clock -name clk -period $main_period [get_ports clk]
@@ -100,21 +116,21 @@ if {$mode eq "shift"} {
   }
 } else {
   # the tester leaves the scan ports alone in func, so they are bounded like asynchronous ports
-  set_max_delay -ignore_clock_latency 888.8 -from [get_ports {scan_in[*]}]
+  set_max_delay -ignore_clock_latency $grade_period -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
-  set_max_delay -ignore_clock_latency 888.8 -to [get_ports {scan_out[*]}]
+  set_max_delay -ignore_clock_latency $grade_period -to [get_ports {scan_out[*]}]
   set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # resets
 # rst_n and ring_rst_n are asynchronous and enter through two-flop synchronizers (test mode bypasses them),
-# so one main period bounds each path and a hold check has no meaning
-set_max_delay -ignore_clock_latency 888.8 -from [get_ports {rst_n ring_rst_n}]
+# so one main period of the grade bounds each path and a hold check has no meaning
+set_max_delay -ignore_clock_latency $grade_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clock domain crossings
 # clk and ring_clk are asynchronous and every crossing ends in a synchronizer or a handshake register,
-# so one main period bounds the data path and a hold check has no meaning. The spine has no crossing
+# so one main period of the grade bounds the data path and a hold check has no meaning. The spine has no crossing
 # from ring_clk to clk, so that direction is left out.
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $grade_period -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

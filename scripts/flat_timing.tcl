@@ -4,7 +4,7 @@ set macro_masters {fakeram7_64x256 fakeregfile_64x64}
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
 
 # inputs
-foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_MODE FLAT_CORNER FLAT_REPORT} {
+foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_MODE FLAT_CORNER FLAT_GRADE FLAT_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "flat timing: $name is not set"
   }
@@ -28,11 +28,15 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier fme_unit
 
 set SIGNOFF_MODE $::env(FLAT_MODE)
+set GRADE $::env(FLAT_GRADE)
 set clock_tree_built 1
 read_sdc constraints/fme_unit.sdc
+if {![info exists grade_period]} {
+  error "flat timing: the constraints set no grade period"
+}
 
 # the engine's own crossing from ring_clk to clk, which the spine lacks, is bounded as the engine's constraints do
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # parasitics of each level, the engine's once for each copy
@@ -99,7 +103,7 @@ foreach pin [all_registers -data_pins] {
 }
 
 set report [open $::env(FLAT_REPORT) w]
-puts $report "mode $::env(FLAT_MODE) corner $corner unannotated_nets $unannotated"
+puts $report "mode $::env(FLAT_MODE) corner $corner grade $GRADE unannotated_nets $unannotated"
 puts $report "level setup_ps hold_ps port_in_setup_ps port_in_hold_ps port_out_setup_ps port_out_hold_ps clk_late_ps clk_early_ps"
 set arrivals {}
 foreach level [concat $engines spine] {

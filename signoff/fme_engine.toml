@@ -1,3 +1,4 @@
+# The 1.125 GHz grade (888.8 ps). signoff/fme_engine_1250.toml judges the same layout at 1.25 GHz.
 include = "signoff/fme_engine.limits.toml"
 design = "designs/fme_engine.json"
 
@@ -14,10 +15,12 @@ built = "build/fme_engine/fme_engine.lef"
 [[mode]]
 name = "func"
 sdc = ["constraints/fme_engine.sdc"]
+vars = { GRADE = "1125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fme_engine.sdc"]
+vars = { GRADE = "1125" }
 
 [[macro]]
 name = "fakeram7_64x256"

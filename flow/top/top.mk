@@ -59,7 +59,7 @@ unit-early: $(UNIT_BUILD)/2_place.odb
 # A key holds the hashes of a stage's inputs and the tool versions, and is rewritten only when they change.
 $(UNIT_BUILD)/keys/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) $(KEY_VIEWS); echo '$(TOOL_VERSIONS)'; $(if $(KEY_EXTRA),echo '$(KEY_EXTRA)';) } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(KEY_VIEWS); echo '$(TOOL_VERSIONS)'; echo 'grade $(GRADE)'; $(if $(KEY_EXTRA),echo '$(KEY_EXTRA)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of unit $* changed"; fi
 
 $(UNIT_BUILD)/keys/synth.key: $(UNIT_DESIGN) $(UNIT_FILES) $(UNIT_SDC) $(UNIT_SYNTH_SCRIPT) tools/unit.mk \
@@ -206,17 +206,20 @@ FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLA
   flow/top/libraries.tcl scripts/flat_timing.tcl
 export FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF
 
-unit-flat-timing: $(foreach mode,func shift,$(foreach corner,SS FF,$(UNIT_BUILD)/reports/flat_$(mode)_$(corner).txt))
+# flat timing at both grades, the layouts' own (GRADE) and the other
+FLAT_GRADES := 1125 1250
+unit-flat-timing: $(foreach grade,$(FLAT_GRADES),$(foreach mode,func shift,$(foreach corner,SS FF,\
+  $(UNIT_BUILD)/reports/flat_$(mode)_$(corner)_$(grade).txt)))
 unit-clock-skew: $(UNIT_BUILD)/reports/clock_skew_SS.txt $(UNIT_BUILD)/reports/clock_skew_FF.txt
 
 $(UNIT_BUILD)/reports/flat_%.txt: $(FLAT_INPUTS)
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
-	  $(UNIT_PNR) -log $(UNIT_BUILD)/logs/flat_$*.log scripts/flat_timing.tcl > /dev/null \
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_GRADE=$(word 3,$(subst _, ,$*)) \
+	  FLAT_REPORT=$@ $(UNIT_PNR) -log $(UNIT_BUILD)/logs/flat_$*.log scripts/flat_timing.tcl > /dev/null \
 	  || { tail -5 $(UNIT_BUILD)/logs/flat_$*.log; exit 1; }
 	cat $@
 
 $(UNIT_BUILD)/reports/clock_skew_%.txt: $(FLAT_INPUTS) scripts/clock_skew_levels.tcl
-	FLAT_MODE=func FLAT_CORNER=$* FLAT_REPORT=$@ \
+	FLAT_MODE=func FLAT_CORNER=$* FLAT_GRADE=$(GRADE) FLAT_REPORT=$@ \
 	  $(UNIT_PNR) -log $(UNIT_BUILD)/logs/clock_skew_$*.log scripts/clock_skew_levels.tcl > /dev/null \
 	  || { grep -E '^result|Error' $(UNIT_BUILD)/logs/clock_skew_$*.log $@; exit 1; }
 	cat $@
