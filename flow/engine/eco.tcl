@@ -52,16 +52,26 @@ dict for {name arrival} $sinks {
   }
 }
 # A clock gate that drives its registers itself is a leaf too. The latest such leaves are first made faster
-# (LVT to SLVT), and early ones slower (LVT to RVT), with the same footprint and pins.
+# (LVT to SLVT), and early ones slower (LVT to RVT), with the same footprint and pins. Where a late leaf is a
+# buffer below a gate, the gate is made faster instead, since the buffers below gates are SLVT already.
 set hastened 0
+set late_gates {}
 dict for {leaf times} $leaves {
-  set master [get_property [get_cells $leaf] ref_name]
-  if {![regexp {^(ICG\w+)_ASAP7_75t_L$} $master -> size]} continue
   if {[tcl::mathfunc::max {*}$times] < $latest - $clock_trim_headroom / 2} continue
-  replace_cell $leaf ${size}_ASAP7_75t_SL
+  set gate $leaf
+  if {[string match BUF* [get_property [get_cells $leaf] ref_name]]} {
+    set input [get_nets -of_objects [get_pins $leaf/A]]
+    set gate [get_full_name [get_cells -of_objects [get_pins -of_objects $input -filter "direction == output"]]]
+  }
+  if {![regexp {^ICG\w+_ASAP7_75t_L$} [get_property [get_cells $gate] ref_name]]} continue
+  dict set late_gates $gate [tcl::mathfunc::max {*}$times [expr {[dict exists $late_gates $gate] ? \
+    [dict get $late_gates $gate] : 0.0}]]
+}
+dict for {gate time} $late_gates {
+  regexp {^(ICG\w+)_ASAP7_75t_L$} [get_property [get_cells $gate] ref_name] -> size
+  replace_cell $gate ${size}_ASAP7_75t_SL
   incr hastened
-  puts [format "clock trim: %s to %s_ASAP7_75t_SL, %d sinks up to %.1f ps" $leaf $size [llength $times] \
-    [tcl::mathfunc::max {*}$times]]
+  puts [format "clock trim: %s to %s_ASAP7_75t_SL, sinks up to %.1f ps" $gate $size $time]
 }
 if {$hastened} {
   set sinks [clock_sinks]

@@ -10,8 +10,10 @@ set threads $::env(UNIT_THREADS)
 # cells
 set vt_flavours {LVT SLVT}
 set slvt_share_max 0.25
-set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
-set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL}
+# The full adder cell is barred as in the engine: at 800 ps its carry chains were the fill window's worst path
+# (run unit-15). Repair may take SLVT where slack needs it, under the share limit.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
 set macro_masters {}
 set tap_master TAPCELL_ASAP7_75t_L
 set site asap7sc7p5t
