@@ -36,7 +36,7 @@ foreach {name place} $engines {
   dict set engine_pins $name [pin_centre $pin]
   $pin disconnect
 }
-clock_tree_synthesis {*}$tool_options
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tool_options
 set spine_roots {}
 foreach pin [$clock_port_net getITerms] {
   lappend spine_roots "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
@@ -132,8 +132,44 @@ proc arrivals {} {
   }
   return [list $spine $engine]
 }
+# Where the engines' sinks are later, the spine's tree first moves up the engines' trunk, one trunk buffer at a
+# time from the foot, as long as that brings the gap nearer to zero. The trunk's delay is mostly wire and scales
+# from SS to FF as the engines' own path does. Delay buffers at the port are cell delay, which shrinks more at FF:
+# two of them balanced the spine at SS but left it 40 ps early at FF, and the fill and job paths into the engines
+# took 900 more hold buffers (unit-20).
+proc move_spine_roots {net} {
+  global block spine_roots
+  foreach name $spine_roots {
+    lassign [split $name /] inst pin
+    set iterm [[$block findInst $inst] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+set spine_net $clock_port_net
+foreach tap [lreverse [lrange $trunk 1 end]] {
+  lassign [arrivals] spine engine
+  set gap [expr {[tcl::mathop::+ {*}$engine] / 4.0 - $spine}]
+  if {$gap <= $balance_tolerance} break
+  set tap_net [[$block findInst [get_full_name $tap]] findITerm Y]
+  move_spine_roots [$tap_net getNet]
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [arrivals] spine engine
+  set tap_gap [expr {[tcl::mathop::+ {*}$engine] / 4.0 - $spine}]
+  puts [format "balance: spine on the output of %s, gap %.1f ps against %.1f ps" [get_full_name $tap] $tap_gap $gap]
+  if {abs($tap_gap) >= abs($gap)} {
+    move_spine_roots $spine_net
+    detailed_placement
+    estimate_parasitics -placement
+    break
+  }
+  set spine_net [$tap_net getNet]
+}
+
 # A delay buffer moves the gap by a fixed step, so the loop also stops once one more would not bring the gap
-# nearer to zero.
+# nearer to zero. Each new buffer is legalized before the gap is read again: measured where insert_buffer left
+# it, at the port, one buffer read as a 91 ps step that came to about 20 ps once placed (run unit-19).
 set added 0
 set step 0.0
 set last_gap ""
@@ -159,6 +195,7 @@ while {1} {
     }
   }
   incr added
+  detailed_placement
   estimate_parasitics -placement
 }
 if {abs($gap) > max($balance_tolerance, $step / 2.0)} {
@@ -217,6 +254,7 @@ while {1} {
     }
   }
   incr ring_added
+  detailed_placement
   estimate_parasitics -placement
 }
 if {abs($gap) > max($balance_tolerance, $step / 2.0)} {

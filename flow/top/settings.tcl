@@ -11,7 +11,7 @@ set threads $::env(UNIT_THREADS)
 set vt_flavours {LVT SLVT}
 set slvt_share_max 0.25
 # The full adder cell is barred as in the engine: at 800 ps its carry chains were the fill window's worst path
-# (run unit-15). Repair may take SLVT where slack needs it, under the share limit.
+# (run unit-16). Repair may take SLVT where slack needs it, under the share limit.
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_R}
 set macro_masters {}
@@ -56,10 +56,13 @@ set spine_straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 }
-# the engines' current crosses M8 and M9 on its way to the bumps, so both have straps at the 2 um width limit
+# the engines' current crosses M8 and M9 on its way to the bumps
+# M8 straps stay under 0.5 um, where the spacing table asks 0.04 um instead of 1.0 um beside 2 um straps, so that
+# each rail covers 40% of the layer against 32% with 2 um straps every 6.25 um (static drop at 1.25 GHz 1.93% to
+# 1.68% on VSS, run unit-19).
 set mesh_straps {
   M7 {width 0.544 pitch 5.4 offset 2.0}
-  M8 {width 2.0 pitch 6.25 offset 2.0}
+  M8 {width 0.48 pitch 1.2 offset 2.0}
 }
 set bump_pitch 50.0
 set bump_pad 16.0
@@ -90,6 +93,10 @@ set max_chain_length 1500
 set sync_first_stage {\.stage1([^A-Za-z0-9_]|$)}
 
 # clock tree
+# The spine's trees take the engines' SLVT clock buffers. Built from LVT buffers they sped up from SS to FF more
+# than the engines' trees and trunk, and the spine sat 32 ps early at FF where it was 10 ps early at SS (unit-22).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set branch_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
@@ -102,8 +109,12 @@ set hold_margin 5
 set shift_hold_margin 10
 # The top's ports count from the register nearest the mean clock arrival. Flat timing finds it among the engines'
 # own registers, the views only among the spine's, and a ring scan input read 15 ps less hold slack flat than in
-# the flow (unit-11). Shift repair sees the scan ports' minimum delays moved by this guard band.
-set scan_port_hold_guard 15
+# the flow (unit-11). Shift repair sees the scan ports' minimum delays moved by this guard band. The spine's delay
+# buffers, which balanced it against the engines at SS, lost more of their delay at FF than the engines' wire-heavy
+# trunk, so at FF the flat reference sat 38 ps later than the flow's and a spine scan output missed hold flat by
+# 13.1 ps with a guard of 15 ps (unit-20). The trunk taps and SLVT trees have since closed most of that offset
+# (unit-23), and the guard stays.
+set scan_port_hold_guard 40
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 60
 
