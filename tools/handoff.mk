@@ -1,8 +1,11 @@
 # hand-off views of both levels, taken from their final databases
 HANDOFF_DIR ?= build/handoff/release-3.0
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_SDCS := $(foreach mode,func shift,$(foreach set,rebudgeted first,fme_engine_$(mode)_$(set))) fme_unit_func fme_unit_shift
-HANDOFF_FLAT := $(foreach mode,func shift,$(foreach corner,SS FF,flat_$(mode)_$(corner).txt)) clock_skew_SS.txt clock_skew_FF.txt
+HANDOFF_GRADES := 1125 1250
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach grade,$(HANDOFF_GRADES),$(foreach set,rebudgeted first,\
+  fme_engine_$(mode)_$(grade)_$(set)) fme_unit_$(mode)_$(grade)))
+HANDOFF_FLAT := $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(foreach corner,SS FF,\
+  flat_$(mode)_$(corner)_$(grade).txt))) clock_skew_SS.txt clock_skew_FF.txt
 HANDOFF_FILES := fme_engine.gds fme_engine.lef fme_engine_SS.lib fme_engine_TT.lib fme_engine_FF.lib fme_engine.v \
   fme_engine_slow.spef fme_engine_fast.spef fme_engine_scan_chains.txt fme_unit.gds fme_unit.lef fme_unit.v fme_unit_slow.spef \
   fme_unit_fast.spef fme_unit_scan_chains.txt $(HANDOFF_SDCS:%=%.sdc) $(HANDOFF_FLAT) sdc_comparison.txt
@@ -75,23 +78,27 @@ $(HANDOFF_DIR)/fme_unit_fast.spef: $(HANDOFF_UNIT_FINAL) $(HANDOFF_LOAD) flow/ha
 	relation=$$(cmp -s $@ $(HANDOFF_DIR)/fme_unit_slow.spef && echo identical to || echo differs from); \
 	  $(call handoff_source,"extracted from $(UNIT_BUILD)/6_final.odb with the rules of the slow corner and is $$relation fme_unit_slow.spef")
 
-# stand-alone constraints, one file a mode and budget set
+# stand-alone constraints, one file a mode, grade and budget set, named MODE_GRADE_SET
+handoff_mode = $(word 1,$(subst _, ,$*))
+handoff_grade = $(word 2,$(subst _, ,$*))
+handoff_set = $(word 3,$(subst _, ,$*))
+
 $(HANDOFF_DIR)/fme_engine_%.sdc: $(HANDOFF_ENGINE_FINAL) $(ENGINE_SDC) $(HANDOFF_LOAD) flow/handoff/write_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_LEVEL=fme_engine SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) BUDGET_SET=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
+	HANDOFF_LEVEL=fme_engine SIGNOFF_MODE=$(handoff_mode) GRADE=$(handoff_grade) BUDGET_SET=$(handoff_set) HANDOFF_SDC=$@ \
 	  $(PNR) -log $(HANDOFF_WORK)/write_fme_engine_$*.log flow/handoff/write_sdc.tcl > /dev/null \
 	  || { tail -5 $(HANDOFF_WORK)/write_fme_engine_$*.log; exit 1; }
-	$(call handoff_source,"$(ENGINE_SDC) with SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) BUDGET_SET=$(word 2,$(subst _, ,$*)) on $(ENGINE_BUILD)/6_final.odb and 6_final.spef")
+	$(call handoff_source,"$(ENGINE_SDC) with SIGNOFF_MODE=$(handoff_mode) GRADE=$(handoff_grade) BUDGET_SET=$(handoff_set) on $(ENGINE_BUILD)/6_final.odb and 6_final.spef")
 
 $(HANDOFF_DIR)/fme_unit_%.sdc: $(HANDOFF_UNIT_FINAL) $(UNIT_SDC) $(HANDOFF_LOAD) flow/handoff/write_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_LEVEL=fme_unit SIGNOFF_MODE=$* HANDOFF_SDC=$@ \
+	HANDOFF_LEVEL=fme_unit SIGNOFF_MODE=$(handoff_mode) GRADE=$(handoff_grade) HANDOFF_SDC=$@ \
 	  $(PNR) -log $(HANDOFF_WORK)/write_fme_unit_$*.log flow/handoff/write_sdc.tcl > /dev/null \
 	  || { tail -5 $(HANDOFF_WORK)/write_fme_unit_$*.log; exit 1; }
-	$(call handoff_source,"$(UNIT_SDC) with SIGNOFF_MODE=$* on $(UNIT_BUILD)/6_final.odb and 6_final.spef")
+	$(call handoff_source,"$(UNIT_SDC) with SIGNOFF_MODE=$(handoff_mode) GRADE=$(handoff_grade) on $(UNIT_BUILD)/6_final.odb and 6_final.spef")
 
 # each set timed with the project's constraints and with the written file, one session a side
-handoff_time = HANDOFF_LEVEL=$(1) HANDOFF_SIDE=$(2) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) BUDGET_SET=$(word 2,$(subst _, ,$*)) \
+handoff_time = HANDOFF_LEVEL=$(1) HANDOFF_SIDE=$(2) SIGNOFF_MODE=$(handoff_mode) GRADE=$(handoff_grade) BUDGET_SET=$(handoff_set) \
   HANDOFF_TIMED_SDC=$(HANDOFF_DIR)/$(1)_$*.sdc HANDOFF_FIGURES=$@ \
   $(PNR) -log $(@:.txt=.log) flow/handoff/time_sdc.tcl > /dev/null || { tail -5 $(@:.txt=.log); exit 1; }
 
@@ -117,14 +124,14 @@ $(HANDOFF_DIR)/sdc_comparison.txt: $(foreach name,$(HANDOFF_SDCS),$(HANDOFF_WORK
 # flat timing per instance and the clock across both levels, from the netlists and parasitics that the top was built with
 $(HANDOFF_DIR)/flat_%.txt: $(FLAT_INPUTS)
 	mkdir -p $(HANDOFF_WORK)
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
-	  $(UNIT_PNR) -log $(HANDOFF_WORK)/flat_$*.log scripts/flat_timing.tcl > /dev/null \
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_GRADE=$(word 3,$(subst _, ,$*)) \
+	  FLAT_REPORT=$@ $(UNIT_PNR) -log $(HANDOFF_WORK)/flat_$*.log scripts/flat_timing.tcl > /dev/null \
 	  || { tail -5 $(HANDOFF_WORK)/flat_$*.log; exit 1; }
 	$(call handoff_source,"scripts/flat_timing.tcl on $(FLAT_TOP_NETLIST) and $(FLAT_ENGINE_NETLIST) with their SPEF files")
 
 $(HANDOFF_DIR)/clock_skew_%.txt: $(FLAT_INPUTS) scripts/clock_skew_levels.tcl
 	mkdir -p $(HANDOFF_WORK)
-	FLAT_MODE=func FLAT_CORNER=$* FLAT_REPORT=$@ \
+	FLAT_MODE=func FLAT_CORNER=$* FLAT_GRADE=$(GRADE) FLAT_REPORT=$@ \
 	  $(UNIT_PNR) -log $(HANDOFF_WORK)/clock_skew_$*.log scripts/clock_skew_levels.tcl > /dev/null \
 	  || { grep -E '^result|Error' $(HANDOFF_WORK)/clock_skew_$*.log $@; exit 1; }
 	$(call handoff_source,"scripts/clock_skew_levels.tcl on $(FLAT_TOP_NETLIST) and $(FLAT_ENGINE_NETLIST) with their SPEF files")
