@@ -151,12 +151,13 @@ dict for {clock pin} $references {
 }
 
 # title
+set grade_name [dict get {1125 "1.125 GHz" 1250 "1.25 GHz"} $::env(GRADE)]
 if {$level eq "fme_unit"} {
-  set title "hand-off set: fme_unit constraints, mode $mode"
+  set title "hand-off set: fme_unit constraints, mode $mode, $grade_name grade"
 } elseif {$budget_set eq "rebudgeted"} {
-  set title "hand-off set: fme_engine constraints, mode $mode, rebudgeted link budgets"
+  set title "hand-off set: fme_engine constraints, mode $mode, $grade_name grade, rebudgeted link budgets"
 } else {
-  set title "fme_engine constraints, mode $mode, first link budgets, kept beside the rebudgeted hand-off set"
+  set title "fme_engine constraints, mode $mode, $grade_name grade, first link budgets, kept beside the rebudgeted hand-off set"
 }
 set header [list "# $title" "# written from $sdc_file on the final database of $level with its extracted parasitics"]
 if {$level eq "fme_engine" && $mode eq "shift"} {
