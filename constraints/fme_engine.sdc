@@ -85,7 +85,7 @@ source /opt/signoff/sdc.tcl
 # less than half of the period, which the sign-off limits hold as the floor. Minimum delays stay at 0 ps, a
 # bound that holds at every instance. In shift mode every link port gets half of the shift period.
 # At 1.125 GHz the rebudgeted set comes from layout unit-07 with engine eng-10 and only the result outputs needed
-# more than half of the period. At 1.25 GHz it comes from layout unit-16 with engine eng-20, closed against the
+# more than half of the period. At 1.25 GHz it comes from layout unit-17 with engine eng-20, closed against the
 # first set, where the job inputs, res_ready and the result outputs needed more (scripts/rebudget.py).
 # BUDGET_SET selects a set of the grade; without it each grade takes the set that its layouts are closed against.
 set link_budget_sets {
