@@ -10,7 +10,7 @@ read_def $::env(PICTURE_DEF)
 # supply wires hidden, so that cells and pins show
 if {![info exists ::env(PICTURE_SPARES)] || $::env(PICTURE_SPARES) ne "1"} {
   save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
-  return
+  exit
 }
 
 # spare groups over the spine, with the wires hidden
