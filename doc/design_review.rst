@@ -9,8 +9,11 @@ G7 to G12 those of a review of these changes. B1 to B4 are the findings of the
 review of the release 2.0 plan (spare cells and the hold repair at its cause),
 and B5 to B9 the faults that the runs of release 2.0 showed. C1 to C4 are the
 findings of the review of the release 2.1 plan (a metal-only change from the
-spares), and C5 to C7 the faults that its runs showed. The
-fixes are part of the Specification document and the Interface document.
+spares), and C5 to C7 the faults that its runs showed. D1 and D2 are the
+findings of the review of the release 3.0 plan (a speed grade of 1.25 GHz on
+new layouts of both levels, signed off at both grades), and D3 to D7 the faults
+that its runs showed. The fixes are part of the Specification document and the
+Interface document, and of the flow where the fault was the flow's.
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +455,107 @@ fixes are part of the Specification document and the Interface document.
        groups and the groups beyond them.
      - spare report on the release 2.1 engine (eco-21)
 
+   * - D1
+     - The engine and unit testbenches cannot test the minimum reset of the
+       1.25 GHz grade. They hold ``rst_n`` low for 32 cycles and read
+       ``STATUS`` in the first ring cycle after it. At 800 ps that is 25.6 ns,
+       against the 27.2 ns that bit 1 needs after a reset of the ``clk``
+       domain alone, so a read whose ring edge falls between the two returns
+       0. Run only at 888.8 ps, the benches simulate neither the grade's 36
+       cycles nor resets of that length during a transfer at the clock ratio
+       of 10.
+     - medium
+     - ``rst_n`` must stay low for 36 cycles (28.8 ns) at 1.25 GHz and 32 at
+       1.125 GHz (Specification document, section Minimum lengths). Both
+       testbenches run at both periods, and a run whose pulse is shorter than
+       the minimum of the 1.25 GHz grade is outside that grade's
+       specification and is listed for that grade alone with its reason. A
+       separate testbench of each level (``tests/reset_grade``) runs at
+       800 ps with ``rst_n`` at 36 cycles in every ring phase: alone, with
+       ``ring_rst_n``, in mid-traffic and in each cycle of a weight transfer,
+       with the read in the first ring cycle after it.
+     - ``make reset-grade``, which passes at 36 cycles at both levels, and
+       ``make reset-grade-short``, which fails at 33 cycles (26.4 ns) at both
+       levels, every wrong read from an even request toggle with ``rst_n``
+       falling 4.85 to 5.55 ns after a ring edge; the listed misses of the
+       1.25 GHz configurations, engine bench run test=reset_both (seed 11) and
+       unit bench run test=reset_weights (seed 10), which pass at 888.8 ps.
+       34 and 35 cycles also passed in that testbench, which has no delays and
+       cannot show the setup windows of the synchronizers that the margin of
+       36 cycles covers.
+   * - D2
+     - New pipeline stages can run out of cells and chains. The routed engine
+       holds 50,330 cells (eng-18) against the ceiling of 52,000. One cut
+       through both filters and the SATD at ``COLS`` = 4 costs about 950 flops
+       (an estimate) before their gates and repair, and the seven ``clk``
+       chains of 1,401 and 1,402 flops (eng-18) pass 1,500 after about 690
+       more. The scan ports are in the abstract, so no chain can be added.
+     - medium
+     - Each proposed stage is costed in flops and cells from the first
+       placement at 800 ps before the RTL changes. Moving the existing stage
+       boundaries and SLVT by slack come before new stages, and the routed
+       engine stays under 52,000 cells with its spares. The engine keeps seven
+       ``clk`` chains and one ``ring_clk`` chain, whose length may grow to
+       about 1,600 flops (Specification document, section Test mode and
+       scan). Release 3.0 needed no RTL change and no new stage.
+     - run record eng-19 (the first placement at 800 ps, its failing
+       endpoints by unit and the cost of each cut); the routed cell count of
+       eng-21, 51,483 with its spares, under 52,000; the floorplan and scan
+       check, with every chain under its bound (longest ``clk`` chain 1,402
+       flops, ``ring_clk`` chain 113, eng-21)
+   * - D3
+     - The spine's synthesis at 888.8 ps used FAx1 cells in the fill unit's
+       row compare, whose carry chains missed 800 ps by 25.7 ps when placed
+       (``u_fill.beat_data`` to ``u_fill.newest_ahead``), and the top's
+       repair could not take SLVT.
+     - medium
+     - The spine's synthesis bars FAx1 as the engine's does, and the top's
+       repair may take SLVT by slack under the 25% share.
+     - run record eng-19 (unit-16, placed); flat timing of unit-23 at both
+       grades
+   * - D4
+     - The engine's clock skew trim sped up late clock gates and slowed early
+       leaves, but the latest sinks hung below ``clockgate$_130`` through two
+       SLVT leaf buffers, which it could not make faster. The nominal skew at
+       SS stayed at 26.7 ps against the engine's budget of 25 ps.
+     - low
+     - The trim makes the gate above a late buffer leaf faster as well.
+     - the engine's clock tree measure (eng-21: 24.1 ps at SS, 17.6 ps at FF)
+   * - D5
+     - The top's clock balance read the gap with a new delay buffer still at
+       the port, unplaced, as a 91 ps step. Once placed the buffer moved the
+       gap by about 20 ps, the loop had stopped, and the spine's sinks came
+       30 ps ahead of the engines' at SS: 106.6 ps of derated skew against
+       100 ps, and flat hold at the top's outputs missed at FF.
+     - medium
+     - Each delay buffer is legalized before the gap is read again.
+     - the clock measure across both levels (unit-20 on)
+   * - D6
+     - Balanced at SS by delay buffers, and built from LVT buffers, the
+       spine's tree sped up from SS to FF more than the engines' path, whose
+       top part is mostly wire and whose trees are SLVT. The spine sat 32 to
+       40 ps ahead of the engines at FF, the fill and job paths into the
+       engines took about 900 more hold buffers, and a spine scan output
+       missed flat hold at FF by 13.1 ps.
+     - medium
+     - The spine's trees are built from the engines' SLVT clock buffers, the
+       spine's tree moves up the engines' trunk before any delay buffer is
+       added, and the scan ports' hold guard band is 40 ps.
+     - run record unit-23: the flat timing of both modes at FF, the hold
+       buffers by class (1,026 against 1,327 in release 2.0) and the clock
+       measure (52.4 ps derated at FF)
+   * - D7
+     - At 1.25 GHz the top's static drop was 1.93% on VSS against its share
+       of 2.0%, with the M8 mesh of release 2.0 (2 um straps every 6.25 um).
+       A denser mesh of 2 um straps broke the spacing of wide metal (149
+       markers at 5.76 um).
+     - medium
+     - M8 takes straps of 0.48 um every 1.2 um per rail, under the width from
+       which wide-metal spacing applies: each rail covers 40% of the layer
+       against 32%.
+     - the sign-off's drop check at 1.25 GHz (unit-19: 1.68%), and the
+       abstract check, since M8 stands in the abstract as an obstruction only
+
 Runs named above
 ----------------
 
@@ -459,7 +563,10 @@ The engine bench is ``tb/fme_engine_tb.sv`` and the unit bench is
 ``tb/fme_unit_tb.sv``. Every run checks each result against the reference
 model and fails on a watchdog if the unit hangs. All twelve runs of each bench
 pass in the sign-off command's bench check (Verilator) and in four-state
-simulation.
+simulation at 1.125 GHz. At 1.25 GHz the engine bench's run test=reset_both
+(seed 11) and the unit bench's run test=reset_weights (seed 10) hold ``rst_n``
+for 32 cycles, below the minimum of that grade, and are listed as misses of
+its configurations (D1).
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +583,10 @@ simulation.
      - test=held
      - jobs whose rows stay incomplete while the other slot's job goes on to
        its quarter round
+   * - engine
+     - test=reset_both
+     - both resets in mid-traffic with ``STATUS`` polled for an update
+       pending, then both resets in each cycle of a weight transfer
    * - unit
      - test=throughput
      - sustained workload over at least two areas with fill traffic at the

@@ -28,21 +28,102 @@ M5 up are those of release 2.0, and both abstracts are unchanged. The chip
 takes it as a change of the lower metal masks. Its netlists, parasitics,
 timing views and GDS are its own (run record eco-21).
 
+Release 3.0 adds a speed grade of 1.25 GHz to the 1.125 GHz of the earlier
+releases (section Speed grades). It has the function, register map and ``ID``
+of release 2.1 on new layouts of both levels, closed at 1.25 GHz and signed off
+at both grades from the same layouts. The pins, pin order, outlines, scan
+ports and layers stay, and the sign-off of each level compares its abstract
+with the committed one of release 1.1. The netlists, parasitics, timing views,
+GDS and constraint files are release 3.0's own. Releases 2.0 and 2.1 are
+rebuilt from their own commits.
+
 Each figure below names the run that gave it. eng-18 is the engine layout of
-release 2.0 and unit-14 the top built around it. Figures marked hand-off come
-from ``make handoff`` on release 2.0.
+release 2.0 and unit-14 the top built around it, both closed at 1.125 GHz.
+Figures marked hand-off come from ``make handoff`` on release 2.0.
+
+Speed grades
+------------
+
+The unit runs at one of two speed grades, 1.125 GHz (888.8 ps) or 1.25 GHz
+(800.0 ps), at SS, 0.63 V and 100 C. The layouts, abstracts, GDS, netlists,
+parasitics and Liberty views of both levels are the same for both grades. The
+layouts of release 3.0 are closed at 1.25 GHz, and the sign-off judges the
+same layouts at both grades. A chip selects its grade in the constraints, in
+its reset generator and in its clock generator.
+
+=================================================  ======================  ======================
+Item                                               1.125 GHz               1.25 GHz
+=================================================  ======================  ======================
+``GRADE``                                          1125                    1250
+``clk`` period in func mode                        888.8 ps                800.0 ps
+Bound on crossings, ``rst_n`` and ``ring_rst_n``   888.8 ps                800.0 ps
+Minimum ``rst_n``                                  32 cycles (28.44 ns)    36 cycles (28.8 ns)
+Engine link-port budgets                           rebudgeted set of       rebudgeted set of
+                                                   1.125 GHz               1.25 GHz
+Sign-off configurations                            ``fme_engine``,         ``fme_engine_1250``,
+                                                   ``fme_unit``            ``fme_unit_1250``
+=================================================  ======================  ======================
+
+The bound of one period also applies to the top's scan ports in func mode.
+``ring_clk`` (8 ns), the shift mode (10 ns on both clocks), the uncertainty,
+the OCV derate and the top's port budgets in ps are the same at both grades.
+
+Selecting the grade
+~~~~~~~~~~~~~~~~~~~
+
+Both constraint files, ``constraints/fme_engine.sdc`` for each engine and
+``constraints/fme_unit.sdc`` for the top, read the grade from ``GRADE``. That
+is the Tcl global ``::GRADE``, set before the file is read, or else the
+environment variable of that name. It takes 1125 or 1250, is 1125 when it is
+not set, and any other value stops the file with an error. Both files must be
+read with the same grade, because both levels run on the one ``clk``.
+
+The engine's file also reads ``BUDGET_SET``, ``first`` or ``rebudgeted``, in
+the same two ways. Without it the file takes the rebudgeted set of the grade,
+which is the set that the layouts are closed against at 1.25 GHz and signed
+off against at 1.125 GHz. The first set of each grade gives each side of a
+link port half of the period and is kept as the record of the rebudget. The
+Specification document, section Speed grades, gives the sets of both grades
+and the derivation of the 1.25 GHz set.
+
+Resets and clocks
+~~~~~~~~~~~~~~~~~
+
+``rst_n`` must stay low for 32 ``clk`` cycles at 1.125 GHz and for 36 at
+1.25 GHz (section Resets). At 1.25 GHz 32 cycles last 25.6 ns, shorter than
+the 27.2 ns that ``STATUS`` bit 1 can take to show an update pending after the
+reset (Specification document, section Minimum lengths). A reset generator
+that holds ``rst_n`` for 36 cycles of the running ``clk`` meets the minimum of
+both grades. ``ring_rst_n`` keeps its minimum of 4 ``ring_clk`` cycles.
+
+The clock generator gives ``clk`` at the period of the grade. Its jitter must
+fit in the 27 ps setup and 8 ps hold uncertainty at both grades (section
+Clock).
+
+Sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds each level once, with ``GRADE`` at 1250, and runs the
+sign-off of both grades on it. The configurations of the 1.25 GHz grade hold
+the limits of that grade (``clk`` and the crossing bound at 0.8 ns, and the
+SRAM power figures of section Power) and run the testbenches with ``clk`` at
+800 ps. Two bench runs hold ``rst_n`` for 32 cycles, below the
+minimum of the 1.25 GHz grade, and are listed as misses of that grade's
+configurations alone. They pass at 1.125 GHz (Design review document, D1).
+
+``make handoff`` writes one set of layouts, abstracts, netlists, parasitics
+and engine timing views, which serves both grades, and the constraint files of
+both grades. Section Hand-off views lists the files.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.0 into
-``build/handoff/release-2.0/`` from the final databases of both levels, and
-those of release 2.1, with the same files, into ``build/handoff/release-2.1/``
-from the databases of its ECO. It first checks that the top was built
-with the engine views that it hands off, and ends with ``MANIFEST.txt``, which
-gives the release and the source and checksum of each file. The abstracts of
-both levels equal those of release 1.1, which the sign-off of each level
-checks.
+``make handoff`` writes the views of release 3.0 into
+``build/handoff/release-3.0/`` from the final databases of both levels. It
+first checks that the top was built with the engine views that it hands off,
+and ends with ``MANIFEST.txt``, which gives the release and the source and
+checksum of each file. The sign-off of each level checks that its abstract
+equals that of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +139,8 @@ checks.
      - top netlist, the engines as ``fme_engine`` instances
    * - ``fme_unit_slow.spef``, ``fme_unit_fast.spef``
      - top parasitics
-   * - ``fme_unit_func.sdc``, ``fme_unit_shift.sdc``
-     - top constraints, one file a mode
+   * - ``fme_unit_func_1250.sdc`` and three more
+     - top constraints, one file a mode and grade
    * - ``fme_unit_scan_chains.txt``
      - flops of the spine's chains 32 to 35 in shift order
    * - ``fme_engine.gds``
@@ -72,13 +153,14 @@ checks.
      - engine netlist
    * - ``fme_engine_slow.spef``, ``fme_engine_fast.spef``
      - engine parasitics
-   * - ``fme_engine_func_rebudgeted.sdc`` and three more
-     - engine constraints, one file a mode and budget set
+   * - ``fme_engine_func_1250_rebudgeted.sdc`` and seven more
+     - engine constraints, one file a mode, grade and budget set
    * - ``fme_engine_scan_chains.txt``
      - flops of engine chains 0 to 7 in shift order, as restitched by gate
        and clock leaf
-   * - ``flat_func_SS.txt`` and three more
-     - flat timing of both levels per instance, one file a mode and corner
+   * - ``flat_func_SS_1250.txt`` and seven more
+     - flat timing of both levels per instance, one file a mode, corner and
+       grade
    * - ``clock_skew_SS.txt``, ``clock_skew_FF.txt``
      - clock insertion and skew across both levels
    * - ``sdc_comparison.txt``
@@ -225,10 +307,12 @@ The drop from the bumps to an engine cell is the sum of the two rows.
 
 Power is the sign-off's figure at TT on the sustained workload of the
 testbench of each level. One engine takes 70.09 mW on the engine workload
-(eng-18), and the unit takes 283.3 mW on its throughput run (unit-14). Both
-include the spare cells, whose flops are clocked on every edge. The SRAM power
-figures of 3 mW per 64x256 and 1 mW per 64x64 are estimates, so both the
-power and the drop are estimates.
+(eng-18), and the unit takes 283.3 mW on its throughput run (unit-14), both
+at 1.125 GHz. Both include the spare cells, whose flops are clocked on every
+edge. Power scales with the clock. The SRAM power figures are 3 mW per 64x256
+and 1 mW per 64x64 at 1.125 GHz, and 3.333 mW and 1.111 mW at 1.25 GHz,
+scaled with the access rate. They are estimates, so both the power and the
+drop are estimates.
 
 Clock
 -----
@@ -258,6 +342,8 @@ Clock          func                    shift            Uncertainty in the
                                                         constraints
 =============  ======================  ===============  ======================
 ``clk``        1.125 GHz (888.8 ps)    100 MHz (10 ns)  27 ps setup, 8 ps hold
+               or 1.25 GHz (800.0 ps)
+               by grade
 ``ring_clk``   125 MHz, no phase       100 MHz (10 ns)  27 ps setup, 8 ps hold
                relation to ``clk``
 =============  ======================  ===============  ======================
@@ -329,12 +415,12 @@ them through two-flop synchronizers of its clocks. Registers reset synchronously
 the clock of a domain must run while its reset is low, and the minimum length
 counts cycles of that running clock.
 
-==============  ===============  ===================================
-Reset           Clock            Minimum time low
-==============  ===============  ===================================
-``rst_n``       ``clk``          32 cycles (28.4 ns at 1.125 GHz)
-``ring_rst_n``  ``ring_clk``     4 cycles (32 ns at 125 MHz)
-==============  ===============  ===================================
+==============  ===============  =====================  =====================
+Reset           Clock            Minimum, 1.125 GHz     Minimum, 1.25 GHz
+==============  ===============  =====================  =====================
+``rst_n``       ``clk``          32 cycles (28.44 ns)   36 cycles (28.8 ns)
+``ring_rst_n``  ``ring_clk``     4 cycles (32 ns)       4 cycles (32 ns)
+==============  ===============  =====================  =====================
 
 Both resets are asserted at power-up and can be released in either order.
 Later, either can be pulsed alone. The resets of the spine and the four
@@ -354,10 +440,10 @@ engines sample the same pins, so they can differ by one cycle at each end.
   edge.
 
 The constraints bound the path from each reset pin to its synchronizers to one
-main period (888.8 ps) and drop its hold check. Reset distribution outside the
-unit is not timed by the hand-off files. In test mode the synchronizers are
-bypassed, so the port registers see the reset pin at once and the logic
-behind them one ``clk`` or ``ring_clk`` cycle later.
+main period of the grade (888.8 or 800.0 ps) and drop its hold check. Reset
+distribution outside the unit is not timed by the hand-off files. In test mode
+the synchronizers are bypassed, so the port registers see the reset pin at
+once and the logic behind them one ``clk`` or ``ring_clk`` cycle later.
 
 Fill latency
 ------------
@@ -441,24 +527,27 @@ All figures are resolved, and no file needs a script of the project. Each
 file sets the units to ps and fF, and each exception carries its reason as a
 comment.
 
-=====================================  ==========  ======  ==========  ==========================
-File                                   Level       Mode    Budgets     Use
-=====================================  ==========  ======  ==========  ==========================
-``fme_engine_func_rebudgeted.sdc``     fme_engine  func    rebudgeted  hand-off set
-``fme_engine_shift_rebudgeted.sdc``    fme_engine  shift   rebudgeted  hand-off set
-``fme_engine_func_first.sdc``          fme_engine  func    first       record of the first set
-``fme_engine_shift_first.sdc``         fme_engine  shift   first       record of the first set
-``fme_unit_func.sdc``                  fme_unit    func    top         hand-off set
-``fme_unit_shift.sdc``                 fme_unit    shift   top         hand-off set
-=====================================  ==========  ======  ==========  ==========================
+==========================================  ==========  ======  ==========  ==========================
+File (``G`` is the grade, 1125 or 1250)     Level       Mode    Budgets     Use
+==========================================  ==========  ======  ==========  ==========================
+``fme_engine_func_G_rebudgeted.sdc``        fme_engine  func    rebudgeted  hand-off set of grade G
+``fme_engine_shift_G_rebudgeted.sdc``       fme_engine  shift   rebudgeted  hand-off set of grade G
+``fme_engine_func_G_first.sdc``             fme_engine  func    first       record of the first set
+``fme_engine_shift_G_first.sdc``            fme_engine  shift   first       record of the first set
+``fme_unit_func_G.sdc``                     fme_unit    func    top         hand-off set of grade G
+``fme_unit_shift_G.sdc``                    fme_unit    shift   top         hand-off set of grade G
+==========================================  ==========  ======  ==========  ==========================
+
+A chip reads the files of its grade at both levels.
 
 In func mode ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and
-in shift mode at 1. The two engine budget sets differ only at the result
-outputs (``res_valid``, ``res_data``), which have 444.4 ps in the first set
-and 605 ps in the rebudgeted one. In shift mode every link port has half of
-the shift period in both sets, so the two shift files hold the same
-constraints. All budgets and their derivation are in the Specification
-document, section Port budgets.
+in shift mode at 1. At 1.125 GHz the two engine budget sets differ only at the
+result outputs (``res_valid``, ``res_data``), which have 444.4 ps in the first
+set and 605 ps in the rebudgeted one. At 1.25 GHz they differ at the job
+inputs, ``res_ready`` and the result outputs. In shift mode every link port
+has half of the shift period in every set, so the shift files of one grade
+hold the same link-port budgets. All budgets and their derivation are in the
+Specification document, sections Speed grades and Port budgets.
 
 To read a file in:
 
@@ -505,14 +594,14 @@ Flat timing
 
 Flat timing joins both levels with their extracted parasitics, since the
 engine views alone cannot show the paths that cross an engine boundary.
-``make unit-flat-timing`` runs one session for each mode and corner:
+``make unit-flat-timing`` runs one session for each grade, mode and corner:
 
 #. It reads the cell libraries of the corner, the engine netlist and the top
    netlist, and links the top with its hierarchy kept, so that the engine pins
    can be named.
-#. It reads the top's constraint file for the mode, and adds the engine's
-   bound on paths from ``ring_clk`` to ``clk`` (888.8 ps, hold not checked),
-   which the top lacks.
+#. It reads the top's constraint file for the mode and grade, and adds the
+   engine's bound on paths from ``ring_clk`` to ``clk`` (one main period of
+   the grade, hold not checked), which the top lacks.
 #. It reads the top's SPEF, and the engine's SPEF once for each instance.
 #. It fails if a net that drives a load has no parasitics. 2,445 nets have
    none, and none of them drives a load. Release 1.1 had 403 (unused SRAM and
@@ -528,7 +617,7 @@ engine views alone cannot show the paths that cross an engine boundary.
 clock pin on ``clk`` at both levels in the same way. ``make handoff`` runs both
 again into the hand-off folder, and its reports equal those of unit-14.
 
-Func mode, unit-14 with eng-18, slacks and arrivals in ps:
+Func mode at 1.125 GHz, unit-14 with eng-18, slacks and arrivals in ps:
 
 =========  ======  =====  ========  =======  =========  ========  =============
 SS         Setup   Hold   In setup  In hold  Out setup  Out hold  clk late and
@@ -554,7 +643,8 @@ spine      242.2   7.0
 top ports                 218.9     10.7     273.0      28.7
 =========  ======  =====  ========  =======  =========  ========  =============
 
-Shift mode, unit-14 with eng-18, worst slacks in ps:
+Shift mode with the bounds of the 1.125 GHz grade, unit-14 with eng-18, worst
+slacks in ps:
 
 =========  ========  =======  ========  =======
 Level      Setup SS  Hold SS  Setup FF  Hold FF

@@ -13,7 +13,7 @@ Top ports
 =================  =====  ======  ========  ==============================================
 Port               Dir    Width   Clock     Function
 =================  =====  ======  ========  ==============================================
-``clk``            in     1                 main clock, 1.125 GHz
+``clk``            in     1                 main clock, 1.125 GHz or 1.25 GHz by speed grade
 ``ring_clk``       in     1                 register ring clock, 125 MHz, asynchronous
 ``rst_n``          in     1       async     main reset, active low
 ``ring_rst_n``     in     1       async     ring reset, active low
@@ -250,8 +250,9 @@ Reg  Name             Type  Content
                             bit 1 update pending, bits 15:2 read as 0
 ===  ===============  ====  =====================================================
 
-The tables give release 2.1. The earlier releases differ from it in the values
-below and in nothing else. Release 2.0 has the register map of release 1.1 and
+The tables give release 2.1, whose register map and values release 3.0 keeps
+at both speed grades. The earlier releases differ from it in the values below
+and in nothing else. Release 2.0 has the register map of release 1.1 and
 changes only the layout, and release 2.1 is a metal stepping of release 2.0.
 
 ========================  =====  ===========  ============  =================
@@ -297,10 +298,10 @@ ends with its write to ``WEIGHT_CR``. This holds in every release.
 Update pending
 --------------
 
-In release 2.1, bit 1 of an engine's ``STATUS`` reads 1 while a weight word is
-due or in flight. It is set by a write to ``WEIGHT_CR`` and by either reset, and
-it reads 0 once the send that carries the newest write to ``WEIGHT_CR``, or the
-resend after the reset, has been acknowledged. A write to ``WEIGHT_Y_CB`` does
+From release 2.1, bit 1 of an engine's ``STATUS`` reads 1 while a weight word
+is due or in flight. It is set by a write to ``WEIGHT_CR`` and by either reset,
+and it reads 0 once the send that carries the newest write to ``WEIGHT_CR``, or
+the resend after the reset, has been acknowledged. A write to ``WEIGHT_Y_CB`` does
 not set it. Software that changes the weights between streams writes
 ``WEIGHT_CR`` last and releases the next job once bit 1 reads 0 in every engine.
 Bit 0 stays 1 from the first load on and cannot show an update.
@@ -324,12 +325,15 @@ node of engine Ee on edge k + 2 + e.
   node sends once more after that acknowledge, and bit 1 reads 1 up to edge 9.
 * After ``rst_n`` bit 1 is set at the latest on the third ``ring_clk`` edge
   after edge 4 of the assertion (section Resets). That edge comes before the
-  shortest ``rst_n`` ends, so a read in the first ring cycle after ``rst_n``
-  rises reads 1. The Specification document derives this bound (section Resets,
-  Minimum lengths). The ``clk`` side takes the word in flight on edge 4 of the
-  release, the node sees it acknowledged and the shadow loaded on the second
-  ``ring_clk`` edge after that, starts one more send on the next edge, and bit 1
-  reads 0 from the third edge after that send starts.
+  shortest ``rst_n`` of the speed grade ends (section Resets), so a read in
+  the first ring cycle after ``rst_n`` rises reads 1. At 1.25 GHz a pulse of
+  32 ``clk`` cycles, which is below the minimum of that grade, can leave this
+  read returning bit 1 as 0. The Specification document derives this bound
+  (section Resets, Minimum lengths). The ``clk`` side takes the word in
+  flight on edge 4 of the release, the node sees it acknowledged and the
+  shadow loaded on the second ``ring_clk`` edge after that, starts one more
+  send on the next edge, and bit 1 reads 0 from the third edge after that
+  send starts.
 
 The acknowledge crosses through two-flop synchronizers. The edges above are
 those of a simulation without metastability, and in silicon an acknowledge can
@@ -339,10 +343,21 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized inside each
-level by two flops. ``rst_n`` must stay low for at least 32 ``clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles. In test mode both
-synchronizers are bypassed, and the ``clk`` sequence below then runs two edges
-earlier.
+level by two flops. Each must stay low for at least the cycles of its clock
+below. The minimum of ``rst_n`` depends on the speed grade, because it must
+cover the setting of ``STATUS`` bit 1 (section Update pending), which takes
+``ring_clk`` cycles as well. A pulse shorter than the minimum of the grade is
+outside its specification.
+
+==============  ============  ====================  ====================
+Reset           Clock         1.125 GHz (888.8 ps)  1.25 GHz (800.0 ps)
+==============  ============  ====================  ====================
+``rst_n``       ``clk``       32 cycles             36 cycles
+``ring_rst_n``  ``ring_clk``  4 cycles              4 cycles
+==============  ============  ====================  ====================
+
+In test mode both synchronizers are bypassed, and the ``clk`` sequence below
+then runs two edges earlier.
 
 When ``rst_n`` falls, the port flops of ``job_ready``, ``res_valid``,
 ``fill_credit`` and ``fill_link_up`` clear on the edge after the synchronizer

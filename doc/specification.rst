@@ -50,24 +50,27 @@ Choice of COLS gives the counts at ``COLS`` = 4 and 8.
 =========  ==================  ========================================  ======
 Clock      Port                Period                                    Mode
 =========  ==================  ========================================  ======
-main       ``clk``             888.8 ps (1.125 GHz)                      func
+main       ``clk``             888.8 ps (1.125 GHz) or 800.0 ps          func
+                               (1.25 GHz), by speed grade
 ring       ``ring_clk``        8 ns (125 MHz), asynchronous to ``clk``   func
 both       ``clk``,            10 ns                                     shift
            ``ring_clk``
 =========  ==================  ========================================  ======
 
-Two modes are signed off. In ``func`` both ``scan_en`` and ``test_mode`` are
-0, and in ``shift`` both are 1. Setup uncertainty is 27 ps and hold
+Two modes are signed off at each speed grade (section Speed grades). In
+``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift`` both are
+1. Setup uncertainty is 27 ps and hold
 uncertainty 8 ps on both clocks in both modes. Setup is timed at SS (0.63 V,
 100 C) with maximum RC, and hold at FF with minimum RC. A 5% OCV derate
 applies to cells and nets and 10% to the SRAMs, whose only timing view is
 typical, so any figure that rests on SRAM timing is an estimate.
 
 Paths between ``clk`` and ``ring_clk``, and paths from ``rst_n`` and
-``ring_rst_n``, are bounded by a maximum delay of 888.8 ps. Each of these paths
-ends at a two-flop synchronizer or at a register that takes a held word only
-after a synchronized request. One ``clk`` period is less than the two cycles
-that the request needs, so the held word has settled when it is taken.
+``ring_rst_n``, are bounded in both modes by a maximum delay of one ``clk``
+period of the grade, 888.8 ps or 800.0 ps. Each of these paths ends at a
+two-flop synchronizer or at a register that takes a held word only after a
+synchronized request. One ``clk`` period is less than the two cycles that the
+request needs, so the held word has settled when it is taken.
 
 Data flow and throughput
 ------------------------
@@ -97,8 +100,8 @@ Cycles per block, unit          128     512 / 4 engines
 ==============================  ======  ========================================
 
 A 3840x2160 frame has 129,600 blocks, so 60 frames per second need
-7,776,000 blocks/s. At 128 cycles per block that is 995.3 M cycles/s, and
-1,125 M cycles/s gives 13% headroom.
+7,776,000 blocks/s. At 128 cycles per block that is 995.3 M cycles/s. Section
+Speed grades gives the rate and headroom of each grade.
 
 The quarter round needs the result of the half round, which is ready about 20
 cycles after the half round's last read. Each engine therefore interleaves two
@@ -118,6 +121,208 @@ These are the only divisors of 8 within the accepted range of 4 to 8, and any
 other value stops elaboration with an error. At ``COLS`` = 8 a row is filtered
 in one cycle, so bank reads can fall in every cycle and a fill write can then
 cost a filter cycle.
+
+Speed grades
+------------
+
+The unit has two speed grades, which share one layout of each level. Release
+3.0 is closed at 1.25 GHz at SS, 0.63 V and 100 C, and the same layouts are
+signed off at both grades. The grade changes the timing constraints, the SRAM
+power figures and the minimum length of ``rst_n`` (section Minimum lengths).
+It changes nothing in the function, the netlists or the layouts.
+
+=========  =========  ============  =================  ==========================
+Grade      ``GRADE``  ``clk``       Blocks per second  Headroom over 7.776 M/s
+=========  =========  ============  =================  ==========================
+1.125 GHz  1125       888.8 ps      8.79 M             13.0%
+1.25 GHz   1250       800.0 ps      9.77 M             25.6%
+=========  =========  ============  =================  ==========================
+
+Both grades finish one block per 128 cycles, and 7.776 M blocks per second is
+the rate of one 3840x2160 4:4:4 stream at 60 frames per second (section Data
+flow and throughput).
+
+Every other target holds at both grades: 5% OCV, 27 ps setup and 8 ps hold
+uncertainty, insertion of at most 595 ps, skew of at most 100 ps, SLVT on at
+most 25% of the cells of each level, static drop of 1.0% in the engine and
+2.0% at the top, and the layers, outlines, pins and pin order. ``ring_clk``
+stays at 125 MHz, and shift mode runs both clocks at 10 ns. The top I/O budgets
+stay in ps (fill 440 ps, job 360 ps, result 400 ps, ring 3.6 ns), because the
+neighbours of the unit do not get faster, so at 1.25 GHz the time left inside
+the top is 88.8 ps shorter (section Port budgets). The register map and ``ID``
+are those of release 2.1 (Interface document, section Register ring), and the
+fill latency stays at four cycles.
+
+Grade variable
+~~~~~~~~~~~~~~
+
+``constraints/fme_engine.sdc`` and ``constraints/fme_unit.sdc`` take the grade
+from ``GRADE``, a Tcl global (``::GRADE``) or an environment variable, as 1125
+or 1250. Without it they take 1125, and any other value stops them with an
+error. The grade sets:
+
+* the ``clk`` period in func mode, 888.8 or 800.0 ps;
+* the bound of one such period (a maximum delay) on the paths between ``clk``
+  and ``ring_clk`` and from ``rst_n`` and ``ring_rst_n``, in both modes, and
+  at the top on the scan ports in func mode;
+* in the engine, the link-port budget set of the grade, and with the period the
+  budgets of the ``clk`` scan ports in func mode, which are 40% of it.
+
+The engine's file also takes ``BUDGET_SET`` (``first`` or ``rebudgeted``),
+which picks one of the grade's two sets. Without it each grade takes its
+rebudgeted set. The flow builds both levels with ``GRADE`` at 1250, and the
+sign-off judges the same layouts at both grades.
+
+Link-port budgets
+~~~~~~~~~~~~~~~~~
+
+Each grade has a first set, which gives each side of a link port half of the
+period, and a set rebudgeted once from the flat timing of both levels at that
+grade, by the rule of section Flat timing and rebudget. The layouts of release
+3.0 are closed against the rebudgeted set of the 1.25 GHz grade. At 1.125 GHz
+they are signed off against the rebudgeted set of that grade, which came from
+layout unit-07 with engine eng-10 and is kept. Budgets are in ps from the mean
+clock arrival at the engine's registers, and every minimum delay is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 16 16 16 16
+
+   * - Engine ports
+     - Dir
+     - 1.125 GHz, first
+     - 1.125 GHz, rebudgeted
+     - 1.25 GHz, first
+     - 1.25 GHz, rebudgeted
+   * - ``fill_valid``, ``fill_data``
+     - in
+     - 444.4
+     - 444.4
+     - 400.0
+     - 400.0
+   * - ``job_valid``, ``job_data``
+     - in
+     - 444.4
+     - 444.4
+     - 400.0
+     - 420.0
+   * - ``res_ready``
+     - in
+     - 444.4
+     - 444.4
+     - 400.0
+     - 405.0
+   * - ``job_ready``
+     - out
+     - 444.4
+     - 444.4
+     - 400.0
+     - 400.0
+   * - ``res_valid``, ``res_data``
+     - out
+     - 444.4
+     - 605.0
+     - 400.0
+     - 565.0
+
+Every budget of the rebudgeted 1.125 GHz set is at least that of the
+rebudgeted 1.25 GHz set, and the period is 88.8 ps longer. At 1.125 GHz each
+side of every link port therefore has at least the time that it has at
+1.25 GHz.
+
+Rebudget at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/rebudget.py`` computed the rebudgeted 1.25 GHz set from the flat
+timing in func mode at SS and 800 ps of layout unit-17 with engine eng-20,
+which was closed against the first set of the grade. The rule is that of the
+1.125 GHz grade. A group's budget is the spine's share plus half of the flat
+slack, at the instance that needs the most, rounded up to 5 ps and never less
+than half of the period (400.0 ps). For an output the spine's share is
+800 - 27 - e - slack, with e the engine's own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 18 16 16 16
+
+   * - Group
+     - Instance
+     - Spine's share
+     - Flat slack
+     - Need
+     - Budget
+   * - ``fill``
+     - u_engine2
+     - 146.2 ps
+     - 380.3 ps
+     - 336.4 ps
+     - 400.0 ps (floor)
+   * - ``job`` in
+     - u_engine0
+     - 198.4 ps
+     - 437.6 ps
+     - 417.2 ps
+     - 420.0 ps
+   * - ``res_ready``
+     - u_engine2
+     - 174.5 ps
+     - 451.4 ps
+     - 400.2 ps
+     - 405.0 ps
+   * - ``job_ready``
+     - u_engine1
+     - 73.5 ps
+     - 542.8 ps
+     - 344.9 ps
+     - 400.0 ps (floor)
+   * - ``res`` out
+     - u_engine2
+     - 499.8 ps
+     - 125.5 ps
+     - 562.5 ps
+     - 565.0 ps
+
+At 800 ps the job inputs, ``res_ready`` and the result outputs need more than
+half of the period. The result outputs need the most, as at 1.125 GHz, because
+the result crosses the spine to the arbiter. Engine eng-21 is closed against
+this set, and unit-18 is the top built around it. The flat timing of unit-17
+and of unit-18 gives each instance's worst port slack before and after the
+rebudget.
+
+Closure at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~
+
+At 800 ps every full-cycle path of release 2.0 loses 88.8 ps. The first runs
+(eng-19 and unit-16) placed the unchanged netlists of release 2.0 and 2.1,
+synthesized at 888.8 ps, at 800 ps with the scan flops, clock gates, OCV and
+uncertainty in, and sorted the failing endpoints by unit and path class before
+anything was changed.
+
+=======================  ==========  ================================================
+Run                      Setup       Note
+=======================  ==========  ================================================
+eng-19, placed           -13.1 ps    ideal clocks, all 19 failing endpoints in
+                                     the SATD, ``s2_coef`` to ``s3_max``
+                                     through a ripple carry chain
+eng-19, repaired         +21.5 ps    after its clock tree and timing repair,
+                                     11.5% SLVT
+unit-16, placed          -25.7 ps    fill unit, ``u_fill.beat_data`` to
+                                     ``u_fill.newest_ahead`` through FAx1 carry
+                                     chains, and -18.3 ps on ``scan_out``
+                                     ports through the engines in func mode
+                                     (bound of one period)
+eng-20, routed           +11.2 ps    synthesized at 800 ps, first set, hold +5.8 ps,
+                                     51,132 cells, 9.0% SLVT
+unit-17                  +58.1 ps    top with eng-20
+eng-21, routed           +17.0 ps    rebudgeted set, hold +5.2 ps, 51,483 cells,
+                                     9.7% SLVT
+=======================  ==========  ================================================
+
+No RTL change and no new pipeline stage was needed. The fixes were synthesis at
+the period of the grade, SLVT assigned by slack in timing repair (within the
+25% share), synthesis of the spine without FAx1, as in the engine, and the
+engine's trim of clock skew, which made a late clock gate faster (section
+Clocking, Engine).
 
 Window and fill
 ---------------
@@ -541,7 +746,7 @@ can take that as a toggle and load the held word, which still holds the old
 weights. The node waits three ``ring_clk`` cycles after that reset before it
 changes the held word, and then sends the reset weights.
 
-In release 2.1 bit 1 of ``STATUS`` reads ``send_pending | (request !=
+From release 2.1 bit 1 of ``STATUS`` reads ``send_pending | (request !=
 acknowledge_synced)``, the sender's own state: a transfer due, or a request
 that is not yet acknowledged. Both terms come from ``ring_clk`` flops of the
 node or from the last stage of its synchronizer, so the bit needs no new flop
@@ -748,10 +953,19 @@ while the ring domain is in reset.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 32 ``clk`` cycles (28.4 ns) and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles (32 ns). A pulse of L cycles
-holds ``core_reset`` for at least L - 1 cycles, because one cycle can be lost
-at the start when the first synchronizer flop misses the fall.
+The minimum of ``rst_n`` depends on the speed grade, and that of
+``ring_rst_n`` does not.
+
+==============  ============  ======================  ======================
+Reset           Clock         1.125 GHz (888.8 ps)    1.25 GHz (800.0 ps)
+==============  ============  ======================  ======================
+``rst_n``       ``clk``       32 cycles (28.44 ns)    36 cycles (28.8 ns)
+``ring_rst_n``  ``ring_clk``  4 cycles (32 ns)        4 cycles (32 ns)
+==============  ============  ======================  ======================
+
+A pulse of L cycles holds ``core_reset`` for at least L - 1 cycles, because
+one cycle can be lost at the start when the first synchronizer flop misses the
+fall.
 
 The controllers of the spine and the four engines sample each pin
 separately, and each takes a pulse of two cycles at a clean edge. The
@@ -765,53 +979,62 @@ holds its acknowledge and the shadow status at 0 from the first reset edge
 until a word is loaded, so the node resends after any reset that the
 controllers take.
 
-In release 2.1 the length also bounds the update-pending bit of ``STATUS``,
-because a read in the first ring cycle after ``rst_n`` ends must read 1. The
-ring domain runs on while ``rst_n`` is low. Counted from the fall of ``rst_n``,
-with ``clk`` at 0.889 ns and ``ring_clk`` at 8 ns:
+From release 2.1 the length of ``rst_n`` also bounds the update-pending bit
+of ``STATUS``, because a read in the first ring cycle after ``rst_n`` ends must
+read 1. This bound sets the minimum of each grade. The ring domain runs on
+while ``rst_n`` is low. Counted from the fall of ``rst_n``, with ``ring_clk``
+at 8 ns:
 
-=====================================================  ==========================  ========
-Step (``fme_reset_ctrl``, then the ring node)          Latest, in cycles           ns
-=====================================================  ==========================  ========
-first synchronizer flop takes the low level (edge 1)   1 ``clk``                   0.89
-``core_reset`` rises (edge 3)                          3 ``clk``                   2.67
-``weights_valid`` and ``request_seen`` clear (edge 4)  4 ``clk``                   3.56
-first flop of ``u_sync_loaded`` takes the clear        4 ``clk`` + 1 ``ring_clk``  11.56
-``loaded_synced`` falls                                4 ``clk`` + 2 ``ring_clk``  19.56
-``send_pending`` sets, and bit 1 reads 1               4 ``clk`` + 3 ``ring_clk``  27.56
-=====================================================  ==========================  ========
+=====================================================  ==========================  =========  ========
+Step (``fme_reset_ctrl``, then the ring node)          Latest, in cycles           888.8 ps   800 ps
+=====================================================  ==========================  =========  ========
+first synchronizer flop takes the low level (edge 1)   1 ``clk``                   0.89 ns    0.8 ns
+``core_reset`` rises (edge 3)                          3 ``clk``                   2.67 ns    2.4 ns
+``weights_valid`` and ``request_seen`` clear (edge 4)  4 ``clk``                   3.56 ns    3.2 ns
+first flop of ``u_sync_loaded`` takes the clear        4 ``clk`` + 1 ``ring_clk``  11.56 ns   11.2 ns
+``loaded_synced`` falls                                4 ``clk`` + 2 ``ring_clk``  19.56 ns   19.2 ns
+``send_pending`` sets, and bit 1 reads 1               4 ``clk`` + 3 ``ring_clk``  27.56 ns   27.2 ns
+=====================================================  ==========================  =========  ========
 
 When the request toggle is odd, ``acknowledge_synced`` falls through
 ``u_sync_acknowledge`` on the same edge as ``loaded_synced``, the request then
 differs from it, and bit 1 rises one ``ring_clk`` cycle earlier, at most
-19.56 ns after the fall. When the toggle is even, bit 1 rises through
-``send_pending``, on the edge on which the node also starts its resend.
+19.56 ns (19.2 ns at 800 ps) after the fall. When the toggle is even, bit 1
+rises through ``send_pending``, on the edge on which the node also starts its
+resend.
 
-The shortest ``rst_n`` lasts 32 ``clk`` cycles, 28.44 ns. A read in the first
-ring cycle after ``rst_n`` rises is one whose data word the node takes on the
-first ``ring_clk`` edge after the rise. The hop replaces the data word with the
-register as it stands before that edge, which is the state after the previous
-``ring_clk`` edge, and that edge lies before the rise. Bit 1 is set on a
-``ring_clk`` edge at most 27.56 ns after the fall, which is also before the
-rise, so it is set by that previous edge at the latest and the read returns 1.
-The margin is 0.89 ns. A synchronizer's first
-flop can miss a change that lands in its setup window and take it one edge
-later, but that edge follows the change by no more than one period and the
-window, so each crossing adds at most its setup window to the figures above.
+A read in the first ring cycle after ``rst_n`` rises is one whose data word
+the node takes on the first ``ring_clk`` edge after the rise. The hop replaces
+the data word with the register as it stands before that edge, which is the
+state after the previous ``ring_clk`` edge, and that edge lies before the
+rise. Bit 1 is set on a ``ring_clk`` edge at most 4 ``clk`` and 3 ``ring_clk``
+cycles after the fall. When ``rst_n`` lasts longer than that, this edge also
+lies before the rise, so bit 1 is set by the previous edge at the latest and
+the read returns 1.
 
-The bound does not depend on the length of ``rst_n``, and a longer reset only
-widens the margin. After ``rst_n`` rises, the ``clk`` side takes the request in
-flight on edge 4 of the release, and bit 1 falls as the Interface document
-gives it (section Update pending).
+At 1.125 GHz the shortest ``rst_n`` lasts 32 cycles, 28.44 ns against
+27.56 ns, a margin of 0.89 ns. At 1.25 GHz 32 cycles last only 25.6 ns against
+27.2 ns, and a read whose ring edge falls between the two returns 0 from an
+even toggle. That grade therefore needs 36 cycles (28.8 ns), which leave
+1.6 ns above the bound. 35 cycles would leave 0.8 ns, less than the margin of
+the 1.125 GHz grade. A synchronizer's first flop can miss a change that lands
+in its setup window and take it one edge later, but that edge follows the
+change by no more than one period and the window, so each crossing adds at
+most its setup window to the figures above, and the margin covers them.
 
-For ``ring_rst_n`` the weight handshake sets the length. The request returns
-to 0 on the first edge of ``core_reset``, and the ``clk`` side can take this as
-a toggle. It sees the toggle within three ``clk`` cycles and returns it one
-cycle later, about 3.6 ns in all, which is less than one ``ring_clk`` period.
-The acknowledge then needs two ``ring_clk`` cycles through the synchronizer.
-Three cycles of ``core_reset`` therefore let the acknowledge settle before the
-ring domain runs, which needs L - 1 >= 3, so L >= 4. The wait of three cycles
-before the held word changes adds margin.
+The bound of 4 ``clk`` and 3 ``ring_clk`` cycles does not depend on the length
+of ``rst_n``, and a longer reset only widens the margin. After ``rst_n`` rises,
+the ``clk`` side takes the request in flight on edge 4 of the release, and bit
+1 falls as the Interface document gives it (section Update pending).
+
+For ``ring_rst_n`` the weight handshake sets the length. The request returns to
+0 on the first edge of ``core_reset``, and the ``clk`` side can take this as a
+toggle. It sees the toggle within three ``clk`` cycles and returns it one cycle
+later, 3.56 ns in all at 1.125 GHz and 3.2 ns at 1.25 GHz, which is less than
+one ``ring_clk`` period. The acknowledge then needs two ``ring_clk`` cycles
+through the synchronizer. Three cycles of ``core_reset`` therefore let the
+acknowledge settle before the ring domain runs, which needs L - 1 >= 3, so
+L >= 4. The wait of three cycles before the held word changes adds margin.
 
 Test mode and scan
 ------------------
@@ -825,7 +1048,7 @@ synchronizers (section Resets).
 
 Full scan uses SDFH flops, which replace the plain flops after the floorplan
 and are stitched in placement order after a first global placement. Each chain
-stays in one clock domain and holds at most about 1,500 flops. In the engine
+stays in one clock domain and holds at most about 1,600 flops. In the engine
 the chains are stitched again once the clock tree is built. Each chain keeps
 its flops and its length but takes them gate by gate and, under each gate,
 leaf by leaf, so that a shift hop seldom crosses between the trees of two
@@ -847,9 +1070,17 @@ top 32 to 34      ``clk``       spine logic
 top 35            ``ring_clk``  spine ring logic
 ================  ============  =======================================
 
-Each engine can carry 10,500 ``clk`` flops and the spine 4,500 at the chain
-limit. At 100 MHz a full chain loads in 15 us. The shift mode is timed at
-10 ns and simulated through every chain.
+The scan ports are in the abstracts of both levels, which the chip keeps, so
+the number of chains is fixed, and flops added for timing can only lengthen
+the chains. The bound of about 1,600 flops leaves room for one pipeline cut
+through both filters and the SATD at ``COLS`` = 4, which was estimated at
+about 950 flops, or about 136 on each of the seven ``clk`` chains of 1,401
+flops (Design review document, D2). At the bound each engine can carry 11,200
+``clk`` flops and the spine 4,800, and at 100 MHz a full chain loads in 16 us.
+Release 3.0 added no stage. Its longest ``clk`` chain holds 1,402 flops and
+the engine's ``ring_clk`` chain 113 (eng-21). The stitching and the floorplan
+check of the flow still stop a chain at 1,500 flops. The shift mode is timed
+at 10 ns and simulated through every chain.
 
 The top's shift hold repair moves the minimum delays of the scan ports by a
 guard band of 15 ps (the minimum delays of scan inputs and outputs to -15 ps). Flat timing
@@ -1405,7 +1636,8 @@ Power
 ~~~~~
 
 Power is the sign-off's figure at TT on the sustained workload (engine bench
-run test=workload, unit bench run test=throughput).
+run test=workload, unit bench run test=throughput). The runs below were
+judged at 1.125 GHz.
 
 =============================  ==================  =========================================
 Figure                         Before              After
@@ -1430,10 +1662,13 @@ VSS bumps. Each bump feeds its M9 strap at three points along its 16 um pad.
 Static drop is at most 3% per rail, shared as 2.0% at the top and 1.0% in the
 engine, because the drops of the two levels add.
 
-The SRAM power figures are 3 mW per 64x256 and 1 mW per 64x64. An engine's
-macros take 6 x 3 + 1 = 19 mW and those of the unit 76 mW. These are
-estimates. Cell power comes from the activity of the sustained workload run of
-the unit bench.
+The SRAM power figures are 3 mW per 64x256 and 1 mW per 64x64 at 1.125 GHz.
+They scale with the access rate, so at 1.25 GHz they are 3.333 mW and
+1.111 mW. An engine's macros take 6 x 3 + 1 = 19 mW at 1.125 GHz and
+6 x 3.333 + 1.111 = 21.1 mW at 1.25 GHz, and those of the unit 76 mW and
+84.4 mW. These are estimates. The engine's sign-off limits of each grade hold
+the figures of that grade. Cell power comes from the activity of the sustained
+workload run of the unit bench at the period of the grade.
 
 Port budgets
 ------------
@@ -1445,77 +1680,90 @@ loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 14 14 14
+   :widths: 30 12 14 14 15 15
 
    * - Top ports
      - Clock
      - Input delay
      - Output delay
-     - Left inside
+     - Left inside, 1.125 GHz
+     - Left inside, 1.25 GHz
    * - ``fill_valid``, ``fill_data``
      - ``clk``
      - 440 ps
      -
      - 448.8 ps
+     - 360.0 ps
    * - ``fill_credit``, ``fill_link_up``
      - ``clk``
      -
      - 440 ps
      - 448.8 ps
+     - 360.0 ps
    * - ``job_valid``, ``job_data``
      - ``clk``
      - 360 ps
      -
      - 528.8 ps
+     - 440.0 ps
    * - ``job_ready``
      - ``clk``
      -
      - 360 ps
      - 528.8 ps
+     - 440.0 ps
    * - ``res_ready``
      - ``clk``
      - 400 ps
      -
      - 488.8 ps
+     - 400.0 ps
    * - ``res_valid``, ``res_data``
      - ``clk``
      -
      - 400 ps
      - 488.8 ps
+     - 400.0 ps
    * - ``ring_in``
      - ``ring_clk``
      - 3.6 ns
      -
+     - 4.4 ns
      - 4.4 ns
    * - ``ring_out``
      - ``ring_clk``
      -
      - 3.6 ns
      - 4.4 ns
+     - 4.4 ns
    * - ``scan_en``, ``scan_in``
      - shift, 10 ns
      - 4.0 ns
      -
+     - 6.0 ns
      - 6.0 ns
    * - ``scan_out``
      - shift, 10 ns
      -
      - 4.0 ns
      - 6.0 ns
+     - 6.0 ns
    * - ``rst_n``, ``ring_rst_n``
      - none
-     - 888.8 ps maximum delay
+     - one main period, maximum delay
      -
-     -
+     - 888.8 ps
+     - 800.0 ps
 
 Engine budgets count from the mean clock arrival at the engine's registers and
 give the share of the period that lies outside the engine. Each engine port is
 registered at the boundary, inputs and outputs alike, so one budget set serves
 all four instances in all four orientations, and the budget absorbs the spread
-of clock arrival between instances. The first set gave each side of a link
-port 50% of the period. The ports were rebudgeted once from the flat timing of
-both levels (see Flat timing and rebudget below), and the hand-off uses the
-rebudgeted set. Minimum delays are 0 ps in both sets.
+of clock arrival between instances. Each grade has a first set, which gives
+each side of a link port 50% of the period, and a set rebudgeted once from the
+flat timing of both levels (see Flat timing and rebudget below). Section Speed
+grades gives the link-port budgets of both grades. The hand-off uses the
+rebudgeted set of each grade. Minimum delays are 0 ps in every set.
 
 .. list-table::
    :header-rows: 1
@@ -1523,40 +1771,26 @@ rebudgeted set. Minimum delays are 0 ps in both sets.
 
    * - Engine ports
      - Clock
-     - First set
-     - Rebudgeted
-   * - ``fill_valid``, ``fill_data`` (input)
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``fill_valid``, ``fill_data``, ``job_valid``, ``job_data``,
+       ``res_ready`` (inputs), ``job_ready``, ``res_valid``, ``res_data``
+       (outputs)
      - ``clk``
-     - 444.4 ps
-     - 444.4 ps
-   * - ``job_valid``, ``job_data`` (input)
-     - ``clk``
-     - 444.4 ps
-     - 444.4 ps
-   * - ``res_ready`` (input)
-     - ``clk``
-     - 444.4 ps
-     - 444.4 ps
-   * - ``job_ready`` (output)
-     - ``clk``
-     - 444.4 ps
-     - 444.4 ps
-   * - ``res_valid``, ``res_data`` (output)
-     - ``clk``
-     - 444.4 ps
-     - 605.0 ps
+     - set of the grade (section Speed grades)
+     - set of the grade (section Speed grades)
    * - ``ring_in``, ``ring_out``
      - ``ring_clk``
      - 3.6 ns
      - 3.6 ns
    * - ``scan_in``, ``scan_out`` of chains 0 to 6
      - ``clk``
-     - 40% of the period
-     - 40% of the period
+     - 40% of the period, 355.5 ps
+     - 40% of the period, 320.0 ps
    * - ``scan_in``, ``scan_out`` of chain 7
      - ``ring_clk``
-     - 40% of the period
-     - 40% of the period
+     - 40% of the period, 3.2 ns
+     - 40% of the period, 3.2 ns
    * - ``scan_en``, ``test_mode``
      - ``clk``
      - 0 ps, held by case analysis
@@ -1564,7 +1798,7 @@ rebudgeted set. Minimum delays are 0 ps in both sets.
    * - ``rst_n``, ``ring_rst_n``
      - none
      - 888.8 ps maximum delay
-     - 888.8 ps maximum delay
+     - 800.0 ps maximum delay
 
 In shift mode the link ports get 50% and the scan ports 40% of the 10 ns
 shift period.
@@ -1572,17 +1806,19 @@ shift period.
 Flat timing and rebudget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rebudget reads the flat timing of both levels in func mode at SS (layout
-unit-07 with engine eng-10, whose link ports had the first set). For each
-instance and port group the run gives the mean clock arrival at the instance's
-registers, the latest data arrival at the group's worst pin less that mean,
-and the flat slack there. At an input that arrival is the spine's share. At an
-output it is the engine's share e, and the spine's share is
-888.8 - 27 - e - slack, where 27 ps is the setup uncertainty. Each group's new
-budget is the spine's share plus half of the flat slack, at the instance that
-needs the most, rounded up to 5 ps, so each side keeps half of the slack that
-the flat run found. The sign-off limits give each side of an engine port at
-least half of the period, so that is the floor of every budget.
+The rebudget reads the flat timing of both levels in func mode at SS. For
+each instance and port group the run gives the mean clock arrival at the
+instance's registers, the latest data arrival at the group's worst pin less
+that mean, and the flat slack there. At an input that arrival is the spine's
+share. At an output it is the engine's share e, and the spine's share is
+P - 27 - e - slack, where P is the period of the grade and 27 ps is the setup
+uncertainty. Each group's new budget is the spine's share plus half of the
+flat slack, at the instance that needs the most, rounded up to 5 ps, so each
+side keeps half of the slack that the flat run found. The sign-off limits give
+each side of an engine port at least half of the period, so that is the floor
+of every budget. The table gives the rebudget of the 1.125 GHz grade, from
+layout unit-07 with engine eng-10, whose link ports had the first set. Section
+Speed grades gives that of the 1.25 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -1625,12 +1861,12 @@ least half of the period, so that is the floor of every budget.
      - 242.9 ps
      - 602.3, so 605 ps
 
-The output budgets follow as 888.8 - 27 - e - slack / 2 (for ``job_ready``
-at u_engine3, 888.8 - 27 - 133.1 - 313.1 = 415.6 ps). The result outputs are
-the one group whose spine side needed more than half of the period (480.9 ps at
-u_engine1, where the result crosses the spine to the arbiter), so their budget
-grows from 444.4 to 605 ps. The other groups need less than half of the
-period and keep 444.4 ps.
+At 1.125 GHz the output budgets follow as 888.8 - 27 - e - slack / 2 (for
+``job_ready`` at u_engine3, 888.8 - 27 - 133.1 - 313.1 = 415.6 ps). The result
+outputs are the one group whose spine side needed more than half of the period
+(480.9 ps at u_engine1, where the result crosses the spine to the arbiter), so
+their budget grows from 444.4 to 605 ps. The other groups need less than half
+of the period and keep 444.4 ps.
 
 Vt mix and layers
 -----------------
