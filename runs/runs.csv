@@ -75,3 +75,15 @@ eco-21,2026-12-26,fme_engine,eco,10.6,0.0,5.0,0,0,50330,17742.3,release 2.1 from
 eco-21,2026-12-26,fme_unit,eco,44.7,0.0,6.2,0,0,12598,,release 2.1 from 9 spare cells in 2 groups on the unit-14 database with the eco-21 engine; 20 nets rerouted on M2-M4; flat port slack within 0.5 ps of unit-14; SIGNOFF PASS (fme_unit-eco)
 release-2.1,2026-12-26,fme_engine,eco,10.6,0.0,5.0,0,0,50330,17742.3,make signoff from a clean clone of 283c91b with empty build and HOME; release 2.0 rebuilt with its figures then the ECO; same figures as eco-21; SIGNOFF PASS (fme_engine and fme_engine-eco)
 release-2.1,2026-12-26,fme_unit,eco,44.7,0.0,6.2,0,0,12598,,same clean run; same figures as eco-21; SIGNOFF PASS (fme_unit and fme_unit-eco); make handoff wrote release-2.0 and release-2.1 views in the same clone
+eng-19,2026-12-26,fme_engine,place,-13.1,-110.3,7.5,,,48356,17613.8,release 2.1 netlist synthesized at 888.8 ps placed at 800 ps (GRADE 1250); all 19 failing endpoints in the SATD; SLVT 13.7%
+eng-19,2026-12-26,fme_engine,cts,21.5,0.0,5.2,,,51191,,same netlist after the tree and its repair at 800 ps; SLVT 11.5%; no failing endpoint
+unit-16,2026-12-26,fme_unit,place,-25.7,-109.8,18.8,,,9758,1495.3,release 2.1 spine netlist synthesized at 888.8 ps placed at 800 ps with placed eng-19 views; fill compare through FAx1 -25.7 ps; scan_out in func -18.3 ps
+eng-20,2026-12-26,fme_engine,final,11.2,0.0,5.8,0,0,51132,17817.7,synthesized and closed at 800 ps against the first 1.25 GHz budgets; SLVT 9.0%; sign-off at 1.25 GHz +13.0 ps setup and +2.1 ps hold; 78.08 mW
+unit-17,2026-12-26,fme_unit,final,58.1,0.0,3.3,0,0,12325,,top at 800 ps with eng-20; FAx1 barred and SLVT by slack at the top; flat run read for the 1.25 GHz rebudget; 1338 hold buffers
+eng-21,2026-12-26,fme_engine,final,17.0,0.0,5.2,0,0,51483,,1.25 GHz rebudgeted set; skew trim speeds up the gate above a late buffer leaf (24.1 ps nominal skew at SS); SLVT 9.7%; 1494 hold buffers; sign-off +111.0 ps at 1.125 GHz and +22.2 ps at 1.25 GHz
+unit-18,2026-12-26,fme_unit,final,62.6,0.0,4.1,0,0,13001,,top with eng-21; static drop at 1.25 GHz 1.93% VSS with the M8 mesh of release 2.0
+unit-19,2026-12-26,fme_unit,final,55.3,0.0,4.7,0,0,13155,,M8 straps 0.48 um every 1.2 um per rail; drop 1.68% VSS at 1.25 GHz; derated skew 106.6 ps at SS (balance read an unplaced delay buffer); flat output hold at FF -22.6 ps in shift
+unit-20,2026-12-26,fme_unit,final,51.9,0.0,5.4,0,0,13338,,delay buffers legalized before the gap is read; 2 buffers; skew 88.7 ps SS and 85.3 ps FF; spine 40 ps early at FF; 2293 hold buffers; flat shift output hold -13.1 ps at FF
+unit-21,2026-12-26,fme_unit,final,51.1,0.0,5.0,0,0,13272,,scan port hold guard 40 ps; 2240 hold buffers
+unit-22,2026-12-26,fme_unit,final,50.7,0.0,2.0,0,0,13160,,spine tree moved up the engines' trunk in place of delay buffers; skew 82.3 ps SS and 80.5 ps FF; 2110 hold buffers; flat shift output hold -14.3 ps at FF
+unit-23,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,spine trees from SLVT clock buffers; spine two trunk buffers up and one delay buffer; skew 75.9 ps SS and 52.4 ps FF; 1026 hold buffers; every flat figure met at both grades
