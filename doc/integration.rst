@@ -15,9 +15,9 @@ abstracts of both levels equal release 1.1's byte for byte. The register map
 and the ``ID`` value are also those of release 1.1 (Interface document, section
 Register ring). The netlists, parasitics, timing views and constraint files are
 release 2.0's own and replace those of release 1.1, because the placement,
-clock trees and hold repair are new. Both levels now hold groups of spare cells,
-so that a later change can be made in the metal layers alone (section Spare
-cells).
+clock trees and hold repair are new. Release 2.0 added groups of spare cells
+to both levels, so that a later change can be made in the metal layers alone
+(section Spare cells).
 
 Release 2.1 is a metal stepping of release 2.0. Bit 1 of each engine's
 ``STATUS`` shows a weight update that is due or in flight, and the spine's
@@ -37,8 +37,12 @@ with the committed one of release 1.1. The netlists, parasitics, timing views,
 GDS and constraint files are release 3.0's own. Releases 2.0 and 2.1 are
 rebuilt from their own commits.
 
-Each figure below names the run that gave it. eng-18 is the engine layout of
-release 2.0 and unit-14 the top built around it, both closed at 1.125 GHz.
+Each figure below names the run that gave it. eng-21 is the engine layout of
+release 3.0 and unit-23 the top built around it, both closed at 1.25 GHz.
+Figures marked release 3.0 sign-off come from the sign-off command on those
+layouts in the release run. unit-18 and unit-19 are earlier tops of release 3.0
+around eng-21. eng-18 and unit-14 are the layouts of release 2.0, closed at
+1.125 GHz, and their figures stand only where release 3.0 has none of its own.
 Figures marked hand-off come from ``make handoff`` on release 2.0.
 
 Speed grades
@@ -192,7 +196,7 @@ u_engine3    R180         194.130, 222.480        346.194, 433.896
 ===========  ===========  ======================  ======================
 
 The signal pins lie on the bottom and top edges, and none on the side edges
-(unit-14).
+(unit-23).
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +232,7 @@ The engine is 152.064 x 211.416 um. All 443 signal pins stand on M4 on the
 east edge in R0, which is the edge that faces the spine. They run in
 interface order from the bottom, with ``clk`` at the middle of the edge, so a
 flip top to bottom leaves ``clk`` where it was. The pitch is 0.288 um below
-``clk`` and 0.864 um above it (eng-18).
+``clk`` and 0.864 um above it (eng-21).
 
 =======================================  ====================
 Pins, bottom to top in R0                Height (um)
@@ -284,7 +288,7 @@ The chip feeds ``fme_unit`` through bumps at a 50 um pitch over the die. The
 VDD and VSS bumps form a checkerboard, half a pitch apart in both directions
 and centred on the die, and each bump column has an M9 strap of 2 um under it.
 A bump feeds its strap at three points, 6 um apart along its 16 um pad. The
-sign-off's drop check takes its feed points from the same list (unit-14).
+sign-off's drop check takes its feed points from the same list (unit-23).
 
 ======  =====  =======  ====  ========================  ========================
 Rail    Bumps  Columns  Rows  Column centres x (um)     Row centres y (um)
@@ -296,44 +300,82 @@ VSS     56     7        8     36.623 + 50 k, k = 0..6   42.620 + 50 j, j = 0..7
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The top has 2.0% and the engine 1.0%.
 
-==========  ======  ============================  ==========
-Level       Share   Worst static drop             Run
-==========  ======  ============================  ==========
-fme_engine  1.0%    VSS 0.49%, VDD 0.46%          eng-18
-fme_unit    2.0%    VSS 1.74%, VDD 1.41%          unit-14
-==========  ======  ============================  ==========
+==========  ======  ======================  ======================  ====================
+Level       Share   Worst drop, 1.125 GHz   Worst drop, 1.25 GHz    Run
+==========  ======  ======================  ======================  ====================
+fme_engine  1.0%    VSS 0.49%, VDD 0.46%    VSS 0.54%, VDD 0.50%    release 3.0 sign-off
+fme_unit    2.0%    VSS 1.52%, VDD 1.32%    VSS 1.68%, VDD 1.46%    unit-19
+==========  ======  ======================  ======================  ====================
 
-The drop from the bumps to an engine cell is the sum of the two rows.
+The drop from the bumps to an engine cell is the sum of the two rows. In
+release 3.0 the top's M8 mesh has straps of 0.48 um every 1.2 um per rail,
+where release 2.0 had straps of 2 um every 6.25 um. unit-19 was the first
+layout with that mesh, and unit-23 keeps it (run record unit-23).
 
 Power is the sign-off's figure at TT on the sustained workload of the
-testbench of each level. One engine takes 70.09 mW on the engine workload
-(eng-18), and the unit takes 283.3 mW on its throughput run (unit-14), both
-at 1.125 GHz. Both include the spare cells, whose flops are clocked on every
-edge. Power scales with the clock. The SRAM power figures are 3 mW per 64x256
-and 1 mW per 64x64 at 1.125 GHz, and 3.333 mW and 1.111 mW at 1.25 GHz,
-scaled with the access rate. They are estimates, so both the power and the
-drop are estimates.
+testbench of each level, run at the period of the grade.
+
+==========================================  ====================  =========  =========
+Power                                       Run                   1.125 GHz  1.25 GHz
+==========================================  ====================  =========  =========
+one engine, engine workload                 release 3.0 sign-off  70.27 mW   77.83 mW
+unit with its engines, throughput run       unit-18               284.1 mW   314.6 mW
+==========================================  ====================  =========  =========
+
+unit-18 holds the engine of eng-21. Both figures include the spare cells,
+whose flops are clocked on every edge. The SRAM power figures are 3 mW per
+64x256 and 1 mW per 64x64 at 1.125 GHz, and 3.333 mW and 1.111 mW at
+1.25 GHz, scaled with the access rate. They are estimates, so both the power
+and the drop are estimates.
 
 Clock
 -----
 
 ``clk`` enters at the lower-left corner, next to the encoder's clock
-generator. Two trees leave the pin and share nothing beyond it. The tree
-builder grew the spine's tree from the pin, through the spine's clock gates to
-its registers. The four engine clock pins are fed by a hand-placed trunk of
+generator. The four engine clock pins are fed by a hand-placed trunk of
 buffers, which runs from the pin to the foot of the spine and climbs it to the
 point between the four engine clock pins (x = 174.1 um, y = 217.5 um). There
 one buffer drives a branch down to u_engine0 and u_engine2 and another a
-branch up to u_engine1 and u_engine3. The mean arrival at the spine's sinks is
-balanced at SS against that of the engines' sinks, which lie behind their
-clock pins by the latency of the engine timing view. The balance reads both on
-placement estimates and adds a delay buffer of about 22 ps only where they
-stand more than 20 ps apart. In unit-14 it read the spine's sinks 19.5 ps after
-the engines' sinks and added none. Routed, the two stand 5.7 ps apart at SS.
+branch up to u_engine1 and u_engine3. In unit-23 the trunk holds three
+buffers, the one at that point included. The tree builder grows the spine's
+tree from SLVT buffers, through the spine's clock gates to its registers, with
+the engine clock pins off the net. The balance below can then move its root
+onto the trunk.
+
+The mean arrival at the spine's sinks is balanced at SS against that of the
+engines' sinks, which lie behind their clock pins by the latency of the engine
+timing view. The balance reads both on placement estimates and works in two
+steps while the two stand more than 20 ps apart:
+
+#. Where the engines' sinks are the later, the spine's root moves up the
+   engines' trunk, one trunk buffer at a time from the foot, as long as each
+   move brings the gap nearer to zero. The trunk's last buffer, at the point
+   between the engine clock pins, is not taken.
+#. Delay buffers then go ahead of the spine's root, or ahead of both branches
+   where the spine is the later, one at a time. Each is legalized before the
+   gap is read again, and no more are added once one more would not bring the
+   gap nearer to zero. The stage stops with an error if the two still stand
+   apart after 40 delay buffers.
+
+The trunk comes first because its delay is mostly wire and scales from SS to
+FF as the engines' own paths do. A delay buffer is cell delay, which shrinks
+more at FF. In unit-20 two delay buffers balanced the spine at SS but left it
+40 ps early at FF, and the fill and job paths into the engines took about 900
+more hold buffers (run record unit-23).
+
+In unit-23 the spine's sinks read 146.2 ps ahead of the engines' sinks with
+the spine's root on the pin. On the output of the first trunk buffer the gap
+was 108.4 ps, and on the second 42.8 ps. One delay buffer brought it to
+15.9 ps (spine 498.0 ps, engine sinks 513.5 to 514.2 ps). Routed, the spine's
+sinks lie 423.4 to 439.1 ps and the engines' sinks 430.2 to 455.3 ps after the
+pin at SS, nominal.
 
 ``ring_clk`` enters on the bottom edge under the spine (x = 166.860 um) and has
 a tree of its own, with the engines' ``ring_clk`` pins among its sinks. It is
-balanced in the same way against the engines' ``ring_clk`` latency.
+balanced against the engines' ``ring_clk`` latency with delay buffers alone,
+ahead of its root or ahead of the engines' ``ring_clk`` pins. In unit-23 the
+spine's ``ring_clk`` sinks read 3.3 ps after the engines' sinks, and no delay
+buffer was added.
 
 The clock generator must give the following at the pins:
 
@@ -358,28 +400,33 @@ limit.
 =============================================  ========  ========  =======
 Clock figure, flat across both levels          SS        FF        Limit
 =============================================  ========  ========  =======
-insertion, latest sink, derated (ps)           462.1     301.3     595
-earliest sink, derated (ps)                    377.0     224.5
-engine clock pins, latest, derated (ps)        246.4     161.4
-skew, nominal (ps)                             24.5      42.7
-skew, derated (ps)                             85.0      76.7      100
-spread at the four engine clock pins (ps)      0.8       0.8
-clock-pin slew (ps)                            42.7      25.2
+insertion, latest sink, derated (ps)           478.1     309.4     595
+earliest sink, derated (ps)                    385.7     246.5
+engine clock pins, latest, derated (ps)        259.2     168.3
+skew, nominal (ps)                             31.9      25.5
+skew, derated (ps)                             75.9      52.4      100
+spread at the four engine clock pins (ps)      1.0       1.0
+clock-pin slew (ps)                            38.0      23.0
 =============================================  ========  ========  =======
 
-All figures are from unit-14 with eng-18, measured over all 41,611 ``clk``
-sinks of both levels, 28 of them SRAM clock pins. Because the two trees part
-at the pin, the derate applies to the whole clock path of every sink, which is
-why the derated skew is far wider than the nominal one. The balance is made at
-SS. At FF the spine's sinks arrive earlier than the engines' sinks, so the
-nominal skew is wider there.
+All figures are from unit-23 with eng-21, measured over all 41,611 ``clk``
+sinks of both levels, 28 of them SRAM clock pins. They do not depend on the
+grade. The spine's tree and the engines' trunk share the path from the pin to
+the output of the second trunk buffer (``clk_trunk_14170``), which takes
+140.1 ps late and 123.7 ps early at SS and 84.6 ps and 74.2 ps at FF, and the
+derated skew leaves out the derate on that common path. The rest of every
+sink's path is derated, which is why the derated skew is still far wider than
+the nominal one. The balance is made at SS. The spine's tree is built from SLVT
+buffers, as the engines' trees are, and hangs on the engines' trunk, so the two
+scale alike to FF, and the nominal skew is narrower there than at SS.
 
 The top's port budgets count from the mean clock arrival at its registers,
-and the hand-off files fix that arrival at one reference register
-(``u_fill.engine_fill_data[1020]$_DFFE_PP_``). At SS ``clk`` reaches it
-399.0 ps (early) to 457.3 ps (late) after the pin, and at FF 231.5 to 264.8 ps
-(hand-off). Chip timing to and from the ports of the unit must count from
-there.
+and the hand-off files fix that arrival at one reference register, which the
+header of each file names (section Constraints). Chip timing to and from the
+ports of the unit must count from there. In the hand-off of release 2.0 the
+register was ``u_fill.engine_fill_data[1020]$_DFFE_PP_``, which ``clk``
+reached 399.0 ps (early) to 457.3 ps (late) after the pin at SS, and 231.5 to
+264.8 ps at FF (hand-off).
 
 Clock gating
 ------------
@@ -404,7 +451,8 @@ hand-off netlists and lie on the clock paths that the clock figures above
 measure. The table leaves out the spare groups, each with a clock gate of its
 own (42 gates and 43 flops in the engine, 36 and 37 in the spine). With the
 spare flops counted as ungated, the shares are 98.1% for the engine, 88.2% for
-the spine and 97.5% for the unit (41,195 of 42,233).
+the spine and 97.5% for the unit (41,195 of 42,233). eng-21 gives the same
+98.1% for the engine.
 
 Resets
 ------
@@ -485,7 +533,7 @@ Top chains         Clock         Length (flops)       Content
 
 Engine e is u_engine0, u_engine1, u_engine2 or u_engine3 for e from 0 to 3, so
 chains 7, 15, 23, 31 and 35 shift on ``ring_clk``. The chains hold 42,233
-flops (unit-14 with eng-18). Of these, 9,921 are in each engine and 2,549 in
+flops (unit-23 with eng-21). Of these, 9,921 are in each engine and 2,549 in
 the spine, and 209 are spare flops (43 in each engine, 37 in the spine). Every
 spare flop is on a chain of its own clock. The one ``ring_clk`` spare flop of
 each level is on its ring chain, ``spare_23_ring_flop`` on chain 7 of each
@@ -571,7 +619,8 @@ below to 0.1 ps.
 
 ``make handoff`` times each final database with each written file and with the
 project's file, and fails if a worst slack or the slack of any port
-differs by more than 0.1 ps.
+differs by more than 0.1 ps. The hand-off of release 2.0 (unit-14 with eng-18,
+1.125 GHz) gave these worst slacks:
 
 =================================  ========  =======  =======
 Constraint file (hand-off)         Setup SS  Hold SS  Hold FF
@@ -585,9 +634,10 @@ Constraint file (hand-off)         Setup SS  Hold SS  Hold FF
 =================================  ========  =======  =======
 
 Slacks are in ps, and each equals that of the project's file to 0.001 ps at
-every port as well. The sign-off command times with its own settings and
-reported setup +16.1 ps and hold +3.8 ps for the engine (eng-18), and
-setup +47.9 ps and hold +4.5 ps for the top (unit-14).
+every port as well. The sign-off command times with its own settings. For the
+engine it reported setup +111.0 ps at 1.125 GHz and +22.2 ps at 1.25 GHz, and
+hold +4.6 ps at both grades (release 3.0 sign-off). For the top it reported
+setup +47.9 ps and hold +4.5 ps at 1.125 GHz (unit-14).
 
 Flat timing
 -----------
@@ -603,11 +653,11 @@ engine views alone cannot show the paths that cross an engine boundary.
    engine's bound on paths from ``ring_clk`` to ``clk`` (one main period of
    the grade, hold not checked), which the top lacks.
 #. It reads the top's SPEF, and the engine's SPEF once for each instance.
-#. It fails if a net that drives a load has no parasitics. 2,445 nets have
-   none, and none of them drives a load. Release 1.1 had 403 (unused SRAM and
-   adder outputs). The open outputs of the spare cells, ten a group and 2,040
-   over the four engines and the spine, account for all but two of the rise;
-   the nets were not listed one by one.
+#. It fails if a net that drives a load has no parasitics. 2,440 nets have
+   none, and none of them drives a load (unit-23 with eng-21). Release 1.1,
+   without spare cells, had 403 (unused SRAM and adder outputs). The spare
+   cells leave ten open outputs a group, 2,040 over the four engines and the
+   spine. The nets were not listed one by one.
 #. It reports, for each instance, the worst setup and hold slack inside it,
    the worst slack through its input and output pins and the clock arrival at
    its ``clk`` pin, the same for the registers of the spine, and the worst
@@ -615,55 +665,64 @@ engine views alone cannot show the paths that cross an engine boundary.
 
 ``make unit-clock-skew`` measures insertion and skew over every flop and SRAM
 clock pin on ``clk`` at both levels in the same way. ``make handoff`` runs both
-again into the hand-off folder, and its reports equal those of unit-14.
+again into the hand-off folder. In release 2.0 those reports equalled the ones
+of unit-14 (hand-off).
 
-Func mode at 1.125 GHz, unit-14 with eng-18, slacks and arrivals in ps:
+The tables give the flat run of unit-23 with eng-21, slacks and arrivals in
+ps. Each setup figure is given at 1.125 GHz and then at 1.25 GHz, and the two
+differ by the 88.8 ps between the periods. Hold slacks and clock arrivals are
+the same at both grades.
 
-=========  ======  =====  ========  =======  =========  ========  =============
-SS         Setup   Hold   In setup  In hold  Out setup  Out hold  clk late and
-                                                                  early
-=========  ======  =====  ========  =======  =========  ========  =============
-u_engine0  10.6    18.0   483.9     85.7     286.4      28.5      246.0, 216.1
-u_engine1  10.6    18.0   389.0     98.6     254.6      52.9      246.4, 216.4
-u_engine2  10.6    18.0   478.0     91.0     206.3      26.2      245.7, 215.7
-u_engine3  10.6    18.0   346.2     100.4    214.3      50.6      246.1, 216.1
-spine      44.7    19.6
-top ports                 107.0     19.7     38.0       122.0
-=========  ======  =====  ========  =======  =========  ========  =============
+Func mode:
 
-=========  ======  =====  ========  =======  =========  ========  =============
-FF         Setup   Hold   In setup  In hold  Out setup  Out hold  clk late and
-                                                                  early
-=========  ======  =====  ========  =======  =========  ========  =============
-u_engine0  362.4   5.1    677.0     7.0      513.4      34.9      161.0, 140.6
-u_engine1  362.4   5.1    632.4     11.9     496.1      51.4      161.4, 140.9
-u_engine2  362.4   5.1    673.5     9.1      477.3      33.4      160.6, 140.2
-u_engine3  362.4   5.1    608.5     11.5     478.9      31.5      161.1, 140.7
-spine      242.2   7.0
-top ports                 218.9     10.7     273.0      28.7
-=========  ======  =====  ========  =======  =========  ========  =============
+=========  =============  =====  =============  =======  =============  ========  =============
+SS         Setup          Hold   In setup       In hold  Out setup      Out hold  clk late and
+           1.125 / 1.25          1.125 / 1.25            1.125 / 1.25             early
+=========  =============  =====  =============  =======  =============  ========  =============
+u_engine0  105.8 / 17.0   16.2   541.6 / 452.8  85.3     294.5 / 205.7  22.7      258.3, 227.4
+u_engine1  105.8 / 17.0   16.2   441.4 / 352.6  85.1     361.2 / 272.4  27.1      259.2, 228.1
+u_engine2  105.8 / 17.0   16.2   506.9 / 418.1  80.4     326.8 / 238.0  22.7      258.1, 227.2
+u_engine3  105.8 / 17.0   16.2   408.1 / 319.3  83.8     361.6 / 272.8  27.4      258.9, 227.9
+spine      130.9 / 42.1   22.7
+top ports                        136.2 / 47.4   30.9     150.6 / 61.8   149.9
+=========  =============  =====  =============  =======  =============  ========  =============
 
-Shift mode with the bounds of the 1.125 GHz grade, unit-14 with eng-18, worst
-slacks in ps:
+=========  =============  =====  =============  =======  =============  ========  =============
+FF         Setup          Hold   In setup       In hold  Out setup      Out hold  clk late and
+           1.125 / 1.25          1.125 / 1.25            1.125 / 1.25             early
+=========  =============  =====  =============  =======  =============  ========  =============
+u_engine0  398.1 / 309.3  5.2    682.7 / 593.9  33.8     546.9 / 458.1  9.7       167.4, 146.6
+u_engine1  398.1 / 309.3  5.2    645.2 / 556.4  37.5     602.6 / 513.8  10.7      168.3, 147.3
+u_engine2  398.1 / 309.3  5.2    666.4 / 577.6  32.4     572.6 / 483.8  9.9       167.2, 146.4
+u_engine3  398.1 / 309.3  5.2    633.8 / 545.0  37.3     592.3 / 503.5  9.6       168.0, 147.1
+spine      269.9 / 181.1  5.4
+top ports                        264.7 / 175.8  5.4      273.2 / 184.4  56.7
+=========  =============  =====  =============  =======  =============  ========  =============
 
-=========  ========  =======  ========  =======
-Level      Setup SS  Hold SS  Setup FF  Hold FF
-=========  ========  =======  ========  =======
-u_engine0  528.8     18.0     705.8     5.1
-u_engine1  245.3     18.0     557.2     5.1
-u_engine2  528.7     18.0     705.7     5.1
-u_engine3  244.9     18.0     556.7     5.1
-spine      43.1      19.6     433.3     7.0
-top ports  43.1      19.7     433.3     1.7
-=========  ========  =======  ========  =======
+Shift mode, with the bounds of each grade, worst slacks:
+
+=========  =============  =======  =============  =======
+Level      Setup SS       Hold SS  Setup FF       Hold FF
+           1.125 / 1.25            1.125 / 1.25
+=========  =============  =======  =============  =======
+u_engine0  567.3 / 478.5  16.2     717.1 / 628.3  5.2
+u_engine1  346.3 / 257.5  16.2     590.7 / 501.9  5.2
+u_engine2  567.4 / 478.6  16.2     717.2 / 628.4  5.2
+u_engine3  346.0 / 257.2  16.2     590.3 / 501.5  5.2
+spine      122.6 / 33.8   22.7     484.6 / 395.8  5.4
+top ports  122.6 / 33.8   30.9     484.6 / 395.8  5.4
+=========  =============  =======  =============  =======
 
 Each report also lists, for every instance and link port group, the mean
 clock arrival at the instance's registers, the latest data arrival less that
-mean, and the slack. The rebudget of the engine ports was taken from these
-lines, and the record of run unit-10 gives each instance's worst port slack
-before and after it. In unit-14 the worst link slack is 206.3 ps, at the
-result outputs of u_engine2 in func mode at SS, and the record of unit-14 gives
-each instance's worst port slack beside that of release 1.1.
+mean, and the slack. The rebudget of each grade was taken from these lines.
+That of the 1.125 GHz grade comes from run unit-10, whose record gives each
+instance's worst port slack before and after it. That of the 1.25 GHz grade
+comes from the flat run of unit-17 with eng-20 (run record eng-21). In unit-23
+the worst link slack is 294.5 ps at 1.125 GHz and 205.7 ps at 1.25 GHz, both
+at the result outputs of u_engine0 in func mode at SS. The record of unit-23
+gives each instance's worst port slack at 1.25 GHz beside that of unit-17,
+which was closed against the first set.
 
 Spare cells
 -----------
@@ -677,18 +736,20 @@ Spare cells, gives the grid.
 =======  ======  =====  ===========  ==============================  =======
 Level    Groups  Cells  Worst reach  Place                           Run
 =======  ======  =====  ===========  ==============================  =======
-engine   42      589    25.8 um      9 rows of 23.25 um between and  eng-18
+engine   42      589    25.8 um      9 rows of 23.25 um between and  eng-21
                                      beside the macros, 4 more at
                                      the corners of the gaps
                                      between bank rows
-spine    36      505    20.5 um      two columns, 8.98 um either     unit-14
+spine    36      505    20.8 um      two columns, 8.98 um either     unit-23
                                      side of the spine's centre
                                      line, 18 rows of 24.06 um
 =======  ======  =====  ===========  ==============================  =======
 
 Each group holds two NAND2x1, two NOR2x1 and two INVx1 cells, one each of
 AOI22x1, OAI22x1, XOR2x1 and BUFx2, a clock gate ICGx4, a flop SDFHx1 and its
-own TIELOx1 and TIEHIx1, all LVT. The inputs of the combinational cells are
+own TIELOx1 and TIEHIx1, all LVT as placed. In eng-21 the layout flow has
+since made 19 of the engine's spare clock gates ICGx4_ASAP7_75t_R and 7 of its
+spare flops SDFHx2_ASAP7_75t_L. The inputs of the combinational cells are
 tied to the group's TIELO cell and their outputs are open. The flop is clocked
 through the group's own clock gate, whose enable is tied high by the group's
 TIEHI cell and whose test enable is ``scan_en``. The flop is therefore clocked
@@ -715,8 +776,8 @@ a group is incomplete or a register lies more than 30 um from a complete
 group. The report reads a layout as it stands, so ``LAYOUT`` can name the
 database of a change. Its trial table maps the change of release 1.1 onto the
 spares. The engine's five gates come from ``spare_23`` and ``spare_22``, at
-most 27.0 um from their registers, and the spine's six from ``spare_08`` and
-``spare_09``, at most 26.4 um away.
+most 26.2 um from their registers (eng-21), and the spine's six from
+``spare_08`` and ``spare_09``, at most 26.7 um away (unit-23).
 
 Limits of the hand-off
 ----------------------
@@ -727,8 +788,9 @@ Limits of the hand-off
   Liberty views say so in their header.
 * The SRAMs have no layout in the kit. They are empty cells in both GDS files
   and black boxes in DRC and LVS, and real macros must take their place.
-* The sign-off DRC covered 71 of 352 windows of the engine (eng-18) and
-  308 of 1,540 windows of the top (unit-14), each drawn at random by the sign-off.
+* The sign-off DRC covered 71 of 352 windows of the engine at each grade
+  (release 3.0 sign-off) and 308 of 1,540 windows of the top (unit-14), each
+  drawn at random by the sign-off.
 * The kit has one set of extraction rules, so hold at FF is timed with the
   same parasitics as setup at SS.
 * Only the func and shift modes are timed. Capture with ``test_mode`` at 1 and

@@ -1324,12 +1324,19 @@ spine from its foot to the point between the four engine clock pins, where one
 buffer feeds a branch up and another a branch down, each ending between the
 clock pins of two engines.
 
-The engines' sinks lie behind their clock pins by the latency that the
-engine's timing view gives. Delay buffers are added ahead of the spine's root,
-or ahead of both branches alike, until the mean arrival of the spine's sinks
-meets the engines' clock pin arrival plus the latency of the view at SS. The
-view gives the engine's latest sink (its max_clock_tree_path), so the spine is
-balanced against the late end of the engines' trees. ``ring_clk`` is built from its own port
+The spine's trees are built from the engines' SLVT clock buffers, so that
+they speed up from SS to FF as the engines' trees do. The engines' sinks lie
+behind their clock pins by the latency that the engine's timing view gives
+(its max_clock_tree_path, the latest sink), so the spine is balanced against
+the late end of the engines' trees, at SS. While the engines' sinks are later,
+the spine's tree first moves up the engines' trunk, one trunk buffer at a time
+from the foot, as long as that brings the gap nearer to zero. The trunk's
+delay is mostly wire, which scales from SS to FF as the engines' path does.
+Delay buffers are then added ahead of the spine's root, or ahead of both
+branches alike where the spine is later, each legalized before the gap is read
+again, until the gap is within 20 ps. In unit-23 the spine hangs two trunk
+buffers up, behind one delay buffer, 15.9 ps ahead of the engines by the
+placed estimate. ``ring_clk`` is built from its own port
 on the bottom edge, with the engines' ``ring_clk`` pins as sinks, and is
 balanced in the same way against the latency of the engines' ``ring_clk``
 views.
@@ -1346,7 +1353,8 @@ grid at a via stack.
 
 After routing, the ECO stage trims the spread of ``clk`` arrivals at SS. A
 clock gate that drives its registers directly counts as a leaf. The latest of
-these gates are first made faster (LVT to SLVT). Then every leaf buffer or gate
+these gates, and the gate above a late leaf buffer, are first made faster (LVT
+to SLVT), since the leaf buffers are SLVT already. Then every leaf buffer or gate
 whose earliest sink arrives more than 22 ps ahead of the latest sink is made
 slower, buffers from SLVT to LVT and gates from LVT to RVT. Each swap keeps the
 size and footprint of the cell, so no wire changes.
@@ -1360,11 +1368,13 @@ derate applied.
 ================================  ======  ===================================
 Part                              Budget  Measured at SS, derated
 ================================  ======  ===================================
-Top, port to engine clock pins    300 ps  246.4 ps (unit-14)
-Engine, clock pin to sinks        250 ps  211.8 ps, 201.7 ps nominal (eng-18)
+Top, port to engine clock pins    300 ps  258.3 ps (unit-23)
+Engine, clock pin to sinks        250 ps  217.5 ps, 207.1 ps nominal (eng-21)
 Reserve                           45 ps
-Total                             595 ps  462.1 ps (unit-14)
+Total                             595 ps  478.1 ps (unit-23)
 ================================  ======  ===================================
+
+Insertion does not depend on the speed grade.
 
 The spine's sinks are balanced against the engines' sinks, so they arrive
 with them and not at the end of the top's part.
@@ -1375,40 +1385,40 @@ to the paths that are not common.
 
 With the port as the only common point, the derate takes 5% of both whole
 paths, about 0.1 times the insertion, so it is budgeted at 60 ps and the
-nominal parts at 40 ps. The balance is made at SS, so at FF the spine's sinks
-come ahead of the engines' and the nominal spread is wider while the derate is
-narrower.
+nominal parts at 40 ps. From release 3.0 the spine's tree hangs on the
+engines' trunk, which every sink then shares up to its second buffer, so the
+derate covers less than the whole paths. The balance is made at SS, and the
+spine's SLVT trees and the trunk keep it level with the engines at FF.
 
 =========================================  ========  ==================  ==================
-Part                                       Budget    SS (unit-14)        FF (unit-14)
+Part                                       Budget    SS (unit-23)        FF (unit-23)
 =========================================  ========  ==================  ==================
-Inside one engine                          25 ps     22.6 ps (eng-18)    18.4 ps (eng-18)
-Between the engine clock pins              5 ps      0.8 ps              0.8 ps
+Inside one engine                          25 ps     24.1 ps (eng-21)    17.6 ps (eng-21)
+Between the engine clock pins              5 ps      1.0 ps              1.0 ps
 Between spine sinks and engine sinks       10 ps
-Nominal spread, both levels                40 ps     24.5 ps             42.7 ps
-Derate on the paths that are not common    60 ps     60.5 ps             34.0 ps
-Total                                      100 ps    85.0 ps             76.7 ps
+Nominal spread, both levels                40 ps     31.9 ps             25.5 ps
+Derate on the paths that are not common    60 ps     44.0 ps             26.9 ps
+Total                                      100 ps    75.9 ps             52.4 ps
 =========================================  ========  ==================  ==================
 
-At FF the nominal spread exceeds its 40 ps share by 2.7 ps, and at SS the
-derate exceeds its 60 ps share by 0.5 ps. The other part covers each, and the
-total stays within the limit at both corners. Release 1.1 (unit-11) measured
-22.9 and 82.1 ps at SS and 42.2 and 74.6 ps at FF.
+Release 2.0 (unit-14), with the port as the only common point and an LVT
+spine tree, measured 24.5 and 85.0 ps at SS and 42.7 and 76.7 ps at FF.
 
 ``scripts/clock_skew_levels.tcl`` measures both levels together on the routed
 top with extracted parasitics.
 
 =======================  ========  ========  =======
-Figure (unit-14)         SS        FF        Limit
+Figure (unit-23)         SS        FF        Limit
 =======================  ========  ========  =======
-Insertion, late          462.1 ps  301.3 ps  595 ps
-Skew, nominal            24.5 ps   42.7 ps
-Skew, derated            85.0 ps   76.7 ps   100 ps
+Insertion, late          478.1 ps  309.4 ps  595 ps
+Skew, nominal            31.9 ps   25.5 ps
+Skew, derated            75.9 ps   52.4 ps   100 ps
 =======================  ========  ========  =======
 
-The ``clk`` port is the last point that every sink shares, since the spine's
-tree and the engines' trunk part there, so the derate applies to whole paths.
-At SS it widens the spread from 24.5 ps to 85.0 ps (unit-14). unit-10, whose own trunk ran from the corner to the spine
+The output of the trunk's second buffer (``clk_trunk_14170``) is the last point
+that every sink shares, 140.1 ps late and 123.7 ps early at SS, so the derate
+applies to the paths below it. At SS it widens the spread from 31.9 ps to
+75.9 ps (unit-23). unit-10, whose own trunk ran from the corner to the spine
 centre and was common to every sink, measured 560.4 ps of insertion and 26.5 ps
 nominal and 65.2 ps derated skew at SS.
 
@@ -1661,6 +1671,28 @@ differ by one at most. On the 348.246 x 435.240 um die that is 63 VDD and 56
 VSS bumps. Each bump feeds its M9 strap at three points along its 16 um pad.
 Static drop is at most 3% per rail, shared as 2.0% at the top and 1.0% in the
 engine, because the drops of the two levels add.
+
+The mesh is sized for the 1.25 GHz grade, whose power is about 11% above that
+of the 1.125 GHz grade (314.6 against 284.1 mW for the unit, unit-18). M7 has
+straps of 0.544 um every 5.4 um per rail, over the engines' M6 straps, and M9
+has 2 um straps under the bump columns, which stand in the top's abstract.
+With the M8 straps of release 2.0, 2 um wide every 6.25 um per rail, the top's
+drop at 1.25 GHz was 1.93% on VSS against its share of 2.0% (unit-18). M8 is
+held at its 2 um width limit there, and from 1 um of width the spacing table
+asks 1.0 um between straps, so 2 um straps cannot come closer than 6 um per
+pair (5.76 um left spacing markers). Under 0.5 um of width it asks 0.04 um.
+M8 therefore takes straps of 0.48 um every 1.2 um per rail, 0.12 um apart,
+and each rail covers 40% of the layer against 32%.
+
+============================  ==================  ==================
+Top's worst static drop       M8 2 um / 6.25 um   M8 0.48 um / 1.2 um
+============================  ==================  ==================
+1.125 GHz                     1.74% VSS           1.52% VSS
+1.25 GHz                      1.93% VSS           1.68% VSS
+============================  ==================  ==================
+
+Both columns have the engine of eng-21, and each engine draws the power of
+its own sign-off at the grade (unit-18 and unit-19).
 
 The SRAM power figures are 3 mW per 64x256 and 1 mW per 64x64 at 1.125 GHz.
 They scale with the access rate, so at 1.25 GHz they are 3.333 mW and
