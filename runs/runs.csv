@@ -87,3 +87,5 @@ unit-20,2026-12-26,fme_unit,final,51.9,0.0,5.4,0,0,13338,,delay buffers legalize
 unit-21,2026-12-26,fme_unit,final,51.1,0.0,5.0,0,0,13272,,scan port hold guard 40 ps; 2240 hold buffers
 unit-22,2026-12-26,fme_unit,final,50.7,0.0,2.0,0,0,13160,,spine tree moved up the engines' trunk in place of delay buffers; skew 82.3 ps SS and 80.5 ps FF; 2110 hold buffers; flat shift output hold -14.3 ps at FF
 unit-23,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,spine trees from SLVT clock buffers; spine two trunk buffers up and one delay buffer; skew 75.9 ps SS and 52.4 ps FF; 1026 hold buffers; every flat figure met at both grades
+release-3.0,2026-12-26,fme_engine,final,17.0,0.0,5.2,0,0,51483,,make signoff from a clean clone of 54f038e with empty build and HOME; same layouts as eng-21; SIGNOFF PASS at 1.125 GHz (+111.0 ps); SIGNOFF OPEN at 1.25 GHz (+22.2 ps) only on the tb/pending rows of the 32-cycle rst_n runs
+release-3.0,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,same clean run; same layouts as unit-23; SIGNOFF PASS at 1.125 GHz (+130.6 ps); SIGNOFF OPEN at 1.25 GHz (+41.8 ps) on the tb/pending rows and levels; make handoff wrote release-3.0 with both grades
