@@ -304,7 +304,7 @@ their drops add. The top has 2.0% and the engine 1.0%.
 Level       Share   Worst drop, 1.125 GHz   Worst drop, 1.25 GHz    Run
 ==========  ======  ======================  ======================  ====================
 fme_engine  1.0%    VSS 0.49%, VDD 0.46%    VSS 0.54%, VDD 0.50%    release 3.0 sign-off
-fme_unit    2.0%    VSS 1.52%, VDD 1.32%    VSS 1.68%, VDD 1.46%    unit-19
+fme_unit    2.0%    VSS 1.52%, VDD 1.32%    VSS 1.68%, VDD 1.46%    release 3.0 sign-off
 ==========  ======  ======================  ======================  ====================
 
 The drop from the bumps to an engine cell is the sum of the two rows. In
@@ -319,10 +319,10 @@ testbench of each level, run at the period of the grade.
 Power                                       Run                   1.125 GHz  1.25 GHz
 ==========================================  ====================  =========  =========
 one engine, engine workload                 release 3.0 sign-off  70.27 mW   77.83 mW
-unit with its engines, throughput run       unit-18               284.1 mW   314.6 mW
+unit with its engines, throughput run       release 3.0 sign-off  284.1 mW   314.6 mW
 ==========================================  ====================  =========  =========
 
-unit-18 holds the engine of eng-21. Both figures include the spare cells,
+Both figures include the spare cells,
 whose flops are clocked on every edge. The SRAM power figures are 3 mW per
 64x256 and 1 mW per 64x64 at 1.125 GHz, and 3.333 mW and 1.111 mW at
 1.25 GHz, scaled with the access rate. They are estimates, so both the power
@@ -440,8 +440,8 @@ gates follow ``scan_en`` and ``test_mode`` as section Scan describes.
 =====================  ================================  ====================  =======
 Level                  Gates                             Gated flops           Share
 =====================  ================================  ====================  =======
-engine (eng-18)        334 (295 inferred, 39 wrapper)    9,737 of 9,878        98.6%
-spine (unit-14)        82 (74 inferred, 8 wrapper)       2,247 of 2,512        89.5%
+engine (eng-21)        334 (295 inferred, 39 wrapper)    9,737 of 9,878        98.6%
+spine (unit-23)        82 (74 inferred, 8 wrapper)       2,247 of 2,512        89.5%
 unit with its engines  82 and 4 x 334                    41,195 of 42,024      98.0%
 =====================  ================================  ====================  =======
 
@@ -451,8 +451,8 @@ hand-off netlists and lie on the clock paths that the clock figures above
 measure. The table leaves out the spare groups, each with a clock gate of its
 own (42 gates and 43 flops in the engine, 36 and 37 in the spine). With the
 spare flops counted as ungated, the shares are 98.1% for the engine, 88.2% for
-the spine and 97.5% for the unit (41,195 of 42,233). eng-21 gives the same
-98.1% for the engine.
+the spine and 97.5% for the unit (41,195 of 42,233), in the release run of
+release 3.0 as in release 2.0.
 
 Resets
 ------
@@ -614,30 +614,37 @@ the level at both corners. A timer must accept that option. Each file's header
 names the register and gives the early and late arrival there at both
 corners. The register is chosen with the extracted parasitics loaded. The
 flow's own final stage reads its constraints before the parasitics and can
-pick another register, but for unit-14 its worst slacks agree with those
-below to 0.1 ps.
+pick another register, but for unit-23 its worst setup slack at 1.25 GHz
+(+42.1 ps) agrees with that below to 0.1 ps.
 
 ``make handoff`` times each final database with each written file and with the
 project's file, and fails if a worst slack or the slack of any port
-differs by more than 0.1 ps. The hand-off of release 2.0 (unit-14 with eng-18,
-1.125 GHz) gave these worst slacks:
+differs by more than 0.1 ps. The hand-off of release 3.0 in its release run
+(unit-23 with eng-21) gave these worst slacks:
 
-=================================  ========  =======  =======
-Constraint file (hand-off)         Setup SS  Hold SS  Hold FF
-=================================  ========  =======  =======
-``fme_engine_func_rebudgeted``     10.6      18.0     5.1
-``fme_engine_func_first``          10.6      18.0     5.1
-``fme_engine_shift_rebudgeted``    472.2     18.0     5.1
-``fme_engine_shift_first``         472.2     18.0     5.1
-``fme_unit_func``                  44.7      19.6     6.2
-``fme_unit_shift``                 43.1      19.6     6.2
-=================================  ========  =======  =======
+======================================  ========  =======  =======
+Constraint file (hand-off)              Setup SS  Hold SS  Hold FF
+======================================  ========  =======  =======
+``fme_engine_func_1125_rebudgeted``     105.8     16.2     5.1
+``fme_engine_func_1125_first``          105.8     16.2     5.1
+``fme_engine_shift_1125_rebudgeted``    481.3     16.2     5.1
+``fme_engine_shift_1125_first``         481.3     16.2     5.1
+``fme_unit_func_1125``                  130.9     23.4     8.2
+``fme_unit_shift_1125``                 122.6     23.4     8.2
+``fme_engine_func_1250_rebudgeted``     17.0      16.2     5.1
+``fme_engine_func_1250_first``          17.0      16.2     5.1
+``fme_engine_shift_1250_rebudgeted``    392.5     16.2     5.1
+``fme_engine_shift_1250_first``         392.5     16.2     5.1
+``fme_unit_func_1250``                  42.1      23.4     8.2
+``fme_unit_shift_1250``                 33.8      23.4     8.2
+======================================  ========  =======  =======
 
 Slacks are in ps, and each equals that of the project's file to 0.001 ps at
 every port as well. The sign-off command times with its own settings. For the
 engine it reported setup +111.0 ps at 1.125 GHz and +22.2 ps at 1.25 GHz, and
 hold +4.6 ps at both grades (release 3.0 sign-off). For the top it reported
-setup +47.9 ps and hold +4.5 ps at 1.125 GHz (unit-14).
+setup +130.6 ps at 1.125 GHz and +41.8 ps at 1.25 GHz, and hold +6.4 ps at
+both grades.
 
 Flat timing
 -----------
@@ -789,7 +796,7 @@ Limits of the hand-off
 * The SRAMs have no layout in the kit. They are empty cells in both GDS files
   and black boxes in DRC and LVS, and real macros must take their place.
 * The sign-off DRC covered 71 of 352 windows of the engine at each grade
-  (release 3.0 sign-off) and 308 of 1,540 windows of the top (unit-14), each
+  (release 3.0 sign-off) and 308 of 1,540 windows of the top at each grade, each
   drawn at random by the sign-off.
 * The kit has one set of extraction rules, so hold at FF is timed with the
   same parasitics as setup at SS.
