@@ -115,9 +115,38 @@ project's constraints, and ended with exit status 0.
 Compared with the README
 ------------------------
 
-Every figure of the README's table of targets and measured results was read
-from this run: the four sign-off reports, the flat timing and clock reports of
-both grades, and the scripts' lines above. The engine's, spine's and unit's
-cell counts are those of the final netlists (51,483, 11,903 and 217,835 as
-placed). Not part of this run: the pictures in ``runs/`` and the sort of the
-first placement, which come from the runs on main (eng-19, eng-21, unit-23).
+Each row of the README's table of targets and measured results against the
+output of this run that gives it. Every value is equal.
+
+=================================  ==============================================  =========
+README row                         Output of the release run                       Equal
+=================================  ==============================================  =========
+Main clock, setup at SS            signoff/*/report.json setup_slack_func_SS,      yes
+                                   flat_func_SS_*.txt
+Hold at FF                         report.json hold_slack_ns, flat_func_FF_*.txt   yes
+Ring clock                         report.json slack and crossings checks          yes
+Modes                              report.json setup_slack_shift_SS                yes
+Full scan                          scan: pass lines, scan_chains_final.txt         yes
+Clock gating throughout            scripts/clock_gates.py lines                    yes
+Top I/O budgets                    flat_func_SS_*.txt, flat_func_FF_*.txt          yes
+                                   (top_ports)
+Fill latency                       fill_latency: pass lines of twelve runs         yes
+Minimum ``rst_n``                  reset_grade lines                               yes
+Insertion, skew                    clock_skew_SS.txt, clock_skew_FF.txt            yes
+Layers                             report.json routing check                       yes
+SLVT share                         scripts/vt_cells.py lines                       yes
+Throughput                         report.json bench figures (30.12, 120.6)        yes
+Static IR drop                     report.json ir items                            yes
+Power                              report.json power items                         yes
+Outlines, abstracts                report.json goals and rebuilt checks            yes
+Cells                              scripts/vt_cells.py lines (51,483 and 11,903)   yes
+Spare groups, reach                spares: lines                                   yes
+Hold buffers by class              hold buffers: lines of both levels              yes
+DRC, LVS, router markers           report.json drc, lvs and routing checks         yes
+Coverage, mutants                  report.json of fme_engine and fme_unit          yes
+=================================  ==============================================  =========
+
+The engine's, spine's and unit's cell counts are those of the final netlists
+(51,483, 11,903 and 217,835 as placed). Not part of this run: the pictures in
+``runs/`` and the sort of the first placement, which come from the runs on
+main (eng-19, eng-21, unit-23).
