@@ -25,10 +25,14 @@ step() {
 
 step model python3 model/test_model.py
 step lock signoff lock
-step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,coverage,mutants --out build/check/so_engine_function
-step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench,coverage,mutants --out build/check/so_unit_function
-step engine-function-1250 signoff run signoff/fme_engine_1250.toml --only lock,design,bench --out build/check/so_engine_function_1250
-step unit-function-1250 signoff run signoff/fme_unit_1250.toml --only lock,design,bench --out build/check/so_unit_function_1250
+step engine-function signoff run signoff/fme_engine.toml --only lock,design,bench,coverage,mutants --out build/check/signoff/fme_engine
+step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench,coverage,mutants --out build/check/signoff/fme_unit
+step engine-function-1250 signoff run signoff/fme_engine_1250.toml --only lock,design,bench --out build/check/signoff/fme_engine_1250
+step unit-function-1250 signoff run signoff/fme_unit_1250.toml --only lock,design,bench --out build/check/signoff/fme_unit_1250
+# the bench correction of 3.0.1 on a copy, judged against the unpatched benches' logs above
+step bench-grade-compare-self-test python3 scripts/bench_grade_compare.py --self-test
+step bench-grade-rtl make bench-grade-rtl BENCH_GRADE=build/check/bench_grade BENCH_GRADE_BASE=build/check/signoff
+step bench-grade-short make bench-grade-short BENCH_GRADE=build/check/bench_grade BENCH_GRADE_BASE=build/check/signoff
 step four-state-rtl make four-state-rtl
 step fill-latency make fill-latency
 step reset-grade make reset-grade
