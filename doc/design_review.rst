@@ -12,7 +12,8 @@ findings of the review of the release 2.1 plan (a metal-only change from the
 spares), and C5 to C7 the faults that its runs showed. D1 and D2 are the
 findings of the review of the release 3.0 plan (a speed grade of 1.25 GHz on
 new layouts of both levels, signed off at both grades), and D3 to D7 the faults
-that its runs showed. The fixes are part of the Specification document and the
+that its runs showed. E1 and E2 are the findings of the review of the release
+3.0.1 plan (the benches at each grade's reset minimum). The fixes are part of the Specification document and the
 Interface document, and of the flow where the fault was the flow's.
 
 .. list-table::
@@ -473,7 +474,8 @@ Interface document, and of the flow where the fault was the flow's.
        separate testbench of each level (``tests/reset_grade``) runs at
        800 ps with ``rst_n`` at 36 cycles in every ring phase: alone, with
        ``ring_rst_n``, in mid-traffic and in each cycle of a weight transfer,
-       with the read in the first ring cycle after it.
+       with the read in the first ring cycle after it. This fix is replaced
+       by E1's: the benches themselves take the minimum of the grade.
      - ``make reset-grade``, which passes at 36 cycles at both levels, and
        ``make reset-grade-short``, which fails at 33 cycles (26.4 ns) at both
        levels, every wrong read from an even request toggle with ``rst_n``
@@ -555,6 +557,47 @@ Interface document, and of the flow where the fault was the flow's.
        against 32%.
      - the sign-off's drop check at 1.25 GHz (unit-19: 1.68%), and the
        abstract check, since M8 stands in the abstract as an obstruction only
+   * - E1
+     - The engine's listed miss is a run that a change of the design could
+       not alter. test=reset_both (seed 11) fails at 800 ps on "both resets
+       in mid-traffic: no STATUS read showed an update pending" (clk edge
+       3206, ring edge 320), not on a first read after ``rst_n`` alone. Both
+       pins fall together and ``rst_n`` rises 6.4 ns before ``ring_rst_n``;
+       the ``clk`` side leaves reset before the ring domain's return of its
+       request to 0 has crossed, takes the request as a toggle and loads the
+       shadow, so the node sends once after the ring reset instead of twice,
+       and bit 1 of ``STATUS`` reads 1 only up to ring edge 127, where the
+       poll's only read lands in a slot that the bench has already counted
+       lost. A change of bit 1 alone (``| !loaded_synced``) would change
+       state that lies inside the ring reset there, so every judged read
+       would stay the same. The listed rows gave the pulse length but not the
+       failing check.
+     - high
+     - No change of the design. The benches take the minimum ``rst_n`` of the
+       grade from their clock period (32 cycles at 888.8 ps, 36 at 800.0 ps,
+       any other period a bench error) wherever they used 32 as the minimum,
+       as the requirement sheet asks for resets tested at the
+       specification's minimum; nothing else changes, and every run at
+       888.8 ps keeps its stimulus and log. The correction is the patch
+       ``tests/bench_grade/reset_minimum.patch``, tried on a copy until the
+       lock holds it. The cause of each failing run is shown by a trace
+       before the patch, and the listed rows name the failing checks.
+     - run record bench-grade: ``make bench-grade`` (every run of both
+       patched benches passes at both periods on the RTL and both netlists,
+       with coverage and mutant bars met at both grades, and every log at
+       888.8 ps equals the unpatched one), ``make bench-grade-short`` (the
+       copy forced to 32 cycles at 800 ps fails the same two runs on the same
+       lines, its logs equal to the unpatched ones) and ``make
+       bench-grade-trace`` (both runs traced at 32 and 36 cycles)
+   * - E2
+     - The project's own reset testbench refuses 888.8 ps, since 8 ns is not
+       a whole number of its periods, so a change of the design could not
+       have been tested at that grade, and its 33-cycle case would end "not
+       seen failing" on a patched copy.
+     - medium
+     - None needed, since the design does not change. The own testbench stays
+       at 800 ps as release 3.0's record (36 cycles pass, 33 fail).
+     - none new
 
 Runs named above
 ----------------
@@ -566,7 +609,9 @@ pass in the sign-off command's bench check (Verilator) and in four-state
 simulation at 1.125 GHz. At 1.25 GHz the engine bench's run test=reset_both
 (seed 11) and the unit bench's run test=reset_weights (seed 10) hold ``rst_n``
 for 32 cycles, below the minimum of that grade, and are listed as misses of
-its configurations (D1).
+its configurations (D1, E1). The corrected benches of release 3.0.1
+(``tests/bench_grade/reset_minimum.patch``) hold it for each grade's minimum
+and pass both runs at 800 ps on a copy (run record bench-grade).
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,10 @@ the limits of that grade (``clk`` and the crossing bound at 0.8 ns, and the
 SRAM power figures of section Power) and run the testbenches with ``clk`` at
 800 ps. Two bench runs hold ``rst_n`` for 32 cycles, below the
 minimum of the 1.25 GHz grade, and are listed as misses of that grade's
-configurations alone. They pass at 1.125 GHz (Design review document, D1).
+configurations alone. They pass at 1.125 GHz (Design review document, D1 and
+E1). Release 3.0.1 corrects the benches so that each holds ``rst_n`` for its
+grade's minimum; on a copy of the project every run then passes at both
+grades. The layouts and hand-off views do not change with it.
 
 ``make handoff`` writes one set of layouts, abstracts, netlists, parasitics
 and engine timing views, which serves both grades, and the constraint files of
