@@ -89,3 +89,5 @@ unit-22,2026-12-26,fme_unit,final,50.7,0.0,2.0,0,0,13160,,spine tree moved up th
 unit-23,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,spine trees from SLVT clock buffers; spine two trunk buffers up and one delay buffer; skew 75.9 ps SS and 52.4 ps FF; 1026 hold buffers; every flat figure met at both grades
 release-3.0,2026-12-26,fme_engine,final,17.0,0.0,5.2,0,0,51483,,make signoff from a clean clone of 54f038e with empty build and HOME; same layouts as eng-21; SIGNOFF PASS at 1.125 GHz (+111.0 ps); SIGNOFF OPEN at 1.25 GHz (+22.2 ps) only on the tb/pending rows of the 32-cycle rst_n runs
 release-3.0,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,same clean run; same layouts as unit-23; SIGNOFF PASS at 1.125 GHz (+130.6 ps); SIGNOFF OPEN at 1.25 GHz (+41.8 ps) on the tb/pending rows and levels; make handoff wrote release-3.0 with both grades
+bench-grade,2026-12-26,fme_engine,function,,,,,,,,release 3.0 layouts; benches patched to each grade's rst_n minimum (tests/bench_grade/reset_minimum.patch) on a copy; design bench coverage mutants gatesim pass at 888.8 and 800 ps; 108 logs at 888.8 ps equal the unpatched; forced to 32 cycles fails test=reset_both seed 11 as before
+bench-grade,2026-12-26,fme_unit,function,,,,,,,,same copy; design bench coverage mutants gatesim pass at 888.8 and 800 ps; 108 logs at 888.8 ps equal the unpatched; forced to 32 cycles fails test=reset_weights seed 10 on E0 and E1 as before
