@@ -268,6 +268,20 @@ So the correction, and not a loosened check, makes the difference.
 ``make bench-grade-rtl`` (design and bench of all four configurations, bench
 logs compared) passed in 2.7 minutes and ``bench-grade-short`` in 1.3 minutes.
 
+In make signoff
+---------------
+
+``make signoff`` from a clean clone of 7ef64ce, with an empty build folder and
+``HOME``, ran for 121 minutes 37 seconds and exited with 0. The sign-offs of
+main's unpatched benches ended as in release 3.0: ``fme_engine`` and
+``fme_unit`` SIGNOFF PASS, ``fme_engine_1250`` and ``fme_unit_1250`` SIGNOFF
+OPEN on the ``tb/pending`` rows alone, and every figure of the four reports
+equal to that of the release run of 3.0. ``bench-grade`` then passed against
+that run's own sign-off folders (all four configurations, 108 logs equal at
+each level), ``bench-grade-short`` saw the two runs fail as before, and
+``bench-grade-trace`` ended with the failing lines unpatched and ``BENCH PASS``
+patched.
+
 A period of neither grade
 -------------------------
 
