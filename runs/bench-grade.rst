@@ -309,8 +309,8 @@ Weaknesses
   the bench keeps falls 0.5 ns from a ring edge, so falls with e up to 7.5 ns
   occur. The node then sends once after the ring reset, which is correct, but
   bit 1 reads 1 for fewer ring edges, and the ``reset_both`` poll finds it
-  only where one of its counted reads lands there. The runs of the benches do
-  not meet this at either minimum; the project's own reset bench shows both
+  only where one of its counted reads lands there. No run of the patched
+  benches fails on it at either minimum; the project's own reset bench shows both
   sequences at 36 cycles (Tests page, section Reset check of the 1.25 GHz
   grade). The figures come from the edge counts of the traces above, not from
   a run of each phase.
