@@ -99,6 +99,7 @@ module fme_engine_tb;
   string test_name;
   int seed;
   real period_ns;
+  int rst_n_minimum;
   longint unsigned rng_state;
   int unsigned area_salt;
   int error_count;
@@ -129,6 +130,20 @@ module fme_engine_tb;
 
   function automatic real random_fraction();
     return real'(random_word() % 1000) / 1000.0;
+  endfunction
+
+  // The minimum length of rst_n in clk cycles for the speed grade that the clk
+  // period selects (Specification, section Minimum lengths): 32 cycles at
+  // 888.8 ps and 36 at 800.0 ps. Any other period has no minimum, and the run
+  // fails as a bench error.
+  function automatic int reset_minimum_cycles(input real period);
+    if (period > 0.8883 && period < 0.8893) begin
+      return 32;
+    end
+    if (period > 0.7995 && period < 0.8005) begin
+      return 36;
+    end
+    return 0;
   endfunction
 
   // reporting
@@ -592,7 +607,7 @@ module fme_engine_tb;
       clk_clear_time = $realtime;
       clk_clear_edges = 0;
     end
-    if (main_rst_prev && main_high_edges == 1 && main_pulse_edges < 32) begin
+    if (main_rst_prev && main_high_edges == 1 && main_pulse_edges < rst_n_minimum) begin
       sender_doubt = 1'b1;
     end
     if (main_rst_prev && main_high_edges == clear_edge && main_pulse_edges >= clear_edge) begin
@@ -1478,11 +1493,11 @@ module fme_engine_tb;
     longint target;
     logic [15:0] value;
     rst_n = 1'b0;
-    rise = $realtime + period_ns * 32;
+    rise = $realtime + period_ns * rst_n_minimum;
     target = ring_cycle + longint'($floor((rise - last_ring_edge_time) / 8.0)) + 1;
     fork
       begin
-        #(period_ns * 32);
+        #(period_ns * rst_n_minimum);
         rst_n = 1'b1;
       end
       ring_read_at(3, target, value);
@@ -1715,7 +1730,7 @@ module fme_engine_tb;
     ring_rst_n = 1'b0;
     fork
       begin
-        #(period_ns * 32);
+        #(period_ns * rst_n_minimum);
         rst_n = 1'b1;
       end
       begin
@@ -1782,7 +1797,7 @@ module fme_engine_tb;
     // both domains start from whatever state the simulator gives
     if (main_first && !ring_first) begin
       ring_rst_n = 1'b1;
-      #(period_ns * (32.1 + 0.3 * random_fraction()));
+      #(period_ns * (rst_n_minimum + 0.1 + 0.3 * random_fraction()));
       rst_n = 1'b1;
       wait_cycles(20);
       pulse_ring_reset(4);
@@ -1790,11 +1805,11 @@ module fme_engine_tb;
       rst_n = 1'b1;
       release_ring_reset(4);
       wait_cycles(20);
-      pulse_main_reset(32);
+      pulse_main_reset(rst_n_minimum);
     end else begin
       fork
         begin
-          #(period_ns * (32.1 + random_range(0, 16) + 0.3 * random_fraction()));
+          #(period_ns * (rst_n_minimum + 0.1 + random_range(0, 16) + 0.3 * random_fraction()));
           rst_n = 1'b1;
         end
         release_ring_reset(random_range(4, 6));
@@ -1974,7 +1989,7 @@ module fme_engine_tb;
     wait_fill_done(2000);
     wait_cycles(10);
     test_mode = 1'b1;
-    pulse_main_reset(32);
+    pulse_main_reset(rst_n_minimum);
     wait_ports_open();
     wait_cycles(4);
     test_mode = 1'b0;
@@ -2308,7 +2323,7 @@ module fme_engine_tb;
     // a reset first clears the written-row tables, because these rows are filled
     // out of the stream's order
     wait_idle(4000, "weights: before the race");
-    pulse_main_reset(32);
+    pulse_main_reset(rst_n_minimum);
     wait_ports_open();
     wait_settle();
     begin
@@ -2330,7 +2345,7 @@ module fme_engine_tb;
       wait_idle(4000, "weights: before rst_n");
       ring_write(0, 16'h3344 + 16'(round * 16'h1111));
       wait_settle();
-      pulse_main_reset(32);
+      pulse_main_reset(rst_n_minimum);
       area += 1;
       start_stream(area, 1);
       make_job(area, 0, random_range(4, 36), random_range(4, 12), SOURCE_NOISY, id);
@@ -2364,7 +2379,7 @@ module fme_engine_tb;
         @(negedge clk);
       end
       queue_job(id);
-      #(period_ns * 32 - period_ns * (-offset));
+      #(period_ns * rst_n_minimum - period_ns * (-offset));
     end else begin
       queue_job(id);
       while (job_start_edge[id] < 0) begin
@@ -2375,7 +2390,7 @@ module fme_engine_tb;
       end
       #(period_ns * 0.3 * random_fraction());
       rst_n = 1'b0;
-      #(period_ns * 32);
+      #(period_ns * rst_n_minimum);
     end
     rst_n = 1'b1;
 
@@ -2461,7 +2476,7 @@ module fme_engine_tb;
       begin
         int ones;
         fork
-          pulse_main_reset(round == 0 ? 32 : random_range(33, 60));
+          pulse_main_reset(round == 0 ? rst_n_minimum : random_range(rst_n_minimum + 1, 60));
           read_status_burst(40, ones);
         join
         if (ones == 0) begin
@@ -2518,7 +2533,7 @@ module fme_engine_tb;
 
     // weights 6, 3, 1 survive rst_n alone
     set_weights(24'h010306);
-    pulse_main_reset(32);
+    pulse_main_reset(rst_n_minimum);
     area += 1;
     start_stream(area, 1);
     begin
@@ -2567,7 +2582,7 @@ module fme_engine_tb;
             ring_rst_n = 1'b0;
             fork
               begin
-                #(period_ns * 32);
+                #(period_ns * rst_n_minimum);
                 rst_n = 1'b1;
               end
               begin
@@ -2851,6 +2866,12 @@ module fme_engine_tb;
     void'(random_word());
     area_salt = random_word();
     $display("run %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
+    rst_n_minimum = reset_minimum_cycles(period_ns);
+    if (rst_n_minimum == 0) begin
+      fail($sformatf("bench: a clk period of %0.4f ns is neither speed grade's, so rst_n has no minimum",
+                     period_ns));
+      finish_run();
+    end
 
     fork
       forever begin

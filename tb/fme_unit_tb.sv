@@ -73,6 +73,7 @@ module fme_unit_tb;
   string test_name;
   int seed;
   real period_ns;
+  int rst_n_minimum_cycles = 0;
   real ring_phase_ns;
 
   // ports
@@ -380,6 +381,20 @@ module fme_unit_tb;
       return pack_source_beat(job_source[job][0], job_source[job][1], job_source[job][2], beat);
     endfunction
   endclass
+
+  // The minimum length of rst_n in clk cycles for the speed grade that the clk
+  // period selects (Specification, section Minimum lengths): 32 cycles at
+  // 888.8 ps and 36 at 800.0 ps. Any other period has no minimum, and the run
+  // fails as a bench error.
+  function automatic int reset_minimum_cycles(input real period);
+    if (period > 0.8883 && period < 0.8893) begin
+      return 32;
+    end
+    if (period > 0.7995 && period < 0.8005) begin
+      return 36;
+    end
+    return 0;
+  endfunction
 
   // errors and randomness
 
@@ -1123,7 +1138,7 @@ module fme_unit_tb;
         sender_drop_time[engine] = -1000.0;
       end
     end
-    if (main_low_edges == 0 && main_high_edges == 1 && main_pulse_edges < 32) begin
+    if (main_low_edges == 0 && main_high_edges == 1 && main_pulse_edges < rst_n_minimum()) begin
       sender_doubt = 1'b1;
     end
     if (main_low_edges == 0 && main_high_edges == first_run_edge() && main_pulse_edges >= first_run_edge()) begin
@@ -1582,6 +1597,19 @@ module fme_unit_tb;
     end
   end
 
+  // rst_n_minimum_cycles for the run's period, taken on first use; any other
+  // period ends the run as a bench error
+  function automatic int rst_n_minimum();
+    if (rst_n_minimum_cycles == 0) begin
+      rst_n_minimum_cycles = reset_minimum_cycles(period_ns);
+      if (rst_n_minimum_cycles == 0) begin
+        fail($sformatf("bench: a clk period of %.4f ns is neither speed grade's, so rst_n has no minimum", period_ns));
+        finish_run_now();
+      end
+    end
+    return rst_n_minimum_cycles;
+  endfunction
+
   function automatic void finish_run_now();
     $display("run %s seed %0d: %0d results, %0d cycles, %0d errors", test_name, seed, results_total, cycle, errors);
     if (errors == 0) begin
@@ -1936,13 +1964,13 @@ module fme_unit_tb;
       @(posedge ring_clk);
       fall = $realtime + 40.0 + after_ring_edge;
       fall = clk_edge_time + $ceil((fall - clk_edge_time) / clk_period_seen) * clk_period_seen + 0.15 * period_ns;
-      target = ring_cycle + int'($floor((fall + 32 * period_ns - last_ring_edge_time) / 8.0)) + 1;
+      target = ring_cycle + int'($floor((fall + rst_n_minimum() * period_ns - last_ring_edge_time) / 8.0)) + 1;
       fork
         begin
           #(fall - $realtime);
           rst_n = 1'b0;
           main_fall_time = $realtime;
-          #(period_ns * 32);
+          #(period_ns * rst_n_minimum());
           rst_n = 1'b1;
         end
         read_at(engine, target, value);
@@ -2162,14 +2190,14 @@ module fme_unit_tb;
         ring_rst_n = 1'b1;
         wait_cycles(80);
         both_resets();
-        release_both(32, 4);
+        release_both(rst_n_minimum(), 4);
       end else begin
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
         main_fall_time = 0.0;
         ring_fall_time = 0.0;
         fork
-          main_reset_end(32);
+          main_reset_end(rst_n_minimum());
           ring_reset_end(4);
         join
       end
@@ -2557,7 +2585,7 @@ module fme_unit_tb;
 
       main_reset_begin();
       begin_stream(0);
-      main_reset_end(32);
+      main_reset_end(rst_n_minimum());
       wait_ports_open();
       void'(new_area(0));
       position = new_area(1);
@@ -2649,7 +2677,7 @@ module fme_unit_tb;
             position = new_area(area % 2);
             add_area_jobs(position, 0, 3, 0);
           end
-          main_reset_end(random_range(32, 60));
+          main_reset_end(random_range(rst_n_minimum(), 60));
         end
         poll_status(32, ones);
       join
@@ -2685,7 +2713,7 @@ module fme_unit_tb;
       add_area_jobs(position, 0, 3, 0);
       position = new_area(0);
       add_area_jobs(position, 0, 1, 0);
-      main_reset_end(32);
+      main_reset_end(rst_n_minimum());
 
       // both resets together in mid-traffic
       wait (results_total >= 56);
@@ -2695,7 +2723,7 @@ module fme_unit_tb;
           begin_stream(3);
           position = new_area(0);
           add_area_jobs(position, 0, 3, 0);
-          release_both(32, 4);
+          release_both(rst_n_minimum(), 4);
         end
         poll_status(32, ones);
       join
@@ -2711,7 +2739,7 @@ module fme_unit_tb;
       wait_cycles(16);
       main_reset_begin();
       begin_stream(1);
-      main_reset_end(32);
+      main_reset_end(rst_n_minimum());
       wait_ports_open();
       wait_cycles(4);
       test_mode = 1'b0;
@@ -2752,7 +2780,7 @@ module fme_unit_tb;
       position = new_area(offset % 2);
       job = add_job(position, 0, random_range(0, 3), 0);
       job = add_job(position, 1, random_range(0, 3), 0);
-      main_reset_end(32);
+      main_reset_end(rst_n_minimum());
       wait_job(job);
     endtask
 
@@ -2845,7 +2873,7 @@ module fme_unit_tb;
       // beat, and the round time between them
       res_ready_percent = 100;
       main_reset_begin();
-      main_reset_end(32);
+      main_reset_end(rst_n_minimum());
       held_jobs(jobs);
       wait_idle();
       check_late_jobs(jobs, 23);
@@ -2882,7 +2910,7 @@ module fme_unit_tb;
         half_end[slot] = result_edge[slot] - RESULT_AFTER_ROUND - 2 * round;
       end
       main_reset_begin();
-      main_reset_end(32);
+      main_reset_end(rst_n_minimum());
       for (int slot = 0; slot < 2; slot++) begin
         for (int offset = -PULSE_SPREAD; offset <= PULSE_SPREAD; offset++) begin
           held_jobs(jobs);
@@ -2948,7 +2976,7 @@ module fme_unit_tb;
         0: begin
           main_reset_begin();
           begin_stream(offset % 4);
-          main_reset_end(32);
+          main_reset_end(rst_n_minimum());
         end
         1: begin
           ring_reset_begin();
@@ -2957,7 +2985,7 @@ module fme_unit_tb;
         default: begin
           both_resets();
           begin_stream(offset % 4);
-          release_both(32, 4);
+          release_both(rst_n_minimum(), 4);
         end
       endcase
       while (ring_queue.size() != 0 || ring_in_flight.size() != 0) begin
@@ -3026,7 +3054,7 @@ module fme_unit_tb;
       write_all_weights(6, 3, 1);
       main_reset_begin();
       begin_stream(1);
-      main_reset_end(32);
+      main_reset_end(rst_n_minimum());
       weight_check_jobs(0);
 
       // ring_rst_n alone: the registers read 4, 2, 2 and jobs after the new word use them
@@ -3043,7 +3071,7 @@ module fme_unit_tb;
       write_all_weights(9, 7, 3);
       both_resets();
       begin_stream(2);
-      release_both(32, 4);
+      release_both(rst_n_minimum(), 4);
       weight_check_jobs(cycle + WEIGHT_SETTLE_CYCLES);
 
       // each reset across the cycles of a ring-to-clk weight transfer
