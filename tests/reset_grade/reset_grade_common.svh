@@ -7,8 +7,35 @@
   localparam int WITH_RING = 1;
   localparam int MID_TRAFFIC = 2;
   localparam int TRANSFER = 3;
-  localparam int KINDS = 4;
+  localparam int BOTH_TRAFFIC = 4;
+  localparam int KINDS = 5;
   localparam int TRANSFER_CYCLES = 6;
+
+  // the weight word that both resets leave: Cr 2, Cb 2, Y 4
+  localparam logic [23:0] RESET_WORD = 24'h020204;
+  // eng_sequencer's phase in which a job waits for its half round
+  localparam int PHASE_WAITING = 2;
+
+  // one engine's node and sequencer, sampled on an edge before it acts
+  typedef struct {
+    logic        core_reset;
+    logic        capture;        // the clk side takes the held word on this clk edge
+    logic [23:0] hold;           // the held word on the ring side
+    logic [23:0] shadow;
+    logic        weights_valid;
+    logic [23:0] registers;      // WEIGHT_CR, WEIGHT_Y_CB as one word
+    logic        bit1;           // STATUS bit 1 as a read taken on this ring edge returns it
+    logic        job_start;      // a job copies the shadow on this clk edge
+    logic [23:0] job_weights;
+  } node_probe_t;
+
+  function automatic bit both_resets(input int kind);
+    return kind == WITH_RING || kind == BOTH_TRAFFIC;
+  endfunction
+
+  function automatic bit in_traffic(input int kind);
+    return kind == MID_TRAFFIC || kind == BOTH_TRAFFIC;
+  endfunction
 
   function automatic bit whole(input real value);
     return value - $floor(value + 0.5) < 1.0e-6 && $floor(value + 0.5) - value < 1.0e-6;
@@ -20,6 +47,11 @@
   real ring_lead_ns;
   real phase_step_ns;
   int phases;
+  real period_asked_ns;
+  bit fixed_phase;
+  bit expect_two_sends;
+  int ring_reset_cycles;
+  string kinds_run;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -34,11 +66,28 @@
     if (!$value$plusargs("phase_step_ns=%f", phase_step_ns)) begin
       phase_step_ns = 0.1;
     end
+    // a bad input for the both-resets checks: expect two sends after every
+    // reset of both domains, as if the clk side never took the held word
+    expect_two_sends = $test$plusargs("expect_two_sends");
+    // ring_rst_n with rst_n: 4 ring cycles (the minimum) unless given
+    if (!$value$plusargs("ring_rst_cycles=%d", ring_reset_cycles)) begin
+      ring_reset_cycles = RING_RESET_CYCLES;
+    end
+    // one case alone, by its name in the report
+    if (!$value$plusargs("kind=%s", kinds_run)) begin
+      kinds_run = "";
+    end
     phases = int'($floor(RING_PERIOD_NS / phase_step_ns + 0.5));
-    // the clk phase at each ring edge must stay fixed, so 8 ns must be a whole
-    // number of clk periods and the half period a whole number of ps
-    if (!(period_ns > 0.1 && reset_cycles > 0 && phase_step_ns > 0.0 && phases > 0
-          && whole(RING_PERIOD_NS / period_ns) && whole(period_ns * 500.0))) begin
+    // the half period runs in whole ps, as in the locked benches, so 888.8 ps
+    // runs as 888 ps
+    period_asked_ns = period_ns;
+    period_ns = 2.0 * $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    // where 8 ns is a whole number of clk periods, the clk phase at each ring
+    // edge stays fixed; otherwise it drifts through the run (888 ps: 8 ps a
+    // ring cycle), and a fall that would land within 1.5 ps of a clk edge is
+    // moved 4 ps later
+    fixed_phase = whole(RING_PERIOD_NS / period_ns);
+    if (!(period_ns > 0.1 && reset_cycles > 0 && phase_step_ns > 0.0 && phases > 0)) begin
       $display("reset_grade %s: fail, period %0.3f ns, %0d cycles, phase step %0.3f ns", LEVEL, period_ns,
                reset_cycles, phase_step_ns);
       $error("reset_grade %s: bad settings", LEVEL);
@@ -73,11 +122,11 @@
   int reads_wrong [KINDS][2];
   bit phase_wrong [KINDS][2][int];
   int transfer_wrong [TRANSFER_CYCLES];
-  int words_taken = 0;
+  int words_taken [KINDS];
   int falls_after_result = 0;
   int bench_errors = 0;
   int details = 0;
-  string kind_name [KINDS] = '{"alone", "with_ring_rst_n", "mid_traffic", "weight_transfer"};
+  string kind_name [KINDS] = '{"alone", "with_ring_rst_n", "mid_traffic", "weight_transfer", "both_in_traffic"};
 
   function automatic void bench_error(input string message);
     bench_errors++;
@@ -239,6 +288,212 @@
     end
   endtask
 
+  // weights before a reset of both domains: WEIGHT_Y_CB and WEIGHT_CR of every
+  // engine written to values other than the reset word, then WEIGHT_CR again
+  // where the request toggle must change
+  task automatic load_weights(input bit parity);
+    logic [15:0] value;
+    bit agree;
+    for (int e = 0; e < ENGINES; e++) begin
+      ring_access(1'b1, HOP_BASE + e, 0, {8'($urandom_range(3, 255)), 8'($urandom_range(5, 255))}, value);
+      ring_access(1'b1, HOP_BASE + e, 1, {8'd0, 8'($urandom_range(3, 255))}, value);
+    end
+    settle("weights before both resets");
+    if (request_parity(agree) != parity) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        ring_access(1'b1, HOP_BASE + e, 1, {8'd0, 8'($urandom_range(3, 255))}, value);
+      end
+      settle("weights before both resets");
+    end
+    if (request_parity(agree) != parity || !agree) begin
+      bench_error($sformatf("request toggle not at %0d before the reset", parity));
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      if (probe(e).registers == RESET_WORD || probe(e).shadow !== probe(e).registers) begin
+        bench_error($sformatf("engine %0d: weights %h, shadow %h before both resets", e, probe(e).registers,
+                              probe(e).shadow));
+      end
+    end
+  endtask
+
+  // both-resets observation: every capture by the clk side and every job start
+  // from the fall of rst_n, and every ring edge on which a read returns bit 1
+  // as 1, until the reset's checks have run
+  bit watching = 1'b0;
+  real capture_time [ENGINES][$];
+  logic [23:0] capture_word [ENGINES][$];
+  real job_time [ENGINES][$];
+  logic [23:0] job_word [ENGINES][$];
+  real bit1_time [ENGINES][$];
+
+  always @(posedge clk) begin
+    node_probe_t p;
+    if (watching) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        p = probe(e);
+        if (p.capture === 1'b1 && p.core_reset === 1'b0) begin
+          capture_time[e].push_back($realtime);
+          capture_word[e].push_back(p.hold);
+        end
+        if (p.job_start === 1'b1) begin
+          job_time[e].push_back($realtime);
+          job_word[e].push_back(p.job_weights);
+        end
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (watching) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (probe(e).bit1 === 1'b1) begin
+          bit1_time[e].push_back($realtime);
+        end
+      end
+    end
+  end
+
+  // figures of the both-resets checks, by kind and request parity
+  int both_checks = 0;
+  int both_wrong = 0;
+  int early_resets [KINDS][2];
+  real early_fall_min [KINDS][2];
+  real early_fall_max [KINDS][2];
+  int early_to_resend_min [KINDS];
+  int early_to_resend_max [KINDS];
+  int rise_to_early_max [KINDS];
+  int rise_to_resend_max [KINDS];
+  int rise_to_job_min [KINDS];
+  int jobs_after_rise [KINDS];
+  int bit1_last_count [KINDS][16];
+  int falls_moved = 0;
+  int pre_word_jobs [KINDS];
+
+  function automatic void both_check(input bit ok, input string what);
+    both_checks++;
+    if (!ok) begin
+      both_wrong++;
+      details++;
+      if (details <= MAX_DETAILS) begin
+        $display("reset_grade: both resets: %s", what);
+      end
+    end
+  endfunction
+
+  // clk edges from the first one after the rise of rst_n (edge 1) to time t
+  function automatic int edges_after_rise(input real first_edge, input real t);
+    return int'($floor((t - first_edge) / period_ns + 0.5)) + 1;
+  endfunction
+
+  function automatic bit job_after(input real t);
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int k = 0; k < job_time[e].size(); k++) begin
+        if (job_time[e][k] > t) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // the checks of one reset of both domains, for every engine
+  task automatic check_both(input int kind, input bit parity, input real fall_offset, input bit took_word,
+                            input logic [23:0] pre_word [ENGINES], input real rise_seen, input real first_edge,
+                            input longint open_edge);
+    for (int e = 0; e < ENGINES; e++) begin
+      node_probe_t p;
+      int first_after;
+      int resend;
+      bit early;
+      int last_one;
+      bit gap;
+      string where;
+      where = $sformatf("%s, %s request, fall %0.3f ns after a ring edge, engine %0d", kind_name[kind],
+                        parity ? "odd" : "even", fall_offset, e);
+      p = probe(e);
+      first_after = -1;
+      resend = -1;
+      for (int k = 0; k < capture_time[e].size(); k++) begin
+        if (capture_time[e][k] > rise_seen) begin
+          if (first_after < 0) begin
+            first_after = k;
+          end
+          if (resend < 0 && capture_word[e][k] === RESET_WORD) begin
+            resend = k;
+          end
+          // the shadow takes a whole word, the one before the reset or the reset word
+          both_check(capture_word[e][k] === RESET_WORD || (resend < 0 && capture_word[e][k] === pre_word[e]),
+                     $sformatf("%s: the clk side took %h at %0.3f ns (before the reset %h)", where,
+                               capture_word[e][k], capture_time[e][k], pre_word[e]));
+        end
+      end
+      both_check(resend >= 0, $sformatf("%s: the reset word never reached the shadow", where));
+      early = first_after >= 0 && first_after != resend;
+      // the capture of the word before the reset happens where the bench's
+      // reading of the edges says (or never, with expect_two_sends)
+      both_check(early == (took_word && !expect_two_sends),
+                 $sformatf("%s: the clk side %s the word before the reset, expected %s", where,
+                           early ? "took" : "did not take", took_word && !expect_two_sends ? "taken" : "not taken"));
+      both_check(p.shadow === RESET_WORD && p.registers === RESET_WORD && p.weights_valid === 1'b1,
+                 $sformatf("%s: after the resend shadow %h, weights %h, loaded %b", where, p.shadow, p.registers,
+                           p.weights_valid));
+      // no job starts on the word from before the reset
+      for (int k = 0; k < job_time[e].size(); k++) begin
+        if (job_time[e][k] > rise_seen) begin
+          both_check(job_word[e][k] === RESET_WORD,
+                     $sformatf("%s: a job started at %0.3f ns on %h", where, job_time[e][k], job_word[e][k]));
+          if (job_word[e][k] !== RESET_WORD) begin
+            pre_word_jobs[kind]++;
+          end
+          jobs_after_rise[kind]++;
+          rise_to_job_min[kind] = (rise_to_job_min[kind] < 0) ? edges_after_rise(first_edge, job_time[e][k])
+                                : (edges_after_rise(first_edge, job_time[e][k]) < rise_to_job_min[kind]
+                                   ? edges_after_rise(first_edge, job_time[e][k]) : rise_to_job_min[kind]);
+        end
+      end
+      // bit 1 from the first ring edge that samples ring_rst_n high (edge 1):
+      // 1 on edges 1 to 6 after a capture of the word before the reset, 1 to 9
+      // after two sends (Interface, Update pending)
+      last_one = 0;
+      gap = 1'b0;
+      for (int k = 0; k < bit1_time[e].size(); k++) begin
+        int n;
+        n = int'($floor((bit1_time[e][k] - edge_time[open_edge]) / RING_PERIOD_NS + 0.5)) + 1;
+        if (n >= 1) begin
+          gap = gap || n != last_one + 1;
+          last_one = n;
+        end
+      end
+      both_check(!gap && last_one == ((took_word && !expect_two_sends) ? 6 : 9),
+                 $sformatf("%s: bit 1 read 1 up to ring edge %0d%s, expected %0d", where, last_one,
+                           gap ? " with gaps" : "", (took_word && !expect_two_sends) ? 6 : 9));
+      bit1_last_count[kind][last_one < 16 ? last_one : 15]++;
+      // figures
+      if (resend >= 0) begin
+        int n_resend;
+        n_resend = edges_after_rise(first_edge, capture_time[e][resend]);
+        rise_to_resend_max[kind] = n_resend > rise_to_resend_max[kind] ? n_resend : rise_to_resend_max[kind];
+        if (early) begin
+          int n_early;
+          int span;
+          n_early = edges_after_rise(first_edge, capture_time[e][first_after]);
+          span = n_resend - n_early;
+          rise_to_early_max[kind] = n_early > rise_to_early_max[kind] ? n_early : rise_to_early_max[kind];
+          early_to_resend_min[kind] = (early_to_resend_min[kind] < 0 || span < early_to_resend_min[kind])
+                                      ? span : early_to_resend_min[kind];
+          early_to_resend_max[kind] = span > early_to_resend_max[kind] ? span : early_to_resend_max[kind];
+        end
+      end
+      if (early && e == 0) begin
+        early_resets[kind][parity]++;
+        early_fall_min[kind][parity] = fall_offset < early_fall_min[kind][parity] ? fall_offset
+                                     : early_fall_min[kind][parity];
+        early_fall_max[kind][parity] = fall_offset > early_fall_max[kind][parity] ? fall_offset
+                                     : early_fall_max[kind][parity];
+      end
+    end
+  endtask
+
   // one reset
   // rst_n falls in the ring cycle after edge `first`, phase_step_ns * (phase +
   // 0.5) after it. In a weight transfer the WEIGHT_CR data word reaches the
@@ -252,30 +507,45 @@
     longint resend_edge;
     real request_sampled;
     bit took_word;
+    bit took_expected;
     real fall;
+    real fall_offset;
     real rise;
     real ring_rise;
     real rise_seen;
     real ring_rise_seen;
+    real first_edge;
     int engines [$];
     int ring_edge_count;
     logic [15:0] expected;
     logic [15:0] value;
     logic [15:0] write_data;
+    logic [23:0] pre_word [ENGINES];
 
     engines = {group};
     if (ENGINES > 1) begin
       engines.push_back(group + 2);
     end
 
-    steer_request(parity);
-    if (kind == MID_TRAFFIC) begin
+    if (both_resets(kind)) begin
+      load_weights(parity);
+    end else begin
+      steer_request(parity);
+    end
+    if (in_traffic(kind)) begin
       repeat ($urandom_range(100, 700)) @(posedge clk);
     end
 
     first = ring_edge + 16;
-    fall = ring_time(first) + phase_step_ns * (real'(phase) + 0.5);
+    fall_offset = phase_step_ns * (real'(phase) + 0.5);
+    fall = ring_time(first) + fall_offset;
+    if (!fixed_phase && clk_distance(fall) < 0.0015) begin
+      fall += 0.004;
+      fall_offset += 0.004;
+      falls_moved++;
+    end
     rise = fall + reset_cycles * period_ns;
+    first_edge = clk_edge_after(rise);
 
     if (kind == TRANSFER) begin
       write_data = {8'd0, 8'($urandom_range(1, 255))};
@@ -289,8 +559,9 @@
     // pending). The second send and bit 0 depend on whether the clk side took
     // the held word after rst_n, before the ring reset returned the request
     // to 0; the clk side samples the request on edge 2 of its release.
-    if (kind == WITH_RING) begin
-      ring_rise = fall + RING_RESET_CYCLES * RING_PERIOD_NS;
+    took_word = 1'b0;
+    if (both_resets(kind)) begin
+      ring_rise = fall + ring_reset_cycles * RING_PERIOD_NS;
       open_edge = edge_after(ring_rise);
       take = open_edge + 4 + TAKE_BASE + group + (ENGINES > 1 ? 2 : 0);
       ring_edge_count = int'(take - open_edge) + 1;
@@ -299,8 +570,9 @@
       request_sampled = clk_edge_after(rise) + period_ns;
       took_word = ring_time(ring_reset_edge) > request_sampled
                   && (parity || (resend_edge < ring_reset_edge && ring_time(resend_edge) < request_sampled));
-      expected = {14'd0, ring_edge_count <= (took_word ? 6 : 9), took_word || ring_edge_count >= 7};
-      words_taken += took_word;
+      took_expected = took_word && !expect_two_sends;
+      expected = {14'd0, ring_edge_count <= (took_expected ? 6 : 9), took_expected || ring_edge_count >= 7};
+      words_taken[kind] += took_word;
     end else begin
       open_edge = edge_after(rise);
       take = open_edge;
@@ -319,11 +591,22 @@
     if (kind == MID_TRAFFIC && results > 0) begin
       falls_after_result++;
     end
-    if (kind == MID_TRAFFIC && !traffic_running()) begin
+    if (in_traffic(kind) && !traffic_running()) begin
       bench_error($sformatf("jobs and fills were not both running when rst_n fell (%s)", traffic_state()));
     end
+    if (both_resets(kind)) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        pre_word[e] = probe(e).registers;
+        capture_time[e].delete();
+        capture_word[e].delete();
+        job_time[e].delete();
+        job_word[e].delete();
+        bit1_time[e].delete();
+      end
+      watching = 1'b1;
+    end
     rst_n = 1'b0;
-    if (kind == WITH_RING) begin
+    if (both_resets(kind)) begin
       ring_rst_n = 1'b0;
     end
     ring_rise_seen = 0.0;
@@ -334,8 +617,8 @@
         rise_seen = $realtime;
       end
       begin
-        if (kind == WITH_RING) begin
-          #(RING_RESET_CYCLES * RING_PERIOD_NS);
+        if (both_resets(kind)) begin
+          #(ring_reset_cycles * RING_PERIOD_NS);
           ring_rst_n = 1'b1;
           ring_rise_seen = $realtime;
         end
@@ -357,13 +640,13 @@
         if (details <= MAX_DETAILS) begin
           $display("reset_grade: %s, %s request, transfer cycle %0d, ring phase %0.3f ns, engine %0d: STATUS %h, expected %h",
                    kind_name[kind], parity ? "odd" : "even", kind == TRANSFER ? offset : 0,
-                   phase_step_ns * (real'(phase) + 0.5), engines[k], value, expected);
+                   fall_offset, engines[k], value, expected);
         end
       end
     end
 
     // the read came in the first ring cycle after the release
-    if (kind == WITH_RING) begin
+    if (both_resets(kind)) begin
       if (!(edge_time[open_edge - 1] < ring_rise_seen && ring_rise_seen < edge_time[open_edge])) begin
         bench_error($sformatf("ring_rst_n rose at %0.3f ns, outside the ring cycle before edge %0d", ring_rise_seen,
                               open_edge));
@@ -373,6 +656,18 @@
     end
 
     settle($sformatf("after %s reset", kind_name[kind]));
+    if (both_resets(kind)) begin
+      // in traffic, wait for the first job after the rise
+      if (in_traffic(kind)) begin
+        for (int wait_cycles = 0; wait_cycles < 2000 && !job_after(rise_seen); wait_cycles++) begin
+          @(posedge clk);
+        end
+        both_check(job_after(rise_seen), $sformatf("%s: no job started within 2000 clk cycles of the settle",
+                                                   kind_name[kind]));
+      end
+      check_both(kind, parity, fall_offset, took_word, pre_word, rise_seen, first_edge, open_edge);
+      watching = 1'b0;
+    end
   endtask
 
   task automatic sweep(input int kind);
@@ -380,7 +675,8 @@
     int offsets;
     groups = (ENGINES > 1) ? 2 : 1;
     offsets = (kind == TRANSFER) ? TRANSFER_CYCLES : 1;
-    traffic_on = kind == MID_TRAFFIC;
+    traffic_on = in_traffic(kind);
+    fast_first_job = kind == BOTH_TRAFFIC;
     for (int group = 0; group < groups; group++) begin
       for (int parity = 0; parity < 2; parity++) begin
         for (int offset = 0; offset < offsets; offset++) begin
@@ -391,6 +687,7 @@
       end
     end
     traffic_on = 1'b0;
+    fast_first_job = 1'b0;
   endtask
 
   // report
@@ -422,7 +719,7 @@
         end
         $display("%s %s %6d %6d %6d %s", padded(kind_name[kind], 16), padded(parity ? "odd" : "even", 8),
                  resets_run[kind][parity], reads_run[kind][parity], reads_wrong[kind][parity], line);
-        if (resets_run[kind][parity] == 0) begin
+        if (resets_run[kind][parity] == 0 && (kinds_run == "" || kinds_run == kind_name[kind])) begin
           bench_error($sformatf("no reset of case %s ran", kind_name[kind]));
         end
         resets += resets_run[kind][parity];
@@ -438,15 +735,55 @@
              line);
     $display("mid-traffic sweep: %s, %0d of %0d resets after the first result since the previous one",
              traffic_total(), falls_after_result, resets_run[MID_TRAFFIC][0] + resets_run[MID_TRAFFIC][1]);
-    $display("with both resets the clk side took the held word before the ring reset in %0d of %0d resets",
-             words_taken, resets_run[WITH_RING][0] + resets_run[WITH_RING][1]);
-    if (words_taken == 0 || words_taken == resets_run[WITH_RING][0] + resets_run[WITH_RING][1]) begin
-      bench_error("both resets: only one of the two sequences after the release was reached");
+    for (int kind = 0; kind < KINDS; kind++) begin
+      int both;
+      if (!both_resets(kind) || !(kinds_run == "" || kinds_run == kind_name[kind])) begin
+        continue;
+      end
+      both = resets_run[kind][0] + resets_run[kind][1];
+      $display("both resets, %s: the clk side took the word from before the reset in %0d of %0d resets (predicted %0d)",
+               kind_name[kind], early_resets[kind][0] + early_resets[kind][1], both, words_taken[kind]);
+      for (int parity = 0; parity < 2; parity++) begin
+        if (early_resets[kind][parity] > 0) begin
+          $display("both resets, %s, %s request: taken at %0d falls, %0.3f to %0.3f ns after a ring edge",
+                   kind_name[kind], parity ? "odd" : "even", early_resets[kind][parity], early_fall_min[kind][parity],
+                   early_fall_max[kind][parity]);
+        end
+      end
+      if (early_resets[kind][0] + early_resets[kind][1] > 0) begin
+        $display("both resets, %s: that word taken on clk edge %0d after the rise at the latest, the reset word %0d to %0d clk cycles later",
+                 kind_name[kind], rise_to_early_max[kind], early_to_resend_min[kind], early_to_resend_max[kind]);
+      end
+      $display("both resets, %s: the reset word in the shadow by clk edge %0d after the rise of rst_n at the latest",
+               kind_name[kind], rise_to_resend_max[kind]);
+      line = "";
+      for (int n = 0; n < 16; n++) begin
+        if (bit1_last_count[kind][n] > 0) begin
+          line = {line, $sformatf(" edge %0d: %0d", n, bit1_last_count[kind][n])};
+        end
+      end
+      $display("both resets, %s: last ring edge after the release on which bit 1 reads 1, engines at each:%s",
+               kind_name[kind], line);
+      if (in_traffic(kind)) begin
+        $display("both resets, %s: %0d jobs started after the rise, the first on clk edge %0d after the rise at the earliest; %0d jobs on a word other than the reset word",
+                 kind_name[kind], jobs_after_rise[kind], rise_to_job_min[kind], pre_word_jobs[kind]);
+        if (jobs_after_rise[kind] == 0) begin
+          bench_error($sformatf("both resets, %s: no job started after a rise", kind_name[kind]));
+        end
+      end
+      if (words_taken[kind] == 0 || words_taken[kind] == both) begin
+        bench_error($sformatf("both resets, %s: only one of the two sequences after the release was reached",
+                              kind_name[kind]));
+      end
     end
-    if (wrong == 0 && bench_errors == 0) begin
-      $display("reset_grade %s: pass, %0d resets, %0d reads", LEVEL, resets, reads);
+    if (!fixed_phase) begin
+      $display("falls moved 4 ps away from a clk edge: %0d", falls_moved);
+    end
+    if (wrong == 0 && both_wrong == 0 && bench_errors == 0) begin
+      $display("reset_grade %s: pass, %0d resets, %0d reads, %0d both-reset checks", LEVEL, resets, reads, both_checks);
     end else begin
-      $display("reset_grade %s: fail, %0d of %0d reads wrong, %0d bench errors", LEVEL, wrong, reads, bench_errors);
+      $display("reset_grade %s: fail, %0d of %0d reads wrong, %0d of %0d both-reset checks wrong, %0d bench errors",
+               LEVEL, wrong, reads, both_wrong, both_checks, bench_errors);
       $error("reset_grade %s: fail", LEVEL);
     end
   endtask
@@ -454,8 +791,15 @@
   // whole run
   task automatic run_all();
     logic [15:0] value;
-    $display("reset_grade %s: clk %0.3f ns, rst_n %0d cycles (%0.2f ns), ring edges %0.3f ns ahead of a clk edge, %0d ring phases %0.3f ns apart",
-             LEVEL, period_ns, reset_cycles, reset_cycles * period_ns, ring_lead_ns, phases, phase_step_ns);
+    $display("reset_grade %s: clk %0.3f ns (%0.4f asked), rst_n %0d cycles (%0.3f ns), ring_rst_n with it %0d ring cycles, ring edges %s, %0d ring phases %0.3f ns apart%s",
+             LEVEL, period_ns, period_asked_ns, reset_cycles, reset_cycles * period_ns, ring_reset_cycles,
+             fixed_phase ? $sformatf("%0.3f ns ahead of a clk edge", ring_lead_ns) : "drifting against clk edges",
+             phases, phase_step_ns, expect_two_sends ? ", two sends expected after both resets (bad input)" : "");
+    for (int kind = 0; kind < KINDS; kind++) begin
+      early_to_resend_min[kind] = -1;
+      rise_to_job_min[kind] = -1;
+      early_fall_min[kind] = '{RING_PERIOD_NS, RING_PERIOD_NS};
+    end
 
     // both domains from power-up
     rst_n = 1'b0;
@@ -481,7 +825,9 @@
     settle("start-up");
 
     for (int kind = 0; kind < KINDS; kind++) begin
-      sweep(kind);
+      if (kinds_run == "" || kinds_run == kind_name[kind]) begin
+        sweep(kind);
+      end
     end
     report();
     $finish;

@@ -68,6 +68,9 @@ module reset_grade_engine_tb;
   // traffic as the spine sends it: one area of window rows and eight jobs
   // after each reset, jobs started on job_ready at least four cycles apart
   bit traffic_on = 1'b0;
+  // the first job of an area takes the lowest rows of its block row (rows 0 to 15 of
+  // block row 0), so that it can start as early as the fill allows
+  bit fast_first_job = 1'b0;
   bit traffic_open = 1'b0;
   int area_gen = 0;
   int fill_beats = 0;
@@ -108,6 +111,9 @@ module reset_grade_engine_tb;
     job_words[0][44:43] = 2'(brow);
     job_words[0][42:37] = 6'($urandom_range(4, 36));
     job_words[0][36:31] = 6'($urandom_range(8 * brow + 4, 8 * brow + 12));
+    if (fast_first_job && jobs_started == 0) begin
+      job_words[0][36:31] = 6'(8 * brow + 4);
+    end
     for (int b = 1; b <= 32; b++) begin
       job_words[b] = {$urandom(), $urandom()};
       job_words[b][63:60] = 4'd0;
@@ -176,6 +182,22 @@ module reset_grade_engine_tb;
   end
 
   `include "reset_grade_common.svh"
+
+  // the engine's weight receiver, sender and sequencer as the both-resets
+  // checks see them (the reads of STATUS still come from the ring)
+  function automatic node_probe_t probe(input int e);
+    node_probe_t p;
+    p.core_reset = dut.u_ring_node.core_reset;
+    p.capture = dut.u_ring_node.capture;
+    p.hold = dut.u_ring_node.hold;
+    p.shadow = dut.u_ring_node.shadow;
+    p.weights_valid = dut.u_ring_node.weights_valid;
+    p.registers = {dut.u_ring_node.weight_cr, dut.u_ring_node.weight_cb, dut.u_ring_node.weight_y};
+    p.bit1 = dut.u_ring_node.send_pending | (dut.u_ring_node.request != dut.u_ring_node.acknowledge_synced);
+    p.job_start = dut.u_sequencer.pick_valid && int'(dut.u_sequencer.phase[dut.u_sequencer.pick_slot]) == PHASE_WAITING;
+    p.job_weights = dut.u_sequencer.weights;
+    return p;
+  endfunction
 
   initial begin
     #0.001;

@@ -77,6 +77,9 @@ module reset_grade_unit_tb;
   // integer search sends two jobs per block row of each area, and both start
   // again from row 0 and block row 0 of a new area after each reset
   bit traffic_on = 1'b0;
+  // the first job of an area takes the lowest rows of its block row (rows 0 to 15 of
+  // block row 0), so that it can start as early as the fill allows
+  bit fast_first_job = 1'b0;
   bit link_seen = 1'b0;
   int stream_gen = 0;
   int credits = 0;
@@ -116,6 +119,9 @@ module reset_grade_unit_tb;
     job_words[0][44:43] = 2'(brow);
     job_words[0][42:37] = 6'($urandom_range(4, 36));
     job_words[0][36:31] = 6'($urandom_range(8 * brow + 4, 8 * brow + 12));
+    if (fast_first_job && jobs_sent % 8 == 0) begin
+      job_words[0][36:31] = 6'(8 * brow + 4);
+    end
     for (int b = 1; b <= 32; b++) begin
       job_words[b] = {$urandom(), $urandom()};
       job_words[b][63:60] = 4'd0;
@@ -200,6 +206,32 @@ module reset_grade_unit_tb;
   end
 
   `include "reset_grade_common.svh"
+
+  // each engine's weight receiver, sender and sequencer as the both-resets
+  // checks see them (the reads of STATUS still come from the ring)
+`define RESET_GRADE_PROBE(ENGINE) \
+    p.core_reset = ENGINE.u_ring_node.core_reset; \
+    p.capture = ENGINE.u_ring_node.capture; \
+    p.hold = ENGINE.u_ring_node.hold; \
+    p.shadow = ENGINE.u_ring_node.shadow; \
+    p.weights_valid = ENGINE.u_ring_node.weights_valid; \
+    p.registers = {ENGINE.u_ring_node.weight_cr, ENGINE.u_ring_node.weight_cb, ENGINE.u_ring_node.weight_y}; \
+    p.bit1 = ENGINE.u_ring_node.send_pending | (ENGINE.u_ring_node.request != ENGINE.u_ring_node.acknowledge_synced); \
+    p.job_start = ENGINE.u_sequencer.pick_valid \
+                  && int'(ENGINE.u_sequencer.phase[ENGINE.u_sequencer.pick_slot]) == PHASE_WAITING; \
+    p.job_weights = ENGINE.u_sequencer.weights;
+
+  function automatic node_probe_t probe(input int e);
+    node_probe_t p;
+    case (e)
+      0: begin `RESET_GRADE_PROBE(dut.u_engine0) end
+      1: begin `RESET_GRADE_PROBE(dut.u_engine1) end
+      2: begin `RESET_GRADE_PROBE(dut.u_engine2) end
+      default: begin `RESET_GRADE_PROBE(dut.u_engine3) end
+    endcase
+    return p;
+  endfunction
+`undef RESET_GRADE_PROBE
 
   initial begin
     #0.001;
