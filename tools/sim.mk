@@ -111,46 +111,83 @@ fill-latency-extra-stage:
 	patch -p1 -d $(FILL_LATENCY_BAD) < tests/fill_latency/extra_stage.patch
 	$(MAKE) --no-print-directory fill-latency CHECK_RTL=$(FILL_LATENCY_BAD)/rtl CHECKS_BUILD=$(FILL_LATENCY_BAD)
 
-# reset check of the 1.25 GHz grade: rst_n at the grade's minimum in every ring phase, and a run
-# of 33 cycles that must be seen to fail
+# reset checks at each grade's rst_n minimum (tests/reset_grade): rst_n in every ring phase, alone, with
+# ring_rst_n, in mid-traffic, in each cycle of a weight transfer and with ring_rst_n in traffic; 33 cycles at
+# 800.0 ps and a run that expects two sends after both resets must be seen to fail; ring_rst_n held 16 ring
+# cycles with rst_n at its minimum is a listed miss (jobs start on the word from before the reset)
 RESET_GRADE_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("designs/fme_engine_1250.json"))["clocks"][0]["period_ns"])')
+RESET_GRADE_PERIOD_1125 ?= $(shell python3 -c 'import json; print(json.load(open("designs/fme_engine.json"))["clocks"][0]["period_ns"])')
 RESET_GRADE_CYCLES ?= 36
+RESET_GRADE_CYCLES_1125 ?= 32
 RESET_GRADE_SHORT_CYCLES ?= 33
+RESET_GRADE_LATE_RING ?= 16
 RESET_GRADE_SEED ?= 1
 
-.PHONY: reset-grade reset-grade-short
+.PHONY: reset-grade reset-grade-short reset-grade-two-sends reset-grade-ring-late
 
-# $(1) level, $(2) rst_n cycles, $(3) log
+# $(1) level, $(2) period, $(3) rst_n cycles, $(4) log, $(5) more options
 reset_grade_sim = $(SIM) $(RTL_CELLS) models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_$(1)_1250.json) \
   +incdir+tests/reset_grade tests/reset_grade/reset_grade_$(1)_tb.sv --top reset_grade_$(1)_tb \
-  --seed $(RESET_GRADE_SEED) +period_ns=$(RESET_GRADE_PERIOD) +rst_cycles=$(2) > $(3) 2>&1
+  --seed $(RESET_GRADE_SEED) +period_ns=$(2) +rst_cycles=$(3) $(5) > $(4) 2>&1
 
-# passes on exit 0 with the pass line
+RESET_GRADE_LINES := '^(case|alone|with|mid|weight|both|falls|reset_grade)'
+
+# passes on exit 0 with the pass line; $(1) level, $(2) period, $(3) cycles, $(4) log name
 define reset_grade_pass
 	@mkdir -p $(CHECKS_BUILD)/reset_grade
-	$(call reset_grade_sim,$(1),$(RESET_GRADE_CYCLES),$(CHECKS_BUILD)/reset_grade/$(1).log); status=$$?; \
-	  grep -E '^(case|alone|with|mid|weight|reset_grade)' $(CHECKS_BUILD)/reset_grade/$(1).log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^reset_grade fme_$(1): pass' $(CHECKS_BUILD)/reset_grade/$(1).log; then \
-	    echo "reset_grade fme_$(1): fail (exit $$status, log $(CHECKS_BUILD)/reset_grade/$(1).log)"; exit 1; fi
+	$(call reset_grade_sim,$(1),$(2),$(3),$(CHECKS_BUILD)/reset_grade/$(4).log); status=$$?; \
+	  grep -E $(RESET_GRADE_LINES) $(CHECKS_BUILD)/reset_grade/$(4).log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^reset_grade fme_$(1): pass' $(CHECKS_BUILD)/reset_grade/$(4).log; then \
+	    echo "reset_grade fme_$(1): fail (exit $$status, log $(CHECKS_BUILD)/reset_grade/$(4).log)"; exit 1; fi
 endef
 
-# passes only where the bench ran to its end, found wrong reads and no fault of its own
+# passes only where the bench ran to its end and found what $(5) (an extended regular expression of its last
+# line) describes, with no fault of its own; $(1) level, $(2) period, $(3) cycles, $(4) log name, $(6) options
 define reset_grade_fails
 	@mkdir -p $(CHECKS_BUILD)/reset_grade
-	$(call reset_grade_sim,$(1),$(RESET_GRADE_SHORT_CYCLES),$(CHECKS_BUILD)/reset_grade/$(1)_short.log); status=$$?; \
-	  grep -E '^(case|alone|with|mid|weight|reset_grade)' $(CHECKS_BUILD)/reset_grade/$(1)_short.log; \
-	  if [ $$status -eq 1 ] && grep -Eq '^reset_grade fme_$(1): fail, [1-9][0-9]* of [0-9]+ reads wrong, 0 bench errors$$' \
-	    $(CHECKS_BUILD)/reset_grade/$(1)_short.log; then \
-	    echo "reset_grade fme_$(1), $(RESET_GRADE_SHORT_CYCLES) cycles: failed as expected"; \
+	$(call reset_grade_sim,$(1),$(2),$(3),$(CHECKS_BUILD)/reset_grade/$(4).log,$(6)); status=$$?; \
+	  grep -E $(RESET_GRADE_LINES) $(CHECKS_BUILD)/reset_grade/$(4).log; \
+	  if [ $$status -eq 1 ] && grep -Eq '^reset_grade fme_$(1): fail, $(5), 0 bench errors$$' \
+	    $(CHECKS_BUILD)/reset_grade/$(4).log; then \
+	    echo "reset_grade fme_$(1), $(4): failed as expected"; \
 	  else \
-	    echo "reset_grade fme_$(1), $(RESET_GRADE_SHORT_CYCLES) cycles: not seen failing (exit $$status, log $(CHECKS_BUILD)/reset_grade/$(1)_short.log)"; \
+	    echo "reset_grade fme_$(1), $(4): not seen failing as expected (exit $$status, log $(CHECKS_BUILD)/reset_grade/$(4).log)"; \
 	    exit 1; fi
 endef
 
 reset-grade:
-	$(call reset_grade_pass,engine)
-	$(call reset_grade_pass,unit)
+	$(call reset_grade_pass,engine,$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),engine)
+	$(call reset_grade_pass,unit,$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),unit)
+	$(call reset_grade_pass,engine,$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),engine_1125)
+	$(call reset_grade_pass,unit,$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),unit_1125)
+
+# reads of bit 1 wrong below the 1.25 GHz minimum
+RESET_GRADE_SHORT_LINE := [1-9][0-9]* of [0-9]+ reads wrong, [0-9]+ of [0-9]+ both-reset checks wrong
 
 reset-grade-short:
-	$(call reset_grade_fails,engine)
-	$(call reset_grade_fails,unit)
+	$(call reset_grade_fails,engine,$(RESET_GRADE_PERIOD),$(RESET_GRADE_SHORT_CYCLES),engine_short,$(RESET_GRADE_SHORT_LINE))
+	$(call reset_grade_fails,unit,$(RESET_GRADE_PERIOD),$(RESET_GRADE_SHORT_CYCLES),unit_short,$(RESET_GRADE_SHORT_LINE))
+
+# a bad input for the both-resets checks: two sends expected after every reset of both domains
+RESET_GRADE_TWO_SENDS_LINE := [1-9][0-9]* of [0-9]+ reads wrong, [1-9][0-9]* of [0-9]+ both-reset checks wrong
+
+reset-grade-two-sends:
+	$(call reset_grade_fails,engine,$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),engine_two_sends,$(RESET_GRADE_TWO_SENDS_LINE),+expect_two_sends +kind=with_ring_rst_n)
+	$(call reset_grade_fails,engine,$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),engine_two_sends_1125,$(RESET_GRADE_TWO_SENDS_LINE),+expect_two_sends +kind=with_ring_rst_n)
+
+# the listed miss: every wrong check is a job on a word other than the reset word
+RESET_GRADE_LATE_LINE := 0 of [0-9]+ reads wrong, [1-9][0-9]* of [0-9]+ both-reset checks wrong
+define reset_grade_late
+	$(call reset_grade_fails,$(1),$(2),$(3),$(4),$(RESET_GRADE_LATE_LINE),+ring_rst_cycles=$(RESET_GRADE_LATE_RING) +kind=both_in_traffic)
+	@log=$(CHECKS_BUILD)/reset_grade/$(4).log; \
+	  wrong=$$(sed -n 's/^reset_grade fme_$(1): fail, .* reads wrong, \([0-9]*\) of .*/\1/p' $$log); \
+	  jobs=$$(sed -n 's/^both resets, both_in_traffic: .*; \([0-9]*\) jobs on a word other than the reset word$$/\1/p' $$log); \
+	  if [ -n "$$wrong" ] && [ "$$wrong" = "$$jobs" ]; then \
+	    echo "listed miss, fme_$(1) $(4): $$jobs jobs started on the word from before the reset"; \
+	  else echo "fme_$(1) $(4): wrong checks ($$wrong) are not all jobs on that word ($$jobs)"; exit 1; fi
+endef
+
+reset-grade-ring-late:
+	$(call reset_grade_late,engine,$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),engine_ring_late)
+	$(call reset_grade_late,engine,$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),engine_ring_late_1125)
+	$(call reset_grade_late,unit,$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),unit_ring_late)
