@@ -191,3 +191,42 @@ reset-grade-ring-late:
 	$(call reset_grade_late,engine,$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),engine_ring_late)
 	$(call reset_grade_late,engine,$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),engine_ring_late_1125)
 	$(call reset_grade_late,unit,$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),unit_ring_late)
+
+# the limits of the both-resets window, as a table for the Interface document (a record, not a check; it
+# fails only where a run does not reach its last line): captures of the word from before the reset against
+# the length of rst_n, and jobs on that word against the length of ring_rst_n with rst_n at its minimum
+RESET_GRADE_SWEEP := $(CHECKS_BUILD)/reset_grade/sweep
+RESET_GRADE_SWEEP_RUNS := \
+  engine:$(RESET_GRADE_PERIOD):36:4 engine:$(RESET_GRADE_PERIOD):37:4 engine:$(RESET_GRADE_PERIOD):38:4 \
+  engine:$(RESET_GRADE_PERIOD):41:4 \
+  engine:$(RESET_GRADE_PERIOD_1125):32:4 engine:$(RESET_GRADE_PERIOD_1125):33:4 engine:$(RESET_GRADE_PERIOD_1125):34:4 \
+  engine:$(RESET_GRADE_PERIOD_1125):35:4 engine:$(RESET_GRADE_PERIOD_1125):38:4 \
+  engine:$(RESET_GRADE_PERIOD):36:8 engine:$(RESET_GRADE_PERIOD):36:10 engine:$(RESET_GRADE_PERIOD):36:11 \
+  engine:$(RESET_GRADE_PERIOD):36:16 engine:$(RESET_GRADE_PERIOD):41:16 \
+  engine:$(RESET_GRADE_PERIOD_1125):32:8 engine:$(RESET_GRADE_PERIOD_1125):32:11 \
+  engine:$(RESET_GRADE_PERIOD_1125):32:12 engine:$(RESET_GRADE_PERIOD_1125):32:16 \
+  engine:$(RESET_GRADE_PERIOD_1125):38:16 \
+  unit:$(RESET_GRADE_PERIOD):36:10 unit:$(RESET_GRADE_PERIOD):36:11
+
+.PHONY: reset-grade-sweep
+
+# one run: LEVEL_PERIOD_RSTCYCLES_RINGCYCLES.log
+$(RESET_GRADE_SWEEP)/%.log:
+	@mkdir -p $(@D)
+	-$(call reset_grade_sim,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$@,+kind=both_in_traffic +ring_rst_cycles=$(word 4,$(subst _, ,$*)))
+
+reset-grade-sweep:
+	rm -rf $(RESET_GRADE_SWEEP)
+	$(MAKE) --no-print-directory -j 4 $(foreach run,$(RESET_GRADE_SWEEP_RUNS),$(RESET_GRADE_SWEEP)/$(subst :,_,$(run)).log) \
+	  > $(RESET_GRADE_SWEEP).make.log 2>&1
+	@status=0; printf '%-7s %-8s %6s %10s  %-26s %s\n' level clk_ns rst_n ring_rst_n "old word taken" "jobs on it" \
+	  > $(RESET_GRADE_SWEEP).txt; \
+	for run in $(RESET_GRADE_SWEEP_RUNS); do \
+	  set -- $$(echo $$run | tr ':' ' '); \
+	  log=$(RESET_GRADE_SWEEP)/$$1_$$2_$$3_$$4.log; \
+	  grep -Eq '^reset_grade fme_[a-z]+: (pass|fail), ' $$log || { echo "$$log: the run did not end"; status=1; continue; }; \
+	  taken=$$(sed -n 's/^both resets, both_in_traffic: the clk side took the word from before the reset in \([0-9]* of [0-9]*\) resets.*/\1/p' $$log); \
+	  jobs=$$(sed -n 's/^both resets, both_in_traffic: .*; \([0-9]*\) jobs on a word other than the reset word$$/\1/p' $$log); \
+	  [ -n "$$taken" ] && [ -n "$$jobs" ] || { echo "$$log: no figures"; status=1; continue; }; \
+	  printf '%-7s %-8s %6s %10s  %-26s %s\n' $$1 $$2 $$3 $$4 "$$taken resets" "$$jobs" >> $(RESET_GRADE_SWEEP).txt; \
+	done; cat $(RESET_GRADE_SWEEP).txt; exit $$status
