@@ -57,7 +57,7 @@ engine-signoff: engine-views engine-clock-check
 	signoff run signoff/fme_engine_1250.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the hand-off: both levels to GDS, the sign-off command at each level and grade in turn, then the project's own
-# scripts, with flat timing at both grades, and the trial of the bench correction of 3.0.1 on a copy
+# scripts, with flat timing at both grades, and the standing checks of the bench correction of 3.0.1
 # The top reads a snapshot of the routed engine's views, taken once the engine's own sign-off has run; make is
 # started again for the top so that it finds the snapshot.
 # Every sign-off run writes its figures to runs/signoff.csv.
@@ -67,8 +67,9 @@ signoff: engine-signoff
 	$(MAKE) unit-gds unit-lef
 	signoff run signoff/fme_unit.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/fme_unit_1250.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) unit-flat-timing unit-clock-skew four-state fill-latency reset-grade reset-grade-short
-	$(MAKE) bench-grade bench-grade-short bench-grade-trace
+	$(MAKE) unit-flat-timing unit-clock-skew four-state fill-latency reset-grade reset-grade-short reset-grade-two-sends \
+	  reset-grade-ring-late reset-grade-sweep
+	$(MAKE) bench-grade bench-grade-short
 	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v SCAN_CHAINS=$(ENGINE_BUILD)/scan_chains_final.txt CHECKS_BUILD=build/checks/final
 	$(MAKE) scan-shift-unit CHECKS_BUILD=build/checks/final
 	python3 scripts/clock_gates.py fme_engine $(ENGINE_BUILD)/6_final.v --expect-share 0.90

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Compare the run logs of two sign-off runs of one configuration at 888.8 ps.
 
-The base run judged the benches as they stand in tb/, the trial run judged a
-copy whose benches carry tests/bench_grade/reset_minimum.patch. At 888.8 ps the
-patch must leave every run's stimulus and checks as they were, so every log of
-the base run must equal the trial's line for line. Set aside are only the
+The base run judged release 3.0's benches (a copy of the project with
+tests/bench_grade/reset_minimum.patch reversed), the trial run judged benches
+that carry the patch (tb/, or a copy with more patches). At 888.8 ps the patch
+must leave every run's stimulus and checks as they were, so every log of the
+base run must equal the trial's line for line. Set aside are only the
 simulator's own lines of wall time, speed, processor time and memory, and the
 source line of $finish, which the patch moves: that line must name the trial
 bench's line that corresponds to the base bench's (matched by difflib over the

@@ -29,14 +29,18 @@ step engine-function signoff run signoff/fme_engine.toml --only lock,design,benc
 step unit-function signoff run signoff/fme_unit.toml --only lock,design,bench,coverage,mutants --out build/check/signoff/fme_unit
 step engine-function-1250 signoff run signoff/fme_engine_1250.toml --only lock,design,bench --out build/check/signoff/fme_engine_1250
 step unit-function-1250 signoff run signoff/fme_unit_1250.toml --only lock,design,bench --out build/check/signoff/fme_unit_1250
-# the bench correction of 3.0.1 on a copy, judged against the unpatched benches' logs above
+# the bench correction of 3.0.1: release 3.0's benches (the patch reversed on a copy) against the logs of tb/
+# above, and the 800.0 ps minimum forced back to 32 cycles
 step bench-grade-compare-self-test python3 scripts/bench_grade_compare.py --self-test
-step bench-grade-rtl make bench-grade-rtl BENCH_GRADE=build/check/bench_grade BENCH_GRADE_BASE=build/check/signoff
-step bench-grade-short make bench-grade-short BENCH_GRADE=build/check/bench_grade BENCH_GRADE_BASE=build/check/signoff
+step bench-grade-rtl make bench-grade-rtl BENCH_GRADE=build/check/bench_grade BENCH_GRADE_TRIAL=build/check/signoff
+step bench-grade-short make bench-grade-short BENCH_GRADE=build/check/bench_grade
 step four-state-rtl make four-state-rtl
 step fill-latency make fill-latency
 step reset-grade make reset-grade
 step reset-grade-short make reset-grade-short
+step reset-grade-two-sends make reset-grade-two-sends
+step reset-grade-ring-late make reset-grade-ring-late
+step reset-grade-sweep make reset-grade-sweep
 step grade-configs python3 scripts/grade_configs.py --check
 step engine-flow make flow-ci
 step spare-reach make spare-report-engine LAYOUT=build/fme_engine/3_place.odb SPARE_DIR=build/check/spares
