@@ -1,5 +1,5 @@
 # hand-off views of both levels, taken from their final databases
-HANDOFF_DIR ?= build/handoff/release-3.0
+HANDOFF_DIR ?= build/handoff/release-3.0.1
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_GRADES := 1125 1250
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach grade,$(HANDOFF_GRADES),$(foreach set,rebudgeted first,\
@@ -13,7 +13,7 @@ HANDOFF_LOAD := flow/handoff/load.tcl $(FLOW_COMMON) $(UNIT_FLOW) flow/top/corne
 HANDOFF_ENGINE_FINAL := $(ENGINE_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.spef
 HANDOFF_UNIT_FINAL := $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/6_final.spef $(UNIT_VIEWS)
 
-HANDOFF_RELEASE ?= 3.0
+HANDOFF_RELEASE ?= 3.0.1
 
 .PHONY: handoff handoff-views
 handoff: handoff-views
