@@ -13,7 +13,8 @@ spares), and C5 to C7 the faults that its runs showed. D1 and D2 are the
 findings of the review of the release 3.0 plan (a speed grade of 1.25 GHz on
 new layouts of both levels, signed off at both grades), and D3 to D7 the faults
 that its runs showed. E1 and E2 are the findings of the review of the release
-3.0.1 plan (the benches at each grade's reset minimum). The fixes are part of the Specification document and the
+3.0.1 plan (the benches at each grade's reset minimum), and E3 the fault that
+the project's reset bench showed with both resets in release 3.0.1. The fixes are part of the Specification document and the
 Interface document, and of the flow where the fault was the flow's.
 
 .. list-table::
@@ -595,9 +596,43 @@ Interface document, and of the flow where the fault was the flow's.
        have been tested at that grade, and its 33-cycle case would end "not
        seen failing" on a patched copy.
      - medium
-     - None needed, since the design does not change. The own testbench stays
-       at 800 ps as release 3.0's record (36 cycles pass, 33 fail).
-     - none new
+     - None needed for a change of the design, since the design does not
+       change. In release 3.0.1 the own testbench runs at 888.8 ps as well,
+       as 888 ps (its half period in whole ps, as the locked benches run
+       it), with the ``clk`` phase at the ring edges drifting through the
+       run, and gains the both-resets checks of E3.
+     - ``make reset-grade`` at 800.0 ps with 36 cycles and at 888.8 ps with
+       32 at both levels, and ``make reset-grade-short`` at 33 cycles at
+       800 ps (run record reset-both)
+   * - E3
+     - With both resets falling together early in a ring cycle, the ``clk``
+       side leaves reset before the ring domain's return of a request to 0
+       has crossed, takes the word held before the ring reset and reports
+       itself loaded; the shadow keeps that word until the node's resend
+       after ``ring_rst_n`` lands. At each grade's minimum the resend lands
+       first (by ``clk`` edge 46 after the rise of ``rst_n`` at 1.25 GHz and
+       43 at 1.125 GHz, against a first job start on edge 107 at the earliest
+       at full fill rate). With ``ring_rst_n`` held longer than its minimum,
+       the first jobs start on the old word: with ``rst_n`` at its minimum,
+       after 32 of 160 engine resets with ``ring_rst_n`` held 11 ring cycles
+       at 1.25 GHz and 45 of 160 with 12 at 1.125 GHz, against the Interface
+       document (section Weight update) and the Specification document
+       (section Reset of one domain), which let no job start after a reset of
+       the ``clk`` domain until the word sent after it has arrived.
+     - medium
+     - Open: a fault of the design, with no change of the RTL in release
+       3.0.1. The Interface document (section Both resets together) states
+       the behaviour, its figures and three ways to keep the old weights out
+       of the first jobs: ``rst_n`` of at least 32 ns and one ``clk`` cycle
+       when both fall together, ``ring_rst_n`` released within 8 ring cycles,
+       or a write of ``WEIGHT_CR`` and a wait for bit 1 before the first
+       job. A later stepping mends it in the design.
+     - ``make reset-grade`` (the both-resets checks pass at each grade's
+       minimum), ``make reset-grade-ring-late`` (the listed miss: with
+       ``ring_rst_n`` held 16 ring cycles every wrong check is a job on the
+       old word), ``make reset-grade-sweep`` (the limits), ``make
+       reset-grade-two-sends`` (the checks seen failing on a bad input); run
+       record reset-both
 
 Runs named above
 ----------------

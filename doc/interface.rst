@@ -390,6 +390,68 @@ cache restart from the first job and first row of an area.
 ring path and resends the reset weights to each engine. Jobs that start before
 the new word arrives use the old weights.
 
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+When ``rst_n`` and ``ring_rst_n`` fall together, the weight registers return to
+the reset weights (luma 4, Cb 2, Cr 2) and each node resends them after
+``ring_rst_n`` ends. The reset weights are in every engine's shadow once that
+resend has landed, whatever the phase of the fall. Two sequences lead there:
+
+* Where the fall lands early in a ``ring_clk`` cycle, the ``clk`` side leaves
+  reset before the ring domain's return of its request to 0 has crossed. It
+  then takes the held word on edge 4 of the release of ``rst_n``, and bit 0 of
+  ``STATUS`` reads 1 from then on. That word is the word that the node held
+  before the ring reset: the weights as the registers stood before the reset,
+  whole, never a mixture of old and reset weights, since the held word changes
+  only when a send starts and none starts while the ring domain is in reset.
+  The shadow holds that word until the resend lands. The node sends once after
+  the ring reset, and bit 1 reads 1 on edges 1 to 6 after the release of
+  ``ring_rst_n`` (section Update pending), the fewest of either sequence.
+* Otherwise the shadow stays empty until the resend, the node sends once more
+  after it, and bit 1 reads 1 on edges 1 to 9.
+
+In the project's reset bench (run record reset-both), with the fall swept across
+the ring cycle in steps of 0.1 ns, the first sequence occurs for falls up to
+1.55 ns after a ``ring_clk`` edge at 1.25 GHz with ``rst_n`` at its minimum of
+36 cycles, and up to 2.65 ns after one at 1.125 GHz with 32 cycles, where the
+``clk`` phase at the ring edge also matters. There the resend lands 41 to 42
+``clk`` cycles after the capture of the old word at 1.25 GHz and 37 to 39 at
+1.125 GHz. A longer ``rst_n`` narrows the window: with both resets falling
+together, ``rst_n`` of 38 cycles at 1.25 GHz and 35 at 1.125 GHz left no fall in
+it in that bench. A ``rst_n`` pulse of at least 32 ns and one ``clk`` cycle
+(41 cycles at 1.25 GHz, 38 at 1.125 GHz) outlasts the ring reset's return of the
+request, since ``ring_rst_n`` takes effect on the fourth ``ring_clk`` edge after
+the fall at the latest, and the one cycle covers a synchronizer that misses its
+first edge.
+
+A job needs its window rows written again after ``rst_n`` (section Fill beats).
+With fill beats at the full rate from the first cycle that the ports allow, and
+a first job that needs only rows 0 to 15, a job started on ``clk`` edge 107
+after the rise of ``rst_n`` at the earliest at an engine's ports, and on edge
+109 at the unit's, at both grades. With both pulses at their minimum the resend
+lands by ``clk`` edge 46 after the rise of ``rst_n`` at 1.25 GHz and by edge 43 at
+1.125 GHz, at least 61 cycles before that, so no job starts on the old word.
+
+If ``ring_rst_n`` stays low for longer than its minimum, the resend comes
+correspondingly later, and after a fall in the window above the first jobs can
+start on the old word: with ``rst_n`` at its minimum, in 32 of 160 engine resets
+with ``ring_rst_n`` held 11 ring cycles or more at 1.25 GHz and in 45 of 160 with
+12 or more at 1.125 GHz. This contradicts section Weight update and the
+Specification document (section Reset of one domain), which let no job start
+after a reset of the ``clk`` domain until the word sent after it has arrived. It
+is a fault of the design, listed open in the README (design review E3); this
+release changes no RTL for it. Until it is mended, keep the old weights out of
+the first jobs after both resets in one of these ways:
+
+* hold ``rst_n`` low for at least 32 ns and one ``clk`` cycle (41 cycles at
+  1.25 GHz, 38 at 1.125 GHz) when both resets fall together;
+* release ``ring_rst_n`` no later than 8 ring cycles after it fell when
+  ``rst_n`` is at its minimum (the bench found no job on the old word up to 10
+  cycles at 1.25 GHz and 11 at 1.125 GHz);
+* write ``WEIGHT_CR`` after both resets and release the first job once bit 1
+  reads 0 in every engine, as for any change of the weights.
+
 Shared resources
 ----------------
 

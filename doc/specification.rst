@@ -940,6 +940,17 @@ Y 4, Cb 2 and Cr 2 in releases 1.1 and 2.0, Y 4, Cb 1 and Cr 1 in release 1.0), 
 the ring path and leaves the ``clk`` domain running. When the reset ends each engine node sends the reset weights. Jobs
 that start before the word arrives use the old weights.
 
+Both resets together end with the reset weights in every shadow, but where
+they fall early in a ``ring_clk`` cycle the ``clk`` side leaves reset before
+the ring reset's return of the request to 0 has crossed, takes the held word
+from before the reset and reports itself loaded until the resend lands. With
+both pulses at their minimum the resend lands long before a job can start,
+since the first job needs its window rows written again; with ``ring_rst_n``
+held longer, the first jobs can start on the old word, against the rule above
+that no job starts until the word sent after the reset has arrived. The
+Interface document (section Both resets together) gives the figures and the
+ways around it, and design review E3 lists it as an open fault of the design.
+
 A reset of the ``clk`` domain changes the counters in one step that is not a
 Gray step, so a ring read that falls within a few ring cycles of that reset can
 return a mixed count. The next read is correct.
