@@ -589,7 +589,12 @@ Interface document, and of the flow where the fault was the flow's.
        888.8 ps equals the unpatched one), ``make bench-grade-short`` (the
        copy forced to 32 cycles at 800 ps fails the same two runs on the same
        lines, its logs equal to the unpatched ones) and ``make
-       bench-grade-trace`` (both runs traced at 32 and 36 cycles)
+       bench-grade-trace`` (both runs traced at 32 and 36 cycles); in
+       release 3.0.1 the patch is applied in ``tb/``, and its release run
+       (run record release, a clean clone of a82b88b) ends in SIGNOFF PASS in
+       all four configurations with no pending row, with release 3.0's
+       benches (the patch reversed) giving equal logs at 888.8 ps and
+       failing the same two runs at 800 ps
    * - E2
      - The project's own reset testbench refuses 888.8 ps, since 8 ns is not
        a whole number of its periods, so a change of the design could not
@@ -603,7 +608,8 @@ Interface document, and of the flow where the fault was the flow's.
        run, and gains the both-resets checks of E3.
      - ``make reset-grade`` at 800.0 ps with 36 cycles and at 888.8 ps with
        32 at both levels, and ``make reset-grade-short`` at 33 cycles at
-       800 ps (run record reset-both)
+       800 ps (run record reset-both; repeated in the release run of 3.0.1,
+       run record release)
    * - E3
      - With both resets falling together early in a ring cycle, the ``clk``
        side leaves reset before the ring domain's return of a request to 0
@@ -640,13 +646,14 @@ Runs named above
 The engine bench is ``tb/fme_engine_tb.sv`` and the unit bench is
 ``tb/fme_unit_tb.sv``. Every run checks each result against the reference
 model and fails on a watchdog if the unit hangs. All twelve runs of each bench
-pass in the sign-off command's bench check (Verilator) and in four-state
-simulation at 1.125 GHz. At 1.25 GHz the engine bench's run test=reset_both
-(seed 11) and the unit bench's run test=reset_weights (seed 10) hold ``rst_n``
-for 32 cycles, below the minimum of that grade, and are listed as misses of
-its configurations (D1, E1). The corrected benches of release 3.0.1
-(``tests/bench_grade/reset_minimum.patch``) hold it for each grade's minimum
-and pass both runs at 800 ps on a copy (run record bench-grade).
+pass in the sign-off command's bench check (Verilator) at both grades and in
+four-state simulation at 1.125 GHz. In release 3.0 the engine bench's run
+test=reset_both (seed 11) and the unit bench's run test=reset_weights (seed
+10) held ``rst_n`` for 32 cycles, below the minimum of the 1.25 GHz grade, and
+were listed as misses of its configurations (D1, E1). The benches of release
+3.0.1 (``tests/bench_grade/reset_minimum.patch`` applied) hold it for each
+grade's minimum and pass both runs at 800 ps (run records bench-grade and
+release).
 
 .. list-table::
    :header-rows: 1

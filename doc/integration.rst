@@ -37,13 +37,20 @@ with the committed one of release 1.1. The netlists, parasitics, timing views,
 GDS and constraint files are release 3.0's own. Releases 2.0 and 2.1 are
 rebuilt from their own commits.
 
+Release 3.0.1 signs off the layouts of release 3.0 at both grades with the
+testbenches corrected to each grade's minimum length of ``rst_n``. Nothing
+that the chip receives changes: the hand-off views are release 3.0's (section
+Hand-off views), and both grades end in SIGNOFF PASS (run record release).
+
 Each figure below names the run that gave it. eng-21 is the engine layout of
 release 3.0 and unit-23 the top built around it, both closed at 1.25 GHz.
 Figures marked release 3.0 sign-off come from the sign-off command on those
 layouts in the release run. unit-18 and unit-19 are earlier tops of release 3.0
 around eng-21. eng-18 and unit-14 are the layouts of release 2.0, closed at
 1.125 GHz, and their figures stand only where release 3.0 has none of its own.
-Figures marked hand-off come from ``make handoff`` on release 2.0.
+Figures marked hand-off come from ``make handoff`` on release 2.0. The
+release run of 3.0.1 (run record release) gave the same figures as release
+3.0's, but for the power at 1.25 GHz in its fourth significant digit.
 
 Speed grades
 ------------
@@ -100,6 +107,17 @@ reset (Specification document, section Minimum lengths). A reset generator
 that holds ``rst_n`` for 36 cycles of the running ``clk`` meets the minimum of
 both grades. ``ring_rst_n`` keeps its minimum of 4 ``ring_clk`` cycles.
 
+Where the reset generator drops both resets together, the first jobs can use
+the weights from before the reset if ``ring_rst_n`` stays low much longer
+than ``rst_n``: with ``rst_n`` at its minimum, from 11 ring cycles at 1.25 GHz
+and 12 at 1.125 GHz (Interface document, section Both resets together; an
+open fault of the design, design review E3). A reset generator that holds
+``rst_n`` low for at least 32 ns and one ``clk`` cycle whenever both fall
+together (41 cycles at 1.25 GHz, 38 at 1.125 GHz), or that releases
+``ring_rst_n`` within 8 ring cycles, avoids it; so does software that writes
+``WEIGHT_CR`` after the reset and waits for bit 1 of every engine's ``STATUS``
+to read 0 before the first job.
+
 The clock generator gives ``clk`` at the period of the grade. Its jitter must
 fit in the 27 ps setup and 8 ps hold uncertainty at both grades (section
 Clock).
@@ -111,12 +129,12 @@ Sign-off and hand-off
 sign-off of both grades on it. The configurations of the 1.25 GHz grade hold
 the limits of that grade (``clk`` and the crossing bound at 0.8 ns, and the
 SRAM power figures of section Power) and run the testbenches with ``clk`` at
-800 ps. Two bench runs hold ``rst_n`` for 32 cycles, below the
-minimum of the 1.25 GHz grade, and are listed as misses of that grade's
-configurations alone. They pass at 1.125 GHz (Design review document, D1 and
-E1). Release 3.0.1 corrects the benches so that each holds ``rst_n`` for its
-grade's minimum; on a copy of the project every run then passes at both
-grades. The layouts and hand-off views do not change with it.
+800 ps. In release 3.0 two bench runs held ``rst_n`` for 32 cycles, below
+the minimum of the 1.25 GHz grade, and were listed as misses of that grade's
+configurations (Design review document, D1 and E1). Release 3.0.1 corrects the
+benches so that each holds ``rst_n`` for its grade's minimum, and all four
+configurations end in SIGNOFF PASS with no listed miss (run record release).
+The layouts and hand-off views do not change with it.
 
 ``make handoff`` writes one set of layouts, abstracts, netlists, parasitics
 and engine timing views, which serves both grades, and the constraint files of
@@ -125,12 +143,19 @@ both grades. Section Hand-off views lists the files.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 3.0 into
-``build/handoff/release-3.0/`` from the final databases of both levels. It
+``make handoff`` writes the views of release 3.0.1 into
+``build/handoff/release-3.0.1/`` from the final databases of both levels. It
 first checks that the top was built with the engine views that it hands off,
 and ends with ``MANIFEST.txt``, which gives the release and the source and
 checksum of each file. The sign-off of each level checks that its abstract
 equals that of release 1.1.
+
+The views of release 3.0.1 are those of release 3.0. In the release run of
+3.0.1 (run record release) 37 of the 40 files equalled release 3.0's byte for
+byte. The two GDS files differed only in the dates of their records (the
+layouts compare equal), and ``MANIFEST.txt`` in the release name and those two
+checksums. The testbenches, the only files that changed, are not part of the
+hand-off.
 
 .. list-table::
    :header-rows: 1

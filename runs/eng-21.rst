@@ -74,7 +74,7 @@ SLVT share                     4.1%            9.0%            9.7%
 =============================  ==============  ==============  ==============
 
 Sign-off of eng-21 at both grades, before the release run (the release run's
-figures are in ``runs/release.rst``):
+figures are in ``runs/release-3.0.rst``):
 
 =============================  =====================  =====================
 Figure                         1.125 GHz              1.25 GHz

@@ -1,152 +1,104 @@
-Release 3.0: hand-off run from a clean checkout
-===============================================
+Release 3.0.1: hand-off run from a clean checkout
+=================================================
 
-``make signoff`` was run once in a fresh clone of commit 54f038e, with an
-empty build folder and an environment holding only ``PATH`` and an empty
-``HOME``. It built both levels once at the 1.25 GHz grade (engine from
-synthesis to GDS and its views, the snapshot of its views, the top to GDS),
-signed off each level at both grades, and ran the project's scripts, with the
-flat timing of both grades. It took 88 minutes 10 seconds and ended with exit
-status 0::
+Release 3.0.1 signs off the layouts of release 3.0 (eng-21, unit-23) at both
+grades with the benches corrected to each grade's ``rst_n`` minimum
+(``tests/bench_grade/reset_minimum.patch`` applied in ``tb/``, which equals the
+lock; no ``tb/pending``). No RTL, constraint, flow or layout changed from 3.0.
+
+``make signoff`` was run once in a fresh clone of commit a82b88b, with an empty
+build folder and an environment holding only ``PATH`` and an empty ``HOME``.
+It built both levels once at the 1.25 GHz grade, signed off each level at both
+grades, and ran the project's scripts. It took 100 minutes 42 seconds (6,042 s)
+and ended with exit status 0::
 
   SIGNOFF PASS fme_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
-  SIGNOFF OPEN fme_engine_1250 (not signed off): 25 passed; open: bench, coverage, mutants,
-  gatesim; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS fme_engine_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
   SIGNOFF PASS fme_unit: 30 passed; not applicable: frozen, antenna, faults, record
-  SIGNOFF OPEN fme_unit_1250 (not signed off): 25 passed; open: bench, coverage, mutants,
-  gatesim, levels; not applicable: frozen, antenna, faults, record
+  SIGNOFF PASS fme_unit_1250: 30 passed; not applicable: frozen, antenna, faults, record
 
-The open items of the 1.25 GHz grade are the rows of ``tb/pending``: the
-engine bench's run test=reset_both (seed 11) and the unit bench's run
-test=reset_weights (seed 10) hold ``rst_n`` for 32 cycles, 25.6 ns at 800 ps,
-below the grade's minimum of 36 cycles, and the coverage, mutant and
-gate-level checks need every run to pass. The top's ``levels`` check is open
-because the engine's run at the same grade is (design review D1). Every other
-check passed at both grades, among them the two rebuilt checks: each level's
-abstract equals the committed one in ``views/``. The run was started once
-before on the same commit and stopped in the top's first sign-off when the
-disk of the machine filled with the scratch folders of earlier runs. Those
-were removed, and the run was started again from an empty build folder.
+``make handoff`` in the same clone then wrote ``build/handoff/release-3.0.1``
+in 137 s, exit status 0.
 
-Every sign-off recorded its figures. ``runs/signoff.csv`` came out with the
-rows of the four configurations, and the ECO configurations' rows of release
-2.1 were taken out of it afterwards. The layouts (DEF), abstracts and flat
-timing reports equal those of the runs on main (eng-21 and unit-23), and so do
-the figures of the README.
+What moved against release 3.0
+------------------------------
 
-Sign-off figures
-----------------
+Every figure of the four reports (182 figures each at 1.125 GHz, 174 at
+1.25 GHz, compared value for value with the reports of release 3.0's run) is
+equal, except:
 
-=================================  ======================  ======================
-Figure                             1.125 GHz               1.25 GHz
-=================================  ======================  ======================
-Engine setup, func at SS           +111.0 ps               +22.2 ps
-Engine setup, shift at SS          +483.7 ps               +394.9 ps
-Engine hold, FF (both modes)       +4.6 ps                 +4.6 ps
-Engine power, workload at TT       70.27 mW                77.83 mW
-Engine static drop, worst rail     0.49%                   0.54%
-Top setup, func at SS              +131.2 ps               +42.4 ps
-Top setup, shift at SS             +130.6 ps               +41.8 ps
-Top hold, FF (both modes)          +6.4 ps                 +6.4 ps
-Unit power, throughput at TT       284.1 mW                314.6 mW
-Top static drop, worst rail        1.52% (VDD 1.32%)       1.68% (VDD 1.46%)
-Mutants, all and control           engine 27/30, 20/20;    (open, see above)
-                                   unit 28/30, 19/20
-Coverage, lines and branches       100%, 100% both levels  (open, see above)
-=================================  ======================  ======================
+* the 1.25 GHz configurations now have figures for coverage (lines and
+  branches 100% at both levels) and mutants (engine 27 of 30 and 20 of 20,
+  unit 28 of 30 and 19 of 20, the survivors of 1.125 GHz: engine 5, 16, 29,
+  unit 21, 30, 109), which were open in release 3.0;
+* power at 1.25 GHz: engine 77.8252 to 77.8275 mW, unit 314.612 to 314.622 mW
+  (``runs/signoff.csv``). Its activity comes from the benches' workload runs
+  at 800 ps, whose resets the correction changes (the first reset of a run is
+  drawn from 36 cycles up). The README's 77.83 and 314.6 mW stay;
+* the simulators' wall times.
 
-Flat timing of both levels, per instance (worst of the four engines), from
-the release run's reports:
+The final DEFs of both levels equal release 3.0's byte for byte, and so do the
+flat timing reports of both grades.
 
-=============================  =========  =========  =========  =========
-Figure (ps)                    SS 1.125   SS 1.25    FF 1.125   FF 1.25
-=============================  =========  =========  =========  =========
-Inside the engines, setup      +105.8     +17.0      +398.1     +309.3
-Inside the engines, hold       +16.2      +16.2      +5.2       +5.2
-Engine inputs, setup           +408.1     +319.3     +633.8     +545.0
-Engine outputs, setup          +294.5     +205.7     +546.9     +458.1
-Spine, setup                   +130.9     +42.1      +269.9     +181.1
-Spine, hold                    +22.7      +22.7      +5.4       +5.4
-Top inputs, setup / hold       +136.2     +47.4      +264.7     +175.8
-                               / +30.9    / +30.9    / +5.4     / +5.4
-Top outputs, setup / hold      +150.6     +61.8      +273.2     +184.4
-                               / +149.9   / +149.9   / +56.7    / +56.7
-=============================  =========  =========  =========  =========
+Hand-off
+--------
 
-These are func mode figures. In shift mode the worst flat hold at the top's
-outputs is +35.2 ps at FF and at the engines' outputs +9.6 ps.
+Of the 40 files of ``release-3.0.1``, 37 equal those of ``release-3.0`` byte
+for byte: abstracts, netlists, parasitics, the engine's timing views, the
+constraint files of both grades and modes, the flat timing and clock reports
+and the scan chain files. The other three differ:
+
+* ``fme_engine.gds`` and ``fme_unit.gds``, in 1,020 and 1,182 bytes of the
+  same length: the dates in the GDS records. ``strmcmp`` finds the two
+  layouts of each level equal (exit 0; it exits 1 on the engine's GDS against
+  the unit's);
+* ``MANIFEST.txt``: the release name and the checksums of the two GDS files.
+
+The hand-off carries no bench, so the corrected benches are not among its
+files; they are in ``tb/`` of the release commit.
 
 Project scripts
 ---------------
 
-The project's scripts on the release layouts printed::
+The project's scripts on the release layouts printed what release 3.0's did
+(run record release-3.0: insertion 478.1 and 309.4 ps, derated skew 75.9 and
+52.4 ps, four-state, scan shift of 8 and 36 chains, gated shares 0.981 and
+0.975, SLVT 9.7% and 5.4%, spare reach, the removed-group trial failing, 1,494
+and 1,026 hold buffers, the fill latency in all twelve runs), and besides:
 
-  insertion_ps 478.1 limit 595.0
-  skew_derated_ps 75.9 limit 100.0 (common to 140.1 ps late, 123.7 early)
-  insertion_ps 309.4 limit 595.0
-  skew_derated_ps 52.4 limit 100.0 (common to 84.6 ps late, 74.2 early)
-  four_state fme_engine: pass, 878 clk and 97 ring_clk samples without X
-  four_state fme_unit: pass, 878 clk and 97 ring_clk samples without X
-  reset_grade fme_engine: pass, 1440 resets, 1440 reads
-  reset_grade fme_unit: pass, 2880 resets, 5760 reads
-  reset_grade fme_engine: fail, 64 of 1440 reads wrong, 0 bench errors
-  reset_grade fme_engine, 33 cycles: failed as expected
-  reset_grade fme_unit: fail, 256 of 5760 reads wrong, 0 bench errors
-  reset_grade fme_unit, 33 cycles: failed as expected
-  scan: pass, 8 chains, 9921 flops, 1658 shift cycles at 10 ns
-  scan: pass, 36 chains, 42233 flops, 1658 shift cycles at 10 ns
-  fme_engine: with the spare flops as ungated, gated flops 9737 of 9921, share 0.981
-  fme_unit: with its blocks and every spare flop as ungated, gated flops 41195 of 42233, share 0.975
-  fme_engine: SLVT 9.7% against at most 25%
-  fme_unit: SLVT 5.4% against at most 25%
-  spares: 42 groups, 42 complete, 589 cells, worst reach 25.8 um (...), 0 of 9878 registers over 30 um, PASS
-  spares: 36 groups, 36 complete, 505 cells, worst reach 20.8 um (...), 0 of 2512 registers over 30 um, PASS
-  hold buffers: 1494 in total, report build/fme_engine/reports/hold_buffers.rpt
-  hold buffers: 1026 in total, report build/fme_unit/reports/hold_buffers.rpt
+* the reset bench at each grade's minimum (run record reset-both), equal line
+  for line to the runs recorded there::
 
-The fill latency check passed in all twelve runs of the unit bench: every one
-of 43,971 beats was written on edge 4 in all four engines. The removed-group
-trial of the spare report failed as it must (34.3 um with spare_00 removed).
+    reset_grade fme_engine: pass, 1600 resets, 1600 reads, 2304 both-reset checks    (800 ps, 36)
+    reset_grade fme_unit: pass, 3200 resets, 6400 reads, 16879 both-reset checks     (800 ps, 36)
+    reset_grade fme_engine: pass, 1600 resets, 1600 reads, 2327 both-reset checks    (888.8 ps, 32)
+    reset_grade fme_unit: pass, 3200 resets, 6400 reads, 17027 both-reset checks     (888.8 ps, 32)
+    reset_grade fme_engine, engine_short: failed as expected
+    reset_grade fme_unit, unit_short: failed as expected
+    reset_grade fme_engine, engine_two_sends: failed as expected
+    reset_grade fme_engine, engine_two_sends_1125: failed as expected
+    listed miss, fme_engine engine_ring_late: 32 jobs started on the word from before the reset
+    listed miss, fme_engine engine_ring_late_1125: 47 jobs started on the word from before the reset
+    listed miss, fme_unit unit_ring_late: 122 jobs started on the word from before the reset
 
-``make handoff`` in the same clone then wrote ``build/handoff/release-3.0``
-with the constraints of both grades and their comparison against the
-project's constraints, and ended with exit status 0.
+  and the table of ``reset-grade-sweep``, equal to run record reset-both's;
+* the bench-grade checks::
 
-Compared with the README
-------------------------
+    tb/fme_engine_tb.sv: OK                    (release 3.0's benches by the reversed patch)
+    tb/fme_unit_tb.sv: OK
+    fme_engine: all 108 run logs equal line for line
+    fme_unit: all 108 run logs equal line for line
+    bench-grade: pass
+    fme_engine_1250 forced to 32: all 12 run logs equal line for line
+    fme_unit_1250 forced to 32: all 12 run logs equal line for line
+    bench-grade-short: the two runs fail as before the correction
 
-Each row of the README's table of targets and measured results against the
-output of this run that gives it. Every value is equal.
+  At 888.8 ps every log of the bench and of both netlists of release 3.0's
+  benches equals the release run's own (12 bench and 96 netlist logs a
+  level). At 800 ps the benches forced to 32 cycles and release 3.0's benches
+  fail test=reset_both (seed 11) of the engine and test=reset_weights (seed
+  10) of the unit on the lines of ``tests/bench_grade/short_failures.txt``,
+  pass every other run, and their logs are equal.
 
-=================================  ==============================================  =========
-README row                         Output of the release run                       Equal
-=================================  ==============================================  =========
-Main clock, setup at SS            signoff/*/report.json setup_slack_func_SS,      yes
-                                   flat_func_SS_*.txt
-Hold at FF                         report.json hold_slack_ns, flat_func_FF_*.txt   yes
-Ring clock                         report.json slack and crossings checks          yes
-Modes                              report.json setup_slack_shift_SS                yes
-Full scan                          scan: pass lines, scan_chains_final.txt         yes
-Clock gating throughout            scripts/clock_gates.py lines                    yes
-Top I/O budgets                    flat_func_SS_*.txt, flat_func_FF_*.txt          yes
-                                   (top_ports)
-Fill latency                       fill_latency: pass lines of twelve runs         yes
-Minimum ``rst_n``                  reset_grade lines                               yes
-Insertion, skew                    clock_skew_SS.txt, clock_skew_FF.txt            yes
-Layers                             report.json routing check                       yes
-SLVT share                         scripts/vt_cells.py lines                       yes
-Throughput                         report.json bench figures (30.12, 120.6)        yes
-Static IR drop                     report.json ir items                            yes
-Power                              report.json power items                         yes
-Outlines, abstracts                report.json goals and rebuilt checks            yes
-Cells                              scripts/vt_cells.py lines (51,483 and 11,903)   yes
-Spare groups, reach                spares: lines                                   yes
-Hold buffers by class              hold buffers: lines of both levels              yes
-DRC, LVS, router markers           report.json drc, lvs and routing checks         yes
-Coverage, mutants                  report.json of fme_engine and fme_unit          yes
-=================================  ==============================================  =========
-
-The engine's, spine's and unit's cell counts are those of the final netlists
-(51,483, 11,903 and 217,835 as placed). Not part of this run: the pictures in
-``runs/`` and the sort of the first placement, which come from the runs on
-main (eng-19, eng-21, unit-23).
+Every sign-off recorded its figures; ``runs/signoff.csv`` is the file that
+this run wrote.

@@ -50,7 +50,7 @@ eng-13,2026-12-25,fme_engine,route,8.5,0.0,7.3,0,0,56090,18331.6,extracted at SS
 unit-08,2026-12-25,fme_unit,final,47.2,0.0,8.4,0,0,12238,,bump grid centred on the die (63 VDD and 56 VSS bumps); eng-11 views; drop 1.81% VSS and 1.47% VDD
 unit-09,2026-12-25,fme_unit,final,42.4,0.0,8.9,0,0,12078,,eng-12 views; the balance loop stopped at half a delay step
 unit-10,2026-12-25,fme_unit,final,85.3,0.0,8.1,0,0,12113,,eng-13 views; flat insertion 560.4 ps and skew 26.5 ps nominal and 65.2 ps derated at SS; SIGNOFF PASS
-eng-14,2026-12-25,fme_engine,route,12.5,0.0,7.6,0,0,51484,17841.5,clock gating throughout (334 gates, 98.6% of flops); chains restitched by leaf; skew 27.7 ps failed the clock measure until the trim took gates as leaves (20.8 ps); sign-off failed gate simulation test held (inferred gates open in test mode)
+eng-14,2026-12-25,fme_engine,route,12.5,0.0,7.6,0,0,51484,17841.5,clock gating throughout (334 gates; 98.6% of flops); chains restitched by leaf; skew 27.7 ps failed the clock measure until the trim took gates as leaves (20.8 ps); sign-off failed gate simulation test held (inferred gates open in test mode)
 eng-15,2026-12-25,fme_engine,cts,27.1,0.0,6.2,,,,,inferred gates on scan_en; 56 sibling groups regrouped by place; 799 scan hops between leaves
 eng-15,2026-12-25,fme_engine,grt,23.2,0.0,-7.8,0,,,,before repair at global route; 1.6% of the die above 100% of routing capacity
 eng-15,2026-12-25,fme_engine,route,9.0,0.0,8.7,0,0,51491,17817.4,extracted at SS and FF; insertion 198.8 ps and skew 22.4 ps at SS; 3247 hold buffers; sign-off passed all but record (figures of eng-13)
@@ -91,3 +91,7 @@ release-3.0,2026-12-26,fme_engine,final,17.0,0.0,5.2,0,0,51483,,make signoff fro
 release-3.0,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,same clean run; same layouts as unit-23; SIGNOFF PASS at 1.125 GHz (+130.6 ps); SIGNOFF OPEN at 1.25 GHz (+41.8 ps) on the tb/pending rows and levels; make handoff wrote release-3.0 with both grades
 bench-grade,2026-12-26,fme_engine,function,,,,,,,,release 3.0 layouts; benches patched to each grade's rst_n minimum (tests/bench_grade/reset_minimum.patch) on a copy; design bench coverage mutants gatesim pass at 888.8 and 800 ps; 108 logs at 888.8 ps equal the unpatched; forced to 32 cycles fails test=reset_both seed 11 as before
 bench-grade,2026-12-26,fme_unit,function,,,,,,,,same copy; design bench coverage mutants gatesim pass at 888.8 and 800 ps; 108 logs at 888.8 ps equal the unpatched; forced to 32 cycles fails test=reset_weights seed 10 on E0 and E1 as before
+reset-both,2026-12-26,fme_engine,function,,,,,,,,project reset bench at each grade's minimum (36 cycles at 800 ps; 32 at 888.8 ps run as 888 ps) with both-resets checks: pass; pre-reset word taken at falls up to 1.55 / 2.65 ns after a ring edge; resend 41-42 / 37-39 clk cycles later; first job on clk edge 107; ring_rst_n held 11 / 12 ring cycles: jobs on the pre-reset word (design review E3)
+reset-both,2026-12-26,fme_unit,function,,,,,,,,same bench at the unit: pass at both minimums; first job on clk edge 109; with ring_rst_n held 11 ring cycles at 800 ps 80 jobs on the pre-reset word
+release-3.0.1,2026-12-26,fme_engine,final,17.0,0.0,5.2,0,0,51483,,make signoff from a clean clone of a82b88b with empty build and HOME (100 min 42 s); same layout as eng-21; benches at each grade's rst_n minimum; SIGNOFF PASS at 1.125 GHz and 1.25 GHz
+release-3.0.1,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,same clean run; same layouts as unit-23; SIGNOFF PASS at both grades; power at 1.25 GHz 314.622 mW (314.612 in 3.0: the benches' activity); make handoff wrote release-3.0.1: 37 of 40 files equal to 3.0's and the GDS differ in dates only

@@ -22,7 +22,7 @@ fme_engine_1250,exceptions,10
 fme_engine_1250,hold_slack_ns,0.004569
 fme_engine_1250,max_delays_ns,0.8
 fme_engine_1250,period_ns,0.8
-fme_engine_1250,power_mw,77.8252
+fme_engine_1250,power_mw,77.8275
 fme_engine_1250,setup_slack_ns,0.022157
 fme_engine_1250,synth_cells,46557
 fme_engine_1250,timed_endpoints,43392
@@ -50,7 +50,7 @@ fme_unit_1250,exceptions,10
 fme_unit_1250,hold_slack_ns,0.006441
 fme_unit_1250,max_delays_ns,0.8
 fme_unit_1250,period_ns,0.8
-fme_unit_1250,power_mw,314.612
+fme_unit_1250,power_mw,314.622
 fme_unit_1250,setup_slack_ns,0.04182
 fme_unit_1250,synth_cells,6618
 fme_unit_1250,timed_endpoints,13280
