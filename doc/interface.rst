@@ -435,9 +435,10 @@ lands by ``clk`` edge 46 after the rise of ``rst_n`` at 1.25 GHz and by edge 43 
 
 If ``ring_rst_n`` stays low for longer than its minimum, the resend comes
 correspondingly later, and after a fall in the window above the first jobs can
-start on the old word: with ``rst_n`` at its minimum, in 32 of 160 engine resets
-with ``ring_rst_n`` held 11 ring cycles or more at 1.25 GHz and in 45 of 160 with
-12 or more at 1.125 GHz. This contradicts section Weight update and the
+start on the old word. With ``rst_n`` at its minimum and ``ring_rst_n`` held 11
+ring cycles at 1.25 GHz, the first job started on it after 32 of 160 engine
+resets, and with 12 ring cycles at 1.125 GHz after 45 of 160: after every
+reset in which the old word was taken. This contradicts section Weight update and the
 Specification document (section Reset of one domain), which let no job start
 after a reset of the ``clk`` domain until the word sent after it has arrived. It
 is a fault of the design, listed open in the README (design review E3); this
