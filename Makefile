@@ -23,6 +23,7 @@ include flow/top/top.mk
 include tools/handoff.mk
 include tools/spares.mk
 include tests/bench_grade/bench_grade.mk
+include eco/sources.mk
 
 # stages
 engine-synth: $(ENGINE_BUILD)/synth/synth.v
