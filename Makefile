@@ -24,6 +24,7 @@ include tools/handoff.mk
 include tools/spares.mk
 include tests/bench_grade/bench_grade.mk
 include eco/sources.mk
+include tools/eco.mk
 
 # stages
 engine-synth: $(ENGINE_BUILD)/synth/synth.v
