@@ -14,8 +14,11 @@ findings of the review of the release 3.0 plan (a speed grade of 1.25 GHz on
 new layouts of both levels, signed off at both grades), and D3 to D7 the faults
 that its runs showed. E1 and E2 are the findings of the review of the release
 3.0.1 plan (the benches at each grade's reset minimum), and E3 the fault that
-the project's reset bench showed with both resets in release 3.0.1. The fixes are part of the Specification document and the
-Interface document, and of the flow where the fault was the flow's.
+the project's reset bench showed with both resets in release 3.0.1, which
+release 3.1 closes. F1 to F3 are the findings of the review of the release 3.1
+plan (section Review of the release 3.1 plan). The fixes are part of the
+Specification document and the Interface document, and of the flow where the
+fault was the flow's.
 
 .. list-table::
    :header-rows: 1
@@ -626,19 +629,90 @@ Interface document, and of the flow where the fault was the flow's.
        (section Reset of one domain), which let no job start after a reset of
        the ``clk`` domain until the word sent after it has arrived.
      - medium
-     - Open: a fault of the design, with no change of the RTL in release
-       3.0.1. The Interface document (section Both resets together) states
-       the behaviour, its figures and three ways to keep the old weights out
-       of the first jobs: ``rst_n`` of at least 32 ns and one ``clk`` cycle
-       when both fall together, ``ring_rst_n`` released within 8 ring cycles,
-       or a write of ``WEIGHT_CR`` and a wait for bit 1 before the first
-       job. A later stepping mends it in the design.
+     - Closed in release 3.1, a metal stepping of release 3.0. A
+       synchronizer brings the ring domain's reset into ``clk``, and the
+       sequencer's round start takes a job gate that it clears, so no job
+       starts on a word from before a ring reset (Specification document,
+       section Ring node; F1 to F3). Open in releases 3.0 and 3.0.1, which
+       change no RTL for it. For them the Interface document (section Both
+       resets together) states the behaviour, its figures and three ways to
+       keep the old weights out of the first jobs: ``rst_n`` of at least
+       32 ns and one ``clk`` cycle when both fall together, ``ring_rst_n``
+       released within 8 ring cycles, or a write of ``WEIGHT_CR`` and a wait
+       for bit 1 before the first job.
      - ``make reset-grade`` (the both-resets checks pass at each grade's
-       minimum), ``make reset-grade-ring-late`` (the listed miss: with
-       ``ring_rst_n`` held 16 ring cycles every wrong check is a job on the
-       old word), ``make reset-grade-sweep`` (the limits), ``make
+       minimum), ``make reset-grade-ring-late`` (the listed miss of release
+       3.0.1: with ``ring_rst_n`` held 16 ring cycles every wrong check is a
+       job on the old word), ``make reset-grade-sweep`` (the limits), ``make
        reset-grade-two-sends`` (the checks seen failing on a bad input); run
-       record reset-both
+       record reset-both. For release 3.1, the project's reset bench on the
+       patched copy, both resets with the fall swept across the ring cycle
+       and ``ring_rst_n`` at its minimum and held longer, with no job on a
+       word from before the reset; run record reset-31
+
+Review of the release 3.1 plan
+------------------------------
+
+Release 3.1 closes E3 as a metal stepping of release 3.0's routed layouts,
+made from their spare cells (Specification document, section Ring node). Its
+plan was checked by reading, with cases worked through it, against the RTL of
+the ring node, sequencer, resets and ring, the reset sections of the Interface
+and Specification documents, the constraints' crossing bound and the locked
+benches' weight rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The synchronizer's two stages are spare flops of two groups about
+       25 um apart, each on its own spare clock gate, so the hop between them
+       is a transfer without logic between two gates' trees, the class that
+       needed the engine's functional hold buffers before release 2.0. At FF
+       the SDFHx1 clock-to-output is about 27.5 ps derated. Against up to
+       5 ps of hold requirement, 8 ps of uncertainty and about 5 ps of derate
+       on the clock path that is not common, that leaves about 11 ps less the
+       second stage's late arrival, and a late arrival of 15 ps, inside the
+       engine's nominal skew of 25 ps, gives about -4 ps. The ECO can add no
+       cell to repair it.
+     - medium
+     - The stage pair is taken from release 3.0's clock arrivals, and the hop
+       runs through one spare inverter, which the second stage needs anyway
+       because it takes the first stage's inverted output.
+     - run record eco-31: the pair's clock arrivals and the hop's hold slack
+       at FF before routing and after; hold at FF in all four ECO sign-off
+       configurations
+   * - F2
+     - ``ID`` 0xF3E4 cannot be made by release 2.1's cone, which ORs a term
+       into the D net of a read-data bit and so can only set bits. From
+       0xF3E3, 0xF3E4 also clears bits 0 and 1, so built that way a read
+       returns 0xF3E7 and the patched benches fail. Masking the two bits
+       needs two more D nets and about 14 cells, against the 8 NAND2 and
+       NOR2 of the two spine groups that release 2.1 used.
+     - medium-low
+     - ``ID`` reads 0xF3E7: bit 2 alone is set, by release 2.1's cone on
+       ``ring_out[2]`` of the spine's ring hop.
+     - the patched unit bench's five ``ID`` reads and the project's reset
+       bench at the unit; at the top, the cells and rerouted nets of run
+       record eco-31 against the count made before the run
+   * - F3
+     - The job gate is a flop behind the synchronizer, so the stall begins
+       one ``clk`` edge after the synchronizer's output first reads 1. A job
+       that is ready in that cycle starts on the next edge on the old word,
+       which a check of "no job after the ring reset is seen" that probes the
+       synchronizer would report.
+     - low
+     - The stall begins at the gate's clear. The Interface document (section
+       Resets) and the reset bench take that edge as the start, and a job
+       that starts on it or before keeps its copy of the old word.
+     - the project's reset bench, ``ring_rst_n`` alone in mid-traffic: no
+       job between the gate's clear and the resend, every earlier job on its
+       copy, and the stall in ``clk`` cycles; run record reset-31
 
 Runs named above
 ----------------

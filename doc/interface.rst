@@ -230,7 +230,7 @@ Spine registers (node 0):
 ===  ===================  ====  ==============================================
 Reg  Name                 Type  Content
 ===  ===================  ====  ==============================================
-0    ``ID``               RO    0xF3E3
+0    ``ID``               RO    0xF3E3, or 0xF3E7 in release 3.1
 1    ``STATUS``           RO    bit 0 link up, bits 4:1 engines holding jobs
 2    ``FILL_TAG_ERRORS``  RO    beats dropped for a bad tag, saturating
 3    ``FILL_DOWN_BEATS``  RO    beats dropped while the link was down, saturating
@@ -250,20 +250,23 @@ Reg  Name             Type  Content
                             bit 1 update pending, bits 15:2 read as 0
 ===  ===============  ====  =====================================================
 
-The tables give release 2.1, whose register map and values release 3.0 keeps
-at both speed grades. The earlier releases differ from it in the values below
-and in nothing else. Release 2.0 has the register map of release 1.1 and
-changes only the layout, and release 2.1 is a metal stepping of release 2.0.
+The tables give release 2.1, whose register map and values releases 3.0 and
+3.0.1 keep at both speed grades. Of these, release 3.1 changes only ``ID``, so
+that software can tell whether the ways around the fault of section Both
+resets together are needed. The other releases differ from release 2.1 in the
+values below and in nothing else. Release 2.0 has the register map of release 1.1 and
+changes only the layout, and releases 2.1 and 3.1 are metal steppings of
+releases 2.0 and 3.0.
 
-========================  =====  ===========  ============  =================
-Value                     Node   Release 1.0  Releases 1.1  Release 2.1
-                                              and 2.0
-========================  =====  ===========  ============  =================
-``ID``                    0      0xF3E1       0xF3E2        0xF3E3
-``WEIGHT_Y_CB`` at reset  1 - 4  0x0104       0x0204        0x0204
-``WEIGHT_CR`` at reset    1 - 4  0x0001       0x0002        0x0002
-``STATUS`` bit 1          1 - 4  reads 0      reads 0       update pending
-========================  =====  ===========  ============  =================
+========================  =====  ===========  ============  ==============  ==============
+Value                     Node   Release 1.0  Releases 1.1  Releases 2.1    Release 3.1
+                                              and 2.0       to 3.0.1
+========================  =====  ===========  ============  ==============  ==============
+``ID``                    0      0xF3E1       0xF3E2        0xF3E3          0xF3E7
+``WEIGHT_Y_CB`` at reset  1 - 4  0x0104       0x0204        0x0204          0x0204
+``WEIGHT_CR`` at reset    1 - 4  0x0001       0x0002        0x0002          0x0002
+``STATUS`` bit 1          1 - 4  reads 0      reads 0       update pending  update pending
+========================  =====  ===========  ============  ==============  ==============
 
 The reset weights of release 1.1 are luma 4, Cb 2 and Cr 2, so that chroma
 costs half as much as luma from the first job.
@@ -282,9 +285,14 @@ A write to ``WEIGHT_CR`` sends all three weights as one word to the engine's
 ends. The word reaches the shadow within 6 ``ring_clk`` cycles of the write
 or of the end of the reset. A job copies the shadow when it starts (when the
 engine begins its half round), and all sixteen of its
-candidates use that copy. After a reset of ``clk``'s domain an engine starts no
-job until the word has arrived. For identical results from all engines, weights
-are changed while the unit is idle.
+candidates use that copy. For identical results from all engines, weights are
+changed while the unit is idle.
+
+In releases up to 3.0.1, after a reset of ``clk``'s domain an engine starts no
+job until the word has arrived, and a reset of the ring domain alone holds no
+job back. From release 3.1, after a reset of either domain, alone or together,
+an engine starts no job until the first word sent after that reset has reached
+its shadow. Section Resets gives the behaviour of each reset in each release.
 
 Only a write to ``WEIGHT_CR`` starts a send. A write to ``WEIGHT_Y_CB`` changes
 the register alone, and its values reach the shadow with the next write to
@@ -384,11 +392,29 @@ waiting.
 ``rst_n`` alone clears the job, fill, result and release state of the spine and
 engines, the engines' weight shadows and the window tables. The window SRAMs and
 the ring registers keep their content. The integer search and the reference
-cache restart from the first job and first row of an area.
+cache restart from the first job and first row of an area. An engine then
+starts no job until the word has arrived (section Weight update). Release 3.1
+does not change the behaviour of ``rst_n`` alone.
 
 ``ring_rst_n`` alone returns every ring register to its reset value, clears the
-ring path and resends the reset weights to each engine. Jobs that start before
-the new word arrives use the old weights.
+ring path and resends the reset weights to each engine. The shadow keeps the
+old word until the resend lands, and release 3.1 changes neither the shadow nor
+``STATUS``. In releases up to 3.0.1 jobs go on starting during and after the
+ring reset, and jobs that start before the new word arrives use the old
+weights.
+
+In release 3.1 the ring reset holds new jobs back. The ring domain's reset
+reaches ``clk`` through a two-flop synchronizer, and the engine's job gate, a
+flop behind it, clears one ``clk`` edge after the synchronizer's output first
+reads 1 (Specification document, section Ring node). From the ``clk`` edge on
+which the gate clears until the resend lands, no job starts. A job that starts
+on that edge or before keeps its copy of the old word and runs to its end on
+it, its quarter round included. With ``ring_rst_n`` alone at its minimum in
+mid-traffic, no job starts for @@STALL_1250@@ ``clk`` cycles at 1.25 GHz and
+@@STALL_1125@@ at 1.125 GHz, counted from the edge on which the gate clears to
+the first edge on which a job can start again (project's reset bench, run
+record reset-31). A longer ``ring_rst_n`` lengthens the stall by the time that
+it adds.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -410,6 +436,9 @@ resend has landed, whatever the phase of the fall. Two sequences lead there:
   ``ring_rst_n`` (section Update pending), the fewest of either sequence.
 * Otherwise the shadow stays empty until the resend, the node sends once more
   after it, and bit 1 reads 1 on edges 1 to 9.
+
+The shadow and ``STATUS`` follow these sequences in release 3.1 as well. The
+releases differ only in which jobs can start before the resend lands.
 
 In the project's reset bench (run record reset-both), with the fall swept across
 the ring cycle in steps of 0.1 ns, the first sequence occurs for falls up to
@@ -434,16 +463,16 @@ lands by ``clk`` edge 46 after the rise of ``rst_n`` at 1.25 GHz and by edge 43 
 1.125 GHz, at least 61 cycles before that, so no job starts on the old word.
 
 If ``ring_rst_n`` stays low for longer than its minimum, the resend comes
-correspondingly later, and after a fall in the window above the first jobs can
-start on the old word. With ``rst_n`` at its minimum and ``ring_rst_n`` held 11
-ring cycles at 1.25 GHz, the first job started on it after 32 of 160 engine
-resets, and with 12 ring cycles at 1.125 GHz after 45 of 160: after every
-reset in which the old word was taken. This contradicts section Weight update and the
-Specification document (section Reset of one domain), which let no job start
-after a reset of the ``clk`` domain until the word sent after it has arrived. It
-is a fault of the design, listed open in the README (design review E3); this
-release changes no RTL for it. Until it is mended, keep the old weights out of
-the first jobs after both resets in one of these ways:
+correspondingly later. In releases 3.0 and 3.0.1 the first jobs after a fall in
+the window above can then start on the old word. With ``rst_n`` at its minimum
+and ``ring_rst_n`` held 11 ring cycles at 1.25 GHz, the first job started on it
+after 32 of 160 engine resets, and with 12 ring cycles at 1.125 GHz after 45 of
+160: after every reset in which the old word was taken. This contradicts
+section Weight update and the Specification document (section Reset of one
+domain), which let no job start after a reset of the ``clk`` domain until the
+word sent after it has arrived. It is a fault of the design of these releases
+(design review E3), which change no RTL for it. In releases 3.0 and 3.0.1, keep
+the old weights out of the first jobs after both resets in one of these ways:
 
 * hold ``rst_n`` low for at least 32 ns and one ``clk`` cycle (41 cycles at
   1.25 GHz, 38 at 1.125 GHz) when both resets fall together;
@@ -453,6 +482,20 @@ the first jobs after both resets in one of these ways:
 * write ``WEIGHT_CR`` after both resets and release the first job once bit 1
   reads 0 in every engine, as for any change of the weights.
 
+Release 3.1 closes the fault. No job starts on the word from before the reset,
+whatever the phase of the fall and however long ``ring_rst_n`` stays low. The
+shadow can still take that word on edge 4 of the release of ``rst_n`` and hold
+it until the resend lands, and bits 0 and 1 of ``STATUS`` read exactly as in
+release 3.0. The job gate, however, is clear while the synchronized ring reset
+reads 1, and after that only the capture of the resend sets it (section
+Resets). Where the old word is taken before the ring reset has reached
+``clk``, the gate is set for a few cycles until the synchronized reset reads 1,
+far inside the 107 cycles that the first job's window rows need. None of the
+three ways above is needed in release 3.1, and software that reads ``ID`` as
+0xF3E7 can leave them out. The project's reset bench checks both resets with
+the fall swept across the ring cycle and ``ring_rst_n`` held beyond its minimum
+(run record reset-31).
+
 Shared resources
 ----------------
 
@@ -460,6 +503,9 @@ Shared resources
   a cycle. The result does not change.
 * Weight update against a running job: the running job keeps the weights it
   copied at its start.
+* ``ring_rst_n`` against a job start, from release 3.1: a job that starts on or
+  before the edge on which the job gate clears runs on the old word, and no job
+  starts after that edge until the resend lands (section Resets).
 * Two engines finishing together: round robin, as above.
 * A fill beat for a row that a held job needs: the job starts once all rows
   that it needs are complete.

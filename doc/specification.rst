@@ -72,6 +72,55 @@ two-flop synchronizer or at a register that takes a held word only after a
 synchronized request. One ``clk`` period is less than the two cycles that the
 request needs, so the held word has settled when it is taken.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 26 10 30
+
+   * - From
+     - Into
+     - Receiver
+     - Release
+     - Purpose
+   * - ``rst_n`` and ``ring_rst_n`` pins
+     - own clock
+     - two-flop synchronizer of each ``fme_reset_ctrl``
+     - all
+     - reset of each domain at each level
+   * - engine ``u_ring_node.request``
+     - ``clk``
+     - ``u_sync_request``, two flops
+     - all
+     - weight-word request toggle
+   * - engine ``u_ring_node.hold``
+     - ``clk``
+     - the shadow, loaded after the synchronized request
+     - all
+     - weight word, stable while the request differs from the acknowledge
+   * - engine ``u_ring_node.request_seen`` and ``weights_valid``
+     - ``ring_clk``
+     - ``u_sync_acknowledge`` and ``u_sync_loaded``, two flops each
+     - all
+     - acknowledge and shadow status of the weight handshake
+   * - engine job count, Gray code
+     - ``ring_clk``
+     - two flops a bit
+     - all
+     - ``JOBS_DONE``
+   * - engine ``u_reset_ring.request_d1``
+     - ``clk``
+     - ``u_ring_node.u_sync_ring_reset``, two flops
+     - 3.1
+     - ring domain's reset, which clears the job gate so that no job starts on
+       a word from before a ring reset
+   * - spine ``holding``, ``fill_link_up`` and Gray counts
+     - ``ring_clk``
+     - two flops a bit
+     - all
+     - spine ``STATUS`` and counters
+
+The sign-off configurations list each crossing with its reason. The crossing
+of release 3.1 falls under the same bound of one ``clk`` period.
+
 Data flow and throughput
 ------------------------
 
@@ -151,7 +200,8 @@ stay in ps (fill 440 ps, job 360 ps, result 400 ps, ring 3.6 ns), because the
 neighbours of the unit do not get faster, so at 1.25 GHz the time left inside
 the top is 88.8 ps shorter (section Port budgets). The register map and ``ID``
 are those of release 2.1 (Interface document, section Register ring), and the
-fill latency stays at four cycles.
+fill latency stays at four cycles. Of the registers, release 3.1, a metal
+stepping of release 3.0, changes only the value of ``ID``.
 
 Grade variable
 ~~~~~~~~~~~~~~
@@ -572,7 +622,8 @@ The instance names are fixed, because the flow finds objects by them.
      - 2,500
    * - ``u_ring_node``
      - ``eng_ring_node``
-     - ring hop, engine registers, weight crossing
+     - ring hop, engine registers, weight crossing, and the job gate of
+       release 3.1
      - 1,000
 
 The window SRAM wrappers in ``u_window`` are ``u_ram_y_even``,
@@ -705,7 +756,11 @@ alone and runs its quarter round straight after its half round. The held job
 starts once its rows are complete. A job starts when the sequencer selects its
 half round to run, and it then copies the weight shadow. All sixteen candidates
 use that copy. After a reset of the ``clk`` domain no job starts until the
-weight word has arrived, although jobs are still received into free slots.
+weight word has arrived, although jobs are still received into free slots. In
+releases up to 3.0.1 the round start takes the shadow's loaded flag
+(``weights_valid``). In release 3.1 it takes the ring node's job gate instead,
+which also holds jobs back after a reset of the ring domain (section Ring
+node).
 
 The sequencer forms the result word and sends it as a single ``res_valid``
 pulse, only while it sees ``res_ready`` high and at least four cycles after its
@@ -756,6 +811,35 @@ lengths below.
 
 The job counter crosses from ``clk`` as a Gray code through synchronizers, and
 the status bit through an ``fme_sync``.
+
+Release 3.1 adds a job gate to the ``clk`` side. A two-flop synchronizer
+(``u_sync_ring_reset``, an ``fme_sync``) brings the ring domain's reset
+(``ring_reset``, which is ``u_reset_ring.request_d1``) into ``clk``. The gate
+(``job_gate``) is a ``clk`` flop, cleared synchronously by ``core_reset`` and
+on every edge on which the synchronized ring reset reads 1, and set by a
+capture while it reads 0. The sequencer's round start takes ``job_gate`` in
+place of ``weights_valid``. ``weights_valid`` still feeds ``u_sync_loaded``,
+so the sender and bits 0 and 1 of ``STATUS`` behave exactly as in release 3.0.
+
+The ring domain's reset rises one ``ring_clk`` edge before it returns the
+request to 0, and it falls at least one edge before the resend toggles the
+request. The synchronized reset therefore reads 1 before the ``clk`` side can
+see the request's return, and 0 again before it sees the resend, each by one
+``ring_clk`` cycle less the edges that the two synchronizers can differ by. A
+capture that the request's return causes therefore cannot set the gate, and
+the resend's capture does. After both resets together, the ``clk`` side can
+also capture the old word before the ring reset has reached it. That sets the gate
+for a few cycles only, until the synchronized reset reads 1, and the first job
+after ``rst_n`` needs at least 107 ``clk`` cycles for its window rows
+(Interface document, section Both resets together), so no job starts on that
+word.
+
+Two other fixes were considered for release 3.1 and dropped. Loading the held
+word with the reset weights during the ring reset needs about 25 gates, and
+under ``ring_rst_n`` alone it would change the shadow in mid-traffic only when
+the request toggle is odd, which software cannot see. A longer minimum
+``rst_n`` would move the fault onto every integrator and leave the rule broken
+at the published minimums.
 
 Spine microarchitecture
 -----------------------
@@ -933,23 +1017,37 @@ release the spine discards job beats until the first header, holds
 search restarts from the first job of an area and the reference cache from row
 0 of an area. The first fill beat after link-up must be row 0. Each engine
 node sees the reset end and resends its weight word, and its engine starts no
-job until the word has arrived.
+job until the word has arrived. Release 3.1 keeps this behaviour.
 
 ``ring_rst_n`` alone returns all ring registers to their reset values (weights
-Y 4, Cb 2 and Cr 2 in releases 1.1 and 2.0, Y 4, Cb 1 and Cr 1 in release 1.0), clears
-the ring path and leaves the ``clk`` domain running. When the reset ends each engine node sends the reset weights. Jobs
-that start before the word arrives use the old weights.
+Y 4, Cb 2 and Cr 2 from release 1.1, Y 4, Cb 1 and Cr 1 in release 1.0), clears
+the ring path and leaves the ``clk`` domain running. When the reset ends each
+engine node sends the reset weights. In releases up to 3.0.1 jobs that start
+before the word arrives use the old weights.
+
+In release 3.1, after a reset of either domain, alone or together, an engine
+starts no job until the first word sent after that reset has reached its
+shadow. Under ``ring_rst_n`` alone the job gate clears one ``clk`` edge after
+the synchronized ring reset first reads 1 (section Ring node). From that edge
+until the resend lands no job starts, and a job that started on that edge or
+before keeps its copy of the old word. The shadow keeps the old word until the
+resend lands, as in release 3.0. The Interface document (section Resets) gives
+the stall at each grade.
 
 Both resets together end with the reset weights in every shadow, but where
 they fall early in a ``ring_clk`` cycle the ``clk`` side leaves reset before
 the ring reset's return of the request to 0 has crossed, takes the held word
 from before the reset and reports itself loaded until the resend lands. With
 both pulses at their minimum the resend lands long before a job can start,
-since the first job needs its window rows written again; with ``ring_rst_n``
-held longer, the first jobs can start on the old word, against the rule above
-that no job starts until the word sent after the reset has arrived. The
-Interface document (section Both resets together) gives the figures and the
-ways around it, and design review E3 lists it as an open fault of the design.
+since the first job needs its window rows written again. In releases 3.0 and
+3.0.1, with ``ring_rst_n`` held longer, the first jobs can start on the old
+word, against the rule above that no job starts until the word sent after the
+reset has arrived. This is a fault of the design of these releases (design
+review E3). The Interface document (section Both resets together) gives its
+figures and the ways around it for those releases. Release 3.1 closes it: the
+job gate stays clear while the synchronized ring reset reads 1, so no job
+starts on the old word at any phase of the fall and any length of
+``ring_rst_n``, although the shadow can hold that word until the resend lands.
 
 A reset of the ``clk`` domain changes the counters in one step that is not a
 Gray step, so a ring read that falls within a few ring cycles of that reset can
@@ -1045,7 +1143,10 @@ later, 3.56 ns in all at 1.125 GHz and 3.2 ns at 1.25 GHz, which is less than
 one ``ring_clk`` period. The acknowledge then needs two ``ring_clk`` cycles
 through the synchronizer. Three cycles of ``core_reset`` therefore let the
 acknowledge settle before the ring domain runs, which needs L - 1 >= 3, so
-L >= 4. The wait of three cycles before the held word changes adds margin.
+L >= 4. The wait of three cycles before the held word changes adds margin. The
+job gate of release 3.1 needs no more length, since the ring domain's reset
+lasts at least three ``ring_clk`` cycles, far longer than the two ``clk``
+cycles of its synchronizer.
 
 Test mode and scan
 ------------------
