@@ -124,7 +124,7 @@ eco-unit-signoff: eco-unit
 	signoff run signoff/fme_unit_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/fme_unit_1250_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# the project's own scripts on the ECO top and its engine
+# the project's own scripts on the ECO top and its engine, with flat timing at both grades
 eco-scripts:
 	$(ECO_UNIT_MAKE) unit-flat-timing unit-clock-skew
 	$(MAKE) --no-print-directory four-state-rtl CHECK_RTL=$(ECO_SRC)/rtl CHECKS_BUILD=$(ECO_CHECKS)

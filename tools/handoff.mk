@@ -1,5 +1,8 @@
 # hand-off views of both levels, taken from their final databases
+# Release 3.0.1's views come from the databases of main, and release 3.1's from those of its ECO, each in a folder
+# of its own.
 HANDOFF_DIR ?= build/handoff/release-3.0.1
+HANDOFF_ECO_DIR ?= build/handoff/release-3.1
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_GRADES := 1125 1250
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach grade,$(HANDOFF_GRADES),$(foreach set,rebudgeted first,\
@@ -15,8 +18,13 @@ HANDOFF_UNIT_FINAL := $(UNIT_BUILD)/6_final.odb $(UNIT_BUILD)/6_final.spef $(UNI
 
 HANDOFF_RELEASE ?= 3.0.1
 
-.PHONY: handoff handoff-views
-handoff: handoff-views
+.PHONY: handoff handoff-views handoff-eco
+handoff: handoff-views handoff-eco
+
+handoff-eco:
+	$(MAKE) --no-print-directory ENGINE_BUILD=$(ECO_ENGINE) UNIT_BUILD=$(ECO_UNIT) ENGINE_DESIGN=$(ECO_ENGINE_DESIGN) \
+	  UNIT_DESIGN=$(ECO_UNIT_DESIGN) HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_RELEASE=3.1 $(ECO_FLAT) \
+	  -o $(ECO_ENGINE)/5_3_eco.odb -o $(ECO_UNIT)/5_route.odb handoff-views
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST.txt
 
