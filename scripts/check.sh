@@ -34,6 +34,13 @@ step unit-function-1250 signoff run signoff/fme_unit_1250.toml --only lock,desig
 step bench-grade-compare-self-test python3 scripts/bench_grade_compare.py --self-test
 step bench-grade-rtl make bench-grade-rtl BENCH_GRADE=build/check/bench_grade BENCH_GRADE_TRIAL=build/check/signoff
 step bench-grade-short make bench-grade-short BENCH_GRADE=build/check/bench_grade
+# release 3.1: the patched copy's RTL and benches at both grades
+step eco-sources make eco-sources
+step eco-engine-function signoff run signoff/fme_engine_eco.toml --only lock,design,bench --out build/check/signoff/fme_engine-eco
+step eco-unit-function signoff run signoff/fme_unit_eco.toml --only lock,design,bench --out build/check/signoff/fme_unit-eco
+step eco-engine-function-1250 signoff run signoff/fme_engine_1250_eco.toml --only lock,design,bench --out build/check/signoff/fme_engine_1250-eco
+step eco-unit-function-1250 signoff run signoff/fme_unit_1250_eco.toml --only lock,design,bench --out build/check/signoff/fme_unit_1250-eco
+step eco-model python3 build/eco/src/model/test_model.py
 step four-state-rtl make four-state-rtl
 step fill-latency make fill-latency
 step reset-grade make reset-grade

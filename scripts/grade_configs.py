@@ -78,9 +78,10 @@ max = {max_rerouted}
 
 # counted from the patch before the first run
 ECO_REROUTED = {
-    "fme_engine": (18, "# counted from the patch before the first run: the job gate's 7 gates and 3 flops make 7 new nets (3 flop D\n"
-                       "# inputs, 3 inside the cone, the gate's output), 4 register outputs and 3 spare flop outputs gain an input,\n"
-                       "# weights_valid's true net loses the round start, and the low ties of the 3 groups lose their inputs"),
+    "fme_engine": (23, "# counted from the patch before the first run: the job gate's 11 gates and 3 flops make 11 new nets (4 D\n"
+                       "# inputs of the three flops and weights_valid, 7 inside the cone), weights_valid's old D net and its output\n"
+                       "# are wired anew, 4 register outputs and 3 spare flop outputs gain an input, and the low ties of the 3\n"
+                       "# groups lose their inputs"),
     "fme_unit": (20, "# counted from the patch before the first run: the ID change: 8 register outputs that gain an input, the old\n"
                      "# and new D net of ring_out[2], 8 nets inside the 9-gate cone and the low ties of the two groups that it takes"),
 }

@@ -279,10 +279,16 @@ foreach group $group_names {
     expect_source $group $gate ENA pin $high
     expect_source $group $gate SE port scan_en
   }
+  # a flop that a change has taken keeps its clock gate and its place on the chain, and only its D leaves the tie
   if {[dict exists $cells flop]} {
     set flop [dict get $cells flop]
+    set tie [$block findInst ${group}_tie_lo]
     expect_source $group $flop CLK pin ${group}_icg/GCLK
-    expect_source $group $flop D pin $low
+    if {$eco_layout && $tie ne "NULL" && [[$flop findITerm D] getNet] ne [[$tie findITerm L] getNet]} {
+      dict set used $group flop 1
+    } else {
+      expect_source $group $flop D pin $low
+    }
     expect_source $group $flop SE port scan_en
     expect_chain $group $flop
   }

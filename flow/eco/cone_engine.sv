@@ -6,13 +6,14 @@ module cone_engine (
   input  logic core_reset_n,
   input  logic request_synced_n,
   input  logic request_seen_n,
+  input  logic weights_valid_n,
   input  logic stage1_n,
   input  logic stage2_n,
   input  logic job_gate_n,
   output logic stage1_d,
   output logic stage2_d,
   output logic job_gate_d,
-  output logic job_gate
+  output logic weights_valid_d
 );
 
   logic capture;
@@ -21,9 +22,11 @@ module cone_engine (
   assign stage1_d = ~ring_reset_n;
   assign stage2_d = ~stage1_n;
 
-  // job gate
+  // shadow loaded and job gate
+  // The round start and weights_valid's own feedback share one wired net in the base layout. That net keeps
+  // its wiring and is driven from the job gate, so weights_valid gets its next state anew here.
   assign capture = request_synced_n ^ request_seen_n;
-  assign job_gate = ~job_gate_n;
-  assign job_gate_d = core_reset_n & stage2_n & (capture | job_gate);
+  assign weights_valid_d = core_reset_n & (capture | ~weights_valid_n);
+  assign job_gate_d = core_reset_n & stage2_n & (capture | ~job_gate_n);
 
 endmodule

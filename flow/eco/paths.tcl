@@ -73,20 +73,18 @@ switch $::env(ECO_LEVEL) {
       set sinks [eco_true_loads u_ring_node.weights_valid u_sequencer.]
       set source [eco_register u_ring_node.weights_valid]
     } else {
-      set sinks [lmap iterm [[$block findNet eco_job_gate] getITerms] {
-        expr {[$iterm isInputSignal] ? $iterm : [continue]}
-      }]
       set source [[lindex [lmap iterm [[$block findNet eco_job_gate_d] getITerms] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}
       }] 0] getInst]
+      set sinks [eco_true_loads_of $source u_sequencer.]
     }
     set through [lmap iterm $sinks {pin_of [$iterm getInst] [[$iterm getMTerm] getName]}]
     worst "round start from [$source getName]" max slow -from [pin_of $source CLK] -through $through
     if {!$base} {
-      # hold into each spare flop that the change takes, the synchronizer's hop among them
+      # hold into each flop that the change feeds, the synchronizer's hop among them
       # The first stage takes the ring domain's reset, which the constraints bound by one clk period and do
       # not time for hold.
-      foreach {net delays} {eco_stage1_d {max} eco_stage2_d {min max} eco_job_gate_d {min max}} {
+      foreach {net delays} {eco_stage1_d {max} eco_stage2_d {min max} eco_job_gate_d {min max} eco_u_ring_node_weights_valid_d {min max}} {
         foreach iterm [[$block findNet $net] getITerms] {
           if {[$iterm isInputSignal]} {
             set flop [$iterm getInst]

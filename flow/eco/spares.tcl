@@ -166,6 +166,7 @@ proc eco_bind {bindings} {
       }
       new {
         set register [eco_register $rtl_name]
+        dict set ::eco_full [[[$register findITerm D] getNet] getName] 1
         set net [odb::dbNet_create $::block "eco_[string map {. _ [ _ ] {}} $rtl_name]_d"]
         dict set ::eco_new_inputs $port [$register findITerm D]
         dict set ::eco_full [$net getName] 1
@@ -244,7 +245,11 @@ proc eco_reaches {iterm prefix depth} {
 # The register's output is its QN, inverted once for its true loads. Those of the inverters' loads whose cone
 # reaches a register under the prefix are returned; a load of that kind on the QN net itself fails the stage.
 proc eco_true_loads {rtl_name prefix} {
-  set register [eco_register $rtl_name]
+  eco_true_loads_of [eco_register $rtl_name] $prefix
+}
+
+proc eco_true_loads_of {register prefix} {
+  set rtl_name [$register getName]
   set sinks {}
   foreach pin [[[$register findITerm QN] getNet] getITerms] {
     if {![$pin isInputSignal]} continue
@@ -265,6 +270,26 @@ proc eco_true_loads {rtl_name prefix} {
     error "eco: no load of $rtl_name reaches $prefix"
   }
   return $sinks
+}
+
+# The loads of a register's QN net whose cone reaches a register under the prefix move onto a net of the change,
+# which keeps its wiring and gains them as a branch. The register's QN net is wired anew.
+proc eco_move_qn_loads {rtl_name prefix net} {
+  set register [eco_register $rtl_name]
+  set old [[$register findITerm QN] getNet]
+  set moved 0
+  foreach pin [$old getITerms] {
+    if {![$pin isInputSignal] || [[$pin getInst] findITerm CLK] ne "NULL" || ![eco_reaches $pin $prefix 12]} continue
+    $pin disconnect
+    $pin connect $net
+    dict lappend ::eco_branch_sinks [$net getName] [list [[$pin getInst] getName] [[$pin getMTerm] getName]]
+    puts "eco: [[$pin getInst] getName]/[[$pin getMTerm] getName] moves from $rtl_name to [$net getName]"
+    incr moved
+  }
+  if {!$moved} {
+    error "eco: no load of $rtl_name reaches $prefix"
+  }
+  dict set ::eco_full [$old getName] 1
 }
 
 # Spare flops are taken in the order given, each from the group nearest to the mean of its points: registers by
@@ -428,7 +453,7 @@ proc eco_write {def_file list_file} {
     puts $out "full $name"
   }
   dict for {name start} $::eco_branch {
-    if {![dict exists $::eco_branch_sinks $name]} continue
+    if {![dict exists $::eco_branch_sinks $name] || [dict exists $::eco_full $name]} continue
     lassign $start register pin
     set sinks [join [lmap sink [dict get $::eco_branch_sinks $name] {join $sink /}] " "]
     puts $out "branch $name [$register getName]/$pin $sinks"

@@ -3,7 +3,8 @@
 Usage: splice.py PATCHED_DEF ROUTED_DEF ROUTE_LIST LAYERS OUT_DEF
 
 ROUTED_DEF comes from the routing session, where every other net was special. A net listed as full takes its
-wiring from that session; a branch net keeps its wiring and gains the session's. Every other line of the patched
+wiring from that session (or none, where only its driver is left); a branch net keeps its wiring and gains the
+session's. Every other line of the patched
 DEF is written unchanged. The wiring taken may use only the metal layers named in LAYERS (such as M1-M4) and the
 vias between them. The rerouted nets are counted here.
 """
@@ -94,12 +95,19 @@ def main():
             changes[fields[1]] = fields[0]
 
     replaced = {}
-    counts = {"full": 0, "branch": 0}
+    counts = {"full": 0, "branch": 0, "unwired": 0}
     for net, kind in changes.items():
         if net not in patched_nets or net not in routed_nets:
             sys.exit(f"{net}: not in both DEF files")
         head, old = routing(patched, patched_nets[net])
         new = routing(routed, routed_nets[net])[1]
+        # a net that the change leaves with its driver alone loses its wiring
+        if kind == "full" and not new and len(re.findall(r"\( \S+ \S+ \)", head)) < 2:
+            if old:
+                sys.exit(f"{net}: listed as full but still wired in the patched DEF")
+            replaced[patched_nets[net][0]] = (patched_nets[net][1], f"    {head} ;\n")
+            counts["unwired"] += 1
+            continue
         if not new:
             sys.exit(f"{net}: the routing session left it without wiring")
         check_layers(net, new, low, high)
@@ -122,8 +130,9 @@ def main():
             else:
                 out.write(patched[index])
                 index += 1
-    print(f"splice: {counts['full'] + counts['branch']} nets rerouted, {counts['full']} wired anew and "
-          f"{counts['branch']} with a branch added, all on M{low}-M{high}")
+    print(f"splice: {counts['full'] + counts['branch'] + counts['unwired']} nets rerouted, {counts['full']} wired anew, "
+          f"{counts['branch']} with a branch added, all on M{low}-M{high}, and {counts['unwired']} left with its driver "
+          f"alone and no wiring")
 
 
 main()
