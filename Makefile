@@ -59,7 +59,8 @@ engine-signoff: engine-views engine-clock-check
 	signoff run signoff/fme_engine_1250.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the hand-off: both levels to GDS, the sign-off command at each level and grade in turn, then the project's own
-# scripts, with flat timing at both grades, and the standing checks of the bench correction of 3.0.1
+# scripts, with flat timing at both grades, and the standing checks of the bench correction of 3.0.1; then
+# release 3.1, the metal stepping of these layouts, at both levels and grades with the same scripts
 # The top reads a snapshot of the routed engine's views, taken once the engine's own sign-off has run; make is
 # started again for the top so that it finds the snapshot.
 # Every sign-off run writes its figures to runs/signoff.csv.
@@ -81,6 +82,7 @@ signoff: engine-signoff
 	python3 scripts/vt_cells.py fme_unit $(UNIT_BUILD)/6_final.v --estimate 12000
 	$(MAKE) spare-report-engine spare-report-unit spare-report-removed
 	$(MAKE) hold-report-engine hold-report-unit
+	$(MAKE) eco-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
 
 # landing checks
 check:
