@@ -82,8 +82,9 @@ ECO_REROUTED = {
                        "# inputs of the three flops and weights_valid, 7 inside the cone), weights_valid's old D net and its output\n"
                        "# are wired anew, 4 register outputs and 3 spare flop outputs gain an input, and the low ties of the 3\n"
                        "# groups lose their inputs"),
-    "fme_unit": (20, "# counted from the patch before the first run: the ID change: 8 register outputs that gain an input, the old\n"
-                     "# and new D net of ring_out[2], 8 nets inside the 9-gate cone and the low ties of the two groups that it takes"),
+    "fme_unit": (11, "# counted from the patch before the first run: the ID change's 5 gates make 5 new nets (4 inside the cone\n"
+                     "# and the new read data input), the old read data net is wired anew, 4 address register outputs gain an\n"
+                     "# input, and the low tie of the one group loses its inputs"),
 }
 
 ECO_CROSSING = """

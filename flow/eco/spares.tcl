@@ -135,8 +135,10 @@ proc eco_order {gates} {
 # The change's ports are bound to the layout: {qn REGISTER} is the register's output net, {d REGISTER} the net
 # that feeds its D input in the base, and {new REGISTER} the register's D input, which moves onto the change's
 # output. {spare_qn FLOP} and {spare_d FLOP} are the output net and the D input of a spare flop taken by
-# eco_take_flops, and {loads REGISTER PREFIX} moves the loads of the register's true output that feed registers
-# under PREFIX onto the change's output. Each port takes the place of the cells that it joins.
+# eco_take_flops, {loads REGISTER PREFIX} moves the loads of the register's true output that feed registers under
+# PREFIX onto the change's output, and {driver_in REGISTER PIN MASTER} and {driver_new REGISTER PIN MASTER} are
+# the net on an input pin of the cell that drives the register's D net and that pin, which moves onto the
+# change's output. Each port takes the place of the cells that it joins.
 proc eco_bind {bindings} {
   set ports {}
   set ::eco_new_inputs {}
@@ -172,6 +174,19 @@ proc eco_bind {bindings} {
         dict set ::eco_full [$net getName] 1
         set point [eco_centre $register]
       }
+      driver_in {
+        set iterm [eco_driver_pin $rtl_name $prefix [lindex $binding 3]]
+        set net [$iterm getNet]
+        dict set ::eco_full [$net getName] 1
+        set point [eco_centre [$iterm getInst]]
+      }
+      driver_new {
+        set iterm [eco_driver_pin $rtl_name $prefix [lindex $binding 3]]
+        set net [odb::dbNet_create $::block "eco_[string map {. _ [ _ ] {}} $rtl_name]_$prefix"]
+        dict set ::eco_new_inputs $port $iterm
+        dict set ::eco_full [$net getName] 1
+        set point [eco_centre [$iterm getInst]]
+      }
       spare_qn {
         set flop [dict get $::eco_flops $rtl_name]
         set net [[$flop findITerm QN] getNet]
@@ -205,6 +220,24 @@ proc eco_bind {bindings} {
     dict set ports $port [list $net $point]
   }
   return $ports
+}
+
+# an input pin of the cell that drives a register's D net, which must be of the master given
+proc eco_driver_pin {rtl_name pin master} {
+  set net [[[eco_register $rtl_name] findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {![info exists driver] || [[$driver getMaster] getName] ne $master} {
+    error "eco: the D net of $rtl_name is not driven by a $master"
+  }
+  set iterm [$driver findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: [$driver getName] has no connected pin $pin"
+  }
+  return $iterm
 }
 
 proc eco_mean {points} {

@@ -9,19 +9,16 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ID 0xF3E7
-# Bit 2 of ID is the only bit that changes, so the spine hop's next word gains it where the hop reads register 0.
-# The ring side's core reset clears the hop's output word, and the change keeps that.
+# Bit 2 of ID is the only bit that changes. ring_out[2]'s next word comes from an AO32 whose first term is the
+# hop's read condition, the ring reset and the read data of bit 2. The D net of the register reaches M5, which
+# stays as released, so the read data input of that gate takes the ID term in place of the register's D input.
 set bindings {
-  ring_out_2_d     {d   u_ring.u_hop.ring_out[2]}
-  ring_out_2_d_new {new u_ring.u_hop.ring_out[2]}
-  ring_reset_n     {qn  u_reset_ring.request_d1}
-  data_next_n      {qn  u_ring.u_hop.data_next}
-  selected_n       {qn  u_ring.u_hop.selected}
-  write_command_n  {qn  u_ring.u_hop.write_command}
-  address_n[0]     {qn  u_ring.u_hop.address[0]}
-  address_n[1]     {qn  u_ring.u_hop.address[1]}
-  address_n[2]     {qn  u_ring.u_hop.address[2]}
-  address_n[3]     {qn  u_ring.u_hop.address[3]}
+  read_term        {driver_in  u_ring.u_hop.ring_out[2] A3 AO32x1_ASAP7_75t_L}
+  read_term_new    {driver_new u_ring.u_hop.ring_out[2] A3 AO32x1_ASAP7_75t_L}
+  address_n[0]     {qn         u_ring.u_hop.address[0]}
+  address_n[1]     {qn         u_ring.u_hop.address[1]}
+  address_n[2]     {qn         u_ring.u_hop.address[2]}
+  address_n[3]     {qn         u_ring.u_hop.address[3]}
 }
 
 set gates [eco_read_cone $::env(ECO_CONE)]
