@@ -8,7 +8,11 @@
   localparam int MID_TRAFFIC = 2;
   localparam int TRANSFER = 3;
   localparam int BOTH_TRAFFIC = 4;
-  localparam int KINDS = 5;
+  localparam int RING_ALONE = 5;
+  localparam int PORTS = 6;
+  localparam int KINDS = 7;
+  // a run without +kind takes the cases below RING_ALONE
+  localparam int DEFAULT_KINDS = 5;
   localparam int TRANSFER_CYCLES = 6;
 
   // the weight word that both resets leave: Cr 2, Cb 2, Y 4
@@ -27,14 +31,17 @@
     logic        bit1;           // STATUS bit 1 as a read taken on this ring edge returns it
     logic        job_start;      // a job copies the shadow on this clk edge
     logic [23:0] job_weights;
+    logic        ring_reset;     // the ring domain's reset at the node
+    logic        round_gate;     // what the sequencer's round start takes (job_gate from 3.1, else weights_valid)
+    logic        job_waiting;    // a job waits for its half round with its rows complete
   } node_probe_t;
 
   function automatic bit both_resets(input int kind);
-    return kind == WITH_RING || kind == BOTH_TRAFFIC;
+    return kind == WITH_RING || kind == BOTH_TRAFFIC || kind == PORTS;
   endfunction
 
   function automatic bit in_traffic(input int kind);
-    return kind == MID_TRAFFIC || kind == BOTH_TRAFFIC;
+    return kind == MID_TRAFFIC || kind == BOTH_TRAFFIC || kind == RING_ALONE || kind == PORTS;
   endfunction
 
   function automatic bit whole(input real value);
@@ -126,7 +133,25 @@
   int falls_after_result = 0;
   int bench_errors = 0;
   int details = 0;
-  string kind_name [KINDS] = '{"alone", "with_ring_rst_n", "mid_traffic", "weight_transfer", "both_in_traffic"};
+  string kind_name [KINDS] = '{"alone", "with_ring_rst_n", "mid_traffic", "weight_transfer", "both_in_traffic",
+                               "ring_alone", "both_at_ports"};
+
+  // +kind takes one name or several, separated by commas
+  function automatic bit selected(input int kind);
+    string list;
+    string name;
+    if (kinds_run == "") begin
+      return kind < DEFAULT_KINDS;
+    end
+    list = {",", kinds_run, ","};
+    name = {",", kind_name[kind], ","};
+    for (int i = 0; i + name.len() <= list.len(); i++) begin
+      if (list.substr(i, i + name.len() - 1) == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   function automatic void bench_error(input string message);
     bench_errors++;
@@ -325,6 +350,13 @@
   real job_time [ENGINES][$];
   logic [23:0] job_word [ENGINES][$];
   real bit1_time [ENGINES][$];
+  // the round gate by the clk edges on which it read a new value, the first
+  // clk edge that saw the node's ring reset, and the edges on which a job
+  // waited for its half round with its rows complete
+  real gate_time [ENGINES][$];
+  logic gate_value [ENGINES][$];
+  real ring_reset_time [ENGINES];
+  real waiting_time [ENGINES][$];
 
   always @(posedge clk) begin
     node_probe_t p;
@@ -339,9 +371,52 @@
           job_time[e].push_back($realtime);
           job_word[e].push_back(p.job_weights);
         end
+        if (gate_value[e].size() == 0 || p.round_gate !== gate_value[e][gate_value[e].size() - 1]) begin
+          gate_time[e].push_back($realtime);
+          gate_value[e].push_back(p.round_gate);
+        end
+        if (p.ring_reset === 1'b1 && ring_reset_time[e] < 0.0) begin
+          ring_reset_time[e] = $realtime;
+        end
+        if (p.job_waiting === 1'b1) begin
+          waiting_time[e].push_back($realtime);
+        end
       end
     end
   end
+
+  function automatic bit near(input real a, input real b);
+    return a - b < 0.002 && b - a < 0.002;
+  endfunction
+
+  // the round gate as the clk edge at time t sampled it
+  function automatic logic gate_at(input int e, input real t);
+    logic value;
+    value = 1'bx;
+    for (int k = 0; k < gate_time[e].size() && gate_time[e][k] <= t + 0.0005; k++) begin
+      value = gate_value[e][k];
+    end
+    return value;
+  endfunction
+
+  // the first clk edge after time t on which the round gate reads value, or -1
+  function automatic real gate_reads(input int e, input real t, input logic value);
+    for (int k = 0; k < gate_time[e].size(); k++) begin
+      if (gate_time[e][k] > t + 0.0005 && gate_value[e][k] === value) begin
+        return gate_time[e][k];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  function automatic bit waited(input int e, input real from, input real to);
+    for (int k = 0; k < waiting_time[e].size(); k++) begin
+      if (waiting_time[e][k] > from + 0.0005 && waiting_time[e][k] < to - 0.0005) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   always @(posedge ring_clk) begin
     if (watching) begin
@@ -354,6 +429,7 @@
   end
 
   // figures of the both-resets checks, by kind and request parity
+  string check_prefix = "";
   int both_checks = 0;
   int both_wrong = 0;
   int early_resets [KINDS][2];
@@ -368,6 +444,7 @@
   int bit1_last_count [KINDS][16];
   int falls_moved = 0;
   int pre_word_jobs [KINDS];
+  int gate_open_max [KINDS];
 
   function automatic void both_check(input bit ok, input string what);
     both_checks++;
@@ -375,7 +452,7 @@
       both_wrong++;
       details++;
       if (details <= MAX_DETAILS) begin
-        $display("reset_grade: both resets: %s", what);
+        $display("reset_grade: %s%s", check_prefix, what);
       end
     end
   endfunction
@@ -451,6 +528,20 @@
                                    ? edges_after_rise(first_edge, job_time[e][k]) : rise_to_job_min[kind]);
         end
       end
+`ifdef RELEASE_3_1
+      // the gate stays clear from the reset until the reset word is in the
+      // shadow, and opens on the next edge
+      if (resend >= 0) begin
+        real opened;
+        opened = gate_reads(e, rise_seen, 1'b1);
+        both_check(gate_at(e, rise_seen) === 1'b0 && near(opened, capture_time[e][resend] + period_ns),
+                   $sformatf("%s: the gate read %b at the rise and 1 from %0.3f ns, the reset word landed at %0.3f ns",
+                             where, gate_at(e, rise_seen), opened, capture_time[e][resend]));
+        if (opened > 0.0 && edges_after_rise(first_edge, opened) > gate_open_max[kind]) begin
+          gate_open_max[kind] = edges_after_rise(first_edge, opened);
+        end
+      end
+`endif
       // bit 1 from the first ring edge that samples ring_rst_n high (edge 1):
       // 1 on edges 1 to 6 after a capture of the word before the reset, 1 to 9
       // after two sends (Interface, Update pending)
@@ -494,6 +585,273 @@
     end
   endtask
 
+  // figures of ring_rst_n alone
+  int alone_checks = 0;
+  int stall_min = -1;
+  int stall_max = -1;
+  int clear_after_fall_min = -1;
+  int clear_after_fall_max = -1;
+  int stale_captures = 0;
+  int held_resets = 0;
+  int jobs_before_clear = 0;
+  int jobs_in_stall = 0;
+  int jobs_after_open = 0;
+  int jobs_before_resend = 0;
+
+  function automatic void keep_range(input int value, inout int low, inout int high);
+    low = (low < 0 || value < low) ? value : low;
+    high = value > high ? value : high;
+  endfunction
+
+  // the checks of one reset of the ring domain alone, for every engine. From
+  // release 3.1 no job starts from the edge on which the gate clears until the
+  // reset word has reached the shadow, and a job that started on that edge or
+  // before keeps the old word; before 3.1 jobs run on the old word until the
+  // reset word lands.
+  task automatic check_ring_alone(input int kind, input bit parity, input real fall_offset,
+                                  input logic [23:0] pre_word [ENGINES], input real fall);
+    for (int e = 0; e < ENGINES; e++) begin
+      node_probe_t p;
+      int resend;
+      real landed;
+      real start_again;
+      bit held;
+      string where;
+      where = $sformatf("%s, %s request, fall %0.3f ns after a ring edge, engine %0d", kind_name[kind],
+                        parity ? "odd" : "even", fall_offset, e);
+      p = probe(e);
+      resend = -1;
+      for (int k = 0; k < capture_time[e].size(); k++) begin
+        if (resend < 0 && capture_word[e][k] === RESET_WORD) begin
+          resend = k;
+        end
+        both_check(capture_word[e][k] === RESET_WORD || (resend < 0 && capture_word[e][k] === pre_word[e]),
+                   $sformatf("%s: the clk side took %h at %0.3f ns (before the reset %h)", where,
+                             capture_word[e][k], capture_time[e][k], pre_word[e]));
+        if (resend < 0 && capture_word[e][k] === pre_word[e]) begin
+          stale_captures++;
+        end
+      end
+      both_check(resend >= 0, $sformatf("%s: the reset word never reached the shadow", where));
+      both_check(p.shadow === RESET_WORD && p.registers === RESET_WORD && p.weights_valid === 1'b1
+                 && p.round_gate === 1'b1,
+                 $sformatf("%s: after the resend shadow %h, weights %h, loaded %b, round gate %b", where, p.shadow,
+                           p.registers, p.weights_valid, p.round_gate));
+      if (resend < 0) begin
+        continue;
+      end
+      landed = capture_time[e][resend];
+      alone_checks++;
+`ifdef RELEASE_3_1
+      begin
+        real cleared_seen;
+        real clear_edge;
+        real opened;
+        int stall;
+        // the gate takes the synchronized reset on the third clk edge that
+        // sees the ring reset, and reads clear from the fourth
+        cleared_seen = gate_reads(e, fall, 1'b0);
+        clear_edge = cleared_seen - period_ns;
+        both_check(gate_at(e, fall) === 1'b1, $sformatf("%s: the gate was not set when ring_rst_n fell", where));
+        both_check(ring_reset_time[e] > 0.0 && cleared_seen > 0.0
+                   && near(cleared_seen, ring_reset_time[e] + 3.0 * period_ns),
+                   $sformatf("%s: the ring reset was seen at %0.3f ns and the gate read clear from %0.3f ns", where,
+                             ring_reset_time[e], cleared_seen));
+        if (cleared_seen < 0.0) begin
+          continue;
+        end
+        opened = gate_reads(e, cleared_seen, 1'b1);
+        start_again = landed + period_ns;
+        both_check(near(opened, start_again),
+                   $sformatf("%s: the gate read 1 again at %0.3f ns, the reset word landed at %0.3f ns", where, opened,
+                             landed));
+        stall = int'($floor((start_again - clear_edge) / period_ns + 0.5));
+        keep_range(stall, stall_min, stall_max);
+        keep_range(int'($floor((clear_edge - fall) / period_ns + 0.5)), clear_after_fall_min, clear_after_fall_max);
+        for (int k = 0; k < job_time[e].size(); k++) begin
+          if (job_time[e][k] <= clear_edge + 0.0005) begin
+            jobs_before_clear++;
+            both_check(job_word[e][k] === pre_word[e],
+                       $sformatf("%s: a job started at %0.3f ns, up to the gate's clear, on %h", where,
+                                 job_time[e][k], job_word[e][k]));
+          end else if (job_time[e][k] < start_again - 0.0005) begin
+            jobs_in_stall++;
+            both_check(1'b0, $sformatf("%s: a job started at %0.3f ns on %h, after the gate's clear at %0.3f ns and before the reset word landed at %0.3f ns",
+                                       where, job_time[e][k], job_word[e][k], clear_edge, landed));
+          end else begin
+            jobs_after_open++;
+            both_check(job_word[e][k] === RESET_WORD,
+                       $sformatf("%s: a job started at %0.3f ns, after the reset word landed, on %h", where,
+                                 job_time[e][k], job_word[e][k]));
+          end
+        end
+        held = waited(e, clear_edge, start_again);
+      end
+`else
+      for (int k = 0; k < job_time[e].size(); k++) begin
+        if (job_time[e][k] <= landed + 0.0005) begin
+          jobs_before_resend++;
+          both_check(job_word[e][k] === pre_word[e],
+                     $sformatf("%s: a job started at %0.3f ns, before the reset word landed, on %h", where,
+                               job_time[e][k], job_word[e][k]));
+        end else begin
+          jobs_after_open++;
+          both_check(job_word[e][k] === RESET_WORD,
+                     $sformatf("%s: a job started at %0.3f ns, after the reset word landed, on %h", where,
+                               job_time[e][k], job_word[e][k]));
+        end
+      end
+      held = 1'b0;
+`endif
+      held_resets += held;
+    end
+  endtask
+
+  // both resets judged at the ports: the first results after the rise must
+  // equal the reference model's with the reset weights
+  localparam int PORT_TIMEOUT_CYCLES = 8000;
+  bit judging = 1'b0;
+  real port_time [$];
+  logic [63:0] port_results [$];
+  logic [23:0] port_pre_word [ENGINES];
+  int port_judged = 0;
+  int port_on_pre_word = 0;
+  int port_other = 0;
+  int port_telling = 0;
+  int port_extra_writes [2];
+
+  // window samples and jobs as the traffic sends them, by area generation
+  fme_ref_pkg::plane_t model_plane [4][3];
+  logic [63:0] model_job [int][0:32];
+
+  function automatic void record_fill(input logic [255:0] word);
+    int gen;
+    int comp;
+    int row;
+    int column;
+    gen = int'(word[250:249]);
+    comp = int'(word[241:240]);
+    row = int'(word[248:243]);
+    column = word[242] ? 24 : 0;
+    if (comp < 3 && row < 48) begin
+      for (int i = 0; i < 24; i++) begin
+        model_plane[gen][comp][row][column + i] = word[10 * i +: 10];
+      end
+    end
+  endfunction
+
+  function automatic int job_key(input int gen, input int tag);
+    return 65536 * (gen & 3) + (tag & 16'hffff);
+  endfunction
+
+  function automatic void record_job(input logic [63:0] words [0:32]);
+    model_job[job_key(int'(words[0][46:45]), int'(words[0][62:47]))] = words;
+  endfunction
+
+  function automatic void take_result(input logic [63:0] data);
+    if (judging) begin
+      port_time.push_back($realtime);
+      port_results.push_back(data);
+    end
+  endfunction
+
+  function automatic logic [63:0] model_result(input int key, input logic [23:0] weights);
+    fme_ref_pkg::block_t source [3];
+    fme_ref_pkg::plane_t plane_y;
+    fme_ref_pkg::plane_t plane_cb;
+    fme_ref_pkg::plane_t plane_cr;
+    logic [63:0] words [0:32];
+    int gen;
+    words = model_job[key];
+    gen = key / 65536;
+    for (int index = 0; index < 192; index++) begin
+      source[index / 64][(index % 64) / 8][index % 8] = words[1 + index / 6][10 * (index % 6) +: 10];
+    end
+    plane_y = model_plane[gen][0];
+    plane_cb = model_plane[gen][1];
+    plane_cr = model_plane[gen][2];
+    return fme_ref_pkg::job_result(plane_y, plane_cb, plane_cr, source[0], source[1], source[2], words[0],
+                                   int'(weights[7:0]), int'(weights[15:8]), int'(weights[23:16]));
+  endfunction
+
+  // weights other than the reset word in every engine, written through the
+  // ring alone; a second WEIGHT_CR write turns the request toggle the other way
+  task automatic load_weights_at_ports(input bit extra_write);
+    logic [15:0] value;
+    logic [7:0] y;
+    logic [7:0] cb;
+    logic [7:0] cr;
+    for (int e = 0; e < ENGINES; e++) begin
+      y = 8'($urandom_range(5, 255));
+      cb = 8'($urandom_range(3, 255));
+      cr = 8'($urandom_range(3, 255));
+      ring_access(1'b1, HOP_BASE + e, 0, {cb, y}, value);
+      ring_access(1'b1, HOP_BASE + e, 1, {8'd0, cr}, value);
+      port_pre_word[e] = {cr, cb, y};
+    end
+    settle("weights before both resets");
+    if (extra_write) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        cr = 8'($urandom_range(3, 255));
+        ring_access(1'b1, HOP_BASE + e, 1, {8'd0, cr}, value);
+        port_pre_word[e][23:16] = cr;
+      end
+      settle("weights before both resets");
+    end
+    port_extra_writes[extra_write]++;
+  endtask
+
+  task automatic judge_at_ports(input bit extra_write, input real fall_offset, input real rise_seen);
+    int seen;
+    seen = 0;
+    for (int wait_cycles = 0; wait_cycles < PORT_TIMEOUT_CYCLES && seen < PORT_RESULTS; wait_cycles++) begin
+      @(posedge clk);
+      seen = 0;
+      foreach (port_time[k]) begin
+        seen += port_time[k] > rise_seen;
+      end
+    end
+    judging = 1'b0;
+    both_check(seen >= PORT_RESULTS, $sformatf("both_at_ports, fall %0.3f ns after a ring edge: %0d results within %0d clk cycles of the settle, expected %0d",
+                                               fall_offset, seen, PORT_TIMEOUT_CYCLES, PORT_RESULTS));
+    seen = 0;
+    foreach (port_results[k]) begin
+      logic [63:0] data;
+      logic [63:0] expected;
+      logic [63:0] pre_result;
+      int engine;
+      int key;
+      if (port_time[k] <= rise_seen || seen >= PORT_RESULTS) begin
+        continue;
+      end
+      seen++;
+      data = port_results[k];
+      engine = ENGINES > 1 ? int'(data[47:46]) : 0;
+      data[47:46] = 2'd0;
+      key = job_key(int'(data[34:33]), int'(data[63:48]));
+      if (!model_job.exists(key)) begin
+        both_check(1'b0, $sformatf("both_at_ports, fall %0.3f ns after a ring edge: result %h at %0.3f ns for no job sent",
+                                   fall_offset, port_results[k], port_time[k]));
+        continue;
+      end
+      expected = model_result(key, RESET_WORD);
+      pre_result = model_result(key, port_pre_word[engine]);
+      port_judged++;
+      port_telling += expected !== pre_result;
+      if (data !== expected) begin
+        if (data === pre_result) begin
+          port_on_pre_word++;
+        end else begin
+          port_other++;
+        end
+      end
+      both_check(data === expected,
+                 $sformatf("both_at_ports, %s, fall %0.3f ns after a ring edge, engine %0d: result %h at %0.3f ns, the model gives %h with the reset weights and %h with %h from before the reset",
+                           extra_write ? "two WEIGHT_CR writes" : "one WEIGHT_CR write", fall_offset, engine, data,
+                           port_time[k], expected, pre_result, port_pre_word[engine]));
+    end
+  endtask
+
   // one reset
   // rst_n falls in the ring cycle after edge `first`, phase_step_ns * (phase +
   // 0.5) after it. In a weight transfer the WEIGHT_CR data word reaches the
@@ -526,14 +884,25 @@
     if (ENGINES > 1) begin
       engines.push_back(group + 2);
     end
+    check_prefix = both_resets(kind) && kind != PORTS ? "both resets: " : "";
 
-    if (both_resets(kind)) begin
+    if (kind == PORTS) begin
+      load_weights_at_ports(parity);
+    end else if (both_resets(kind) || kind == RING_ALONE) begin
       load_weights(parity);
     end else begin
       steer_request(parity);
     end
+    // With ring_rst_n held 32 ring cycles or more the first jobs start so
+    // late that an engine's area can end its fill before the next fall, so
+    // the wait then ends before the last beats.
     if (in_traffic(kind)) begin
-      repeat ($urandom_range(100, 700)) @(posedge clk);
+      repeat ($urandom_range(100, 700)) begin
+        if (ring_reset_cycles >= 32 && traffic_ending()) begin
+          break;
+        end
+        @(posedge clk);
+      end
     end
 
     first = ring_edge + 16;
@@ -572,14 +941,26 @@
                   && (parity || (resend_edge < ring_reset_edge && ring_time(resend_edge) < request_sampled));
       took_expected = took_word && !expect_two_sends;
       expected = {14'd0, ring_edge_count <= (took_expected ? 6 : 9), took_expected || ring_edge_count >= 7};
-      words_taken[kind] += took_word;
+      // at the ports the request toggle is not known, so either sequence is
+      // accepted, and bit 0 of the read tells which one ran
+      if (kind == PORTS) begin
+        took_word = 1'b0;
+      end else begin
+        words_taken[kind] += took_word;
+      end
+    end else if (kind == RING_ALONE) begin
+      open_edge = edge_after(fall + ring_reset_cycles * RING_PERIOD_NS);
+      take = -1;
+      expected = 16'h0000;
     end else begin
       open_edge = edge_after(rise);
       take = open_edge;
       expected = 16'h0002;
     end
-    foreach (engines[k]) begin
-      place_command(1'b0, HOP_BASE + engines[k], 3, 16'hC3C3, take - TAKE_BASE - engines[k]);
+    if (kind != RING_ALONE) begin
+      foreach (engines[k]) begin
+        place_command(1'b0, HOP_BASE + engines[k], 3, 16'hC3C3, take - TAKE_BASE - engines[k]);
+      end
     end
 
     if (clk_distance(fall) < 0.0015) begin
@@ -591,10 +972,15 @@
     if (kind == MID_TRAFFIC && results > 0) begin
       falls_after_result++;
     end
-    if (in_traffic(kind) && !traffic_running()) begin
-      bench_error($sformatf("jobs and fills were not both running when rst_n fell (%s)", traffic_state()));
+    if (kind == RING_ALONE || kind == PORTS ? !jobs_running() : in_traffic(kind) && !traffic_running()) begin
+      bench_error($sformatf("%s were not running when the reset fell (%s)",
+                            kind == RING_ALONE || kind == PORTS ? "jobs" : "jobs and fills", traffic_state()));
     end
-    if (both_resets(kind)) begin
+    if (kind == PORTS) begin
+      port_time.delete();
+      port_results.delete();
+      judging = 1'b1;
+    end else if (both_resets(kind) || kind == RING_ALONE) begin
       for (int e = 0; e < ENGINES; e++) begin
         pre_word[e] = probe(e).registers;
         capture_time[e].delete();
@@ -602,22 +988,31 @@
         job_time[e].delete();
         job_word[e].delete();
         bit1_time[e].delete();
+        gate_time[e] = '{$realtime};
+        gate_value[e] = '{probe(e).round_gate};
+        waiting_time[e].delete();
+        ring_reset_time[e] = -1.0;
       end
       watching = 1'b1;
     end
-    rst_n = 1'b0;
-    if (both_resets(kind)) begin
+    if (kind != RING_ALONE) begin
+      rst_n = 1'b0;
+    end
+    if (both_resets(kind) || kind == RING_ALONE) begin
       ring_rst_n = 1'b0;
     end
     ring_rise_seen = 0.0;
+    rise_seen = fall;
     fork
       begin
-        #(reset_cycles * period_ns);
-        rst_n = 1'b1;
-        rise_seen = $realtime;
+        if (kind != RING_ALONE) begin
+          #(reset_cycles * period_ns);
+          rst_n = 1'b1;
+          rise_seen = $realtime;
+        end
       end
       begin
-        if (both_resets(kind)) begin
+        if (both_resets(kind) || kind == RING_ALONE) begin
           #(ring_reset_cycles * RING_PERIOD_NS);
           ring_rst_n = 1'b1;
           ring_rise_seen = $realtime;
@@ -627,10 +1022,17 @@
 
     // replies
     resets_run[kind][parity]++;
+    if (kind == RING_ALONE) begin
+      engines.delete();
+      // the ring carries commands again from edge 4 after the release
+      repeat (4) @(posedge ring_clk);
+    end
     foreach (engines[k]) begin
       take_reply(1'b0, HOP_BASE + engines[k], 3, 16'hC3C3, take - TAKE_BASE - engines[k], value);
       reads_run[kind][parity]++;
-      if (value !== expected) begin
+      if (kind == PORTS && (value === 16'h0002 || value === 16'h0003)) begin
+        words_taken[kind] += value[0];
+      end else if (value !== expected) begin
         reads_wrong[kind][parity]++;
         phase_wrong[kind][parity][phase] = 1'b1;
         if (kind == TRANSFER) begin
@@ -646,7 +1048,8 @@
     end
 
     // the read came in the first ring cycle after the release
-    if (both_resets(kind)) begin
+    if (kind == RING_ALONE) begin
+    end else if (both_resets(kind)) begin
       if (!(edge_time[open_edge - 1] < ring_rise_seen && ring_rise_seen < edge_time[open_edge])) begin
         bench_error($sformatf("ring_rst_n rose at %0.3f ns, outside the ring cycle before edge %0d", ring_rise_seen,
                               open_edge));
@@ -658,14 +1061,36 @@
     settle($sformatf("after %s reset", kind_name[kind]));
     if (both_resets(kind)) begin
       // in traffic, wait for the first job after the rise
-      if (in_traffic(kind)) begin
+      if (in_traffic(kind) && kind != PORTS) begin
         for (int wait_cycles = 0; wait_cycles < 2000 && !job_after(rise_seen); wait_cycles++) begin
           @(posedge clk);
         end
         both_check(job_after(rise_seen), $sformatf("%s: no job started within 2000 clk cycles of the settle",
                                                    kind_name[kind]));
       end
-      check_both(kind, parity, fall_offset, took_word, pre_word, rise_seen, first_edge, open_edge);
+      if (kind == PORTS) begin
+        judge_at_ports(parity, fall_offset, rise_seen);
+      end else begin
+        check_both(kind, parity, fall_offset, took_word, pre_word, rise_seen, first_edge, open_edge);
+      end
+      watching = 1'b0;
+    end else if (kind == RING_ALONE) begin
+      // in traffic, wait for a job after the latest resend
+      real landed;
+      landed = fall;
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int k = 0; k < capture_time[e].size(); k++) begin
+          if (capture_word[e][k] === RESET_WORD && capture_time[e][k] > landed) begin
+            landed = capture_time[e][k];
+          end
+        end
+      end
+      for (int wait_cycles = 0; wait_cycles < 2000 && !job_after(landed); wait_cycles++) begin
+        @(posedge clk);
+      end
+      both_check(job_after(landed), $sformatf("%s: no job started within 2000 clk cycles of the settle",
+                                              kind_name[kind]));
+      check_ring_alone(kind, parity, fall_offset, pre_word, fall);
       watching = 1'b0;
     end
   endtask
@@ -676,7 +1101,8 @@
     groups = (ENGINES > 1) ? 2 : 1;
     offsets = (kind == TRANSFER) ? TRANSFER_CYCLES : 1;
     traffic_on = in_traffic(kind);
-    fast_first_job = kind == BOTH_TRAFFIC;
+    fast_first_job = kind == BOTH_TRAFFIC || kind == PORTS;
+    areas_repeat = kind == RING_ALONE || kind == PORTS;
     for (int group = 0; group < groups; group++) begin
       for (int parity = 0; parity < 2; parity++) begin
         for (int offset = 0; offset < offsets; offset++) begin
@@ -688,6 +1114,7 @@
     end
     traffic_on = 1'b0;
     fast_first_job = 1'b0;
+    areas_repeat = 1'b0;
   endtask
 
   // report
@@ -711,15 +1138,19 @@
     wrong = 0;
     $display("case             request  resets  reads  wrong  wrong ring phases (ns after a ring edge)");
     for (int kind = 0; kind < KINDS; kind++) begin
+      if (kind >= DEFAULT_KINDS && !selected(kind)) begin
+        continue;
+      end
       for (int parity = 0; parity < 2; parity++) begin
         line = "";
         listed = phase_wrong[kind][parity];
         foreach (listed[phase]) begin
           line = {line, $sformatf(" %0.3f", phase_step_ns * (real'(phase) + 0.5))};
         end
-        $display("%s %s %6d %6d %6d %s", padded(kind_name[kind], 16), padded(parity ? "odd" : "even", 8),
+        $display("%s %s %6d %6d %6d %s", padded(kind_name[kind], 16),
+                 padded(kind == PORTS ? (parity ? "2 writes" : "1 write") : (parity ? "odd" : "even"), 8),
                  resets_run[kind][parity], reads_run[kind][parity], reads_wrong[kind][parity], line);
-        if (resets_run[kind][parity] == 0 && (kinds_run == "" || kinds_run == kind_name[kind])) begin
+        if (resets_run[kind][parity] == 0 && selected(kind)) begin
           bench_error($sformatf("no reset of case %s ran", kind_name[kind]));
         end
         resets += resets_run[kind][parity];
@@ -737,7 +1168,7 @@
              traffic_total(), falls_after_result, resets_run[MID_TRAFFIC][0] + resets_run[MID_TRAFFIC][1]);
     for (int kind = 0; kind < KINDS; kind++) begin
       int both;
-      if (!both_resets(kind) || !(kinds_run == "" || kinds_run == kind_name[kind])) begin
+      if (!both_resets(kind) || kind == PORTS || !selected(kind)) begin
         continue;
       end
       both = resets_run[kind][0] + resets_run[kind][1];
@@ -775,6 +1206,39 @@
         bench_error($sformatf("both resets, %s: only one of the two sequences after the release was reached",
                               kind_name[kind]));
       end
+`ifdef RELEASE_3_1
+      $display("both resets, %s: the gate opened one clk edge after the reset word landed, by clk edge %0d after the rise at the latest",
+               kind_name[kind], gate_open_max[kind]);
+`endif
+    end
+    if (selected(RING_ALONE)) begin
+      int alone;
+      alone = resets_run[RING_ALONE][0] + resets_run[RING_ALONE][1];
+`ifdef RELEASE_3_1
+      $display("ring_rst_n alone: %0d resets, %0d ring cycles; the gate cleared %0d to %0d clk cycles after the fall; stall from the gate's clear to the first edge on which a round may start, %0d to %0d clk cycles",
+               alone, ring_reset_cycles, clear_after_fall_min, clear_after_fall_max, stall_min, stall_max);
+      $display("ring_rst_n alone: %0d jobs up to the gate's clear on their copy of the old word, %0d between the clear and the resend, %0d after it; a job held by the gate at %0d of %0d engine resets; %0d captures of the old word before the resend",
+               jobs_before_clear, jobs_in_stall, jobs_after_open, held_resets, alone_checks, stale_captures);
+      if (held_resets == 0) begin
+        bench_error("ring_rst_n alone: no job waited for the resend");
+      end
+`else
+      $display("ring_rst_n alone: %0d resets, %0d ring cycles; %0d jobs on the old word up to the resend, %0d after it; %0d captures of the old word before the resend",
+               alone, ring_reset_cycles, jobs_before_resend, jobs_after_open, stale_captures);
+`endif
+      if (jobs_after_open == 0) begin
+        bench_error("ring_rst_n alone: no job started after a resend");
+      end
+    end
+    if (selected(PORTS)) begin
+      $display("both resets at the ports: %0d resets (%0d with one WEIGHT_CR write, %0d with two), ring_rst_n %0d ring cycles; the first read after the release found the old word taken in %0d of %0d reads",
+               resets_run[PORTS][0] + resets_run[PORTS][1], port_extra_writes[0], port_extra_writes[1],
+               ring_reset_cycles, words_taken[PORTS], reads_run[PORTS][0] + reads_run[PORTS][1]);
+      $display("both resets at the ports: %0d results judged, the first %0d after each rise; %0d equal the model's with the weights from before the reset, %0d differ from both; %0d of them tell the two words apart",
+               port_judged, PORT_RESULTS, port_on_pre_word, port_other, port_telling);
+      if (words_taken[PORTS] == 0 || port_telling == 0) begin
+        bench_error("both resets at the ports: no reset took the old word, or no result tells the two words apart");
+      end
     end
     if (!fixed_phase) begin
       $display("falls moved 4 ps away from a clk edge: %0d", falls_moved);
@@ -795,6 +1259,19 @@
              LEVEL, period_ns, period_asked_ns, reset_cycles, reset_cycles * period_ns, ring_reset_cycles,
              fixed_phase ? $sformatf("%0.3f ns ahead of a clk edge", ring_lead_ns) : "drifting against clk edges",
              phases, phase_step_ns, expect_two_sends ? ", two sends expected after both resets (bad input)" : "");
+`ifdef RELEASE_3_1
+    $display("reset_grade %s: release 3.1 probes (job_gate) and ID", LEVEL);
+`endif
+`ifdef RESET_GRADE_NETLIST
+    $display("reset_grade %s: netlist, judged at the ports", LEVEL);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      if (selected(kind) && kind != PORTS) begin
+        bench_error($sformatf("case %s needs the RTL's probes", kind_name[kind]));
+        report();
+        $finish;
+      end
+    end
+`endif
     for (int kind = 0; kind < KINDS; kind++) begin
       early_to_resend_min[kind] = -1;
       rise_to_job_min[kind] = -1;
@@ -814,6 +1291,18 @@
         ring_rst_n = 1'b1;
       end
     join
+`ifdef RESET_GRADE_NETLIST
+    // A four-state netlist can leave the weight handshake unknown after the
+    // reset from power-up (STATUS bit 0 read X), which the RTL does not. A
+    // second reset of both domains, with the ring running, clears it.
+    repeat (12) @(posedge ring_clk);
+    #(RING_PERIOD_NS / 2.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RING_RESET_CYCLES * RING_PERIOD_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+`endif
     repeat (12) @(posedge ring_clk);
     check_ring_path();
     for (int e = 0; e < ENGINES; e++) begin
@@ -825,7 +1314,7 @@
     settle("start-up");
 
     for (int kind = 0; kind < KINDS; kind++) begin
-      if (kinds_run == "" || kinds_run == kind_name[kind]) begin
+      if (selected(kind)) begin
         sweep(kind);
       end
     end

@@ -12,6 +12,7 @@ module reset_grade_engine_tb;
   localparam int RETURN = 1;
   localparam int AREA_BEATS = 288;
   localparam int AREA_JOBS = 8;
+  localparam int PORT_RESULTS = 4;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -53,7 +54,11 @@ module reset_grade_engine_tb;
   // both values; every verdict comes from the ring
   function automatic bit request_parity(output bit agree);
     agree = 1'b1;
+`ifdef RESET_GRADE_NETLIST
+    return 1'b0;
+`else
     return dut.u_ring_node.request;
+`endif
   endfunction
 
   // WEIGHT_CR holds its reset value
@@ -71,6 +76,8 @@ module reset_grade_engine_tb;
   // the first job of an area takes the lowest rows of its block row (rows 0 to 15 of
   // block row 0), so that it can start as early as the fill allows
   bit fast_first_job = 1'b0;
+  // a new area once the last one has ended, without a reset between them
+  bit areas_repeat = 1'b0;
   bit traffic_open = 1'b0;
   int area_gen = 0;
   int fill_beats = 0;
@@ -83,6 +90,8 @@ module reset_grade_engine_tb;
   longint cycle = 0;
   longint last_start = -100;
   logic [63:0] job_words [0:32];
+
+  logic [255:0] fill_word_last;
 
   function automatic logic [255:0] fill_word(input int beat);
     logic [255:0] word;
@@ -98,6 +107,7 @@ module reset_grade_engine_tb;
     word[242] = slot[0];
     word[248:243] = 6'(row);
     word[250:249] = 2'(area_gen);
+    fill_word_last = word;
     return word;
   endfunction
 
@@ -118,10 +128,19 @@ module reset_grade_engine_tb;
       job_words[b] = {$urandom(), $urandom()};
       job_words[b][63:60] = 4'd0;
     end
+    record_job(job_words);
   endfunction
 
   function automatic bit traffic_running();
     return traffic_open && jobs_started > results && fill_beats < AREA_BEATS;
+  endfunction
+
+  function automatic bit traffic_ending();
+    return fill_beats >= AREA_BEATS - 40;
+  endfunction
+
+  function automatic bit jobs_running();
+    return traffic_open && jobs_started > results;
   endfunction
 
   function automatic string traffic_total();
@@ -137,6 +156,7 @@ module reset_grade_engine_tb;
     if (res_valid === 1'b1) begin
       results++;
       total_results += traffic_on;
+      take_result(res_data);
     end
     if (rst_n !== 1'b1 || !traffic_on) begin
       traffic_open = 1'b0;
@@ -156,6 +176,7 @@ module reset_grade_engine_tb;
       if (fill_beats < AREA_BEATS && (fill_beats < 144 || $urandom_range(0, 11) == 0)) begin
         fill_valid <= 1'b1;
         fill_data <= fill_word(fill_beats);
+        record_fill(fill_word_last);
         fill_beats++;
         total_beats++;
       end else begin
@@ -178,6 +199,10 @@ module reset_grade_engine_tb;
       end else begin
         job_valid <= 1'b0;
       end
+      if (areas_repeat && jobs_started >= AREA_JOBS && results >= AREA_JOBS && fill_beats >= AREA_BEATS
+          && job_beat >= 33) begin
+        traffic_open = 1'b0;
+      end
     end
   end
 
@@ -187,6 +212,9 @@ module reset_grade_engine_tb;
   // checks see them (the reads of STATUS still come from the ring)
   function automatic node_probe_t probe(input int e);
     node_probe_t p;
+`ifdef RESET_GRADE_NETLIST
+    p = '{default: 'x};
+`else
     p.core_reset = dut.u_ring_node.core_reset;
     p.capture = dut.u_ring_node.capture;
     p.hold = dut.u_ring_node.hold;
@@ -196,6 +224,15 @@ module reset_grade_engine_tb;
     p.bit1 = dut.u_ring_node.send_pending | (dut.u_ring_node.request != dut.u_ring_node.acknowledge_synced);
     p.job_start = dut.u_sequencer.pick_valid && int'(dut.u_sequencer.phase[dut.u_sequencer.pick_slot]) == PHASE_WAITING;
     p.job_weights = dut.u_sequencer.weights;
+    p.ring_reset = dut.u_ring_node.ring_reset;
+`ifdef RELEASE_3_1
+    p.round_gate = dut.u_ring_node.job_gate;
+`else
+    p.round_gate = dut.u_ring_node.weights_valid;
+`endif
+    p.job_waiting = (int'(dut.u_sequencer.phase[0]) == PHASE_WAITING && dut.u_sequencer.rows_ok[0])
+                    || (int'(dut.u_sequencer.phase[1]) == PHASE_WAITING && dut.u_sequencer.rows_ok[1]);
+`endif
     return p;
   endfunction
 

@@ -10,6 +10,7 @@ module reset_grade_unit_tb;
   localparam int HOP_BASE = 1;
   localparam int TAKE_BASE = 2;
   localparam int RETURN = 7;
+  localparam int PORT_RESULTS = 8;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -56,20 +57,31 @@ module reset_grade_unit_tb;
   // reset to both values; every verdict comes from the ring
   function automatic bit request_parity(output bit agree);
     bit toggles [4];
+`ifdef RESET_GRADE_NETLIST
+    agree = 1'b1;
+    return 1'b0;
+`else
     toggles[0] = dut.u_engine0.u_ring_node.request;
     toggles[1] = dut.u_engine1.u_ring_node.request;
     toggles[2] = dut.u_engine2.u_ring_node.request;
     toggles[3] = dut.u_engine3.u_ring_node.request;
     agree = toggles[0] == toggles[1] && toggles[0] == toggles[2] && toggles[0] == toggles[3];
     return toggles[0];
+`endif
   endfunction
 
   // the spine node answers with its ID
+`ifdef RELEASE_3_1
+  localparam logic [15:0] SPINE_ID = 16'hF3E7;
+`else
+  localparam logic [15:0] SPINE_ID = 16'hF3E3;
+`endif
+
   task automatic check_ring_path();
     logic [15:0] value;
     ring_access(1'b0, 0, 0, 16'hC3C3, value);
-    if (value !== 16'hF3E3) begin
-      bench_error($sformatf("spine ID reads %h, expected f3e3", value));
+    if (value !== SPINE_ID) begin
+      bench_error($sformatf("spine ID reads %h, expected %h", value, SPINE_ID));
     end
   endtask
 
@@ -80,6 +92,8 @@ module reset_grade_unit_tb;
   // the first job of an area takes the lowest rows of its block row (rows 0 to 15 of
   // block row 0), so that it can start as early as the fill allows
   bit fast_first_job = 1'b0;
+  // areas follow one another without a reset in every case
+  bit areas_repeat = 1'b0;
   bit link_seen = 1'b0;
   int stream_gen = 0;
   int credits = 0;
@@ -94,6 +108,8 @@ module reset_grade_unit_tb;
   int total_beats = 0;
   logic [63:0] job_words [0:32];
 
+  logic [255:0] fill_word_last;
+
   function automatic logic [255:0] fill_word(input int row, input int slot);
     logic [255:0] word;
     for (int i = 0; i < 8; i++) begin
@@ -104,6 +120,7 @@ module reset_grade_unit_tb;
     word[242] = slot[0];
     word[248:243] = 6'(row % 48);
     word[250:249] = 2'(stream_gen + row / 48);
+    fill_word_last = word;
     return word;
   endfunction
 
@@ -126,10 +143,19 @@ module reset_grade_unit_tb;
       job_words[b] = {$urandom(), $urandom()};
       job_words[b][63:60] = 4'd0;
     end
+    record_job(job_words);
   endfunction
 
   function automatic bit traffic_running();
     return link_seen && jobs_sent > results && (row_beat < 6 || rows_begun < credits);
+  endfunction
+
+  function automatic bit traffic_ending();
+    return 1'b0;
+  endfunction
+
+  function automatic bit jobs_running();
+    return link_seen && jobs_sent > results;
   endfunction
 
   function automatic string traffic_total();
@@ -146,6 +172,7 @@ module reset_grade_unit_tb;
     if (res_valid === 1'b1 && res_ready) begin
       results++;
       total_results += traffic_on;
+      take_result(res_data);
     end
     res_ready <= $urandom_range(0, 3) != 0;
 
@@ -197,6 +224,7 @@ module reset_grade_unit_tb;
         end
         fill_valid <= 1'b1;
         fill_data <= fill_word(rows_begun - 1, row_beat);
+        record_fill(fill_word_last);
         row_beat++;
         total_beats++;
       end else begin
@@ -209,6 +237,11 @@ module reset_grade_unit_tb;
 
   // each engine's weight receiver, sender and sequencer as the both-resets
   // checks see them (the reads of STATUS still come from the ring)
+`ifdef RELEASE_3_1
+`define RESET_GRADE_GATE job_gate
+`else
+`define RESET_GRADE_GATE weights_valid
+`endif
 `define RESET_GRADE_PROBE(ENGINE) \
     p.core_reset = ENGINE.u_ring_node.core_reset; \
     p.capture = ENGINE.u_ring_node.capture; \
@@ -219,19 +252,28 @@ module reset_grade_unit_tb;
     p.bit1 = ENGINE.u_ring_node.send_pending | (ENGINE.u_ring_node.request != ENGINE.u_ring_node.acknowledge_synced); \
     p.job_start = ENGINE.u_sequencer.pick_valid \
                   && int'(ENGINE.u_sequencer.phase[ENGINE.u_sequencer.pick_slot]) == PHASE_WAITING; \
-    p.job_weights = ENGINE.u_sequencer.weights;
+    p.job_weights = ENGINE.u_sequencer.weights; \
+    p.ring_reset = ENGINE.u_ring_node.ring_reset; \
+    p.round_gate = ENGINE.u_ring_node.`RESET_GRADE_GATE; \
+    p.job_waiting = (int'(ENGINE.u_sequencer.phase[0]) == PHASE_WAITING && ENGINE.u_sequencer.rows_ok[0]) \
+                    || (int'(ENGINE.u_sequencer.phase[1]) == PHASE_WAITING && ENGINE.u_sequencer.rows_ok[1]);
 
   function automatic node_probe_t probe(input int e);
     node_probe_t p;
+`ifdef RESET_GRADE_NETLIST
+    p = '{default: 'x};
+`else
     case (e)
       0: begin `RESET_GRADE_PROBE(dut.u_engine0) end
       1: begin `RESET_GRADE_PROBE(dut.u_engine1) end
       2: begin `RESET_GRADE_PROBE(dut.u_engine2) end
       default: begin `RESET_GRADE_PROBE(dut.u_engine3) end
     endcase
+`endif
     return p;
   endfunction
 `undef RESET_GRADE_PROBE
+`undef RESET_GRADE_GATE
 
   initial begin
     #0.001;
