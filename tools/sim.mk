@@ -127,7 +127,7 @@ RESET_GRADE_SEED ?= 1
 
 # $(1) level, $(2) period, $(3) rst_n cycles, $(4) log, $(5) more options
 reset_grade_sim = $(SIM) $(RTL_CELLS) models/icg_cell.sv $(SIM_MACROS) $(call design_files,designs/fme_$(1)_1250.json) \
-  +incdir+tests/reset_grade tests/reset_grade/reset_grade_$(1)_tb.sv --top reset_grade_$(1)_tb \
+  tb/fme_ref_pkg.sv +incdir+tests/reset_grade tests/reset_grade/reset_grade_$(1)_tb.sv --top reset_grade_$(1)_tb \
   --seed $(RESET_GRADE_SEED) +period_ns=$(2) +rst_cycles=$(3) $(5) > $(4) 2>&1
 
 RESET_GRADE_LINES := '^(case|alone|with|mid|weight|both|falls|reset_grade)'
@@ -230,3 +230,173 @@ reset-grade-sweep:
 	  [ -n "$$taken" ] && [ -n "$$jobs" ] || { echo "$$log: no figures"; status=1; continue; }; \
 	  printf '%-7s %-8s %6s %10s  %-26s %s\n' $$1 $$2 $$3 $$4 "$$taken resets" "$$jobs" >> $(RESET_GRADE_SWEEP).txt; \
 	done; cat $(RESET_GRADE_SWEEP).txt; exit $$status
+
+# reset checks of release 3.1 on the patched copy (tests/reset_grade with RELEASE_3_1 defined): both resets with
+# ring_rst_n of several lengths, ring_rst_n alone in mid-traffic at its minimum and at 16 ring cycles, and both
+# resets judged by the results at the ports, at both levels and grades, RESET_GRADE_31_JOBS runs at a time
+RESET_GRADE_31_SRC ?= $(ECO_SRC)
+RESET_GRADE_31 ?= $(CHECKS_BUILD)/reset_grade_31
+RESET_GRADE_31_JOBS ?= 8
+RESET_GRADE_31_RINGS ?= 4 8 11 12 16 64
+RESET_GRADE_31_ALONE_RINGS ?= 4 16
+RESET_GRADE_31_PORTS_RING ?= 16
+RESET_GRADE_31_DEFINES ?= +define+RELEASE_3_1
+RESET_GRADE_31_GRADES := $(RESET_GRADE_PERIOD)_$(RESET_GRADE_CYCLES) $(RESET_GRADE_PERIOD_1125)_$(RESET_GRADE_CYCLES_1125)
+comma := ,
+RESET_GRADE_KIND_both := with_ring_rst_n$(comma)both_in_traffic
+RESET_GRADE_KIND_alone := ring_alone
+RESET_GRADE_KIND_ports := both_at_ports
+
+# logs CASE/LEVEL_PERIOD_CYCLES_RING.log under $(1) for the cases $(2) and ring lengths $(3)
+reset_grade_31_logs = $(foreach case,$(2),$(foreach level,engine unit,$(foreach grade,$(RESET_GRADE_31_GRADES),\
+  $(foreach ring,$(3),$(1)/$(case)/$(level)_$(grade)_$(ring).log))))
+RESET_GRADE_31_LOGS = $(call reset_grade_31_logs,$(RESET_GRADE_31),both,$(RESET_GRADE_31_RINGS)) \
+  $(call reset_grade_31_logs,$(RESET_GRADE_31),alone,$(RESET_GRADE_31_ALONE_RINGS)) \
+  $(call reset_grade_31_logs,$(RESET_GRADE_31),ports,$(RESET_GRADE_31_PORTS_RING))
+
+.PHONY: reset-grade-31 reset-grade-31-mutants reset-grade-31-netlist reset-grade-31-netlist-30
+
+# one run on the RTL in $(RESET_GRADE_31)/rtl; the log is kept under its name only when the run passed
+$(RESET_GRADE_31)/%.log:
+	@mkdir -p $(@D)
+	@$(SIM) $(RTL_CELLS) models/icg_cell.sv $(SIM_MACROS) \
+	  $(patsubst rtl/%,$(RESET_GRADE_31)/rtl/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fme_$(word 1,$(subst _, ,$(*F)))_1250.json)) \
+	  tb/fme_ref_pkg.sv +incdir+tests/reset_grade tests/reset_grade/reset_grade_$(word 1,$(subst _, ,$(*F)))_tb.sv \
+	  --top reset_grade_$(word 1,$(subst _, ,$(*F)))_tb --seed $(RESET_GRADE_SEED) $(RESET_GRADE_31_DEFINES) \
+	  +period_ns=$(word 2,$(subst _, ,$(*F))) +rst_cycles=$(word 3,$(subst _, ,$(*F))) \
+	  +ring_rst_cycles=$(word 4,$(subst _, ,$(*F))) +kind=$(RESET_GRADE_KIND_$(*D)) > $@.run 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^reset_grade fme_[a-z]*: pass' $@.run; then mv $@.run $@; \
+	  else echo "$*: fail (exit $$status, log $@.run)"; grep '^reset_grade: ' $@.run | head -n 4; exit 1; fi
+
+# the figures of each run, from the logs that passed
+define reset_grade_31_table
+	@for log in $(1); do \
+	  name=$${log#$(2)/}; \
+	  if [ ! -f $$log ]; then echo "$${name%.log}: no pass"; continue; fi; \
+	  echo "$${name%.log}: $$(grep -E '^reset_grade fme_[a-z]+: pass' $$log)"; \
+	  grep -E '^(both resets, both_in_traffic: [0-9]+ jobs|both resets, [a-z_]+: the gate|ring_rst_n alone|both resets at the ports)' $$log \
+	    | sed 's/^/    /'; \
+	done
+endef
+
+reset-grade-31:
+	test -d $(RESET_GRADE_31_SRC)/rtl || { echo "reset_grade_31: fail, no $(RESET_GRADE_31_SRC)/rtl"; exit 1; }
+	rm -rf $(RESET_GRADE_31)
+	mkdir -p $(RESET_GRADE_31)
+	cp -r $(RESET_GRADE_31_SRC)/rtl $(RESET_GRADE_31)/rtl
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(RESET_GRADE_31_JOBS) $(RESET_GRADE_31_LOGS) > $(RESET_GRADE_31).make.log 2>&1; \
+	  status=$$?; echo "reset_grade_31: $(words $(RESET_GRADE_31_LOGS)) runs in $$(( $$(date +%s) - start )) s"; \
+	  grep -E ': fail|^reset_grade: ' $(RESET_GRADE_31).make.log; \
+	  $(MAKE) --no-print-directory reset-grade-31-table RESET_GRADE_31=$(RESET_GRADE_31) > $(RESET_GRADE_31).txt; \
+	  cat $(RESET_GRADE_31).txt; \
+	  if [ $$status -ne 0 ]; then echo "reset_grade_31: fail"; exit 1; fi; echo "reset_grade_31: pass"
+
+.PHONY: reset-grade-31-table
+reset-grade-31-table:
+	$(call reset_grade_31_table,$(RESET_GRADE_31_LOGS),$(RESET_GRADE_31))
+
+# mutants of the lines that release 3.1 changes (tests/reset_grade/mutants), each on its own copy of the patched
+# RTL; the target passes only where the named run fails with the line that names the mutant's effect
+RESET_GRADE_31_MUTANTS := gate_bypass ring_reset_dropped set_first spine_id
+RESET_GRADE_31_MUTANT_DIR := $(CHECKS_BUILD)/reset_grade_31_mutants
+RESET_GRADE_31_MUTANT_RUN_gate_bypass := alone/engine_$(RESET_GRADE_PERIOD)_$(RESET_GRADE_CYCLES)_4
+RESET_GRADE_31_MUTANT_SEEN_gate_bypass := after the gate.s clear at .* and before the reset word landed
+RESET_GRADE_31_MUTANT_RUN_ring_reset_dropped := alone/engine_$(RESET_GRADE_PERIOD)_$(RESET_GRADE_CYCLES)_4
+RESET_GRADE_31_MUTANT_SEEN_ring_reset_dropped := the ring reset was seen at .* and the gate read clear from
+RESET_GRADE_31_MUTANT_RUN_set_first := alone/engine_$(RESET_GRADE_PERIOD)_$(RESET_GRADE_CYCLES)_4
+RESET_GRADE_31_MUTANT_SEEN_set_first := the gate read 1 again at
+RESET_GRADE_31_MUTANT_RUN_spine_id := alone/unit_$(RESET_GRADE_PERIOD)_$(RESET_GRADE_CYCLES)_4
+RESET_GRADE_31_MUTANT_SEEN_spine_id := spine ID reads f3e3, expected f3e7
+
+reset-grade-31-mutants:
+	test -d $(RESET_GRADE_31_SRC)/rtl || { echo "reset_grade_31 mutants: fail, no $(RESET_GRADE_31_SRC)/rtl"; exit 1; }
+	rm -rf $(RESET_GRADE_31_MUTANT_DIR)
+	@for mutant in $(RESET_GRADE_31_MUTANTS); do \
+	  mkdir -p $(RESET_GRADE_31_MUTANT_DIR)/$$mutant; \
+	  cp -r $(RESET_GRADE_31_SRC)/rtl $(RESET_GRADE_31_MUTANT_DIR)/$$mutant/rtl; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(RESET_GRADE_31_MUTANT_DIR)/$$mutant \
+	    -i $(abspath tests/reset_grade/mutants/$$mutant.patch) || { echo "$$mutant: the patch does not apply"; exit 1; }; \
+	done
+	-@$(MAKE) --no-print-directory -k -j $(RESET_GRADE_31_JOBS) \
+	  $(foreach mutant,$(RESET_GRADE_31_MUTANTS),reset-grade-31-mutant-$(mutant)) > $(RESET_GRADE_31_MUTANT_DIR)/make.log 2>&1
+	@status=0; for mutant in $(RESET_GRADE_31_MUTANTS); do \
+	  line=$$(grep -h "^$$mutant: " $(RESET_GRADE_31_MUTANT_DIR)/make.log); \
+	  echo "$${line:-$$mutant: no verdict}"; \
+	  case "$$line" in *": caught by "*) ;; *) status=1 ;; esac; \
+	done; exit $$status
+
+# one mutant: the named run must end in a fail that shows the expected line, with no other fault of the run
+reset-grade-31-mutant-%:
+	@run=$(RESET_GRADE_31_MUTANT_RUN_$*); log=$(RESET_GRADE_31_MUTANT_DIR)/$*/$$run.log; \
+	$(MAKE) --no-print-directory $$log RESET_GRADE_31=$(RESET_GRADE_31_MUTANT_DIR)/$* > /dev/null 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && [ -f $$log.run ] && grep -Eq '^reset_grade fme_[a-z]+: fail, ' $$log.run \
+	  && grep -Eq '$(RESET_GRADE_31_MUTANT_SEEN_$*)' $$log.run; then \
+	  echo "$*: caught by reset-grade-31 $$run ($$(grep -Ec '$(RESET_GRADE_31_MUTANT_SEEN_$*)' $$log.run) lines of '$(RESET_GRADE_31_MUTANT_SEEN_$*)'; $$(grep -E '^reset_grade fme_[a-z]+: fail' $$log.run))"; \
+	else echo "$*: survived reset-grade-31 $$run (exit $$status, log $$log.run)"; fi
+
+# both resets judged at the ports on the final netlists: ring_rst_n held RESET_GRADE_31_PORTS_RING ring cycles,
+# and the first results after each reset against the reference model with the reset weights. The netlists are
+# release 3.1's stepped ones by default; reset-grade-31-netlist-30 runs release 3.0's, on which the check must
+# fail with every wrong result on the weights from before the reset.
+RESET_GRADE_31_ENGINE_NETLIST ?= build/eco/fme_engine/6_final.v
+RESET_GRADE_31_UNIT_NETLIST ?= build/eco/fme_unit/6_final.v
+RESET_GRADE_31_UNIT_ENGINE_NETLIST ?= build/eco/fme_unit/engine_views/routed/6_final.v
+RESET_GRADE_30_ENGINE_NETLIST ?= $(ENGINE_BUILD)/6_final.v
+RESET_GRADE_30_UNIT_NETLIST ?= $(UNIT_BUILD)/6_final.v
+RESET_GRADE_30_UNIT_ENGINE_NETLIST ?= $(UNIT_BUILD)/engine_views/routed/6_final.v
+RESET_GRADE_NETLIST_STEP ?= 0.2
+RESET_GRADE_NETLIST := $(CHECKS_BUILD)/reset_grade_netlist
+
+# $(1) level, $(2) netlists, $(3) period, $(4) rst_n cycles, $(5) log name, $(6) defines
+define reset_grade_netlist_run
+	@for netlist in $(2); do test -f $$netlist || { echo "reset_grade fme_$(1), $(5): fail, no $$netlist"; exit 1; }; done
+	@mkdir -p $(RESET_GRADE_NETLIST)
+	@python3 tests/four_state/cell_config.py $(2) reset_grade_$(1)_tb $(RESET_GRADE_NETLIST)/$(5)_cells.sv
+	@start=$$(date +%s); \
+	$(SIM) $(SIM_CELLS) $(SIM_MACROS) $(2) tb/fme_ref_pkg.sv +incdir+tests/reset_grade +define+RESET_GRADE_NETLIST $(6) \
+	  tests/reset_grade/reset_grade_$(1)_tb.sv $(RESET_GRADE_NETLIST)/$(5)_cells.sv --top reset_grade_$(1)_tb_cells \
+	  --seed $(RESET_GRADE_SEED) +period_ns=$(3) +rst_cycles=$(4) +ring_rst_cycles=$(RESET_GRADE_31_PORTS_RING) \
+	  +kind=both_at_ports +phase_step_ns=$(RESET_GRADE_NETLIST_STEP) > $(RESET_GRADE_NETLIST)/$(5).log 2>&1; \
+	  echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $(RESET_GRADE_NETLIST)/$(5).log
+	@grep -E '^(both resets at|reset_grade fme)' $(RESET_GRADE_NETLIST)/$(5).log; tail -n 1 $(RESET_GRADE_NETLIST)/$(5).log
+endef
+
+# $(1) level, $(2) log name
+define reset_grade_netlist_pass
+	@if tail -n 1 $(RESET_GRADE_NETLIST)/$(2).log | grep -q '^exit 0 ' \
+	  && grep -q '^reset_grade fme_$(1): pass' $(RESET_GRADE_NETLIST)/$(2).log; then \
+	  echo "reset_grade fme_$(1), $(2): pass"; \
+	else echo "reset_grade fme_$(1), $(2): fail (log $(RESET_GRADE_NETLIST)/$(2).log)"; exit 1; fi
+endef
+
+# passes only where every wrong check is a result on the weights from before the reset, with no wrong read and no
+# fault of the bench
+define reset_grade_netlist_fails
+	@log=$(RESET_GRADE_NETLIST)/$(2).log; \
+	wrong=$$(sed -n 's/^reset_grade fme_$(1): fail, 0 of [0-9]* reads wrong, \([1-9][0-9]*\) of [0-9]* both-reset checks wrong, 0 bench errors$$/\1/p' $$log); \
+	old=$$(sed -n 's/^both resets at the ports: .*; \([0-9]*\) equal the model.s with the weights from before the reset, 0 differ from both;.*/\1/p' $$log); \
+	if tail -n 1 $$log | grep -q '^exit 1 ' && [ -n "$$wrong" ] && [ "$$wrong" = "$$old" ]; then \
+	  echo "reset_grade fme_$(1), $(2): failed as expected, $$old results on the weights from before the reset"; \
+	else echo "reset_grade fme_$(1), $(2): not seen failing as expected (log $$log)"; exit 1; fi
+endef
+
+reset-grade-31-netlist:
+	$(call reset_grade_netlist_run,engine,$(RESET_GRADE_31_ENGINE_NETLIST),$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),engine_31,$(RESET_GRADE_31_DEFINES))
+	$(call reset_grade_netlist_pass,engine,engine_31)
+	$(call reset_grade_netlist_run,engine,$(RESET_GRADE_31_ENGINE_NETLIST),$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),engine_31_1125,$(RESET_GRADE_31_DEFINES))
+	$(call reset_grade_netlist_pass,engine,engine_31_1125)
+	$(call reset_grade_netlist_run,unit,$(RESET_GRADE_31_UNIT_NETLIST) $(RESET_GRADE_31_UNIT_ENGINE_NETLIST),$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),unit_31,$(RESET_GRADE_31_DEFINES))
+	$(call reset_grade_netlist_pass,unit,unit_31)
+	$(call reset_grade_netlist_run,unit,$(RESET_GRADE_31_UNIT_NETLIST) $(RESET_GRADE_31_UNIT_ENGINE_NETLIST),$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),unit_31_1125,$(RESET_GRADE_31_DEFINES))
+	$(call reset_grade_netlist_pass,unit,unit_31_1125)
+
+reset-grade-31-netlist-30:
+	$(call reset_grade_netlist_run,engine,$(RESET_GRADE_30_ENGINE_NETLIST),$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),engine_30,)
+	$(call reset_grade_netlist_fails,engine,engine_30)
+	$(call reset_grade_netlist_run,engine,$(RESET_GRADE_30_ENGINE_NETLIST),$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),engine_30_1125,)
+	$(call reset_grade_netlist_fails,engine,engine_30_1125)
+	$(call reset_grade_netlist_run,unit,$(RESET_GRADE_30_UNIT_NETLIST) $(RESET_GRADE_30_UNIT_ENGINE_NETLIST),$(RESET_GRADE_PERIOD),$(RESET_GRADE_CYCLES),unit_30,)
+	$(call reset_grade_netlist_fails,unit,unit_30)
+	$(call reset_grade_netlist_run,unit,$(RESET_GRADE_30_UNIT_NETLIST) $(RESET_GRADE_30_UNIT_ENGINE_NETLIST),$(RESET_GRADE_PERIOD_1125),$(RESET_GRADE_CYCLES_1125),unit_30_1125,)
+	$(call reset_grade_netlist_fails,unit,unit_30_1125)
