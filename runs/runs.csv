@@ -95,3 +95,5 @@ reset-both,2026-12-26,fme_engine,function,,,,,,,,project reset bench at each gra
 reset-both,2026-12-26,fme_unit,function,,,,,,,,same bench at the unit: pass at both minimums; first job on clk edge 109; with ring_rst_n held 11 ring cycles at 800 ps 80 jobs on the pre-reset word
 release-3.0.1,2026-12-26,fme_engine,final,17.0,0.0,5.2,0,0,51483,,make signoff from a clean clone of a82b88b with empty build and HOME (100 min 42 s); same layout as eng-21; benches at each grade's rst_n minimum; SIGNOFF PASS at 1.125 GHz and 1.25 GHz
 release-3.0.1,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,same clean run; same layouts as unit-23; SIGNOFF PASS at both grades; power at 1.25 GHz 314.622 mW (314.612 in 3.0: the benches' activity); make handoff wrote release-3.0.1: 37 of 40 files equal to 3.0's and the GDS differ in dates only
+reset-31,2026-12-26,fme_engine,function,,,,,,,,project reset bench on the release 3.1 copy (RELEASE_3_1 probes): both resets with ring_rst_n 4 to 64 ring cycles and ring_rst_n alone pass at both grades; stall from the gate's clear 51 / 46-47 clk cycles (4 ring cycles) and 171 / 154-155 (16); three mutants of the gate caught; 3.0 final netlist judged at the ports fails as expected (16 and 20 results on the old weights)
+reset-31,2026-12-26,fme_unit,function,,,,,,,,same bench at the unit: pass at both grades; ID mutant (0xF3E3) caught; 3.0 final netlists judged at the ports fail as expected (59 and 84 results on the old weights); 3.1 stepped netlists not yet built
