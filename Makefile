@@ -83,6 +83,7 @@ signoff: engine-signoff
 	$(MAKE) spare-report-engine spare-report-unit spare-report-removed
 	$(MAKE) hold-report-engine hold-report-unit
 	$(MAKE) eco-signoff SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)
+	$(MAKE) reset-grade-31 reset-grade-31-mutants reset-grade-31-netlist reset-grade-31-netlist-30
 
 # landing checks
 check:

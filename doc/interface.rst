@@ -410,8 +410,8 @@ reads 1 (Specification document, section Ring node). From the ``clk`` edge on
 which the gate clears until the resend lands, no job starts. A job that starts
 on that edge or before keeps its copy of the old word and runs to its end on
 it, its quarter round included. With ``ring_rst_n`` alone at its minimum in
-mid-traffic, no job starts for @@STALL_1250@@ ``clk`` cycles at 1.25 GHz and
-@@STALL_1125@@ at 1.125 GHz, counted from the edge on which the gate clears to
+mid-traffic, no job starts for 51 ``clk`` cycles at 1.25 GHz and
+46 to 47 at 1.125 GHz, counted from the edge on which the gate clears to
 the first edge on which a job can start again (project's reset bench, run
 record reset-31). A longer ``ring_rst_n`` lengthens the stall by the time that
 it adds.

@@ -41,6 +41,8 @@ step eco-unit-function signoff run signoff/fme_unit_eco.toml --only lock,design,
 step eco-engine-function-1250 signoff run signoff/fme_engine_1250_eco.toml --only lock,design,bench --out build/check/signoff/fme_engine_1250-eco
 step eco-unit-function-1250 signoff run signoff/fme_unit_1250_eco.toml --only lock,design,bench --out build/check/signoff/fme_unit_1250-eco
 step eco-model python3 build/eco/src/model/test_model.py
+step reset-grade-31 make reset-grade-31
+step reset-grade-31-mutants make reset-grade-31-mutants
 step four-state-rtl make four-state-rtl
 step fill-latency make fill-latency
 step reset-grade make reset-grade
