@@ -695,8 +695,10 @@ benches' weight rules.
        needs two more D nets and about 14 cells, against the 8 NAND2 and
        NOR2 of the two spine groups that release 2.1 used.
      - medium-low
-     - ``ID`` reads 0xF3E7: bit 2 alone is set, by release 2.1's cone on
-       ``ring_out[2]`` of the spine's ring hop.
+     - ``ID`` reads 0xF3E7: bit 2 alone is set, by release 2.1's term on
+       ``ring_out[2]`` of the spine's ring hop. In release 3.0 that
+       register's D net reaches M5, so the term enters at the read data
+       input of the gate that drives it (run record eco-31).
      - the patched unit bench's five ``ID`` reads and the project's reset
        bench at the unit; at the top, the cells and rerouted nets of run
        record eco-31 against the count made before the run

@@ -61,8 +61,8 @@ stepped RTL and netlists at both grades. The project's reset bench checks the
 new rule on the copy.
 
 The layout change takes 11 spare gates and 3 spare flops in the engine, from
-groups ``spare_19``, ``spare_22`` and ``spare_23``, and 9 spare gates in the
-spine, from ``spare_08`` and ``spare_09``. No cell is added, removed, resized
+groups ``spare_19``, ``spare_22`` and ``spare_23``, and 5 spare gates in the
+spine, from ``spare_08``. No cell is added, removed, resized
 or moved, and M5 and the layers above stay as released. Run record eco-31
 lists every cell taken and every rerouted net.
 
