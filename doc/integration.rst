@@ -42,6 +42,17 @@ testbenches corrected to each grade's minimum length of ``rst_n``. Nothing
 that the chip receives changes: the hand-off views are release 3.0's (section
 Hand-off views), and both grades end in SIGNOFF PASS (run record release).
 
+Release 3.1 is a metal stepping of release 3.0 that closes the fault of both
+resets together (design review E3). After a reset of either domain an engine
+starts no job until the first weight word sent after that reset has reached
+its shadow, and the spine's ``ID`` reads 0xF3E7 (Interface document, sections
+Register ring and Resets). It was made from the spare cells of release 3.0 on
+masks M1 to M4 and their vias alone: every cell, the clock trees, the pins and
+the layers from M5 up are those of release 3.0, and both abstracts are
+unchanged (run record eco-31). The chip takes it as a change of the lower
+metal masks, at both grades, with the same constraints, reset minimums and
+budgets.
+
 Each figure below names the run that gave it. eng-21 is the engine layout of
 release 3.0 and unit-23 the top built around it, both closed at 1.25 GHz.
 Figures marked release 3.0 sign-off come from the sign-off command on those
@@ -111,12 +122,15 @@ Where the reset generator drops both resets together, the first jobs can use
 the weights from before the reset if ``ring_rst_n`` stays low much longer
 than ``rst_n``: with ``rst_n`` at its minimum, from 11 ring cycles at 1.25 GHz
 and 12 at 1.125 GHz (Interface document, section Both resets together; an
-open fault of the design, design review E3). A reset generator that holds
-``rst_n`` low for at least 32 ns and one ``clk`` cycle whenever both fall
-together (41 cycles at 1.25 GHz, 38 at 1.125 GHz), or that releases
-``ring_rst_n`` within 8 ring cycles, avoids it; so does software that writes
-``WEIGHT_CR`` after the reset and waits for bit 1 of every engine's ``STATUS``
-to read 0 before the first job.
+open fault of releases 3.0 and 3.0.1, design review E3). With those releases
+a reset generator that holds ``rst_n`` low for at least 32 ns and one ``clk``
+cycle whenever both fall together (41 cycles at 1.25 GHz, 38 at 1.125 GHz), or
+that releases ``ring_rst_n`` within 8 ring cycles, avoids it; so does software
+that writes ``WEIGHT_CR`` after the reset and waits for bit 1 of every
+engine's ``STATUS`` to read 0 before the first job. Release 3.1 needs none of
+these (``ID`` 0xF3E7). In release 3.1 ``ring_rst_n`` alone holds back new jobs
+until the reset weights have landed, 51 ``clk`` cycles at 1.25 GHz and 46 to
+47 at 1.125 GHz with ``ring_rst_n`` at its minimum (run record reset-31).
 
 The clock generator gives ``clk`` at the period of the grade. Its jitter must
 fit in the 27 ps setup and 8 ps hold uncertainty at both grades (section
