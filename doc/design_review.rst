@@ -594,7 +594,7 @@ fault was the flow's.
        lines, its logs equal to the unpatched ones) and ``make
        bench-grade-trace`` (both runs traced at 32 and 36 cycles); in
        release 3.0.1 the patch is applied in ``tb/``, and its release run
-       (run record release, a clean clone of a82b88b) ends in SIGNOFF PASS in
+       (run record release-3.0.1, a clean clone of a82b88b) ends in SIGNOFF PASS in
        all four configurations with no pending row, with release 3.0's
        benches (the patch reversed) giving equal logs at 888.8 ps and
        failing the same two runs at 800 ps
@@ -612,7 +612,7 @@ fault was the flow's.
      - ``make reset-grade`` at 800.0 ps with 36 cycles and at 888.8 ps with
        32 at both levels, and ``make reset-grade-short`` at 33 cycles at
        800 ps (run record reset-both; repeated in the release run of 3.0.1,
-       run record release)
+       run record release-3.0.1)
    * - E3
      - With both resets falling together early in a ring cycle, the ``clk``
        side leaves reset before the ring domain's return of a request to 0

@@ -40,7 +40,7 @@ rebuilt from their own commits.
 Release 3.0.1 signs off the layouts of release 3.0 at both grades with the
 testbenches corrected to each grade's minimum length of ``rst_n``. Nothing
 that the chip receives changes: the hand-off views are release 3.0's (section
-Hand-off views), and both grades end in SIGNOFF PASS (run record release).
+Hand-off views), and both grades end in SIGNOFF PASS (run record release-3.0.1).
 
 Release 3.1 is a metal stepping of release 3.0 that closes the fault of both
 resets together (design review E3). After a reset of either domain an engine
@@ -60,7 +60,7 @@ layouts in the release run. unit-18 and unit-19 are earlier tops of release 3.0
 around eng-21. eng-18 and unit-14 are the layouts of release 2.0, closed at
 1.125 GHz, and their figures stand only where release 3.0 has none of its own.
 Figures marked hand-off come from ``make handoff`` on release 2.0. The
-release run of 3.0.1 (run record release) gave the same figures as release
+release run of 3.0.1 (run record release-3.0.1) gave the same figures as release
 3.0's, but for the power at 1.25 GHz in its fourth significant digit.
 
 Speed grades
@@ -147,7 +147,7 @@ SRAM power figures of section Power) and run the testbenches with ``clk`` at
 the minimum of the 1.25 GHz grade, and were listed as misses of that grade's
 configurations (Design review document, D1 and E1). Release 3.0.1 corrects the
 benches so that each holds ``rst_n`` for its grade's minimum, and all four
-configurations end in SIGNOFF PASS with no listed miss (run record release).
+configurations end in SIGNOFF PASS with no listed miss (run record release-3.0.1).
 The layouts and hand-off views do not change with it.
 
 ``make handoff`` writes one set of layouts, abstracts, netlists, parasitics
@@ -165,7 +165,7 @@ checksum of each file. The sign-off of each level checks that its abstract
 equals that of release 1.1.
 
 The views of release 3.0.1 are those of release 3.0. In the release run of
-3.0.1 (run record release) 37 of the 40 files equalled release 3.0's byte for
+3.0.1 (run record release-3.0.1) 37 of the 40 files equalled release 3.0's byte for
 byte. The two GDS files differed only in the dates of their records (the
 layouts compare equal), and ``MANIFEST.txt`` in the release name and those two
 checksums. The testbenches, the only files that changed, are not part of the

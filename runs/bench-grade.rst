@@ -12,7 +12,7 @@ lock, so the 1.25 GHz grade stays open on main until the lock holds the
 corrected benches. No RTL, constraint, flow or layout changed; the layouts are
 those of release 3.0 (eng-21, unit-23).
 
-Release 3.0.1 applied the patch in ``tb/`` (run record release). The targets
+Release 3.0.1 applied the patch in ``tb/`` (run record release-3.0.1). The targets
 of this record were reworked then: ``bench-grade`` and ``bench-grade-short``
 now take release 3.0's benches by reversing the patch on a copy, and
 ``bench-grade-trace`` with ``tests/bench_grade/node_trace.sv`` was retired

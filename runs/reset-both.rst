@@ -15,7 +15,7 @@ The runs were made with ``make reset-grade reset-grade-short
 reset-grade-two-sends reset-grade-ring-late reset-grade-sweep
 CHECKS_BUILD=build/rb`` from the files of commit b04e542 (Poppy, seed 1), and
 are repeated in every ``make signoff`` and ``make check``. The release run of
-3.0.1 (run record release, a clean clone of a82b88b) repeated every one of
+3.0.1 (run record release-3.0.1, a clean clone of a82b88b) repeated every one of
 them with the same lines and the same sweep table.
 
 Method
