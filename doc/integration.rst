@@ -213,6 +213,18 @@ hand-off.
      - slack with each written constraint file against the project's
        constraints
 
+``make handoff`` writes the views of release 3.1 into
+``build/handoff/release-3.1/`` from the final databases of the ECO, with the
+same files. In the release run of 3.1 (run record release) 4 of its 38 files
+other than ``MANIFEST.txt`` equal release 3.0.1's: the two abstracts and the
+two scan chain files, since no pin, cell or chain changes. The layouts,
+netlists and parasitics of both levels carry the change's wiring. The engine's
+timing views move in their fifth significant digit. The constraint files keep
+every budget, but each names the register nearest to the mean clock arrival as
+its reference, and with the three flops that the change takes that mean moved
+by less than 0.1 ps, so some name another register. The flat timing and clock
+reports move by fractions of a picosecond.
+
 The kit has one set of extraction rules. The fast-corner SPEF of each level is
 therefore extracted again from the final database with those rules, and it is
 identical to the slow-corner file (hand-off). The hand-off holds no timing

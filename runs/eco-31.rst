@@ -10,9 +10,9 @@ it takes three spare flops and maps the rest of each change onto the spare
 cell types, routes the changed nets on M2 to M4 in a session of their own,
 splices their wiring into the patched DEF and runs the final stages of
 release 3.0 on the result. The figures below come from ``make eco``, ``make
-eco-paths`` and ``make eco-scripts`` on those databases, and from the sign-off
-of ``fme_engine_1250-eco`` and ``fme_unit_1250-eco`` on their output; the
-release record gives all four configurations from the release run.
+eco-paths`` and ``make eco-scripts`` on those databases in the release run of
+3.1 (run record release), which repeated the development runs line for line,
+and from the sign-off of the four ECO configurations in that run.
 
 The change's logic
 ------------------
@@ -95,7 +95,10 @@ hop's hold margin, and the hop runs through one inverter::
 The other new flop inputs hold at the fast corner after routing with 25.2 ps
 (the gate, from the second stage) and 40.2 ps (``weights_valid``, from
 itself). The first stage takes the ring domain's reset, which the constraints
-bound by one ``clk`` period and do not time for hold.
+bound by one ``clk`` period and do not time for hold. At the spine,
+``ring_out[2]`` holds with 40.7 ps at FF and has 7,169.9 ps of setup slack in
+its 8 ns ring cycle. The sign-off finds hold met at FF in all four
+configurations (engine +4.6 ps, top +6.4 ps, both as in release 3.0.1).
 
 Round start
 -----------
@@ -141,30 +144,41 @@ goals of the ECO configurations.
 Sign-off and scripts
 --------------------
 
-``fme_engine_1250-eco`` passed every check but record (no row yet, since the
-run was made without ``--record``), among them::
+All four ECO configurations ended in SIGNOFF PASS in the release run::
 
-  PASS  frozen       17 of 17 items passed
-  PASS  equiv        6 of 6 items passed
-  PASS  crossings    8 of 8 items passed
-  PASS  goals        8 of 8 items passed
-  power_mw=77.828 setup_slack_ns=0.022157 hold_slack_ns=0.004569
+  SIGNOFF PASS fme_engine-eco: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS fme_engine_1250-eco: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS fme_unit-eco: 31 passed; not applicable: antenna, faults, record
+  SIGNOFF PASS fme_unit_1250-eco: 31 passed; not applicable: antenna, faults, record
+
+Their frozen checks pass 17 of 17 items on release 3.0's routed DEF (base
+layers, clock tree, ports, pins, pin order, outline and M5 to M9 with V4 to
+V9), with cells added, removed, resized and moved all 0 and 23 and 11 nets
+rerouted against goals of 23 and 11. Equivalence with the resynthesized
+patched RTL passes, the crossings check takes the new synchronizer, and both
+abstracts equal release 1.1's. Setup and hold slack, IR drop and power equal
+release 3.0.1's to the figures that the README gives (setup in func at SS,
+engine +111.0 / +22.2 ps and top +131.2 / +42.4 ps; hold at FF +4.6 and
++6.4 ps; engine power 77.828 mW at 1.25 GHz in both, unit 314.623 against
+314.622 mW).
 
 Flat timing on the 3.1 top gives every instance's worst slack within 0.1 ps of
 release 3.0's in both modes, at both corners and both grades (for example
 ``u_engine0`` 17.0 ps setup and 16.2 ps hold at 800 ps and SS in both).
 
 The spare report on the stepped layouts marks 14 cells used in spare_19,
-spare_22 and spare_23 at the engine and 9 in spare_08 and spare_09 at the spine.
-With those groups no longer complete, the worst reach of the complete groups is
-43.8 um at the engine (``u_reset_ring.request_d1`` to spare_18; 167 of 9,878
-registers over 30 um) and 32.5 um at the top (20 of 2,512). The 30 um bar is a
-bar of the base layout and is not applied after a change.
+spare_22 and spare_23 at the engine and 5 in spare_08 at the spine. With those
+groups no longer complete, the worst reach of the complete groups is 43.8 um
+at the engine (``u_reset_ring.request_d1`` to spare_18; 167 of 9,878 registers
+over 30 um) and 28.7 um at the top (none over 30 um). The 30 um bar is a bar
+of the base layout and is not applied after a change.
 
-The four-state check of the patched RTL, synthesized and final engine
-netlists, the fill latency check, scan shift of all chains, the gated share
-(engine 98.6%, 98.1% with every spare flop as ungated) and the SLVT share
-(9.7% and 5.4%) passed on the stepped layouts and are those of release 3.0.
+The four-state check of the patched RTL and of the synthesized and final
+engine netlists, the fill latency check, scan shift of all chains, the gated
+share (engine 98.6%, 98.1% with every spare flop as ungated; unit 97.5%) and
+the SLVT share (9.7% and 5.4%) passed on the stepped layouts with release
+3.0's figures, and the hold buffers are those of release 3.0 (1,494 and
+1,026).
 
 .. image:: eco-31_engine.png
    :alt: the engine's change: the three spare groups used, with the rerouted nets drawn whole

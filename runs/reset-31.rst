@@ -15,8 +15,9 @@ RTL changed.
 The runs were made with ``make eco-sources ECO_SRC=build/rb31/src``, then
 ``make reset-grade-31 reset-grade-31-mutants reset-grade-31-netlist-30
 ECO_SRC=build/rb31/src CHECKS_BUILD=build/rb31/checks`` (Poppy, seed 1, 15
-cores). ``reset-grade-31-netlist`` has not run, because the stepped netlists
-of 3.1 do not exist yet.
+cores). ``reset-grade-31-netlist`` ran later on the stepped netlists of the
+ECO stage, and in the release run of 3.1 (run record release), which repeated
+every figure below.
 
 Cases
 -----
@@ -137,11 +138,15 @@ the reset from power-up the weight handshake of the netlist read unknown
 bench resets both domains once more before its first check. The cause of that
 X was not traced.
 
+``reset-grade-31-netlist`` runs the same case on the stepped final netlists
+of both levels (run record eco-31), ``ring_rst_n`` held 16 ring cycles, and
+passes at both grades: 320 results of the engine and 1,280 of the unit judged
+at each grade, none on the weights from before the reset (release run of 3.1).
+
 Unchecked
 ---------
 
-The stepped netlists of 3.1 have not been simulated, so ``reset-grade-31-netlist``
-has not yet been seen passing. The figures come from a simulation without
+The figures come from a simulation without
 delays, in which each synchronizer takes its input on the first edge; in
 silicon either crossing can take one edge more, which moves the stall by up to
 one ``clk`` cycle and the clear by up to one ring cycle. The RTL cases read the

@@ -96,4 +96,8 @@ reset-both,2026-12-26,fme_unit,function,,,,,,,,same bench at the unit: pass at b
 release-3.0.1,2026-12-26,fme_engine,final,17.0,0.0,5.2,0,0,51483,,make signoff from a clean clone of a82b88b with empty build and HOME (100 min 42 s); same layout as eng-21; benches at each grade's rst_n minimum; SIGNOFF PASS at 1.125 GHz and 1.25 GHz
 release-3.0.1,2026-12-26,fme_unit,final,42.1,0.0,4.5,0,0,11903,,same clean run; same layouts as unit-23; SIGNOFF PASS at both grades; power at 1.25 GHz 314.622 mW (314.612 in 3.0: the benches' activity); make handoff wrote release-3.0.1: 37 of 40 files equal to 3.0's and the GDS differ in dates only
 reset-31,2026-12-26,fme_engine,function,,,,,,,,project reset bench on the release 3.1 copy (RELEASE_3_1 probes): both resets with ring_rst_n 4 to 64 ring cycles and ring_rst_n alone pass at both grades; stall from the gate's clear 51 / 46-47 clk cycles (4 ring cycles) and 171 / 154-155 (16); three mutants of the gate caught; 3.0 final netlist judged at the ports fails as expected (16 and 20 results on the old weights)
-reset-31,2026-12-26,fme_unit,function,,,,,,,,same bench at the unit: pass at both grades; ID mutant (0xF3E3) caught; 3.0 final netlists judged at the ports fail as expected (59 and 84 results on the old weights); 3.1 stepped netlists not yet built
+reset-31,2026-12-26,fme_unit,function,,,,,,,,same bench at the unit: pass at both grades; ID mutant (0xF3E3) caught; 3.0 final netlists judged at the ports fail as expected (59 and 84 results on the old weights); 3.1 stepped netlists judged at the ports pass at both grades (release-3.1)
+eco-31,2026-12-26,fme_engine,eco,17.0,0.0,5.2,0,0,51483,,release 3.1 job gate from 11 spare gates and 3 spare flops in 3 groups on the eng-21 database; 23 nets rerouted on M2-M4 with the round start's M5-M6 net kept and its inverter moved onto the gate; hop hold +44.3 ps at FF; round start +205.2 ps at 800 ps (3.0: +267.3)
+eco-31,2026-12-26,fme_unit,eco,42.1,0.0,4.5,0,0,11903,,release 3.1 ID 0xF3E7 from 5 spare gates in spare_08 on the unit-23 database with the eco-31 engine; 11 nets rerouted on M2-M4 with ring_out[2]'s M5 net kept; flat slack per instance within 0.1 ps of release 3.0's at both grades
+release-3.1,2026-12-26,fme_engine,eco,17.0,0.0,5.2,0,0,51483,,make signoff from a clean clone of da81043 with empty build and HOME (203 min 38 s); release 3.0.1 as before then the eco-31 ECO; SIGNOFF PASS fme_engine fme_engine_1250 fme_engine-eco and fme_engine_1250-eco; 0 cells added removed resized or moved; 23 nets rerouted
+release-3.1,2026-12-26,fme_unit,eco,42.1,0.0,4.5,0,0,11903,,same clean run; SIGNOFF PASS fme_unit fme_unit_1250 fme_unit-eco and fme_unit_1250-eco; 11 nets rerouted; stepped netlists judged at the ports pass both resets; make handoff wrote release-3.0.1 and release-3.1 (34 of 38 files differ: layouts netlists parasitics views and constraint reference pins)
