@@ -530,8 +530,8 @@ engines sample the same pins, so they can differ by one cycle at each end.
 
 * After ``rst_n`` is released, the ports open after the fifth ``clk`` edge and
   the first transfer can complete at the sixth, counted from the edge at which
-  the first synchronizer flop takes the high level. ``fill_link_up`` stays low
-  for one cycle more, and then the unit sends its 64 credits.
+  the first synchronizer flop takes the high level. ``fill_link_up`` rises with
+  the ports after edge 5, and the unit's 64 credits start one cycle later.
 * After a reset of the ``clk`` domain no engine starts a job until its ring
   node has sent the weight word again. The word arrives within 6 ``ring_clk``
   cycles, so ``ring_clk`` must run and ``ring_rst_n`` must be high before jobs

@@ -49,7 +49,10 @@ Engine ports
 
 The engine has ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
 ``test_mode``, ``ring_in[15:0]`` and ``ring_out[15:0]`` with the top's meaning,
-``scan_in[7:0]`` and ``scan_out[7:0]``, and these ports from the spine:
+``scan_in[7:0]`` and ``scan_out[7:0]``, and these ports from the spine. The
+engine's ``ring_out`` is cleared by its ring logic's reset, one ``ring_clk``
+edge later than the unit's, so it still carries the word taken on edge 3 of the
+assertion.
 
 ==============  =====  ======  ===================================================
 Port            Dir    Width   Function
@@ -81,7 +84,11 @@ Job beats
 ---------
 
 A job is 33 beats: a header, then 32 source beats. Jobs of one area arrive in
-block-row order (block row 0 first), and areas arrive in order.
+block-row order (block row 0 first), and areas arrive in order. Between
+resets of ``clk``'s domain every area has at least one job, and ``gen`` steps
+by one from each area to the next, also from one stream to the next. A job that
+arrives before the first good fill beat after link-up can wait in the unit
+until that beat.
 
 Header (bit 63 = 1):
 
@@ -149,13 +156,15 @@ if any of the following holds:
 * ``fill_link_up`` is low (counted in ``FILL_DOWN_BEATS``);
 * ``comp`` is 3, ``row`` is over 47, or ``zero`` is not 0 (counted in
   ``FILL_TAG_ERRORS``);
-* it is the first beat after link-up and its ``row`` is not 0 (counted in
-  ``FILL_TAG_ERRORS``); the first good beat fixes the oldest live row;
+* it comes before the first good beat after link-up and its ``row`` is not 0
+  (counted in ``FILL_TAG_ERRORS``); the first good beat fixes the oldest live
+  row;
 * its sequence number lies outside the 64 rows that start at the oldest row
   not yet released (counted in ``FILL_TAG_ERRORS``).
 
 Beats that arrive while ``clk``'s domain is in reset are dropped and not
-counted, since the counters are in reset too.
+counted, since the counters are in reset too. A beat taken on edge 4 or 5 of
+the release is dropped and counted in ``FILL_DOWN_BEATS``.
 
 Row release
 -----------
@@ -168,7 +177,10 @@ The unit releases the oldest unreleased row once both hold:
 * every dispatched job of the block rows that can read the row has finished
   (its result has entered the spine).
 
-A row is released only after it has been received. Rows are released strictly
+A row counts as received once a beat of a later row has arrived, so the newest
+row that the cache has sent is released only after the cache sends a beat of
+the next row. A cache that waits for all 64 credits before it sends stalls.
+Rows are released strictly
 in sequence order, one per cycle at most, and each release sends one
 ``fill_credit`` pulse. A row of the last area of a stream is
 released only once a job of a later area arrives.
@@ -219,7 +231,8 @@ Bits       Field    Meaning
 =========  =======  ========================================================
 
 A node whose header has ``hop`` = 0 acts on it: a write stores the data word, a
-read replaces the data word with the register's value. Every node forwards the
+read replaces the data word with the register's value. The data word of a
+write is passed on unchanged. Every node forwards the
 header with ``hop`` decremented by one (modulo 8), so a header leaves the unit
 with ``hop`` reduced by 5. The word after a header is always data, whatever its
 bit 15. A write to an unknown or read-only register is ignored, and a read of an
@@ -231,11 +244,13 @@ Spine registers (node 0):
 Reg  Name                 Type  Content
 ===  ===================  ====  ==============================================
 0    ``ID``               RO    0xF3E3, or 0xF3E7 in release 3.1
-1    ``STATUS``           RO    bit 0 link up, bits 4:1 engines holding jobs
+1    ``STATUS``           RO    bit 0 link up, bits 4:1 engines holding jobs,
+                                bits 15:5 read as 0
 2    ``FILL_TAG_ERRORS``  RO    beats dropped for a bad tag, saturating
 3    ``FILL_DOWN_BEATS``  RO    beats dropped while the link was down, saturating
 4    ``JOBS_DONE``        RO    results sent, modulo 2^16
-5    ``CLAMPED_JOBS``     RO    jobs whose position was clamped, saturating
+5    ``CLAMPED_JOBS``     RO    jobs whose position was clamped, saturating,
+                                counted when the job is dispatched to an engine
 ===  ===================  ====  ==============================================
 
 Engine registers (nodes 1 to 4):
@@ -273,7 +288,8 @@ costs half as much as luma from the first job.
 
 The counters are 16 bits wide. They count in ``clk``'s domain, are cleared by
 ``rst_n`` and kept by ``ring_rst_n``, and cross to the ring as Gray codes
-through synchronizers, so a read can lag the count by a few ring cycles. The
+through synchronizers, so a read returns a value that the count held within
+the four ``ring_clk`` cycles before the node takes the read's data word. The
 step to 0 at a reset is not a Gray step, so a read in the cycles around it can
 return a mixed value.
 
@@ -365,7 +381,8 @@ Reset           Clock         1.125 GHz (888.8 ps)  1.25 GHz (800.0 ps)
 ==============  ============  ====================  ====================
 
 In test mode both synchronizers are bypassed, and the ``clk`` sequence below
-then runs two edges earlier.
+then runs two edges earlier. Jobs and fill beats are sent in func mode only,
+and in test mode only the reset sequence is defined.
 
 When ``rst_n`` falls, the port flops of ``job_ready``, ``res_valid``,
 ``fill_credit`` and ``fill_link_up`` clear on the edge after the synchronizer
@@ -377,7 +394,8 @@ not yet in reset and is lost with it. On release, the logic leaves reset first
 and the ports open one cycle later, so the first transfer can complete on edge 6
 counted from the first rising edge that samples ``rst_n`` high. ``ring_out``
 carries idle words (0) from one ``ring_clk`` cycle before the ring logic enters
-reset until it leaves it.
+reset until it leaves it. ``ring_in`` is taken from edge 4 of the release of
+``ring_rst_n``.
 
 A low pulse of ``rst_n`` across a single rising edge of ``clk``, as a two-cycle
 pulse leaves when the synchronizer misses its first edge, holds the logic in
@@ -419,6 +437,7 @@ it adds.
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
+Both resets fall together when their falls lie within one ``clk`` cycle.
 When ``rst_n`` and ``ring_rst_n`` fall together, the weight registers return to
 the reset weights (luma 4, Cb 2, Cr 2) and each node resends them after
 ``ring_rst_n`` ends. The reset weights are in every engine's shadow once that

@@ -162,7 +162,7 @@ round and takes the bubble. Bank reads fall at most every other cycle at
 Throughput is measured by the testbenches as the figures ``cycles_per_candidate``
 (engine bench) and ``cycles_per_block`` (unit bench, in steady state over at
 least two areas with fill traffic at the full rate). Their limits are 32 and
-128.
+128, and 32 holds at both values of ``COLS``.
 
 ``COLS`` takes the values 4 and 8. A block row of eight columns must split into
 whole groups, and the prediction interface marks at most two groups per row.
@@ -887,8 +887,8 @@ Fill distribution
 ~~~~~~~~~~~~~~~~~
 
 Each beat is checked in the cycle after the input register and dropped if the
-link is down, if its tag is malformed, if it is the first beat after link-up
-and its row is not 0, or if its sequence number lies outside the 64 rows that
+link is down, if its tag is malformed, if it comes before the first good beat
+after link-up and its row is not 0, or if its sequence number lies outside the 64 rows that
 start at the oldest row not yet released. The Interface document, section Fill
 beats and section Credits and link, gives the exact rules and the counters. The
 first good beat after link-up fixes the oldest live row. Beats that pass go to
@@ -909,6 +909,11 @@ oldest unreleased row is released when the stream has moved past every block
 row that can read it and every dispatched job of those block rows has
 finished.
 
+A row counts as received once a beat of a later row has arrived, so the newest
+row that the cache has sent is released only after the cache sends a beat of
+the next row. Whenever this holds a row back, every older row has been
+released and the cache holds 63 credits.
+
 Rows are released strictly in sequence order, one per cycle at most. A younger
 row that already meets the condition waits until every older row has been
 released, so a fill cannot overwrite a row that a running job still reads.
@@ -922,7 +927,8 @@ Each engine has a skid register in the spine, and the ``res_ready`` that the
 spine drives to an engine is high while that skid register is empty. A job
 counts as finished when its result enters the skid register. The arbiter
 serves full skid registers round robin, starting after the engine served last,
-and moves one result per cycle into the output register at the top edge. The
+and moves a result into the output register at the top edge whenever that
+register is empty, so results leave at most one every two cycles. The
 spine writes the engine number into the result there. Results leave in
 completion order.
 
@@ -935,8 +941,10 @@ runs from the ring input register through the spine node (node 0) and E0 to E3
 word in consecutive cycles. The spine node holds the identifier, the status and
 the counters, and each engine node holds its weights, its job counter and its
 status. The register map and the command format are in the Interface
-document, section Register ring. The counters cross from ``clk`` as Gray codes,
-so a read can lag the count by a few ring cycles.
+document, section Register ring. The counters cross from ``clk`` as Gray codes
+through a register on ``clk`` and two ``ring_clk`` flops, so a read returns a
+value that the count held within the four ``ring_clk`` cycles before the node
+takes the read's data word.
 
 Resets
 ------
@@ -1012,8 +1020,9 @@ Reset of one domain
 and of the engines, the engines' written-row tables and their weight shadows.
 The window and source SRAMs keep their content, but no window row counts as
 complete until it is written again. The ring registers keep their values. After
-release the spine discards job beats until the first header, holds
-``fill_link_up`` low for one more cycle and then sends 64 credits. The integer
+release the spine discards job beats until the first header, raises
+``fill_link_up`` with the ports after edge 5 and sends its 64 credits from one
+cycle later. The integer
 search restarts from the first job of an area and the reference cache from row
 0 of an area. The first fill beat after link-up must be row 0. Each engine
 node sees the reset end and resends its weight word, and its engine starts no
