@@ -59,7 +59,8 @@ engine-signoff: engine-views engine-clock-check
 	signoff run signoff/fme_engine_1250.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # the hand-off: both levels to GDS, the sign-off command at each level and grade in turn, then the project's own
-# scripts, with flat timing at both grades, and the standing checks of the bench correction of 3.0.1; then
+# scripts, with flat timing (failing on any negative slack) and the reset hops (failing on a sum over the margin) at
+# both grades, each seen to fail on a bad input by flat-negative, and the standing checks of the bench correction of 3.0.1; then
 # release 3.1, the metal stepping of these layouts, at both levels and grades with the same scripts
 # The top reads a snapshot of the routed engine's views, taken once the engine's own sign-off has run; make is
 # started again for the top so that it finds the snapshot.
@@ -70,7 +71,7 @@ signoff: engine-signoff
 	$(MAKE) unit-gds unit-lef
 	signoff run signoff/fme_unit.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/fme_unit_1250.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) unit-flat-timing unit-clock-skew four-state fill-latency reset-grade reset-grade-short reset-grade-two-sends \
+	$(MAKE) unit-flat-timing flat-negative unit-clock-skew four-state fill-latency reset-grade reset-grade-short reset-grade-two-sends \
 	  reset-grade-ring-late reset-grade-sweep
 	$(MAKE) bench-grade bench-grade-short
 	$(MAKE) scan-shift SCAN_NETLIST=$(ENGINE_BUILD)/6_final.v SCAN_CHAINS=$(ENGINE_BUILD)/scan_chains_final.txt CHECKS_BUILD=build/checks/final

@@ -30,7 +30,15 @@ link_design -hier fme_unit
 set SIGNOFF_MODE $::env(FLAT_MODE)
 set GRADE $::env(FLAT_GRADE)
 set clock_tree_built 1
-read_sdc constraints/fme_unit.sdc
+# the top's constraints; FLAT_SDC names a changed copy only for the check's own negative test
+set flat_sdc constraints/fme_unit.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set flat_sdc $::env(FLAT_SDC)
+}
+if {![file readable $flat_sdc]} {
+  error "flat timing: no readable constraints file $flat_sdc"
+}
+read_sdc $flat_sdc
 if {![info exists grade_period]} {
   error "flat timing: the constraints set no grade period"
 }
@@ -76,6 +84,17 @@ proc checked {value what} {
   return $value
 }
 
+# every setup and hold slack that the report gives must be 0 or more; once the report is written the script
+# fails if any is negative, and names each such figure
+set negative {}
+proc slack_figure {value what} {
+  set value [checked $value $what]
+  if {$value < 0} {
+    lappend ::negative [format "%s %.1f ps" $what $value]
+  }
+  return $value
+}
+
 # worst slack of the paths through a set of pins
 proc through_slack {pins delay what} {
   set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
@@ -86,7 +105,7 @@ proc through_slack {pins delay what} {
   foreach path $paths {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
-  return [checked $worst $what]
+  return [slack_figure $worst "$what slack"]
 }
 
 # register endpoints by level
@@ -116,7 +135,7 @@ foreach level [concat $engines spine] {
     set setup [expr {min($setup, [get_property $pin slack_max])}]
     set hold [expr {min($hold, [get_property $pin slack_min])}]
   }
-  set line [format "%s %.1f %.1f" $level [checked $setup "$level setup"] [checked $hold "$level hold"]]
+  set line [format "%s %.1f %.1f" $level [slack_figure $setup "$level setup"] [slack_figure $hold "$level hold"]]
   if {$level eq "spine"} {
     puts $report "$line - - - - - -"
     continue
@@ -211,6 +230,7 @@ foreach engine $engines {
       error "flat timing: $engine has no timed pin in group $group"
     }
     lassign $worst slack arrival name
+    slack_figure $slack "link $engine $group slack"
     puts $report [format "link %s %s %s %.1f %.1f %.1f %s" $engine $group $direction $mean \
       [expr {$arrival - $mean}] $slack $name]
   }
@@ -223,3 +243,9 @@ puts $report [format "clk_pin_spread_ps late %.1f early %.1f" \
   [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
 close $report
 puts "flat timing: $::env(FLAT_REPORT)"
+if {[llength $negative]} {
+  foreach figure $negative {
+    puts "flat timing: negative slack: $figure"
+  }
+  error "flat timing: [llength $negative] negative slack figures, first: [lindex $negative 0]"
+}

@@ -28,7 +28,7 @@ export UNIT_BUILD UNIT_ENGINE_LEF UNIT_ENGINE_LIB UNIT_ENGINE_FAST_LIB UNIT_THRE
 include tools/unit.mk
 
 .PHONY: unit-synth unit-floorplan unit-scan unit-place unit-report unit-cts unit-route unit-final unit-gds unit-images \
-  unit-lef unit-early unit-engine-views unit-engine-snapshot unit-flat-timing unit-clock-skew unit-bump-sources
+  unit-lef unit-early unit-engine-views unit-engine-snapshot unit-flat-timing unit-clock-skew unit-bump-sources flat-negative
 
 unit-synth: $(UNIT_BUILD)/synth/synth.v
 unit-floorplan: $(UNIT_BUILD)/1_floorplan.odb $(UNIT_BUILD)/reports/bumps_checked.txt $(UNIT_BUILD)/images/1_floorplan.png
@@ -211,12 +211,42 @@ FLAT_GRADES := 1125 1250
 unit-flat-timing: $(foreach grade,$(FLAT_GRADES),$(foreach mode,func shift,$(foreach corner,SS FF,\
   $(UNIT_BUILD)/reports/flat_$(mode)_$(corner)_$(grade).txt)))
 unit-clock-skew: $(UNIT_BUILD)/reports/clock_skew_SS.txt $(UNIT_BUILD)/reports/clock_skew_FF.txt
+# The flat timing fails on any negative slack that it reports, and the reset hops on a sum over the margin of the
+# grade's rst_n minimum; each is part of unit-flat-timing.
+unit-flat-timing: $(foreach grade,$(FLAT_GRADES),$(UNIT_BUILD)/reports/reset_hops_$(grade).txt)
 
 $(UNIT_BUILD)/reports/flat_%.txt: $(FLAT_INPUTS)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_GRADE=$(word 3,$(subst _, ,$*)) \
 	  FLAT_REPORT=$@ $(UNIT_PNR) -log $(UNIT_BUILD)/logs/flat_$*.log scripts/flat_timing.tcl > /dev/null \
-	  || { tail -5 $(UNIT_BUILD)/logs/flat_$*.log; exit 1; }
+	  || { grep -E '^flat timing|Error' $(UNIT_BUILD)/logs/flat_$*.log | tail -20; exit 1; }
 	cat $@
+
+# the two hops of the rst_n minimum at SS, func mode, one grade a session (Specification, section Minimum lengths)
+$(UNIT_BUILD)/reports/reset_hops_%.txt: $(FLAT_INPUTS) scripts/reset_hops.tcl
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_GRADE=$* FLAT_REPORT=$@ \
+	  $(UNIT_PNR) -log $(UNIT_BUILD)/logs/reset_hops_$*.log scripts/reset_hops.tcl > /dev/null \
+	  || { grep -E '^reset hops|Error' $(UNIT_BUILD)/logs/reset_hops_$*.log | tail -20; exit 1; }
+	cat $@
+
+# Both checks seen to fail on a bad input: the flat timing on a copy of the top's constraints with the
+# 1.125 GHz period cut by 120 ps, which takes the engines' setup slack below 0, and the reset hops with the
+# 1.125 GHz minimum of rst_n cut to 31 cycles, which leaves no margin. Each run must fail with its own message.
+FLAT_NEGATIVE := build/checks/flat_negative
+flat-negative: $(FLAT_INPUTS) scripts/reset_hops.tcl
+	mkdir -p $(FLAT_NEGATIVE)
+	sed 's/^set grade_periods {1125 888.8 1250 800.0}$$/set grade_periods {1125 768.8 1250 800.0}/' $(UNIT_SDC) \
+	  > $(FLAT_NEGATIVE)/fme_unit_cut.sdc
+	grep -q '^set grade_periods {1125 768.8 1250 800.0}$$' $(FLAT_NEGATIVE)/fme_unit_cut.sdc
+	if FLAT_SDC=$(FLAT_NEGATIVE)/fme_unit_cut.sdc FLAT_MODE=func FLAT_CORNER=SS FLAT_GRADE=1125 \
+	  FLAT_REPORT=$(FLAT_NEGATIVE)/flat_cut.txt $(UNIT_PNR) -log $(FLAT_NEGATIVE)/flat_cut.log scripts/flat_timing.tcl \
+	  > /dev/null; then echo "flat timing passed with the period cut"; exit 1; fi
+	grep -E '^flat timing: negative slack: u_engine[0-3] setup -' $(FLAT_NEGATIVE)/flat_cut.log
+	grep -E 'flat timing: [0-9]+ negative slack figures, first: ' $(FLAT_NEGATIVE)/flat_cut.log
+	if HOPS_RST_CYCLES=31 FLAT_MODE=func FLAT_CORNER=SS FLAT_GRADE=1125 FLAT_REPORT=$(FLAT_NEGATIVE)/reset_hops_31.txt \
+	  $(UNIT_PNR) -log $(FLAT_NEGATIVE)/reset_hops_31.log scripts/reset_hops.tcl > /dev/null; then \
+	  echo "reset hops passed at 31 cycles"; exit 1; fi
+	cat $(FLAT_NEGATIVE)/reset_hops_31.txt
+	grep -E 'reset hops: u_engine[0-3] needs .* over the margin of -?[0-9.]+ ps at 31 cycles' $(FLAT_NEGATIVE)/reset_hops_31.log
 
 $(UNIT_BUILD)/reports/clock_skew_%.txt: $(FLAT_INPUTS) scripts/clock_skew_levels.tcl
 	FLAT_MODE=func FLAT_CORNER=$* FLAT_GRADE=$(GRADE) FLAT_REPORT=$@ \
