@@ -1101,7 +1101,8 @@ From release 2.1 the length of ``rst_n`` also bounds the update-pending bit
 of ``STATUS``, because a read in the first ring cycle after ``rst_n`` ends must
 read 1. This bound sets the minimum of each grade. The ring domain runs on
 while ``rst_n`` is low. Counted from the fall of ``rst_n``, with ``ring_clk``
-at 8 ns:
+at 8 ns, in clock edges alone (the time that the fall and the clear take to
+reach the flops that sample them is added below):
 
 =====================================================  ==========================  =========  ========
 Step (``fme_reset_ctrl``, then the ring node)          Latest, in cycles           888.8 ps   800 ps
@@ -1130,15 +1131,51 @@ cycles after the fall. When ``rst_n`` lasts longer than that, this edge also
 lies before the rise, so bit 1 is set by the previous edge at the latest and
 the read returns 1.
 
+The chain crosses twice without a common clock, and each crossing adds its
+path delay and the setup window of the flop that takes it. A synchronizer's
+first flop can miss a change that lands in that window and take it one edge
+later, which the edge counts above already allow for. Four terms add to the
+edges, with clock uncertainty in each window and the late derate in each
+delay:
+
+=========  ==================================================================
+Term       What it holds
+=========  ==================================================================
+hop 1      ``rst_n`` from the unit's pin to the first flop of the engine's
+           ``u_reset_main`` synchronizer, and that flop's setup window
+clk skew   latest ``clk`` arrival at ``weights_valid`` less the earliest at
+           that first flop, since edge 4 is counted on the first flop's edges
+hop 2      ``weights_valid`` from its clock pin to the first flop of
+           ``u_sync_loaded``, and that flop's setup window
+ring skew  latest ``ring_clk`` arrival at the engine's ring registers less
+           the earliest at that first flop, since the read is taken on the
+           node's own edges
+=========  ==================================================================
+
+The constraints bound each hop by one ``clk`` period only, which would not keep
+the sum inside the margin at 1.125 GHz. ``make signoff`` therefore measures
+the four terms in the flat top at SS, in every engine instance and at both
+grades, on the layouts of releases 3.0.1 and 3.1, and fails when their sum
+exceeds the margin that the grade's minimum leaves (reset hops report). The
+worst instance is the far engine ``u_engine3`` (run checks-31, SS):
+
+=========  ================  ==============
+Term       Release 3.0.1     Release 3.1
+=========  ================  ==============
+hop 1      425.7 ps          425.7 ps
+clk skew   60.3 ps           60.3 ps
+hop 2      106.8 ps          116.4 ps
+ring skew  34.7 ps           34.7 ps
+Sum        627.5 ps          637.1 ps
+=========  ================  ==============
+
 At 1.125 GHz the shortest ``rst_n`` lasts 32 cycles, 28.44 ns against
-27.56 ns, a margin of 0.89 ns. At 1.25 GHz 32 cycles last only 25.6 ns against
+27.56 ns of edges, a margin of 886.4 ps, which leaves 249.3 ps after the
+terms of release 3.1. At 1.25 GHz 32 cycles last only 25.6 ns against
 27.2 ns, and a read whose ring edge falls between the two returns 0 from an
-even toggle. That grade therefore needs 36 cycles (28.8 ns), which leave
-1.6 ns above the bound. 35 cycles would leave 0.8 ns, less than the margin of
-the 1.125 GHz grade. A synchronizer's first flop can miss a change that lands
-in its setup window and take it one edge later, but that edge follows the
-change by no more than one period and the window, so each crossing adds at
-most its setup window to the figures above, and the margin covers them.
+even toggle. That grade therefore needs 36 cycles (28.8 ns), a margin of
+1.6 ns, which leaves 962.9 ps after the terms. 35 cycles would leave a margin
+of 0.8 ns, less than that of the 1.125 GHz grade.
 
 The bound of 4 ``clk`` and 3 ``ring_clk`` cycles does not depend on the length
 of ``rst_n``, and a longer reset only widens the margin. After ``rst_n`` rises,
