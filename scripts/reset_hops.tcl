@@ -3,16 +3,17 @@
 # later, counted in clock edges alone; the grade's minimum length of rst_n leaves a margin above that. This
 # script adds what the edges leave out, for each engine instance:
 #   hop 1  the rst_n pin of the top to the first flop of the instance's u_reset_main synchronizer: data arrival
-#          and the flop's setup window (setup time and clock uncertainty)
+#          and the flop's setup window (library setup time and the constraints' setup uncertainty)
 #   clk skew  the latest clk arrival at weights_valid less the earliest at that first flop, since edge 4 is
 #          counted on the first flop's edges and taken at weights_valid
 #   hop 2  weights_valid (clk) to the first flop of u_sync_loaded (ring_clk): clock-to-output, wire and the
-#          flop's setup window, from the clock pin
+#          flop's setup window as for hop 1, from the clock pin
 #   ring skew  the latest ring_clk arrival at any ring_clk register of the instance less the earliest at that
 #          first flop, since the read that must see bit 1 is taken on the node's own edges
-# Their sum must not exceed the margin. Each hop is read as the constraints' one-period bound less the path's slack,
-# so the figure holds the setup window and uncertainty that the bound's check subtracts. The script fails on a sum
-# over the margin, a missing flop or path, or a figure that cannot be read.
+# Their sum must not exceed the margin. Each hop's path is the one that the constraints bound by one period; its
+# required time gives the library setup time, and the check of such a bound leaves the clock uncertainty out, so the
+# setup uncertainty of the constraints is added to each window. The script fails on a sum over the margin, a
+# missing flop, path or uncertainty, or a figure that cannot be read.
 set flat_load_only 1
 source scripts/flat_timing.tcl
 
@@ -36,6 +37,14 @@ if {[info exists ::env(HOPS_RST_CYCLES)] && $::env(HOPS_RST_CYCLES) ne ""} {
   error "reset hops: no minimum length for grade $GRADE"
 }
 set edges_ps [expr {4 * $grade_period + 3 * $ring_period}]
+
+# the setup uncertainty that the constraints give every clock
+set sdc_file [open $flat_sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) \[all_clocks\]$} $sdc_text -> uncertainty]} {
+  error "reset hops: no setup uncertainty for all clocks in $flat_sdc"
+}
 set margin_ps [expr {$cycles * $grade_period - $edges_ps}]
 
 proc checked {value what} {
@@ -68,7 +77,8 @@ proc pin_of {cell port} {
   error "reset hops: [get_full_name $cell] has no pin $port"
 }
 
-# the worst path from the start to the end pin: its data arrival and the window (the bound less the required time)
+# the worst path from the start to the end pin: its data arrival and the window (the bound less the required time,
+# which is the library setup time, and the uncertainty)
 proc hop {from to what} {
   set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
@@ -80,9 +90,10 @@ proc hop {from to what} {
   set arrival [checked [get_property $last arrival] "$what arrival"]
   set required [checked [get_property $last required] "$what required time"]
   set slack [checked [get_property $path slack] "$what slack"]
-  set window [expr {$::grade_period - $required}]
+  set setup [expr {$::grade_period - $required}]
+  set window [expr {$setup + $::uncertainty}]
   # the path must be checked against the one-period bound with clock latency ignored
-  if {$window < 0 || $window > 0.25 * $::grade_period || abs($required - $arrival - $slack) > 0.5} {
+  if {$setup < 0 || $setup > 0.25 * $::grade_period || abs($required - $arrival - $slack) > 0.5} {
     error [format "reset hops: %s is not checked against the bound of %.1f ps (required %.1f, arrival %.1f)" \
       $what $::grade_period $required $arrival]
   }
@@ -96,7 +107,8 @@ proc clock_arrival {pin which what} {
 set report [open $::env(FLAT_REPORT) w]
 puts $report [format "mode func corner SS grade %s rst_n_cycles %d period_ps %.1f ring_period_ps %.1f" $GRADE $cycles \
   $grade_period $ring_period]
-puts $report [format "edges_ps %.1f (4 clk + 3 ring_clk) margin_ps %.1f" $edges_ps $margin_ps]
+puts $report [format "edges_ps %.1f (4 clk + 3 ring_clk) margin_ps %.1f setup_uncertainty_ps %.1f" $edges_ps \
+  $margin_ps $uncertainty]
 puts $report "level hop1_arrival_ps hop1_window_ps clk_skew_ps hop2_arrival_ps hop2_window_ps ring_skew_ps sum_ps left_ps"
 
 # the spine's controller takes rst_n too, but bit 1 is an engine's, so its hop is given alone
