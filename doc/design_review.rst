@@ -488,7 +488,9 @@ fault was the flow's.
        unit bench run test=reset_weights (seed 10), which pass at 888.8 ps.
        34 and 35 cycles also passed in that testbench, which has no delays and
        cannot show the setup windows of the synchronizers that the margin of
-       36 cycles covers.
+       36 cycles covers; the reset hops check of ``make signoff`` measures
+       those delays and windows in the layouts against each grade's margin
+       (Specification document, section Minimum lengths).
    * - D2
      - New pipeline stages can run out of cells and chains. The routed engine
        holds 50,330 cells (eng-18) against the ceiling of 52,000. One cut

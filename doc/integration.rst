@@ -114,7 +114,9 @@ Resets and clocks
 ``rst_n`` must stay low for 32 ``clk`` cycles at 1.125 GHz and for 36 at
 1.25 GHz (section Resets). At 1.25 GHz 32 cycles last 25.6 ns, shorter than
 the 27.2 ns that ``STATUS`` bit 1 can take to show an update pending after the
-reset (Specification document, section Minimum lengths). A reset generator
+reset, counted in clock edges (Specification document, section Minimum
+lengths). The minimum is the length at the unit's ``rst_n`` pin; the wire and
+synchronizer delays inside the unit are counted against its margin there. A reset generator
 that holds ``rst_n`` for 36 cycles of the running ``clk`` meets the minimum of
 both grades. ``ring_rst_n`` keeps its minimum of 4 ``ring_clk`` cycles.
 

@@ -1134,9 +1134,9 @@ the read returns 1.
 The chain crosses twice without a common clock, and each crossing adds its
 path delay and the setup window of the flop that takes it. A synchronizer's
 first flop can miss a change that lands in that window and take it one edge
-later, which the edge counts above already allow for. Four terms add to the
-edges, with clock uncertainty in each window and the late derate in each
-delay:
+later, which the edge counts above already allow for. Each window is the
+flop's setup time and the constraints' setup uncertainty of 27 ps, and each
+delay carries the late derate. Four terms add to the edges:
 
 =========  ==================================================================
 Term       What it holds
@@ -1162,19 +1162,19 @@ worst instance is the far engine ``u_engine3`` (run checks-31, SS):
 =========  ================  ==============
 Term       Release 3.0.1     Release 3.1
 =========  ================  ==============
-hop 1      425.7 ps          425.7 ps
+hop 1      452.7 ps          452.7 ps
 clk skew   60.3 ps           60.3 ps
-hop 2      106.8 ps          116.4 ps
+hop 2      133.8 ps          143.4 ps
 ring skew  34.7 ps           34.7 ps
-Sum        627.5 ps          637.1 ps
+Sum        681.5 ps          691.1 ps
 =========  ================  ==============
 
 At 1.125 GHz the shortest ``rst_n`` lasts 32 cycles, 28.44 ns against
-27.56 ns of edges, a margin of 886.4 ps, which leaves 249.3 ps after the
+27.56 ns of edges, a margin of 886.4 ps, which leaves 195.3 ps after the
 terms of release 3.1. At 1.25 GHz 32 cycles last only 25.6 ns against
 27.2 ns, and a read whose ring edge falls between the two returns 0 from an
 even toggle. That grade therefore needs 36 cycles (28.8 ns), a margin of
-1.6 ns, which leaves 962.9 ps after the terms. 35 cycles would leave a margin
+1.6 ns, which leaves 908.9 ps after the terms. 35 cycles would leave a margin
 of 0.8 ns, less than that of the 1.125 GHz grade.
 
 The bound of 4 ``clk`` and 3 ``ring_clk`` cycles does not depend on the length
