@@ -1152,12 +1152,13 @@ ring skew  latest ``ring_clk`` arrival at the engine's ring registers less
            node's own edges
 =========  ==================================================================
 
-The constraints bound each hop by one ``clk`` period only, which would not keep
-the sum inside the margin at 1.125 GHz. ``make signoff`` therefore measures
-the four terms in the flat top at SS, in every engine instance and at both
+The constraints bound each hop by one ``clk`` period only, so the two together
+could take twice the margin of the 1.125 GHz grade. ``make signoff`` therefore
+measures the four terms in the flat top at SS, in every engine instance and at both
 grades, on the layouts of releases 3.0.1 and 3.1, and fails when their sum
 exceeds the margin that the grade's minimum leaves (reset hops report). The
-worst instance is the far engine ``u_engine3`` (run checks-31, SS):
+worst instance is the far engine ``u_engine3`` (run records checks-31 and
+signoff-31, SS):
 
 =========  ================  ==============
 Term       Release 3.0.1     Release 3.1

@@ -101,3 +101,6 @@ eco-31,2026-12-26,fme_engine,eco,17.0,0.0,5.2,0,0,51483,,release 3.1 job gate fr
 eco-31,2026-12-26,fme_unit,eco,42.1,0.0,4.5,0,0,11903,,release 3.1 ID 0xF3E7 from 5 spare gates in spare_08 on the unit-23 database with the eco-31 engine; 11 nets rerouted on M2-M4 with ring_out[2]'s M5 net kept; flat slack per instance within 0.1 ps of release 3.0's at both grades
 release-3.1,2026-12-26,fme_engine,eco,17.0,0.0,5.2,0,0,51483,,make signoff from a clean clone of da81043 with empty build and HOME (203 min 38 s); release 3.0.1 as before then the eco-31 ECO; SIGNOFF PASS fme_engine fme_engine_1250 fme_engine-eco and fme_engine_1250-eco; 0 cells added removed resized or moved; 23 nets rerouted
 release-3.1,2026-12-26,fme_unit,eco,42.1,0.0,4.5,0,0,11903,,same clean run; SIGNOFF PASS fme_unit fme_unit_1250 fme_unit-eco and fme_unit_1250-eco; 11 nets rerouted; stepped netlists judged at the ports pass both resets; make handoff wrote release-3.0.1 and release-3.1 (34 of 38 files differ: layouts netlists parasitics views and constraint reference pins)
+checks-31,2026-12-27,fme_unit,check,42.1,0.0,5.4,,,11903,,flat timing fails on any negative slack (seen failing with the 1.125 GHz period cut to 768.8 ps: four engines -14.2 ps); reset hops of the rst_n minimum at SS worst u_engine3 681.5 ps (3.0.1) and 691.1 ps (3.1) against margins of 886.4 / 1600 ps; layouts rebuilt from 42a5f35 equal to the release run
+signoff-31,2026-12-27,fme_engine,eco,17.0,0.0,5.2,0,0,51483,,make signoff from a clean clone of 8539a04 with empty build and HOME (252 min 16 s); SIGNOFF PASS fme_engine fme_engine_1250 fme_engine-eco and fme_engine_1250-eco; runs/signoff.csv equal to release-3.1's
+signoff-31,2026-12-27,fme_unit,eco,42.1,0.0,4.5,0,0,11903,,same clean run; SIGNOFF PASS fme_unit fme_unit_1250 fme_unit-eco and fme_unit_1250-eco; 16 flat reports with no negative slack; reset hops 195.3 / 908.9 ps of margin left (3.1); flat-negative and make handoff pass
